@@ -272,7 +272,9 @@ Tracker
 Eight selection registers each hold a bucket number (0 to 1295) and an
 enable. A selection matches the word whose slot is ``bucket / 3``; it takes
 the quantities of bucket ``bucket mod 3`` of that word. A bucket number
-above 1295 never matches. When an enabled selection matches a word of a
+above 1295 never matches. A write of ``SELECT[i]`` takes effect within ten
+cycles, and a selection never matches with a mixture of its old and new
+values. When an enabled selection matches a word of a
 recorded turn, that word's S, X, Y, sum residual and residual-valid bit
 are captured, together with the word's turn. The entry is written to index
 ``8 * (turn mod 256) + selection`` of the trajectory buffer:
@@ -430,11 +432,13 @@ registers of both sides and the open transaction.
    * - ``core_rst_n`` alone
      - Every register returns to its reset value, the store goes to
        clearing, recording to the recording state, and pending tracker
-       entries are dropped. The SRAM contents stay. While the core is in
-       reset the slave holds ``s_axi_awready``, ``s_axi_wready`` and
-       ``s_axi_arready`` low, and ``fe_valid``, ``tim_turn`` and
-       ``tim_trigger`` are ignored. A transaction that is open when the core
-       reset is asserted answers SLVERR, with read data 0.
+       entries are dropped. The SRAM contents stay. From the moment
+       ``core_rst_n`` falls until the core has left reset, the slave holds
+       ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low, and
+       ``fe_valid``, ``tim_turn`` and ``tim_trigger`` are ignored. A
+       transaction that was taken before ``core_rst_n`` fell, and whose
+       response is not yet valid at that moment, answers SLVERR with read
+       data 0. A response that is already valid stays as it is.
    * - ``axi_rst_n`` alone
      - The channel logic returns to idle and the open transaction is
        dropped without a response. A write that was already taken may or

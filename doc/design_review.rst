@@ -1,0 +1,222 @@
+Design review
+=============
+
+The plan was checked before any design work. Concrete cases were worked
+through it step by step, and its area, pin counts, timing budgets, clock and
+power plans and the design's own hazards were recomputed. Thirteen faults
+were shown in a first reading (1 to 13) and six more in a second reading of
+the corrected plan (14 to 19). Each was fixed before the RTL, and the
+specification and the Interface document describe the fixed design.
+
+The bench runs are named by the test that selects them (``test=NAME``).
+Layout runs are named by the report that shows the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The entry index was the turn times the number of enabled selections
+       plus the selection. With selections 0, 1 and 3 enabled, turn t writes
+       selection 3 at index 3t + 3, and turn t + 1 writes selection 0 over
+       it. The slot order of the selections also differs from their
+       numbering.
+     - high
+     - The entry index is ``8*(turn mod 256) + selection``, with the turn of
+       the captured word.
+     - ``test=tracker``, with sparse selections out of slot order and one in
+       slot 431
+   * - 2
+     - Whole ranks were clock-gated by valid. After a trigger the write
+       rank's clock stops with its write enable high, so port B rewrites one
+       slot in every cycle and meets port A once a turn. R7 keeps a stale
+       residual when the next word is invalid.
+     - high
+     - Only data fields are gated, never valids, enables or counters. R7
+       loads zero unless the word's residuals are valid.
+     - ``test=store`` (no port B write while frozen) and ``test=workload``
+       (zero residuals on invalid words), on RTL and netlist
+   * - 3
+     - The sum lane held signed 24-bit state. A sum of 131,072 gives state
+       0x800000, which reads as -8,388,608, so the residual saturates for
+       every bucket above half scale.
+     - high
+     - Sum lanes hold unsigned state and difference lanes signed state, and
+       both form a 25-bit signed difference.
+     - ``test=datapath``, with S = 131,071, 131,072 and 262,140 at k = 4
+       and 10, in both revisions
+   * - 4
+     - The load turn wrote only valid, unfrozen words. A trigger at slot 50
+       leaves slots 50 to 431 with their power-up contents, and their
+       residuals still become valid.
+     - high
+     - Each slot has a loaded flag in bit 216. An initialization pass writes
+       all 432 slots whatever the freeze and valid state, and a residual is
+       valid only when the flag is set.
+     - ``test=store``, from random memory contents, with trigger, freeze and
+       invalid words during the pass
+   * - 5
+     - A background read waited for its slot in the gated R0. With
+       ``fe_valid`` low the slot never passes and the read hangs. A read of
+       lanes 9 to 15 never matches either.
+     - high
+     - A free-running, ungated slot counter drives port A in every cycle.
+       An unmapped address answers SLVERR at once.
+     - ``test=datapath``, with a background read while the stream is idle and a
+       read of an unmapped lane
+   * - 6
+     - Gains and freeze lived in the AXI domain. A reset of that domain
+       alone in mid-traffic returns them to their reset values, so the core
+       computes residuals with the wrong gains and the background absorbs
+       an injection.
+     - high
+     - Every register is in the core domain. The AXI domain holds only the
+       channel logic and one open transaction, and the slave accepts
+       nothing while the core is in reset.
+     - ``test=reset_traffic`` and ``test=reset_sweep``, with the AXI domain reset alone in mid-traffic and
+       the residuals checked unchanged
+   * - 7
+     - A core reset while a background read waits clears both toggles, so
+       the AXI side sees them equal and answers OKAY with cleared data. An
+       AXI reset during the wait lets the late answer complete the next
+       request.
+     - medium
+     - The open transaction is reset only by the AXI reset. It ends with
+       SLVERR on a core reset and is dropped on an AXI reset, and both
+       toggles are in step before the next request.
+     - ``test=reset_traffic`` and ``test=reset_sweep``, with each reset in every cycle of a waiting read and
+       an access in the first cycle after each reset
+   * - 8
+     - A marker 436 cycles after the previous one sets the count back to 0
+       four cycles after the natural wrap, so slot 0 is read before the
+       write of its previous word. The plan expected the hazard only from
+       two markers close together.
+     - medium
+     - The slots of the six words in flight are compared with R0, and a
+       matching word gets no update and no valid residual.
+     - ``test=markers``, with markers 425 to 439 cycles apart
+   * - 9
+     - The residual ``x - (B >>> 6)`` truncates, which biases every residual
+       by about +0.49 LSB. Rounding the update, the first late change,
+       cannot remove it.
+     - medium
+     - The residual is ``(d + 32) >>> 6``, from the update's own
+       difference.
+     - ``test=datapath``, with a long constant input compared with the
+       reference model
+   * - 10
+     - A gain field of ``GAIN_WIDTH`` bits ties the register map to the
+       parameter. The unity value at width 12 (2,048) is a gain of 0.25 at
+       width 14 and is written as zero at width 10.
+     - medium
+     - The gain register is a 16-bit Q1.15 field with unity at 0x8000, and
+       the multiplier uses its top ``GAIN_WIDTH`` bits.
+     - ``test=datapath``, at two values of ``GAIN_WIDTH``
+   * - 11
+     - A south corridor 260 um high between the corner macros holds the
+       slices' 0.26 mm2 of cells only at 86 to 113% density.
+     - medium
+     - The slices take the center from the span up to the first row, about
+       900 x 600 um, and region heights follow from their contents at about
+       60% density.
+     - first placement density map and picture
+   * - 12
+     - With the macro clocks 0.5 ns early, the port B input hold of 1.04 ns
+       at the slow corner leaves about -0.37 ns on some 300 pins, and about
+       -0.06 ns at the fast corner.
+     - medium
+     - The macro clock pins are tapped about 1 ns early, hold is checked at
+       both corners, and any delay cells are counted in the area.
+     - hold report at both corners after the clock tree
+   * - 13
+     - Packing the lanes in order splits lanes 1, 2, 5 and 6 across two
+       macros each, and the six macros concerned cannot all be neighbours.
+     - medium
+     - A fixed macro-to-bit table puts the parts of lanes 1, 2 and 5 in
+       neighbouring macros, and only lane 6 is routed through a row gap.
+     - floorplan check of the macro places against the table, and the
+       congestion map of the first global route
+   * - 14
+     - After one write both request toggles are 1. If ``axi_rst_n`` falls
+       just before a ``core_clk`` edge, the toggle, the payload and the
+       reset reach core flops as asynchronous data. The core can see the
+       toggle change while it still sees the reset inactive, and it runs a
+       request that was never made, possibly a gain write. A core reset
+       alone can return OKAY with false data in the same way. Zero-delay
+       simulation and the timing of related clocks both miss it.
+     - high
+     - Each domain registers its synchronized reset so that its assertion
+       is synchronous too, resets its crossing registers from that copy,
+       and passes only that copy to the other domain.
+     - clock-domain crossing check of sign-off, and ``test=reset_traffic`` and ``test=reset_sweep`` with
+       each reset asserted in every cycle of a transfer
+   * - 15
+     - Markers every 400 cycles, or a marker stuck high, keep the count
+       below 400 or at 0. A background read of slot 410 then never ends.
+       The slave holds one transaction, so every later access blocks too,
+       including the status read that would show the fault.
+     - medium
+     - A background read whose slot has not passed within 1,024 core cycles
+       answers SLVERR with data 0.
+     - ``test=datapath``, with markers 400 cycles apart and a stuck marker, a
+       read of slot 410 and a status read after it
+   * - 16
+     - A reload while frozen. The update registers were clocked only for
+       valid, unfrozen words, so every slot of the pass receives the same
+       old state with its flag set, and every residual is wrong but valid
+       until the freeze ends. A trigger during the pass does the same to
+       the remaining slots, and a rearm lets words already past R6 write
+       state that was never updated.
+     - high
+     - The write decision is made once for each word in R0 and travels with
+       it. It drives both the clock gate of the update registers and the
+       write enable.
+     - ``test=store``, with a reload while frozen, a trigger during the
+       pass and a rearm with words in flight
+   * - 17
+     - The core reset ends before the markers start. The pass runs from an
+       arbitrary phase and completes, and the first marker later sets the
+       count to 0 at count 200 with no pass to restart. Every slot is then
+       compared with a background 200 slots away and gives valid residuals.
+       At k = 10 about 37% of the error remains after 1,024 turns.
+     - high
+     - After a reset or a reload the store writes clear flags until the
+       next marker, and the loading pass starts from that marker.
+     - ``test=store``, with the first marker long after the reset ends
+   * - 18
+     - Eight selections lie near the end of the turn, one of them bucket
+       1295 in slot 431, and the post-trigger count ends at the next marker.
+       If recording stops at once, the last turn is never written. If the
+       pending entries are written later, software that sees recording
+       stopped can read before them. Either way it reads entries 256 turns
+       old that look valid.
+     - medium
+     - When the count ends, only words of later turns are refused. Every
+       entry of the last turn is written, and ``STATUS.RECORDING`` falls
+       only after the final write.
+     - ``test=tracker``, with eight selections at the end of the turn and a
+       trajectory read in the first cycle after ``STATUS.RECORDING`` falls
+   * - 19
+     - A second marker three cycles after the one that started the loading
+       pass restarts it. The new words of slots 0 to 2 match words still in
+       flight, so the repeat rule blocks their writes, and the older writes
+       land with the flag set. Nine buckets then hold the backgrounds of
+       other buckets and later give valid residuals.
+     - high
+     - Writes of the clearing and loading states ignore the repeat rule,
+       since they do not use the read state and land in order after older
+       writes of the slot. A matching word still gets no valid residual.
+     - ``test=store``, with a second marker one to six cycles after the one
+       that starts the pass
+
+The same readings found these parts of the plan sound: the pin map and
+order (338 pins at about 2.66 um), the area and core size, the row widths,
+rank timing at the slow corner with scan flops, the port budgets, the
+synchronous crossings, the divider throughput (272 of 432 cycles), the
+trajectory packing, the static drop with Metal1 rails and TopMetal1 straps,
+and the first late change at about seven cells a lane.

@@ -1,0 +1,203 @@
+Integration notes
+=================
+
+The ITT is delivered as one flat hard block, ``itt``, for the beam-position
+monitor chip. Its outline is a rectangle of 1.6:1 with the long edge south,
+and its core is about 2.66 x 1.66 mm (see the specification, section
+Floorplan). It has pins on the south and west edges only. The south edge
+faces the bunch-by-bunch front end, and the west edge carries the register
+bus, the timing system, the clocks, the resets and the test ports. What the
+ports do is described in the Interface document.
+
+Pins
+----
+
+South pin span
+~~~~~~~~~~~~~~
+
+The 338 data pins of the front end lie in a span of 900 um centered on the
+south edge, on Metal2 tracks at a mean pitch of about 2.66 um (see the
+specification, section South pin span). Count pins from 0 at the west
+end. Within each bus, bit 0 is the westmost pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Pin index k
+     - Pin
+     - Bits
+   * - 0
+     - ``fe_valid``
+     -
+   * - 1 + 112b + 16j + i
+     - ``fe_button[64b + 16j + i]``
+     - button j (A, B, C, D) of bucket b
+   * - 65 + 112b + 16q + i
+     - ``fe_residual[48b + 16q + i]``
+     - quantity q (sum, horizontal, vertical) of bucket b
+   * - 337
+     - ``fe_residual_valid``
+     -
+
+Here b runs from 0 to 2, j from 0 to 3, q from 0 to 2 and i from 0 to 15. So
+bucket 0 takes pins 1 to 112 (inputs 1 to 64, residuals 65 to 112), bucket
+1 pins 113 to 224 and bucket 2 pins 225 to 336.
+
+The exact positions are written out for each revision as a plain list of
+the 338 pin names from west to east, each with its x position in um from
+the die's south-west corner, its layer and its size. That list is generated
+from the layout and delivered with the views. It agrees with the LEF, and
+you can feed it to the front end's own pin placement.
+
+West edge
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Group, from south to north
+     - Pins
+     - Ports
+   * - Clocks and resets
+     - 4
+     - ``core_clk``, ``axi_clk``, ``core_rst_n``, ``axi_rst_n``
+   * - Timing system
+     - 2
+     - ``tim_turn``, ``tim_trigger``
+   * - Register bus
+     - 114
+     - ``s_axi_aw*`` (18), ``s_axi_w*`` (38), ``s_axi_b*`` (4),
+       ``s_axi_ar*`` (18), ``s_axi_r*`` (36)
+   * - Test
+     - 18
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+
+The groups lie in the southern part of the west edge, next to the register
+interface and the turn logic at the west end of the band. The positions are
+given in the LEF.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Clock
+     - Frequency
+     - Relation
+   * - ``core_clk``
+     - 117.3 MHz
+     - RF / 3, one word of the front end in every cycle
+   * - ``axi_clk``
+     - 58.65 MHz
+     - ``core_clk`` divided by two, from the same source. Every rising edge
+       of ``axi_clk`` coincides with a rising edge of ``core_clk``
+   * - both ports in ``shift``
+     - 25 MHz
+     - the tester clock, on ``core_clk`` and ``axi_clk`` together
+
+None of the clocks is asynchronous to another. The crossings between
+``core_clk`` and ``axi_clk`` are timed as synchronous paths and have no
+synchronizer, so the block relies on the two edges being aligned at its
+pins. The block is signed off with the two clocks ideal and aligned at the
+pins, and its own trees match within 150 ps. Any skew between the two clock
+pins adds to that, so keep it well within the hold slack of the crossing
+paths given in the sign-off results.
+
+The register bus ports are timed against ``axi_clk`` at the boundary.
+Drive them from logic on the same ``axi_clk`` or its phase, not from a
+``core_clk`` register. The port budgets are given in the specification,
+section Timing.
+
+Resets
+------
+
+Both resets are active low and may be asserted at any time. Keep both
+clocks running while a reset is asserted, and hold it for at least the
+minimum length given in the Interface document, section Resets. At the
+functional clocks both minimums come to the same 68.2 ns. Each reset is
+released inside the block through its own synchronizer, so you can release
+it at any time.
+
+The two resets may be asserted and released in any order, alone or
+together. The register bus answers once both domains are out of reset.
+After the core reset, the background is cleared until the first turn
+marker, and it is loaded during the turn that this marker starts.
+Residuals can become valid from the second marker after the reset, and
+until then ``fe_residual_valid`` stays low. Keep
+``test_mode`` and ``scan_en`` low in functional operation.
+
+Power
+-----
+
+The block has two supplies, VDD and VSS, at 1.2 V nominal. Inside the block
+the cells are fed by Metal1 rails, and the macros by Metal5 straps over
+their Metal4 supply pins. Both reach vertical TopMetal1 straps, which are
+the block's supply pins in the LEF. The block draws nothing on TopMetal2.
+
+You feed the block by running horizontal TopMetal2 straps of VDD and VSS
+across it at a pitch of 100 um, connected by TopVia2 to every TopMetal1
+strap that they cross. The block's sign-off takes its power sources at
+exactly these crossings, so the chip's straps must cover the whole block at
+this pitch or finer. The chip's straps must also keep 5 um between
+neighbouring TopMetal2 lines wherever one is wider than 5 um and they run
+side by side for more than 50 um (the kit's rule TM2.bR).
+
+The static drop inside the block is at most 3% of the supply on each rail,
+measured from the crossings. The drops of the chip's grid down to the
+crossings and of the block's grid add, so the chip's budget for the supply
+at the block must leave 3% per rail to the block.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Layer
+     - Use
+   * - Metal1 to Metal5
+     - block signals, all obstructed over the block
+   * - Metal1
+     - supply rails of the cell rows
+   * - Metal5
+     - supply straps over the macros, besides signals
+   * - TopMetal1
+     - block supply straps and supply pins, not available to the chip over
+       the block
+   * - TopMetal2
+     - the chip's, free over the whole block for its supply straps and
+       routing
+
+Views
+-----
+
+Each revision is handed over with these views, built from the same routed
+database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Contents
+   * - GDS
+     - Full layout, merged with the standard cells and macros
+   * - LEF
+     - Outline, pins with layers and positions, obstructions on Metal1 to
+       TopMetal1
+   * - Liberty
+     - Timing model of the block at the slow (1.08 V, 125 C), typical and
+       fast corners
+   * - Netlist
+     - Gate-level Verilog with scan chains and clock tree
+   * - SPEF
+     - Extracted parasitics at maximum and minimum RC
+   * - SDC
+     - Constraints of the ``func`` and ``shift`` modes as signed off
+   * - South pin list
+     - The order and positions of the 338 south pins, as described above

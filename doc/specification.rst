@@ -1,0 +1,703 @@
+Specification
+=============
+
+The injection transient tracker (ITT) sits beside the bunch-by-bunch front
+end of a storage-ring beam-position monitor. The ring has 1,296 buckets, and
+the front end delivers the four button amplitudes of three consecutive
+buckets in every cycle of ``core_clk`` (117.3 MHz), so one turn takes 432
+cycles. The block corrects the gain of each button, forms the sum and the
+two differences of each bucket, subtracts a recursive per-bucket background
+and returns nine residuals to the front end exactly seven cycles after the
+samples entered. Once per turn it also normalizes up to eight selected
+buckets and writes them to a trajectory buffer that holds the last 256
+turns. An injection trigger freezes the background, so after an injection
+the residuals show the injected charge and its motion. Gains, settings and
+both memories are reached over an AXI4-Lite slave on ``axi_clk``.
+
+Everything that you can observe at the ports and registers, including the
+outcome wherever requests meet on one resource, is given in the Interface
+document. The block is built in IHP SG13G2 and is timed at the slow corner
+(1.08 V, 125 C) for setup and hold, with hold also checked at the fast
+corner.
+
+Data path
+---------
+
+Each of the three buckets of a word has its own slice: four multipliers,
+the sum and difference adders and three residual lanes. The twelve
+multipliers and nine lanes are replicated and never shared, so the block
+takes a word in every cycle without stalls. The arithmetic of every stage
+is given in the Interface document, section Data path.
+
+The residual latency is exactly seven cycles, from the input register to
+the output register. A word sampled at edge n passes these ranks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 52 30
+
+   * - Rank
+     - Edge
+     - Contents
+     - Placed
+   * - R0
+     - n
+     - Input word and ``fe_valid``, the word's slot number and the low
+       eight bits of its turn, the write decision of the word
+     - input registers at their own pins in the span, control at the slot
+       counter
+   * - R1
+     - n+1
+     - Partial products of the twelve multipliers reduced to carry-save
+       form
+     - slice
+   * - R2
+     - n+2
+     - Corrected amplitudes, rounded and saturated to 16 bits
+     - slice
+   * - R3
+     - n+3
+     - Pair sums A+D, B+C, A+B and C+D
+     - slice
+   * - R4
+     - n+4
+     - S, X and Y, and the background state of the word's slot
+     - slice
+   * - R5
+     - n+5
+     - Difference ``d = x*2^6 - B`` of each lane, 25 bits signed
+     - slice, with a copy of B in the update lane
+   * - R6
+     - n+6
+     - Residuals, and the updated state with its write enable
+     - residuals in the slice, updated state beside the macro pins
+   * - R7
+     - n+7
+     - Output word and ``fe_residual_valid``
+     - output registers at their own pins in the span
+
+The slot number, the turn bits and the control bits of every word travel
+with it from R0 to R6. R7 loads the residuals only for a word whose
+residuals are valid and loads zero otherwise, so ``fe_residual`` is zero
+whenever ``fe_residual_valid`` is low.
+
+Background store
+----------------
+
+The background state of a slot is one 224-bit word, spread across seven
+512x32 two-port macros (``RM_IHPSG13_2P_512x32_c2_bm_bist``). Slot s (0 to
+431) is address s of every macro. Lane ``l = 3*b + q`` holds word bits
+``24*l`` to ``24*l + 23``, bit 216 is the slot's loaded flag and bits 217 to
+223 are written as zero. Macro m holds word bits ``32*m`` to ``32*m + 31``,
+so lanes 1, 2, 5 and 6 are split between two macros. The sum lanes hold
+unsigned state and the difference lanes signed state, and both form ``d``
+in 25 signed bits.
+
+The macros are placed so that the two parts of lanes 1, 2 and 5 lie in
+neighbouring macros across the band or along the first row. Lane 6 is the
+only one whose parts are routed through a gap of the first row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 26 40
+
+   * - Macro
+     - Word bits
+     - Lanes
+     - Place
+   * - 0
+     - 0 to 31
+     - 0, and 8 bits of 1
+     - south-west corner, pins facing north
+   * - 1
+     - 32 to 63
+     - 16 bits of 1, 16 bits of 2
+     - first row, west, pins facing south
+   * - 2
+     - 64 to 95
+     - 8 bits of 2, and 3
+     - first row, middle, pins facing south
+   * - 3
+     - 96 to 127
+     - 4, and 8 bits of 5
+     - first row, east, pins facing south
+   * - 4
+     - 128 to 159
+     - 16 bits of 5, 16 bits of 6
+     - south-east corner, pins facing north
+   * - 5
+     - 160 to 191
+     - 8 bits of 6, and 7
+     - second row, east, pins facing south
+   * - 6
+     - 192 to 223
+     - 8, loaded flag, zeros
+     - second row, west, pins facing south
+
+Port A only reads and port B only writes. A free-running slot counter wraps
+after 431 and is set to zero by each turn marker. It is never clock-gated,
+and it drives the address of port A in every cycle, whether or not a word
+is valid. The counter holds the slot of the word in R0, so the read of that
+slot takes place at the next edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event for the word sampled at edge n
+   * - n
+     - The word is in R0 and the counter holds its slot. The write decision
+       is made.
+   * - n+1
+     - Port A reads the slot. The macro clock arrives about 1 ns before the
+       edge.
+   * - n+2
+     - The read registers beside the macro pins capture the word. They are
+       ungated and have no logic in front of them.
+   * - n+3
+     - A register in the band carries the state towards the slice.
+   * - n+4
+     - The state is in the slice beside S, X and Y.
+   * - n+5
+     - ``d`` is formed, and the update lane holds its own copy of B.
+   * - n+6
+     - The updated state is in the registers beside the port B pins.
+   * - n+7
+     - Port B writes the slot, again with the macro clock about 1 ns early.
+   * - n+8
+     - A read at this edge or later sees the new state.
+
+A word whose slot comes round again while its write is pending reads stale
+state. The word sampled j cycles after it reads at edge n+j+1. For j from 1 to
+5 this read precedes the write, and for j = 6 both happen at the same edge.
+So a word is a repeat when one of the six words before it has the same
+slot, which is the rule given in the Interface document, section
+Background and residuals. The slots of the six words in R1 to R6 are
+compared with R0 in every cycle.
+
+The write decision is made once, in R0, from the store state (clearing,
+loading or running), ``fe_valid``, the freeze state and the repeat compare.
+It is carried with the word and drives both the port B write enable and
+the clock gate of the update registers. The loaded flag is read with the
+state at edge n+2, and it then chooses between ``B'`` and ``x*2^6`` for a
+running word. Writes of the clearing and loading states ignore the repeat
+compare because they do not use the read state, and each word writes at a
+fixed seven cycles after it entered, so the writes of one slot land in the
+order of their words.
+
+An AXI read of the background is served from the read registers. When the
+requested slot passes, the read registers hold it at edge n+2, and the
+requested lane is captured there.
+
+Tracker and trajectory store
+----------------------------
+
+Eight selection registers each hold a bucket number and an enable. The
+slot of every enabled selection is compared with the word in R4. On a match
+in a recorded turn, the bucket's S, X and Y and the word's turn bits are
+captured into that selection's entry, and two cycles later the sum residual
+and the residual-valid bit of the same word are captured from R6.
+
+One sequential divider, shared by the eight selections, forms ``|X|/S`` and
+``|Y|/S`` at one quotient bit per cycle. A quotient needs 16 bits, because
+``|D| * 32768 / S`` reaches 32,768 when ``|D| = S``, and one cycle loads the
+operands, so a quotient takes 17 cycles and a selection 34. Eight
+selections need 8 x 34 = 272 cycles, which leaves 160 of the 432 cycles of a
+turn unused. In the worst case all eight selections capture from one word,
+and the last entry is then written about 4 + 272 + 2 = 278 cycles after the
+word entered, within the 300 cycles stated in the Interface document,
+section Tracker.
+
+The trajectory buffer is three 512x64 single-port macros
+(``RM_IHPSG13_1P_512x64_c2_bm_bist``) side by side, forming 512 rows of 192
+bits. Entry e lies in row ``e / 4`` at bits ``48*(e mod 4)`` to ``48*(e mod
+4) + 47``, and macro t holds row bits ``64*t`` to ``64*t + 63``. Each turn
+fills two rows. An entry is written with bit masks in one cycle and touches
+one or two macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - e mod 4
+     - Row bits
+     - Macros
+   * - 0
+     - 0 to 47
+     - bits 0 to 47 of macro 0
+   * - 1
+     - 48 to 95
+     - bits 48 to 63 of macro 0, bits 0 to 31 of macro 1
+   * - 2
+     - 96 to 143
+     - bits 32 to 63 of macro 1, bits 0 to 15 of macro 2
+   * - 3
+     - 144 to 191
+     - bits 16 to 63 of macro 2
+
+The tracker's write has priority, and an AXI read takes the next cycle in
+which the tracker does not write. The tracker writes at most eight entries
+a turn, so a read waits for one cycle at most.
+
+Register interface and crossings
+--------------------------------
+
+Every register and memory is in the core domain. The ``axi_clk`` domain
+holds the AXI4-Lite channel logic and one open transaction. It passes the
+request (address, data, strobes and direction) to the core by toggling a
+request bit, and the core returns the answer (data and response) by
+toggling an answer bit. The payload is held stable while the toggles
+differ.
+
+``axi_clk`` is ``core_clk`` divided by two, with rising edges aligned, so
+every crossing is a timed synchronous path and no synchronizer is used. The
+tightest crossing has one ``core_clk`` period (8.525 ns) for setup, and the
+aligned edges give a zero-cycle hold check, which the matched insertion
+delays of the two trees keep within 150 ps. Sign-off lists the two clocks as
+related.
+
+Resets
+------
+
+Each domain has a reset synchronizer of two flops behind a wrapper. It
+asserts the domain's reset asynchronously and releases it at a clock edge,
+and ``test_mode`` bypasses it. Two more flops register the synchronized
+reset, so that its assertion is also synchronous and settled. This
+registered copy resets the crossing registers of its own domain (request
+toggle and payload, or answer toggle and answer) at a clock edge, and it is
+the only reset signal that reaches the other domain. This keeps an
+asynchronous reset edge from reaching a flop of the other clock as data,
+where it could start a request that was never made or return a false
+answer.
+
+The minimum lengths are given in the Interface document, section Resets.
+The crossing logic needs these cycles after the reset port falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - ``core_rst_n`` (core cycles)
+     - ``axi_rst_n`` (axi cycles)
+   * - Registered copy asserts
+     - 2
+     - 2
+   * - Crossing registers reset
+     - 1
+     - 1
+   * - Other domain samples the copy at its next edge
+     - up to 2
+     - up to 0.5
+   * - Total
+     - 5
+     - 3.5
+
+The core reset is held for 8 cycles, longer than its crossing logic needs,
+because the slot numbers that travel through the ranks are not reset.
+With the clock running and the slot counter held at zero, seven cycles fill
+them with known values, and one more covers a metastable first stage of the
+synchronizer. The data fields of the ranks may stay unknown, since every
+valid bit is reset and R7 loads zero for an invalid word. The AXI reset is
+held for 4 cycles, the 3.5 above rounded up. A reset of one domain alone
+leaves the other domain running, as described in the Interface document,
+section Resets.
+
+The resets are asynchronous inputs. Each path from a reset port to its
+synchronizer is bounded by a maximum delay of one ``core_clk`` period, and
+the reset's release is timed within the domain.
+
+Clocks
+------
+
+``core_clk`` enters on the west edge. A trunk carries it to the middle of
+the register mass above the span, and the tree branches from there to the
+slices, the band, the tracker and the register interface. The core tree's
+skew among registers is at most 150 ps, not counting the intended offset of
+the macro clock pins. Every clock net keeps the kit's fanout limit of 8.
+
+The clock pins of all ten macros are tapped from the tree about 1 ns ahead
+of the registers at the slow corner. The macros' input hold time is up to
+1.04 ns at the slow corner and 0.40 ns at the fast corner, and the registers
+that drive the macro pins sit beside them. The hold slack at a macro input
+is about the offset plus the launch delay of the driving register, less
+the hold time and the 50 ps hold uncertainty. With a launch delay of about
+0.22 ns at the slow corner:
+
+- an offset of 0.5 ns gives 0.5 + 0.22 - 1.04 - 0.05 = -0.37 ns, on some
+  300 pins,
+- an offset of 1.0 ns gives 1.0 + 0.22 - 1.04 - 0.05 = +0.13 ns.
+
+The offset is made of clock buffer delay, so it shrinks at the fast corner
+together with the hold time, and the hold report at both corners after the
+tree confirms it. Any delay cells that remain are counted in the area. The
+same offset adds 1 ns to the read path, because the read data starts 1 ns
+earlier (see Timing).
+
+The ``axi_clk`` tree serves the AXI channel logic at the west end of the
+band. Its insertion delay is matched to that of the core tree within 150 ps,
+because the crossings between the two domains are timed as synchronous
+paths.
+
+Clock gating
+------------
+
+Clock gates are instantiated through a wrapper around the kit's
+scan-enabled latch gate (``sg13g2_slgcp_1``), with its test enable on
+``scan_en``. They gate data fields only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Registers
+     - Enable
+   * - Data fields of R0 to R6 in the slices
+     - the word is valid
+   * - State copies in the band and the slice (n+3 to n+5)
+     - the word is valid
+   * - Update registers beside port B
+     - the word's write decision
+   * - Gains, settings and selections
+     - write decode of the register
+   * - Each trajectory entry
+     - capture by its selection
+   * - Divider
+     - busy
+
+Valids, write enables, memory enables, the write decisions, the slot
+numbers that the repeat compare reads, counters and state machines are
+never gated. The read registers and R7 are not gated either, because they
+must load in every cycle.
+
+Scan
+----
+
+Every flop is a scan flop. The flops are stitched into eight chains of
+about 540 flops (4,300 / 8), balanced within one flop and ordered by
+location after the first global placement. The chains run from
+``scan_in[i]`` to ``scan_out[i]`` on the west edge.
+
+In the ``shift`` mode both clock ports carry the 40 ns tester clock (25
+MHz), so a chain may cross between the two trees where hold allows. One
+load of the chains takes about 540 x 40 ns = 21.6 us. With ``test_mode``
+high, the reset synchronizers are bypassed, every macro's enables are held
+low, the BIST ports are tied off and every ``*_DLY`` pin is tied high.
+
+Floorplan
+---------
+
+The die is a rectangle of 1.6:1 with its long edge south, facing the front
+end. The core is sized so that cells and macros fill 46% of it at the
+floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Size
+     - Area (mm2)
+   * - 512x32 two-port macro
+     - 685.49 x 219.77 um
+     - 0.1507
+   * - Seven background macros
+     -
+     - 1.0546
+   * - 512x64 single-port macro
+     - 784.48 x 191.34 um
+     - 0.1501
+   * - Three trajectory macros
+     -
+     - 0.4503
+   * - Standard cells (estimate)
+     -
+     - 0.53
+   * - Total
+     -
+     - 2.035
+
+The core area is 2.035 / 0.46 = 4.424 mm2. At 1.6:1 its height is the
+square root of 4.424 / 1.6, that is 1.663 mm, and its width 2.660 mm. The
+core is therefore about 2.66 x 1.66 mm, which gives a utilization of 2.035 /
+4.416 = 46.1%. The margin between die and core is 1.6 times wider on the
+west and east edges than on the south and north edges, so that die and core
+keep the same ratio. The die size itself is set when the RTL is frozen, from
+the cell area of the scan-inserted netlist.
+
+The macros have their pins as 0.26 um Metal2 squares along one long edge,
+which is the south edge in R0. Every macro keeps its pin edge horizontal
+and faces logic. The corner macros are placed MX, with their pins north,
+and the others R0, with their pins south. Macro halos are 40 um, channels
+that face macro pins are at least 100 um wide, and soft blockages keep
+logic out of the mouths of the channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Contents
+   * - South-west and south-east corners
+     - Background macros 0 and 4, pins facing north
+   * - Center, from the span up to the first row, about 900 x 600 um
+     - The three bucket slices in pin order from west to east, with the
+       input and output registers at their own pins
+   * - Band above the corners
+     - Update lanes and read registers beside each macro's pins. Tracker,
+       slot counter, turn and recording control and the register interface
+       at its west end
+   * - First row
+     - Background macros 1, 2 and 3, pins facing south onto the band
+   * - Second row
+     - Background macros 6 and 5 and one trajectory macro, pins facing
+       south into a channel. The buses reach the band through the gaps of
+       the first row
+   * - North row
+     - Two trajectory macros, pins facing south into a channel that runs to
+       the west corridor
+   * - West corridor
+     - Buses of the trajectory macros and of background macro 6 down to
+       the band
+
+The heights of the rows add up as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - From south to north
+     - Height (um)
+   * - Center region and band (corner macros 219.77, band 380)
+     - 600
+   * - First row
+     - 219.77
+   * - Channel to the second row's pins
+     - about 200
+   * - Second row
+     - 219.77
+   * - Channel to the north row's pins
+     - about 229
+   * - North row
+     - 191.34
+   * - Core height
+     - 1,660
+
+The widths of the rows leave room for the gaps and the corridor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - Row
+     - West to east
+     - Used (um)
+     - Spare (um)
+   * - South
+     - macro 0, band column, slices (900), band column, macro 4
+     - 2,271
+     - 389
+   * - First
+     - corridor, macro 1, gap, macro 2, gap, macro 3
+     - 2,056
+     - 604
+   * - Second
+     - corridor, macro 6, trajectory macro, macro 5
+     - 2,155
+     - 505
+   * - North
+     - corridor, two trajectory macros
+     - 1,569
+     - 1,091
+
+A corridor of about 200 um and two gaps of about 200 um fill the spare width
+of the first row. Each gap keeps about 120 um of placeable width between the
+halos.
+
+Region heights follow from their contents at a placement density of about
+60%. The slices hold about 0.26 mm2 of cells in 900 x 600 um, a density of
+48%. Near the update lanes and the turn logic the placement density stays
+at or below 70%, to leave room for the late changes.
+
+South pin span
+~~~~~~~~~~~~~~
+
+All 338 button and residual pins (192 + 1 + 144 + 1) lie in a span of 900
+um centered on the south edge. From west to east the span holds
+``fe_valid``, then for each bucket its four button buses and its three
+residual buses, then ``fe_residual_valid``. At a mean pitch of 2.66 um the
+pins cover 337 x 2.66 = 896 um. The pins sit on the Metal2 tracks (0.42 um),
+so two neighbours are 6 or 7 tracks (2.52 or 2.94 um) apart. The order and
+positions are listed in the Integration notes, section South pin span.
+
+Power grid
+----------
+
+Standard cells are fed by Metal1 rails along the rows and by vertical
+TopMetal1 straps, with a VDD and a VSS strap in each 100 um of width to
+start with. The rails reach the straps through via stacks. Across each macro,
+horizontal Metal5 straps cross the macro's vertical Metal4 supply pins (VDD,
+VDDARRAY and VSS) and connect up to the TopMetal1 straps. The block draws no
+TopMetal2, which belongs to the chip.
+
+The chip feeds the TopMetal1 straps from its own TopMetal2, so sign-off
+takes its power sources at the crossings of the two, at the pitch given in
+the Integration notes, section Power. The static drop is at most 3% of the
+supply on each rail, measured from those crossings. The strap pitch is
+tightened if the drop exceeds that.
+
+Timing
+------
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the port registers, so the
+insertion delay of the tree neither adds to nor takes from them. The time
+left inside the block is the period less the outside delay and the setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 14 16 34
+
+   * - Ports
+     - Clock
+     - Outside delay (ns)
+     - Left inside (ns)
+     - Path inside the block
+   * - ``fe_button``, ``fe_valid``
+     - ``core_clk``
+     - 3.0 in
+     - 8.525 - 3.0 - 0.26 = 5.265
+     - pin to R0 at the pin, and ``fe_valid`` to the clock gates of R0
+   * - ``fe_residual``, ``fe_residual_valid``
+     - ``core_clk``
+     - 3.4 out
+     - 8.525 - 3.4 - 0.26 = 4.865
+     - R7 at the pin to the pin
+   * - ``tim_turn``, ``tim_trigger``
+     - ``core_clk``
+     - 4.3 in
+     - 8.525 - 4.3 - 0.26 = 3.965
+     - west pin to the slot counter and the recording control at the west
+       end of the band
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 7.7 in and out
+     - 17.05 - 7.7 - 0.51 = 8.84
+     - west pins to and from the channel logic
+   * - scan ports, and every port in ``shift``
+     - shift clock
+     - 10 (a quarter of 40)
+     - 40 - 10 - 0.26 = 29.74
+     - pins to and from the chain ends
+
+The minimum delays are zero, so every input path must also cover the hold
+time of its register and the 50 ps hold uncertainty. The core skew of 150
+ps keeps the registers on port paths close to their mean clock arrival,
+within the bound that sign-off checks.
+
+Rank timing
+~~~~~~~~~~~
+
+A rank of scan flops costs about 0.45 ns clock-to-output and 0.3 ns setup
+at the slow corner. With 0.26 ns of uncertainty, 150 ps of skew and 5%
+derate on the logic, about 7.0 ns of the 8.525 ns period is left for logic
+and wire. The delays below are estimates from the kit's slow-corner Liberty
+and are confirmed by placed timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Stage
+     - Longest logic
+     - Estimate (ns)
+   * - R0 to R1
+     - Wire from the span up to 600 um, Booth selection of a 16 x 12
+       product and four levels of carry-save reduction
+     - 3.5
+   * - R1 to R2
+     - 28-bit carry-propagate add, rounding and saturation
+     - 3.0
+   * - R2 to R3
+     - 17-bit add
+     - 1.5
+   * - R3 to R4
+     - 18-bit add or subtract
+     - 1.5
+   * - R4 to R5
+     - 25-bit subtract
+     - 2.0
+   * - R5 to R6
+     - Wire from the slice to the band, shift by k (three mux levels) and
+       24-bit add, or the residual's 19-bit add and saturation
+     - 4.0
+   * - R6 to R7
+     - Wire from the slice to the span
+     - 1.0
+
+The slot counter drives the port A address at edge n, and the macro samples
+it about 1 ns before edge n+1. The address therefore has 8.525 - 1.0 - 0.26
+= 7.27 ns, less the macro's setup, to reach seven macros across the die.
+
+The read data leaves the macro 6.6 ns after its clock at the slow corner,
+that is 5.6 ns after edge n+1, and is captured at the pins at edge n+2. The
+capture leaves 8.525 - 5.6 - 0.26 - 0.3 = 2.37 ns, less the derate on the
+macro's delay (0.33 ns) and a few tens of picoseconds of wire, so about 2 ns.
+Without the early tap the margin would be about 1 ns. From the read
+registers the state has two full cycles, through the band register at n+3,
+to reach the slice at n+4.
+
+The write to port B starts from registers beside the pins at edge n+6, and
+the macro samples it about 1 ns before edge n+7, which leaves about 6.5 ns
+of setup margin on a short path.
+
+Size
+----
+
+At ``GAIN_WIDTH`` 12 the design is estimated at these counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Cells
+     - Estimate
+   * - Flops
+     - about 4,300
+   * - Multipliers
+     - about 11,000
+   * - Other logic
+     - about 11,000
+   * - Buffers, clock and tie cells
+     - about 4,000
+   * - Total
+     - about 30,300, against 31,000 planned
+
+The multipliers scale roughly with ``GAIN_WIDTH``, by about 900 cells a
+bit. The first synthesis counts the cells, and ``GAIN_WIDTH`` is then set
+within 10 to 14 to come nearest the planned size. The register map does not
+depend on it.
+
+Late changes
+------------
+
+Two functional changes are planned after the netlist is frozen. Each is a
+script on the routed database, adds at most 200 cells and moves at most 1%
+of the placed instances. The clock tree, the macros and the pins stay as
+they are, and new flops join existing clock leaves and scan chains.
+
+Rounding changes the update of each lane from truncation to rounding to
+nearest, by a carry into bit 0 of the update adder from ``d[k-1]``. This is
+about seven cells in each of the nine lanes. Each lane's update is a kept
+hierarchical instance, so the change script finds the nine adders by name.
+
+Turn slip adds a sticky flag at ``STATUS`` bit 9, which reads zero in the
+base revision. It is set when a turn marker arrives other than 432 cycles
+after the previous one, and it is cleared by writing 1. It takes about 40
+gates and three flops beside the slot counter. The clock leaves near the
+update lanes and the turn logic keep room for three more sinks under the
+fanout limit of 8.
