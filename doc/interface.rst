@@ -129,7 +129,7 @@ Gain correction
 
 Each of the twelve buttons has a gain register of 16 bits, unsigned Q1.15,
 in which 0x8000 is unity. The multiplier uses its upper ``GAIN_WIDTH`` bits
-(``g = gain[15:16-GAIN_WIDTH]``, 12 in this revision). With the amplitude a,
+(``g = gain[15:16-GAIN_WIDTH]``, 14 in this revision). With the amplitude a,
 the corrected amplitude is
 
 ``c = min(65535, (a * g + 2^(GAIN_WIDTH-2)) >> (GAIN_WIDTH-1))``

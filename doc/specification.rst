@@ -682,6 +682,37 @@ bit. The first synthesis counts the cells, and ``GAIN_WIDTH`` is then set
 within 10 to 14 to come nearest the planned size. The register map does not
 depend on it.
 
+The first synthesis of the full design (slow corner, registers kept, before
+placement) gave these counts, tie cells not included. The tie cells that
+placement adds for the SRAMs' constant pins (about 2,230) belong to the
+planned 4,000 buffers, clock and tie cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``GAIN_WIDTH``
+     - Cells
+     - Registers
+   * - 10
+     - 25,334
+     - 4,695
+   * - 11
+     - 26,436
+     - 4,707
+   * - 12
+     - 27,627
+     - 4,707
+   * - 13
+     - 28,061
+     - 4,719
+   * - 14
+     - 28,735
+     - 4,719
+
+Every width is below the planned size, so ``GAIN_WIDTH`` is 14, the nearest.
+The multipliers grow by about 700 cells a bit, less than estimated.
+
 Late changes
 ------------
 
