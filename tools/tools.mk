@@ -1,0 +1,28 @@
+# Tool commands
+
+# Threads and cores
+# Every run is pinned to its own cores with a fixed thread count, so that
+# results repeat exactly.
+THREADS ?= 4
+CPUS ?= 8-11
+PIN := taskset -c $(CPUS)
+
+# Synthesis
+SYNTH_TOOL := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH = $(PIN) $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# Place and route
+PNR_TOOL := laypnr
+PNR = $(PIN) $(PNR_TOOL) -exit
+
+# Pictures and other open-tool steps
+VIEW_TOOL := openroad
+VIEW = QT_QPA_PLATFORM=offscreen $(PIN) $(VIEW_TOOL) -no_splash -exit
+
+# Simulation and equivalence
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# Versions recorded in the stage hashes
+TOOL_VERSIONS := $(shell { $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; } 2>&1 | tr '\n' ' ')
