@@ -1,0 +1,237 @@
+# Floorplan
+
+source [file dirname [info script]]/setup.tcl
+
+# Read the netlist
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_verilog $::env(NETLIST)
+link_design $design_top
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Remove the buffers of synthesis
+# Placement builds its own buffer trees, once it knows where the loads are.
+set before [llength [$block getInsts]]
+remove_buffers
+puts "Removed [expr {$before - [llength [$block getInsts]]}] buffers of synthesis"
+
+# Measure cells and macros
+# Flops count at the area of their scan twins, which replace them next.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    continue
+  }
+  set name [$master getName]
+  if {[dict exists $scan_twins $name]} {
+    set master [$db findMaster [dict get $scan_twins $name]]
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+puts [format "Cells %.0f um2 with scan flops, macros %.0f um2" $cell_area $macro_area]
+
+# Size the core
+# Heights are whole rows and widths whole sites.
+set site {}
+foreach lib [$db getLibs] {
+  if {[$lib findSite CoreSite] ne "NULL"} {
+    set site [$lib findSite CoreSite]
+  }
+}
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set core_area [expr {($cell_area + $macro_area) / $floorplan_utilization}]
+set rows [expr {round(sqrt($core_area / $floorplan_aspect) / $row_height)}]
+set sites [expr {round($floorplan_aspect * $rows * $row_height / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+initialize_floorplan -site CoreSite -rows $rows -sites $sites \
+  -core_space [list $core_margin_y $core_margin_y $core_margin_x $core_margin_x]
+puts [format "Core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Make the routing tracks
+# Vertical tracks follow the site width and horizontal ones a ninth of the row.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+
+# Find a macro by its instance name
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] macros match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+# Place a macro with its lower-left corner at x y of the core
+proc place_in_core {inst x y orientation} {
+  set site_x [expr {floor($x / $::site_width) * $::site_width}]
+  set row_y [expr {floor($y / $::row_height) * $::row_height}]
+  place_macro -macro_name [$inst getName] -orientation $orientation -exact \
+    -location [list [expr {$::core_margin_x + $site_x}] [expr {$::core_margin_y + $row_y}]]
+  $inst setPlacementStatus FIRM
+  set halo [expr {round($::macro_halo * $::dbu)}]
+  odb::dbBox_create $inst $halo $halo $halo $halo
+  set box [$inst getBBox]
+  puts [format "Placed %s %s at %.2f %.2f" [$inst getName] $orientation \
+    [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]]
+}
+
+set background {}
+for {set m 0} {$m < 7} {incr m} {
+  lappend background [find_macro [format $background_macro_pattern $m]]
+}
+set trajectory {}
+for {set t 0} {$t < 3} {incr t} {
+  lappend trajectory [find_macro [format $trajectory_macro_pattern $t]]
+}
+set background_width [expr {[[[lindex $background 0] getMaster] getWidth] / double($dbu)}]
+set background_height [expr {[[[lindex $background 0] getMaster] getHeight] / double($dbu)}]
+set trajectory_width [expr {[[[lindex $trajectory 0] getMaster] getWidth] / double($dbu)}]
+set trajectory_height [expr {[[[lindex $trajectory 0] getMaster] getHeight] / double($dbu)}]
+set east [expr {$core_width - $background_width}]
+
+# Place the corner macros, pins north onto the band
+place_in_core [lindex $background 0] 0 0 MX
+place_in_core [lindex $background 4] $east 0 MX
+
+# Place the first row, pins south onto the band
+place_in_core [lindex $background 1] $corridor_width $first_row_y R0
+place_in_core [lindex $background 3] $east $first_row_y R0
+set middle [expr {($corridor_width + $background_width + $east) / 2 - $background_width / 2}]
+place_in_core [lindex $background 2] $middle $first_row_y R0
+
+# Place the second row, pins south into its channel
+set second_row_y [expr {$first_row_y + $background_height + $second_row_channel}]
+place_in_core [lindex $background 6] $corridor_width $second_row_y R0
+place_in_core [lindex $background 5] $east $second_row_y R0
+set middle [expr {($corridor_width + $background_width + $east) / 2 - $trajectory_width / 2}]
+place_in_core [lindex $trajectory 0] $middle $second_row_y R0
+
+# Place the north row, pins south into the channel to the west corridor
+set north_row_y [expr {$core_height - $trajectory_height}]
+place_in_core [lindex $trajectory 1] $corridor_width $north_row_y R0
+place_in_core [lindex $trajectory 2] [expr {$corridor_width + $trajectory_width + $north_row_gap}] $north_row_y R0
+
+# Cut the rows around the macros and their halos
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Box of a macro with its halo, in um
+proc halo_box {inst} {
+  set box [$inst getBBox]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] sign {-1 -1 1 1} {
+    expr {$value / double($::dbu) + $sign * $::macro_halo}
+  }
+}
+
+# Keep logic out of the channel mouths
+# These are the gaps of the first and second rows and the west corridor
+# beside them, through which the buses of the upper rows reach the band.
+proc soft_blockage {x1 y1 x2 y2} {
+  set blockage [odb::dbBlockage_create $::block \
+    [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}] \
+    [expr {round($x2 * $::dbu)}] [expr {round($y2 * $::dbu)}]]
+  $blockage setSoft
+  puts [format "Soft blockage %.1f %.1f %.1f %.1f" $x1 $y1 $x2 $y2]
+}
+foreach {west_macro east_macro} [list \
+    [lindex $background 1] [lindex $background 2] \
+    [lindex $background 2] [lindex $background 3] \
+    [lindex $background 6] [lindex $trajectory 0] \
+    [lindex $trajectory 0] [lindex $background 5]] {
+  lassign [halo_box $west_macro] - y1 x1 y2
+  lassign [halo_box $east_macro] x2
+  soft_blockage $x1 [expr {$y1 + $macro_halo}] $x2 [expr {$y2 - $macro_halo}]
+}
+lassign [halo_box [lindex $background 1]] x2 y1
+lassign [halo_box [lindex $background 6]] - - - y2
+soft_blockage $core_margin_x [expr {$y1 + $macro_halo}] $x2 [expr {$y2 - $macro_halo}]
+
+# Place a list of pins along an edge
+# South pins go west to east from x, west pins south to north from y. Each
+# pin lands on the nearest track of its layer.
+proc place_pin_row {pins edge start pitch layer} {
+  set position $start
+  foreach pin $pins {
+    if {$edge eq "south"} {
+      set x [expr {round($position / $::track_pitch_x) * $::track_pitch_x}]
+      place_pin -pin_name $pin -layer $layer -location [list $x 0] -force_to_die_boundary
+    } else {
+      set y [expr {round($position / $::track_pitch_y) * $::track_pitch_y}]
+      place_pin -pin_name $pin -layer $layer -location [list 0 $y] -force_to_die_boundary
+    }
+    set position [expr {$position + $pitch}]
+  }
+  return $position
+}
+
+# Name the bits of a bus from low to high
+proc bus_bits {name first last} {
+  set bits {}
+  for {set i $first} {$i <= $last} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+
+# Order the south span
+# Each bucket brings its four button buses and then its three residual buses.
+set south_pins [list fe_valid]
+for {set bucket 0} {$bucket < 3} {incr bucket} {
+  lappend south_pins {*}[bus_bits fe_button [expr {64 * $bucket}] [expr {64 * $bucket + 63}]]
+  lappend south_pins {*}[bus_bits fe_residual [expr {48 * $bucket}] [expr {48 * $bucket + 47}]]
+}
+lappend south_pins fe_residual_valid
+set south_pitch [expr {$south_span / double([llength $south_pins])}]
+set south_start [expr {$die_width / 2 - $south_pitch * ([llength $south_pins] - 1) / 2}]
+place_pin_row $south_pins south $south_start $south_pitch $south_pin_layer
+puts [format "Placed %d south pins at %.3f um from %.2f um" [llength $south_pins] $south_pitch $south_start]
+
+# Order the west edge by group, south to north
+set west_groups [list \
+  {core_clk axi_clk core_rst_n axi_rst_n} \
+  {tim_turn tim_trigger} \
+  [concat [bus_bits s_axi_awaddr 0 15] s_axi_awvalid s_axi_awready \
+     [bus_bits s_axi_wdata 0 31] [bus_bits s_axi_wstrb 0 3] s_axi_wvalid s_axi_wready \
+     [bus_bits s_axi_bresp 0 1] s_axi_bvalid s_axi_bready \
+     [bus_bits s_axi_araddr 0 15] s_axi_arvalid s_axi_arready \
+     [bus_bits s_axi_rdata 0 31] [bus_bits s_axi_rresp 0 1] s_axi_rvalid s_axi_rready] \
+  [concat test_mode scan_en [bus_bits scan_in 0 7] [bus_bits scan_out 0 7]]]
+set position [expr {$core_margin_y + $west_pins_from_y}]
+foreach group $west_groups {
+  set position [expr {[place_pin_row $group west $position $west_pin_pitch $west_pin_layer] + $west_group_gap}]
+}
+
+# Check that every port has a place
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] ni {PLACED FIXED LOCKED FIRM COVER}} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "Ports without a place: $unplaced"
+}
+
+report_design_area
+save_stage 2_floorplan

@@ -1,0 +1,4 @@
+# Design settings
+
+set design_top itt
+set signal_layers Metal1-Metal5

@@ -1,0 +1,15 @@
+# Scan settings
+
+set scan_chain_count 8
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+# Chain order
+# Serpentine strips of eight rows. A chain never ends on the first stage of a
+# reset synchronizer.
+set scan_strip_height 30.24
+set scan_end_excluded {*_rst*.stage1*}

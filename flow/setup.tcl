@@ -1,0 +1,80 @@
+# Views and common settings
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set build $::env(BUILD_DIR)
+foreach settings [lsort [glob [file dirname [info script]]/settings/*.tcl]] {
+  source $settings
+}
+set_thread_count $::env(THREADS)
+
+# Find a view
+# The flow platform's copy comes first, as in sign-off, and the kit's
+# otherwise.
+proc find_view {kind name} {
+  foreach folder [list $::platform/$kind $::kit/sg13g2_stdcell/$kind $::kit/sg13g2_sram/$kind] {
+    if {[file exists $folder/$name]} {
+      return $folder/$name
+    }
+  }
+  error "No view $name"
+}
+
+set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set tech_lef [find_view lef sg13g2_tech.lef]
+set cell_lef [find_view lef sg13g2_stdcell.lef]
+set macro_lefs [lmap master $macro_masters { find_view lef $master.lef }]
+set slow_libs [list [find_view lib sg13g2_stdcell_slow_1p08V_125C.lib]]
+foreach master $macro_masters {
+  lappend slow_libs [find_view lib ${master}_slow_1p08V_125C.lib]
+}
+set fast_libs [list [find_view lib sg13g2_stdcell_fast_1p32V_m40C.lib]]
+foreach master $macro_masters {
+  lappend fast_libs [find_view lib ${master}_fast_1p32V_m55C.lib]
+}
+
+# Read the slow corner, and the fast one where a stage asks for it
+if {![info exists corners]} {
+  set corners slow
+}
+if {$corners eq "slow"} {
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
+} else {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Open the previous stage
+proc open_stage {name} {
+  read_db $::build/$name.odb
+}
+
+# Save this stage
+proc save_stage {name} {
+  write_db $::build/$name.odb
+  write_def $::build/$name.def
+  puts "Saved $name"
+}
+
+# Read the constraints of one mode with wire values
+proc read_mode {mode} {
+  read_sdc $::env(SDC_[string toupper $mode])
+  source $::platform/setRC.tcl
+  set_routing_layers -signal $::signal_layers
+}
+
+# Keep room beside the cells that the late changes touch
+proc pad_late_change_cells {} {
+  set cells {}
+  foreach pattern $::density_watch {
+    lappend cells {*}[get_cells $pattern]
+  }
+  set_placement_padding -instances $cells -left $::late_change_padding -right $::late_change_padding
+  puts "Padded [llength $cells] cells of the update lanes and the turn logic"
+}

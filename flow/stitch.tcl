@@ -1,0 +1,135 @@
+# Scan chain stitch
+
+source [file dirname [info script]]/setup.tcl
+open_stage 4_pdn
+read_mode func
+
+# Place roughly to learn where the flops are
+global_placement -density $place_density
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Collect the scan flops with their centres
+set scan_masters [dict values $scan_twins]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $scan_masters} {
+    set box [$inst getBBox]
+    lappend flops [list $inst \
+      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+}
+
+# Order the flops along a serpentine
+# Strips run west to east and east to west in turn, so that each link of a
+# chain is short.
+set ordered {}
+foreach flop $flops {
+  lassign $flop inst x y
+  set strip [expr {int($y / $scan_strip_height)}]
+  set key [expr {$strip % 2 ? -$x : $x}]
+  lappend ordered [list $strip $key $inst]
+}
+set ordered [lmap entry [lsort -index 0 -integer [lsort -index 1 -real $ordered]] { lindex $entry 2 }]
+
+# Net on a flop's output, made if the flop drives nothing
+proc output_net {inst} {
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "scan_[$inst getId]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Remove cells that are left driving nothing
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    puts "Removed [[$inst getMaster] getName] [$inst getName], which drove nothing"
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_unloaded $input
+    }
+  }
+}
+
+# Cut the order into balanced chains and stitch each
+# A chain whose last flop is a synchronizer's first stage ends on the flop
+# before it instead.
+set count [llength $ordered]
+set chains {}
+set first 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set length [expr {$count / $scan_chain_count + ($chain < $count % $scan_chain_count ? 1 : 0)}]
+  set members [lrange $ordered $first [expr {$first + $length - 1}]]
+  set first [expr {$first + $length}]
+  set last [expr {[llength $members] - 1}]
+  while {[string match $scan_end_excluded [[lindex $members $last] getName]]} {
+    incr last -1
+  }
+  set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+  lappend chains $members
+
+  set scan_input [$block findBTerm "scan_in\[$chain\]"]
+  set net [$scan_input getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_$chain"]
+    $scan_input connect $net
+  }
+  foreach inst $members {
+    [$inst findITerm SCD] connect $net
+    set net [output_net $inst]
+  }
+
+  set scan_output [$block findBTerm "scan_out\[$chain\]"]
+  set old [$scan_output getNet]
+  $scan_output disconnect
+  $scan_output connect $net
+  if {$old ne "NULL"} {
+    remove_unloaded $old
+  }
+  puts "Chain $chain: [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
+}
+
+# Write the chains for the shift simulation
+set file [open $build/scan_chains.txt w]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  puts $file "chain $chain scan_in\[$chain\] scan_out\[$chain\]"
+  foreach inst [lindex $chains $chain] {
+    puts $file "  [$inst getName]"
+  }
+}
+close $file
+
+# Check that every scan input is joined
+set open 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $scan_masters && [[$inst findITerm SCD] getNet] eq "NULL"} {
+    incr open
+  }
+}
+if {$open > 0} {
+  error "$open scan inputs are not joined"
+}
+
+save_stage 5_stitch
