@@ -1,0 +1,47 @@
+# Equivalence checker commands
+
+EQUIV_REF_TOOL := $(SYNTH_TOOL)
+EQUIV_BUDGET_S ?= 1800
+EQUIV_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# Prove a stitched netlist equal to the RTL: $(call equiv,NETLIST,FOLDER)
+# The checker refuses a path through a link and inputs in its working
+# folder, so it runs in the real folder with its inputs one folder below.
+# Scan is compared in functional mode: scan_en and test_mode are held low
+# and scan_out is taken off both designs, since the RTL ties it low.
+define equiv
+@set -e; folder=$$(mkdir -p $(2) && realpath $(2)); rm -rf $$folder/in; mkdir -p $$folder/in; \
+echo "Writing the reference of the RTL"; \
+$(PIN) $(EQUIV_REF_TOOL) ref --top itt $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+  --ignore-assertions --threads $(THREADS) -o $$folder/in/ref.v --findings $$folder/in/findings.txt $(RTL) \
+  > $$folder/ref.log 2>&1 || { tail -20 $$folder/ref.log; exit 1; }; \
+echo "Taking scan_out off a copy of $(1)"; \
+sed -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/' -e 's/^\( *scan_in\),$$/\1);/' \
+  -e '/^ *scan_out);$$/d' $(1) > $$folder/in/netlist.v; \
+grep -q '^ wire \[7:0\] scan_out;' $$folder/in/netlist.v || { echo "scan_out not found in $(1)"; exit 1; }; \
+{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: itt"; \
+  echo "verilog_design2_top: itt"; \
+  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: [core_clk, axi_clk]"; \
+  echo "constants: {scan_en: 0, test_mode: 0}"; \
+  echo "control_rule: off"; \
+  echo "threads: $(THREADS)"; \
+  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+  echo "report_json: report.json"; } > $$folder/job.yaml; \
+echo "Proving $(1) equal to the RTL (at most $(EQUIV_BUDGET_S) s)"; \
+cd $$folder; status=0; $(PIN) $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 || status=$$?; \
+tail -5 equiv.log; \
+if [ $$status -eq 0 ]; then echo "PASS  equivalence: $(1) equals the RTL"; \
+else echo "FAIL  equivalence: exit $$status, see $$folder/equiv.log"; exit 1; fi
+endef
+
+comma := ,
+space := $(subst ,, )
