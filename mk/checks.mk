@@ -1,0 +1,99 @@
+# Own checks
+
+CHECKS_BUILD := build/checks
+FINAL_DEF ?= $(BUILD)/12_final.def
+FINAL_GDS ?= $(BUILD)/12_final.gds
+FINAL_NETLIST ?= $(BUILD)/12_final.v
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+PYTHON_EXE ?= python3
+OWN_CHECKS := check-floorplan-final check-scan-shift check-reset-unknown check-clock-tree check-topmetal2
+BAD_INPUTS := check-floorplan-bad check-placed-bad check-scan-shift-bad check-reset-unknown-bad \
+  check-clock-tree-bad check-topmetal2-bad
+
+# The final netlist once it is built, else the placed one
+latest_netlist = $$(test -f $(FINAL_NETLIST) && echo $(FINAL_NETLIST) || echo $(PLACED_NETLIST))
+
+.PHONY: own-checks bad-inputs $(OWN_CHECKS) $(BAD_INPUTS)
+
+own-checks: $(OWN_CHECKS)
+bad-inputs: $(BAD_INPUTS)
+
+# Floorplan and scan targets on the final layout
+check-floorplan-final:
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan $(FLOORPLAN_DEF) --settings $(FLOW_SETTINGS)
+
+# Shift a pattern through every scan chain
+check-scan-shift:
+	@netlist=$(latest_netlist); \
+	$(PIN) python3 scripts/scan_shift.py --netlist $$netlist --chains $(SCAN_CHAINS) \
+	  --out $(CHECKS_BUILD)/scan_shift --threads $(THREADS)
+
+# Show the shift failing on a chain that is cut
+check-scan-shift-bad:
+	@mkdir -p $(CHECKS_BUILD)/scan_shift_bad
+	@echo "Cutting one chain in a copy of $(PLACED_NETLIST), which must fail"
+	@sed -f tests/cases/scan_shift_bad.sed $(PLACED_NETLIST) > $(CHECKS_BUILD)/scan_shift_bad/netlist.v
+	@! cmp -s $(PLACED_NETLIST) $(CHECKS_BUILD)/scan_shift_bad/netlist.v || { echo "the cut found no scan input"; exit 1; }
+	@status=0; $(PIN) python3 scripts/scan_shift.py --netlist $(CHECKS_BUILD)/scan_shift_bad/netlist.v \
+	  --chains $(SCAN_CHAINS) --out $(CHECKS_BUILD)/scan_shift_bad --threads $(THREADS) \
+	  > $(CHECKS_BUILD)/scan_shift_bad.log 2>&1 || status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(CHECKS_BUILD)/scan_shift_bad.log; test $$status -eq 1
+	@grep -q '^FAIL  chain' $(CHECKS_BUILD)/scan_shift_bad.log || { echo "the cut chain passed"; exit 1; }
+	@echo "The cut chain failed as expected"
+
+# Control outputs known after reset, on the RTL and on the latest netlist
+check-reset-unknown:
+	@mkdir -p $(CHECKS_BUILD)/reset_unknown
+	@echo "Simulating the RTL from an unknown state"
+	@$(call four_state_sim,$(RTL) scripts/reset/reset_unknown_tb.sv,reset_unknown_tb,$(CHECKS_BUILD)/reset_unknown/rtl.log) \
+	  || { tail -12 $(CHECKS_BUILD)/reset_unknown/rtl.log; echo "FAIL  reset_unknown: RTL"; exit 1; }
+	@tail -2 $(CHECKS_BUILD)/reset_unknown/rtl.log
+	@netlist=$(latest_netlist); echo "Simulating $$netlist from an unknown state"; \
+	$(call four_state_sim,$$netlist scripts/reset/reset_unknown_tb.sv,reset_unknown_tb,$(CHECKS_BUILD)/reset_unknown/netlist.log) \
+	  || { tail -12 $(CHECKS_BUILD)/reset_unknown/netlist.log; echo "FAIL  reset_unknown: $$netlist"; exit 1; }
+	@tail -2 $(CHECKS_BUILD)/reset_unknown/netlist.log
+	@echo "PASS  reset_unknown: no control output is unknown after reset"
+
+# Show the simulation failing on a bus state machine without its reset
+check-reset-unknown-bad:
+	@rm -rf $(CHECKS_BUILD)/reset_unknown_bad; mkdir -p $(CHECKS_BUILD)/reset_unknown_bad/rtl
+	@echo "Dropping the bus state reset in a copy of the RTL, which must fail"
+	@cp $(RTL) $(CHECKS_BUILD)/reset_unknown_bad/rtl/
+	@sed -f tests/cases/reset_unknown_bad.sed rtl/itt_axi_slave.sv > $(CHECKS_BUILD)/reset_unknown_bad/rtl/itt_axi_slave.sv
+	@! cmp -s rtl/itt_axi_slave.sv $(CHECKS_BUILD)/reset_unknown_bad/rtl/itt_axi_slave.sv || { echo "the edit found no reset"; exit 1; }
+	@status=0; $(call four_state_sim,$(addprefix $(CHECKS_BUILD)/reset_unknown_bad/,$(RTL)) scripts/reset/reset_unknown_tb.sv,reset_unknown_tb,$(CHECKS_BUILD)/reset_unknown_bad.log) \
+	  || status=$$?; grep -E 'awready|CONTROL' $(CHECKS_BUILD)/reset_unknown_bad.log | head -4; test $$status -ne 0
+	@grep -q '^CONTROL FAIL' $(CHECKS_BUILD)/reset_unknown_bad.log || { echo "the missing reset passed"; exit 1; }
+	@echo "The missing reset failed as expected"
+
+# Insertion delay, skew and the SRAM offset of both trees at each corner
+check-clock-tree:
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; for corner in slow fast; do \
+	  LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=$(SDC_FUNC) CORNER=$$corner \
+	    $(VIEW) -threads $(THREADS) scripts/clock_tree.tcl > $(CHECKS_BUILD)/clock_tree_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|  )' $(CHECKS_BUILD)/clock_tree_$$corner.log || tail -5 $(CHECKS_BUILD)/clock_tree_$$corner.log; \
+	done; exit $$status
+
+# Show the figures failing on a small layout with an unbalanced tree and no SRAM tap
+check-clock-tree-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	@echo "Measuring a bad clock tree, which must fail"
+	@status=0; LAYOUT_DEF=tests/cases/clock_tree_bad.def LAYOUT_SDC=tests/cases/clock_tree_bad.sdc CORNER=slow \
+	  $(VIEW) -threads $(THREADS) scripts/clock_tree.tcl > $(CHECKS_BUILD)/clock_tree_bad.log 2>&1 || status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(CHECKS_BUILD)/clock_tree_bad.log; test $$status -eq 1
+	@for check in core_clk_skew insertion_match sram_offset; do \
+	  grep -q "^FAIL  $$check" $(CHECKS_BUILD)/clock_tree_bad.log || { echo "the bad tree passed $$check"; exit 1; }; \
+	done
+	@echo "The bad clock tree failed as expected"
+
+# No TopMetal2 in the block's GDS
+check-topmetal2:
+	$(PYTHON_EXE) scripts/no_topmetal2.py $(FINAL_GDS)
+
+# Show the layer check failing on a layout with a TopMetal2 strap
+check-topmetal2-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(PYTHON_EXE) tests/cases/topmetal2_bad.py $(CHECKS_BUILD)/topmetal2_bad.gds
+	@status=0; $(PYTHON_EXE) scripts/no_topmetal2.py $(CHECKS_BUILD)/topmetal2_bad.gds || status=$$?; test $$status -eq 1
+	@echo "The TopMetal2 strap failed as expected"

@@ -1,0 +1,70 @@
+# Continuous integration
+
+# Flow outputs through global placement
+FLOORPLAN_DEF ?= build/itt/2_floorplan.def
+PLACED_DEF ?= build/itt/6_place.def
+PLACED_NETLIST ?= build/itt/6_place.v
+FLOW_SETTINGS ?= $(wildcard flow/settings/*.tcl) flow/setup.tcl
+CI_BUILD := build/ci
+
+.PHONY: ci ci-function ci-flow ci-placed ci-equivalence ci-early ci-floorplan check-placed-bad check-floorplan-bad
+
+ci: ci-function ci-placed ci-equivalence ci-early ci-floorplan check-placed-bad check-floorplan-bad
+	@echo "CI checks passed"
+
+# Check the lock, the design's description, the testbench and its mutants on the RTL
+ci-function:
+	signoff run signoff/itt.toml --only lock,design,bench,mutants --out build/signoff-ci-function
+
+# Run the flow through global placement
+ci-flow: place
+
+# Check constraints, macros and supplies of the placed design in both modes
+ci-placed: ci-flow
+	@mkdir -p $(CI_BUILD)
+	@for mode in func shift; do \
+	  echo "Checking the placed design in mode $$mode"; \
+	  status=0; PLACED_DEF=$(PLACED_DEF) PLACED_SDC=constraints/itt_$$mode.sdc \
+	    $(VIEW) -threads $(THREADS) scripts/check_placed.tcl > $(CI_BUILD)/placed_$$mode.log 2>&1 || status=$$?; \
+	  grep -E '^(PASS|FAIL|  )' $(CI_BUILD)/placed_$$mode.log; tail -1 $(CI_BUILD)/placed_$$mode.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# Show the placed check failing on constraints that match nothing and leave ports free
+check-placed-bad: ci-flow
+	@mkdir -p $(CI_BUILD)
+	@echo "Checking the placed design with bad constraints, which must fail"
+	@status=0; PLACED_DEF=$(PLACED_DEF) PLACED_SDC=tests/cases/placed_bad.sdc \
+	  $(VIEW) -threads $(THREADS) scripts/check_placed.tcl > $(CI_BUILD)/placed_bad.log 2>&1 || status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(CI_BUILD)/placed_bad.log; test $$status -eq 1
+	@for check in unmatched unconstrained; do \
+	  grep -q "^FAIL  $$check:" $(CI_BUILD)/placed_bad.log || { echo "the bad constraints passed $$check"; exit 1; }; \
+	done
+	@echo "The bad constraints failed as expected"
+
+# Prove the placed netlist equal to the RTL
+ci-equivalence: ci-flow
+	$(call equiv,$(PLACED_NETLIST),$(CI_BUILD)/equivalence)
+
+# Hold the placed design's constraints to the specification's limits
+ci-early: ci-flow
+	signoff run signoff/itt.toml --early $(PLACED_DEF) --out build/signoff-early
+
+# Hold the placed design and the flow's settings to the floorplan and scan targets
+ci-floorplan: ci-flow
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan $(FLOORPLAN_DEF) --settings $(FLOW_SETTINGS)
+
+# Show the floorplan check failing on a bad floorplan
+# Every planted fault must be reported, and the check must exit with a failure.
+check-floorplan-bad:
+	@mkdir -p $(CI_BUILD)
+	@echo "Checking a bad floorplan, which must fail"
+	@status=0; python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
+	  --settings tests/cases/floorplan_bad_settings.tcl > $(CI_BUILD)/floorplan_bad.log || status=$$?; \
+	  cat $(CI_BUILD)/floorplan_bad.log; test $$status -eq 1
+	@for check in outline macro_orientation macro_halo macro_channels pin_sides south_order south_pitch pin_layers \
+	  no_topmetal2 routing_layers setting/floorplan_utilization setting/macro_halo setting/scan_chain_count \
+	  scan_flops chains_traced chains_balanced; do \
+	  grep -q "^FAIL  $$check:" $(CI_BUILD)/floorplan_bad.log || { echo "the bad floorplan passed $$check"; exit 1; }; \
+	done
+	@echo "The bad floorplan failed every planted check"
