@@ -15,13 +15,13 @@ def saturate(value, low, high):
     return max(low, min(high, value))
 
 
-def corrected(amplitude, gain, gain_width=12):
+def corrected(amplitude, gain, gain_width=14):
     g = gain >> (16 - gain_width)
     c = (amplitude * g + (1 << (gain_width - 2))) >> (gain_width - 1)
     return min(65535, c)
 
 
-def quantities(buttons, gains, gain_width=12):
+def quantities(buttons, gains, gain_width=14):
     a, b, c, d = (corrected(buttons[j], gains[j], gain_width) for j in range(4))
     return [a + b + c + d, (a + d) - (b + c), (a + b) - (c + d)]
 
@@ -59,7 +59,7 @@ def background_word(lane, state):
 class Itt:
     """Core domain of the block, one call of step() per core cycle."""
 
-    def __init__(self, gain_width=12):
+    def __init__(self, gain_width=14):
         self.gain_width = gain_width
         self.state = [[0] * LANES for _ in range(SLOTS)]
         self.flag = [False] * SLOTS

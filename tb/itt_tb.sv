@@ -5,7 +5,7 @@ module itt_tb;
 
   localparam int SLOTS = 432;
   localparam int LANES = 9;
-  localparam int GAIN_WIDTH = 12;
+  localparam int GAIN_WIDTH = 14;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int AXI_RESET_CYCLES = 4;
   localparam int REPEAT_WINDOW = 6;
@@ -444,6 +444,7 @@ module itt_tb;
   int noise_mask = 16'h00FF;
   int invalid_percent = 0;
   bit force_invalid = 1'b0;
+  bit reset_noise = 1'b0;
   longint next_marker = -1;
   int marker_period = 0;
   longint extra_marker = -1;
@@ -479,6 +480,7 @@ module itt_tb;
   int core_high_edges = 0;
   bit core_was_low = 1'b1;
   int word_slot = 0;
+  longint first_word_cycle = 0;
 
   // measurement
   longint count_from = -1;
@@ -589,19 +591,25 @@ module itt_tb;
         case_done = 1'b1;
       end
     end
-    if (stream_mode != CASE && override_on[next_slot]) begin
+    if (stream_mode != CASE && override_on[next_slot])
       word = override_word[next_slot];
-      if (override_invalid[next_slot])
-        valid = 1'b0;
-    end
+    if (stream_mode != CASE && override_invalid[next_slot])
+      valid = 1'b0;
     if (force_invalid)
       valid = 1'b0;
+    if (reset_noise && !accepted) begin
+      marker = 1'b1;
+      trigger = 1'b1;
+      valid = 1'b1;
+    end
     fe_button <= word;
     fe_valid <= valid;
     tim_turn <= marker;
     tim_trigger <= trigger;
 
     // model the word
+    if (accepted && sb_first)
+      first_word_cycle = cycle + 1;
     if (accepted) begin
       sb_word(word, valid, marker, trigger, result_valid, result);
       word_slot = sb_slot;
@@ -665,6 +673,24 @@ module itt_tb;
     end
   end
 
+  // every ready is a single-cycle pulse, awready and wready together
+  bit awready_before = 1'b0;
+  bit arready_before = 1'b0;
+  always @(negedge core_clk) begin
+    if (ready_checks && axi_clk == 1'b1) begin
+      if (s_axi_awready !== s_axi_wready)
+        fail($sformatf("awready %b and wready %b differ", s_axi_awready, s_axi_wready));
+      if (s_axi_awready === 1'b1 && awready_before)
+        fail("awready stays high for a second AXI cycle");
+      if (s_axi_arready === 1'b1 && arready_before)
+        fail("arready stays high for a second AXI cycle");
+    end
+    if (axi_clk == 1'b1) begin
+      awready_before = s_axi_awready === 1'b1;
+      arready_before = s_axi_arready === 1'b1;
+    end
+  end
+
   //--------------------------------------------------------------------------
   // AXI4-Lite master
   //--------------------------------------------------------------------------
@@ -691,8 +717,23 @@ module itt_tb;
     logic [31:0] data;
     longint accept_cycle;
     longint response_cycle;
+    longint valid_cycle;
     longint resets_at_accept;
   } transfer_t;
+
+  // edge after which each response valid has been high
+  longint bvalid_since = -1;
+  longint rvalid_since = -1;
+  always @(negedge core_clk) begin
+    if (s_axi_bvalid !== 1'b1)
+      bvalid_since = -1;
+    else if (bvalid_since < 0)
+      bvalid_since = cycle;
+    if (s_axi_rvalid !== 1'b1)
+      rvalid_since = -1;
+    else if (rvalid_since < 0)
+      rvalid_since = cycle;
+  end
 
   // one transaction, offered from the next AXI cycle on
   task automatic axi_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
@@ -710,6 +751,7 @@ module itt_tb;
     result.data = 'x;
     result.accept_cycle = -1;
     result.response_cycle = -1;
+    result.valid_cycle = -1;
     result.resets_at_accept = sb_core_resets;
     if (!immediate && axi_clk !== 1'b1)
       axi_after_edge();
@@ -743,6 +785,7 @@ module itt_tb;
       if (hit_response) begin
         result.response = write ? s_axi_bresp : s_axi_rresp;
         result.data = write ? 32'h0 : s_axi_rdata;
+        result.valid_cycle = write ? bvalid_since : rvalid_since;
       end
       axi_after_edge();
       if (hit_address) begin
@@ -1113,8 +1156,16 @@ module itt_tb;
     expect_read(16'h000C, 32'h0000_5678, "POST_TURNS keeps 16 bits");
     axi_write(16'h000C, 32'h0000_AB00, 4'h2);
     expect_read(16'h000C, 32'h0000_AB78, "POST_TURNS byte 1 alone");
+    axi_write(16'h000C, 32'h0000_55CD, 4'h1);
+    expect_read(16'h000C, 32'h0000_ABCD, "POST_TURNS byte 0 alone");
     axi_write(16'h002C, 32'hFFFF_FFFF);
     expect_read(16'h002C, 32'h8000_07FF, "SELECT[3] keeps BUCKET and ENABLE");
+    axi_write(16'h002C, 32'h0000_0000, 4'h2);
+    expect_read(16'h002C, 32'h8000_00FF, "SELECT[3] byte 1 alone");
+    axi_write(16'h002C, 32'h0000_0012, 4'h9);
+    expect_read(16'h002C, 32'h0000_0012, "SELECT[3] bytes 0 and 3");
+    axi_write(16'h002C, 32'h8000_0500, 4'h6);
+    expect_read(16'h002C, 32'h0000_0512, "SELECT[3] bytes 1 and 2 leave ENABLE");
     axi_write(16'h002C, 32'h0000_0000);
     axi_write(16'h0114, 32'hABCD_1234, 4'hC);
     expect_read(16'h0114, 32'(sb_gain[5]), "GAIN[5] upper bytes alone change nothing");
@@ -1143,7 +1194,7 @@ module itt_tb;
     expect_unmapped(1'b0, 16'hFFFC);
     expect_unmapped(1'b1, 16'h0018);
     expect_unmapped(1'b1, 16'h0200);
-    expect_read(16'h000C, 32'h0000_AB78, "unmapped writes had no effect");
+    expect_read(16'h000C, 32'h0000_ABCD, "unmapped writes had no effect");
   endtask
 
   //--------------------------------------------------------------------------
@@ -1185,20 +1236,22 @@ module itt_tb;
     override_on[217] = 1'b1;
     override_word[217] = bucket_word(0, {16'd9000, 16'd9000, 16'd0, 16'd0});
 
+    // Place the first marker on a natural wrap of the slot count. A marker
+    // less than 300 words after a wrap makes the low slots capture twice
+    // within the entry write time, which sets OVERRUN.
     stream_mode = RANDOM;
     noise_mask = 16'h07FF;
-    first = cycle + 30;
+    first = first_word_cycle + SLOTS * ((cycle + 30 - first_word_cycle + SLOTS - 1) / SLOTS);
     start_markers(first, SLOTS);
     $display("CHECK captures of turns 1 to 3, with an invalid word in slot 0 during turn 3");
-    wait_until(first + 2 * SLOTS + 200);
+    wait_until(first + SLOTS + 200);
     override_invalid[0] = 1'b1;
-    override_on[0] = 1'b0;
+    wait_until(first + 2 * SLOTS + 50);
+    override_invalid[0] = 1'b0;
 
     // trigger in turn 4
     trigger_marker = first + 3 * SLOTS;
     trigger_at = trigger_marker + 100;
-    wait_until(first + 3 * SLOTS + 50);
-    override_invalid[0] = 1'b0;
     $display("CHECK trigger in slot 100 of turn 4 with POST_TURNS = 2");
     wait_until(trigger_at + 40);
     check_status(32'h0000_000F, 32'h0000_0007, "counting after the trigger");
@@ -1272,6 +1325,27 @@ module itt_tb;
     check_status(32'h0000_0100, 32'h0, "OVERRUN cleared by writing 1");
     wait_cycles(2 * SLOTS);
     check_turns(int'(sb_turn) - 2, int'(sb_turn) - 1);
+
+    // Selections 0, 3 and 6 divide in that order after slot 0, so the
+    // second capture of slot 1 lands in the division of selection 3.
+    $display("CHECK markers fifty cycles apart capture slot 1 again during its division and set STATUS.OVERRUN");
+    wait_slot(300);
+    extra_marker = next_marker + 50;
+    wait_cycles(SLOTS);
+    check_status(32'h0000_0100, 32'h0000_0100, "OVERRUN after a capture during the division");
+    axi_write(16'h0008, 32'h0000_0100, 4'h2);
+    check_status(32'h0000_0100, 32'h0, "OVERRUN cleared by writing 1");
+    wait_cycles(2 * SLOTS);
+    check_turns(int'(sb_turn) - 2, int'(sb_turn) - 1);
+
+    $display("CHECK eight selections twelve slots apart: each entry is written within %0d cycles while the divider is busy",
+             ENTRY_WRITE_CYCLES);
+    wait_slot(200);
+    for (int i = 0; i < 8; i++)
+      axi_write(16'(16'h0020 + 4 * i), {1'b1, 20'h0, 11'(3 * (100 + 12 * i) + i % 3)});
+    wait_cycles(3 * SLOTS);
+    check_turns(int'(sb_turn) - 2, int'(sb_turn) - 1);
+    check_status(32'h0000_0100, 32'h0, "no overrun from captures of different selections");
     $display("  trajectory entries checked: %0d", entries_checked);
   endtask
 
@@ -1522,10 +1596,13 @@ module itt_tb;
     expect_read(16'h0004, 32'h0000_0800, "CONTROL after a core reset");
     expect_read(16'h000C, 32'h0, "POST_TURNS after a core reset");
 
-    $display("CHECK core reset alone, then a read in the first cycle after it ends");
+    $display("CHECK core reset alone with markers, triggers and valid words held high through it, then a read in the first cycle after it ends");
     wait_cycles(30);
+    reset_noise = 1'b1;
     core_reset_pulse(CORE_RESET_CYCLES);
-    first_cycle_read(16'h0010, 32'h0, "TURN after a core reset");
+    first_cycle_read(16'h0010, 32'h0, "TURN after a core reset with markers during it");
+    reset_noise = 1'b0;
+    check_status(32'h0000_000F, 32'h0000_0009, "no trigger taken during the core reset");
     start_markers(cycle + 30, SLOTS);
     wait_running();
     wait_cycles(SLOTS + 20);
@@ -1546,6 +1623,25 @@ module itt_tb;
     start_markers(next_marker, SLOTS);
     wait_running();
     wait_cycles(SLOTS + 20);
+
+    // The memories are disabled in test mode, so the store is kept clearing
+    // and a functional core reset follows before the stream is checked again.
+    $display("CHECK test mode: the core reset passes straight through, and the registers work around it");
+    stop_markers();
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_cycles(20);
+    test_mode = 1'b1;
+    axi_write(16'h000C, 32'd7);
+    expect_read(16'h000C, 32'd7, "POST_TURNS written in test mode");
+    core_reset_pulse(CORE_RESET_CYCLES);
+    first_cycle_read(16'h000C, 32'h0, "POST_TURNS after a core reset in test mode");
+    wait_cycles(4);
+    test_mode = 1'b0;
+    core_reset_pulse(CORE_RESET_CYCLES);
+    expect_read(16'h0000, ID_VALUE, "ID after leaving test mode");
+    start_markers(cycle + 20, SLOTS);
+    wait_running();
+    wait_cycles(SLOTS + 20);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1553,6 +1649,7 @@ module itt_tb;
   //--------------------------------------------------------------------------
 
   int first_cycle_accesses = 0;
+  int kept_responses = 0;
 
   task automatic sweep_one(input int kind, input int which, input int offset);
     transfer_t result;
@@ -1596,6 +1693,11 @@ module itt_tb;
       check(result.response === OKAY, $sformatf("%s: completed before the reset with OKAY", name));
       if (kind == 0 && which == 1)
         sb_post = int'(value[15:0]);
+    end else if (which == 0 && result.outcome == DONE && result.valid_cycle >= 0 && result.valid_cycle <= assert_cycle) begin
+      kept_responses++;
+      check(result.response === OKAY && (kind != 1 || result.data === 32'h0000_0800),
+            $sformatf("%s: a response valid since cycle %0d, before the reset, stays OKAY with its data (resp %b, data %h)",
+                      name, result.valid_cycle, result.response, result.data));
     end else if (which != 0) begin
       check(result.outcome == DROPPED, $sformatf("%s: the open transfer is dropped (outcome %s, resp %b)", name,
                                                  result.outcome.name(), result.response));
@@ -1639,6 +1741,8 @@ module itt_tb;
         sweep_one(2, which, offset);
     $display("  first-cycle accesses after a reset: %0d", first_cycle_accesses);
     check(first_cycle_accesses > 20, "accesses were offered in the first cycle after resets");
+    $display("  responses already valid when the core reset fell: %0d", kept_responses);
+    check(kept_responses > 0, "some core resets fell while a response was valid");
     start_markers(cycle + 20, SLOTS);
     wait_running();
     wait_cycles(SLOTS + 20);
