@@ -3,8 +3,8 @@
 # Threads and cores
 # Every run is pinned to its own cores with a fixed thread count, so that
 # results repeat exactly.
-THREADS ?= 4
-CPUS ?= 8-11
+THREADS ?= 8
+CPUS ?= 8-14
 PIN := taskset -c $(CPUS)
 
 # Synthesis
