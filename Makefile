@@ -1,6 +1,8 @@
 # Tracker build
 
 include tools/tools.mk
+include tools/equiv.mk
+include tools/sim.mk
 
 DESIGN := itt
 BUILD := build/$(DESIGN)
@@ -20,9 +22,11 @@ export BUILD_DIR := $(BUILD)
 export NETLIST := $(BUILD)/1_synth.v
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan scan pdn stitch place detail report picture clean FORCE
+.SECONDARY: $(foreach corner,slow typ fast,$(SUMS)/handoff_$(corner).sum)
 
-all: report picture
+.PHONY: all synth floorplan scan pdn stitch place detail report cts shift grt route final gds picture power handoff clean FORCE
+
+all: report gds picture power
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -32,7 +36,15 @@ stitch: $(BUILD)/5_stitch.odb
 place: $(BUILD)/6_place.odb
 detail: $(BUILD)/7_detail.odb
 report: $(REPORTS)/7_detail_func.txt $(REPORTS)/7_detail_shift.txt
-picture: $(BUILD)/7_detail.png
+cts: $(BUILD)/8_cts.odb
+shift: $(BUILD)/9_shift.odb
+grt: $(BUILD)/10_grt.odb
+route: $(BUILD)/11_route.odb
+final: $(BUILD)/12_final.odb
+gds: $(BUILD)/12_final.gds
+picture: $(BUILD)/7_detail.png $(BUILD)/12_final.png
+power: signoff/itt_power.toml
+handoff: $(addprefix $(BUILD)/handoff/,itt.gds itt.lef itt_slow.lib itt_typ.lib itt_fast.lib itt.v itt.spef itt_func.sdc)
 
 # Sum the inputs of a stage
 # The sum file is rewritten only when the content of the inputs changes, so
@@ -88,11 +100,93 @@ $(REPORTS)/7_detail_%.txt: $(SUMS)/report.sum
 	@$(call run,STAGE=7_detail MODE=$* $(PNR) flow/report.tcl,report_$*)
 	@grep -h "^Timing\|^worst\|^tns" $(LOGS)/report_$*.log
 
-# Picture of the placed design
+# Clock trees, then setup and hold repair at both corners
+$(SUMS)/cts.sum: $(BUILD)/7_detail.odb flow/cts.tcl flow/settings/cts.tcl $(SDC_FUNC) $(FLOW_COMMON)
+$(BUILD)/8_cts.odb: $(SUMS)/cts.sum
+	@$(call run,$(PNR) flow/cts.tcl,cts)
+	@grep -h "^Clocks at\|^Largest\|^worst" $(LOGS)/cts.log
+
+# Hold repair in scan shift
+$(SUMS)/shift.sum: $(BUILD)/8_cts.odb flow/shift.tcl flow/settings/cts.tcl $(SDC_SHIFT) $(FLOW_COMMON)
+$(BUILD)/9_shift.odb: $(SUMS)/shift.sum
+	@$(call run,$(PNR) flow/shift.tcl,shift)
+	@grep -h "^worst" $(LOGS)/shift.log
+
+# Global route, antennas and repair
+$(SUMS)/grt.sum: $(BUILD)/9_shift.odb flow/grt.tcl flow/settings/route.tcl flow/settings/cts.tcl $(SDC_FUNC) $(FLOW_COMMON)
+$(BUILD)/10_grt.odb: $(SUMS)/grt.sum
+	@$(call run,$(PNR) flow/grt.tcl,grt)
+	@grep -h "GRT-9011\|^worst\|^tns\|ANT-000" $(LOGS)/grt.log
+
+# Fill and detailed route
+$(SUMS)/route.sum: $(BUILD)/10_grt.odb flow/route.tcl flow/settings/route.tcl flow/settings/cts.tcl $(SDC_FUNC) $(FLOW_COMMON)
+$(BUILD)/11_route.odb: $(SUMS)/route.sum
+	@$(call run,$(PNR) flow/route.tcl,route)
+	@grep -h "Number of violations\|ANT-000" $(LOGS)/route.log | tail -3
+
+# Final layout, netlist, parasitics and routed timing
+$(SUMS)/final.sum: $(BUILD)/11_route.odb flow/final.tcl $(SDC_FUNC) $(FLOW_COMMON)
+$(BUILD)/12_final.odb: $(SUMS)/final.sum
+	@$(call run,$(PNR) flow/final.tcl,final)
+	@grep -h "^worst\|^tns" $(LOGS)/final.log
+$(BUILD)/12_final.def $(BUILD)/12_final.v $(BUILD)/12_final.spef: $(BUILD)/12_final.odb ;
+
+# GDS merge
+# The technology's LEF paths are written relative to the DEF's folder, as
+# the stream writer expects. The macro LEFs also describe the bit cells of
+# the arrays, which no instance uses and whose layout lies only inside the
+# macros' own GDS cells.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(KIT_SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+  $(KIT_SRAM)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+$(SUMS)/gds.sum: $(BUILD)/12_final.def
+$(BUILD)/12_final.gds: $(SUMS)/gds.sum
+	@echo "Running gds"
+	@$(PIN) python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map > $(LOGS)/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='RM_IHPSG13_.P_BITKIT_.*' $(PIN) klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/12_final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py >> $(LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/gds.log; rm -f $@; exit 1; }
+	@grep -h "orphan\|ERROR" $(LOGS)/gds.log
+
+# Hand-off views
+# Each corner's timing view comes from a session of its own.
+$(SUMS)/handoff_%.sum: $(BUILD)/12_final.odb $(BUILD)/12_final.spef flow/handoff.tcl $(SDC_FUNC) $(FLOW_COMMON)
+$(BUILD)/handoff/itt_%.lib: $(SUMS)/handoff_%.sum
+	@mkdir -p $(BUILD)/handoff
+	@$(call run,CORNER=$* $(PNR) flow/handoff.tcl,handoff_$*)
+$(BUILD)/handoff/itt.lef $(BUILD)/handoff/itt.v $(BUILD)/handoff/itt_func.sdc: $(BUILD)/handoff/itt_slow.lib ;
+$(BUILD)/handoff/itt.gds: $(BUILD)/12_final.gds
+	@mkdir -p $(BUILD)/handoff
+	cp $< $@
+$(BUILD)/handoff/itt.spef: $(BUILD)/12_final.spef
+	@mkdir -p $(BUILD)/handoff
+	cp $< $@
+
+# Power sources at the crossings of the chip's straps
+$(SUMS)/power.sum: $(BUILD)/4_pdn.odb flow/power_sources.tcl flow/settings/pdn.tcl $(FLOW_COMMON)
+signoff/itt_power.toml: $(SUMS)/power.sum
+	@$(call run,POWER_TOML=$@ $(PNR) flow/power_sources.tcl,power)
+	@grep -h "crossings" $(LOGS)/power.log
+
+# Pictures of the placed and routed design
 $(BUILD)/7_detail.def: $(BUILD)/7_detail.odb ;
 $(SUMS)/picture.sum: $(BUILD)/7_detail.def flow/picture.tcl
 $(BUILD)/7_detail.png: $(SUMS)/picture.sum
 	@$(call run,DEF=$(BUILD)/7_detail.def IMAGE=$@ $(VIEW) flow/picture.tcl,picture)
+$(SUMS)/picture_final.sum: $(BUILD)/12_final.def flow/picture.tcl
+$(BUILD)/12_final.png: $(SUMS)/picture_final.sum
+	@$(call run,DEF=$(BUILD)/12_final.def IMAGE=$@ $(VIEW) flow/picture.tcl,picture_final)
 
 clean:
 	rm -rf $(BUILD)
+
+# Checks, continuous integration and sign-off
+include mk/ci.mk
+include mk/checks.mk
+include mk/signoff.mk

@@ -72,7 +72,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/settings.tcl",
+    "config": "flow/settings/*.tcl",
     "sdc": [
       "constraints/itt_func.sdc",
       "constraints/itt_shift.sdc"

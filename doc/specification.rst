@@ -711,7 +711,7 @@ planned 4,000 buffers, clock and tie cells.
      - 4,719
 
 Every width is below the planned size, so ``GAIN_WIDTH`` is 14, the nearest.
-The multipliers grow by about 700 cells a bit, less than estimated.
+The count grows by about 850 cells a bit on average, less than estimated.
 
 Late changes
 ------------

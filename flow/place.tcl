@@ -8,12 +8,61 @@ read_mode func
 pad_late_change_cells
 global_placement -timing_driven -skip_initial_place -density $place_density
 
+# Buffer the ports that meet logic
+# Every port that switches sees one buffer between it and the logic, so that
+# its timing and load do not depend on the cells behind it.
+set block [ord::get_db_block]
+proc port_nets {} {
+  set nets {}
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] eq "SIGNAL" && [$bterm getName] ni {core_clk axi_clk}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+proc buffer_ports_at_logic {} {
+  set count 0
+  foreach net [port_nets] {
+    set logic 0
+    foreach iterm [$net getITerms] {
+      if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set logic 1
+      }
+    }
+    if {$logic} {
+      incr ::port_buffer_count
+      incr count
+      insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
+        -buffer_name port_buffer_$::port_buffer_count -net_name port_net_$::port_buffer_count
+    }
+  }
+  puts "Buffered $count ports"
+}
+set port_buffer_count 0
+buffer_ports_at_logic
+
 # Buffer long and wide nets
 # The scan enable sits under case analysis in this mode, which would leave
 # its thousands of loads on one net, so ports under case analysis are
 # buffered too.
 estimate_parasitics -placement
 repair_design -case_ports
+
+# Keep the port buffers through later repairs
+# Repairs may remove a buffer at a port, so the ports are checked again and
+# their buffers kept from here on. Kept earlier, they change how the repair
+# above shares the tie cells.
+buffer_ports_at_logic
+set port_buffers {}
+foreach net [port_nets] {
+  foreach iterm [$net getITerms] {
+    lappend port_buffers [[$iterm getInst] getName]
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "Kept [llength $port_buffers] port buffers"
 
 report_design_area
 save_stage 6_place

@@ -32,6 +32,10 @@ set fast_libs [list [find_view lib sg13g2_stdcell_fast_1p32V_m40C.lib]]
 foreach master $macro_masters {
   lappend fast_libs [find_view lib ${master}_fast_1p32V_m55C.lib]
 }
+set typ_libs [list [find_view lib sg13g2_stdcell_typ_1p20V_25C.lib]]
+foreach master $macro_masters {
+  lappend typ_libs [find_view lib ${master}_typ_1p20V_25C.lib]
+}
 
 # Read the slow corner, and the fast one where a stage asks for it
 if {![info exists corners]} {

@@ -1,4 +1,4 @@
-include = "signoff/itt.limits.toml"
+include = ["signoff/itt.limits.toml", "signoff/itt_power.toml"]
 design = "design.json"
 patience = 2
 
@@ -7,8 +7,8 @@ related_clocks = [["core_clk", "axi_clk"], ["scan_core_clk", "scan_axi_clk"]]
 
 [files]
 synth = "build/itt/1_synth.v"
-def = "build/itt/6_final.def"
-gds = "build/itt/6_final.gds"
+def = "build/itt/12_final.def"
+gds = "build/itt/12_final.gds"
 
 # Modes
 [[mode]]
@@ -46,9 +46,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched by location after global placement, so the RTL leaves scan_in unread and ties scan_out low"
 
-# Power
-# Feed points where the chip's TopMetal2 crosses the block's TopMetal1 straps, at the pitch of the integration notes
-[power]
-mode = "func"
-sources.VDD = []
-sources.VSS = []
+# Register bus bits that no register uses
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words and bits 1:0 of the address are ignored (the Interface document, section Register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wstrb[2]"]
+reason = "no writable field lies in data bits 16 to 30, so byte lane 2 and the low bits of lane 3 are never stored (the Interface document, section Register map)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always low (the Interface document, section Register bus)"

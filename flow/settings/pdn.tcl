@@ -9,3 +9,6 @@ set strap_offset 35
 set macro_strap_width 2.0
 set macro_strap_pitch 20
 set macro_strap_offset 5
+
+# Pitch of the chip's TopMetal2 straps over the block, per net
+set power_pitch 100

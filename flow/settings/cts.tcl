@@ -1,0 +1,26 @@
+# Clock tree settings
+
+# Register trees
+# Leaves drive five sinks at most, so that every leaf can take three more
+# flops of a late change under the fanout limit of 8.
+set cts_leaf_size 5
+set cts_max_skew 0.10
+set clock_buffer sg13g2_buf_4
+
+# Macro branch
+# The macro clock pins lead the registers by about this much at the slow
+# corner, which covers the macros' input hold and adds to the read path.
+set macro_clock_pins {A_CLK B_CLK}
+set macro_clock_offset 1.0
+set macro_root_buffer sg13g2_buf_8
+
+# Match of the register bus tree to the core tree at the slow corner
+set latency_match 0.05
+
+# Repair after the tree
+set hold_margin 0.10
+
+# Share of the slew and capacitance limits kept in hand for routed wires,
+# which sign-off extracts at the maximum RC, in percent
+set slew_margin 25
+set cap_margin 20

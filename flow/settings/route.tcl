@@ -1,0 +1,17 @@
+# Routing settings
+
+# Global route capacity
+# Metal2 and Metal3 are left with the most room, since the macro pins and
+# the south span crowd them and detailed routing slows most there.
+set layer_adjustments {
+  Metal2 0.65
+  Metal3 0.50
+  Metal4 0.15
+  Metal5 0.15
+}
+
+# Antenna repair
+set antenna_margin 10
+
+# Fill cells, without decap, which breaks the kit's Metal1 spacing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
