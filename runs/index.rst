@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack figures of a
+routed run are sign-off's, at the slow corner for setup and the worst of all
+corners and modes for hold, with extracted parasitics. Slack of a placed run
+is the flow's own, with ideal clocks and estimated wires. Area is the
+standard-cell and macro area in um2, fill excluded. DRC counts the router's
+markers and those of the kit's deck where it ran. The records below give the
+cause and fix of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - P1
+     - placement
+     - +0.24
+     - 0
+     - -0.62 (ideal clocks)
+     - not run
+     - not run
+     - 1,956,823 (synthesis)
+   * - A
+     - routed, GDS
+     - +0.939
+     - 0
+     - -0.011
+     - 0
+     - 0 (router)
+     - 2,113,568
+   * - B
+     - sign-off
+     - +1.068
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - not recorded (47.8% utilization)
+   * - C
+     - sign-off
+     - +0.721
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 2,116,184 (48.0%)
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   01_synthesis_width
+   02_first_placement
+   03_first_route
+   04_signoff_b
+   05_signoff_c
