@@ -5,6 +5,7 @@ FINAL_DEF ?= $(BUILD)/12_final.def
 FINAL_GDS ?= $(BUILD)/12_final.gds
 FINAL_NETLIST ?= $(BUILD)/12_final.v
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+SIGNOFF_OUT ?= build/signoff-full
 PYTHON_EXE ?= python3
 OWN_CHECKS := check-floorplan-final check-scan-shift check-reset-unknown check-clock-tree check-topmetal2
 BAD_INPUTS := check-floorplan-bad check-placed-bad check-scan-shift-bad check-reset-unknown-bad \
@@ -67,12 +68,22 @@ check-reset-unknown-bad:
 	@echo "The missing reset failed as expected"
 
 # Insertion delay, skew and the SRAM offset of both trees at each corner
+# The figures are measured on sign-off's netlist and parasitics when its
+# folder holds this layout, and on an extraction of the layout otherwise.
 check-clock-tree:
-	@mkdir -p $(CHECKS_BUILD)
-	@status=0; for corner in slow fast; do \
-	  LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=$(SDC_FUNC) CORNER=$$corner \
-	    $(VIEW) -threads $(THREADS) scripts/clock_tree.tcl > $(CHECKS_BUILD)/clock_tree_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|  )' $(CHECKS_BUILD)/clock_tree_$$corner.log || tail -5 $(CHECKS_BUILD)/clock_tree_$$corner.log; \
+	@mkdir -p $(CHECKS_BUILD); rm -f $(CHECKS_BUILD)/clock_tree_*.status
+	@source=""; if test -f $(SIGNOFF_OUT)/layout/final.v && cmp -s $(SIGNOFF_OUT)/layout/final.def $(FINAL_DEF); then \
+	  source=$(SIGNOFF_OUT); echo "Measuring the clock trees on the netlist and parasitics in $$source"; \
+	else echo "Measuring the clock trees on an extraction of $(FINAL_DEF)"; fi; \
+	status=0; for corner in slow fast; do \
+	  { SIGNOFF_OUT=$$source LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=$(SDC_FUNC) CORNER=$$corner \
+	    EXTRACTED_SPEF=$(CHECKS_BUILD)/clock_tree_extracted.spef \
+	    $(VIEW) -threads $(THREADS) scripts/clock_tree.tcl 2>&1 || echo $$? > $(CHECKS_BUILD)/clock_tree_$$corner.status; } \
+	    | tee $(CHECKS_BUILD)/clock_tree_$$corner.log | grep --line-buffered -E '^(PASS|FAIL|  )'; \
+	  if test -f $(CHECKS_BUILD)/clock_tree_$$corner.status; then \
+	    status=1; rm $(CHECKS_BUILD)/clock_tree_$$corner.status; \
+	    grep -q '^FAIL' $(CHECKS_BUILD)/clock_tree_$$corner.log || { tail -5 $(CHECKS_BUILD)/clock_tree_$$corner.log; echo "FAIL  clock_tree ($$corner): the session stopped"; }; \
+	  fi; \
 	done; exit $$status
 
 # Show the figures failing on a small layout with an unbalanced tree and no SRAM tap

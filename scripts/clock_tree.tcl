@@ -1,6 +1,5 @@
 # Clock tree figures
 
-set def $::env(LAYOUT_DEF)
 set corner $::env(CORNER)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -18,51 +17,142 @@ proc verdict {name passed text} {
         incr ::failures
         puts "FAIL  $name ($::corner): $text"
     }
+    flush stdout
+}
+
+# Stop on a missing input
+# A check that cannot read its layout fails instead of passing on nothing.
+proc give_up {text} {
+    verdict inputs 0 $text
+    puts "0 passed, 1 failed"
+    exit 1
 }
 
 # Read one corner alone
 # A session with several corners mixes their latencies on generated and
-# divided clocks, so each corner runs in its own.
-# The SRAMs' fast view is at -55 C, the cells' at -40 C.
-set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-    read_lef $kit/sg13g2_sram/lef/$macro.lef
-    read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
+# divided clocks, so each corner runs in its own. The SRAMs' fast view is at
+# -55 C, the cells' at -40 C. The views are those of the flow and sign-off,
+# the platform's copy ahead of the kit's.
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set macro_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+proc find_view {kind name} {
+    foreach folder [list $::platform/$kind $::kit/sg13g2_stdcell/$kind $::kit/sg13g2_sram/$kind] {
+        if {[file exists $folder/$name]} { return $folder/$name }
+    }
+    give_up "no view $name"
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-puts "Reading $def at the $corner corner"
-read_def $def
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+read_lef [find_view lef sg13g2_tech.lef]
+read_lef [find_view lef sg13g2_stdcell.lef]
+read_liberty [find_view lib sg13g2_stdcell_$cell_corner.lib]
+foreach macro $macros {
+    read_lef [find_view lef $macro.lef]
+    read_liberty [find_view lib ${macro}_$macro_corner.lib]
+}
+
+# Read sign-off's netlist and parasitics, else the layout alone
+# Sign-off's own figures come from its final netlist and its extraction at
+# each corner, so a sign-off folder is measured on exactly those.
+set signoff_out [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : ""}]
+if {$signoff_out ne ""} {
+    set netlist $signoff_out/layout/final.v
+    set spef $signoff_out/parasitics/$cell_corner.spef
+    foreach file [list $netlist $spef] {
+        if {![file readable $file]} { give_up "no $file in the sign-off folder" }
+    }
+    puts "Reading $netlist at the $corner corner"
+    read_verilog $netlist
+    link_design itt
+} else {
+    set def $::env(LAYOUT_DEF)
+    if {![file readable $def]} { give_up "no layout $def" }
+    puts "Reading $def at the $corner corner"
+    read_def $def
+}
+
+# Read the constraints with the tree propagated
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
-# Extract routed wires, else estimate from the placement
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} { incr routed }
-}
-if {$routed > 0} {
-    puts "Extracting $routed routed nets"
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Annotate the wires after the constraints
+# The timer keeps each net's reduced model from the first timing on, so the
+# parasitics are read after every load and driver of the constraints is set.
+if {$signoff_out ne ""} {
+    # Keep the timer's own divider for the netlist's names
+    # Its escaped names hold slashes, which match the parasitics' names only
+    # while the divider stays at its default.
+    puts "Reading $spef"
+    read_spef $spef
 } else {
-    puts "No routed nets: estimating wires from the placement"
-    source $platform/setRC.tcl
-    estimate_parasitics -placement
+    set routed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL"} { incr routed }
+    }
+    if {$routed > 0} {
+        # Extract with the kit's rules and via resistances, as sign-off does
+        set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+        if {![file readable $rules]} { give_up "no extraction rules $rules" }
+        foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        }
+
+        # Annotate the timer through a SPEF file
+        # The timer never sees an extraction left in the database, and times
+        # the tree on pin loads alone, about 0.6 ns early at slow. A file
+        # newer than the layout is taken from an earlier corner's session.
+        set extracted $::env(EXTRACTED_SPEF)
+        if {![file exists $extracted] || [file mtime $extracted] < [file mtime $def]} {
+            puts "Extracting $routed routed nets with [file tail $rules]"
+            define_process_corner -ext_model_index 0 X
+            extract_parasitics -ext_model_file $rules
+            write_spef $extracted
+        }
+        puts "Reading $extracted"
+        read_spef $extracted
+    } else {
+        puts "No routed nets: estimating wires from the placement"
+        source $platform/setRC.tcl
+        estimate_parasitics -placement
+    }
 }
 
-# Collect the clock arrival at every sink
-proc arrivals {pins} {
-    set values {}
-    foreach pin $pins {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival ne "" && $arrival ne "INF" && abs($arrival) < 1e6} {
-            lappend values [list $arrival [get_full_name $pin]]
-        }
+# Find the edge that clocks a sink
+# A clock gate or divider passes the clock on from its clock pin, so it is
+# no register of the tree and gets no edge.
+proc active_edge {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set active ""
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] ni {"Reg Clk to Q" "Latch En to Q" combinational}} continue
+        if {[sta::is_clock [$edge to_pin]]} { set active ""; break }
+        set active [[lindex [$edge timing_arcs] 0] from_edge_name]
     }
-    return [lsort -real -index 0 $values]
+    $edges finish
+    return $active
+}
+
+# Measure a sink's latency by clock
+# The latency is taken midway between the early and the late arrival of the
+# active edge, less the clock's own edge time, as sign-off counts it. The
+# late arrival alone would carry the full late derate.
+proc latencies {pin edge} {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator $edge $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> clock mark]} continue
+            set source [expr {$mark eq "^" ? "rise" : "fall"}]
+            dict lappend times $clock [expr {[$path arrival] - [[sta::find_clock $clock] time $source]}]
+        }
+        $paths finish
+    }
+    return [dict map {clock values} $times {
+        expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2 * 1e9}
+    }]
 }
 
 proc mean {values} {
@@ -75,21 +165,38 @@ proc spread {values} {
     return [expr {[lindex $values end 0] - [lindex $values 0 0]}]
 }
 
-# Registers of each tree, clock gates and SRAMs apart
+# Sort the sinks into registers, SRAMs and skipped clock cells
+sta::worst_slack_cmd max
+set registers {}
+set sram_values {}
+set skipped 0
+foreach pin [all_registers -clock_pins] {
+    set instance [get_cells -of_objects $pin]
+    set is_sram [expr {[get_property $instance ref_name] in $macros}]
+    set edge [active_edge $pin]
+    if {$edge eq ""} {
+        if {!$is_sram} { incr skipped }
+        if {!$is_sram} continue
+        set edge rise
+    }
+    dict for {clock latency} [latencies $pin $edge] {
+        if {$is_sram} {
+            lappend sram_values [list $latency [get_full_name $pin]]
+        } else {
+            dict lappend registers $clock [list $latency [get_full_name $pin]]
+        }
+    }
+}
+puts "  $skipped clock gates and dividers left out"
+
+# Skew and mean insertion of each tree
 set figures {}
 foreach clock {core_clk axi_clk} {
-    set pins {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {[string match sg13g2_slgcp* [get_property $cell ref_name]]} continue
-        if {[string match RM_IHPSG13* [get_property $cell ref_name]]} continue
-        lappend pins $pin
-    }
-    set values [arrivals $pins]
-    if {![llength $values]} {
+    if {![dict exists $registers $clock]} {
         verdict ${clock}_tree 0 "no register clock pin has an arrival"
         continue
     }
+    set values [lsort -real -index 0 [dict get $registers $clock]]
     dict set figures $clock [mean $values]
     set skew [spread $values]
     puts [format "  %s: %d registers, insertion %.3f to %.3f ns, mean %.3f ns" $clock [llength $values] \
@@ -104,11 +211,12 @@ if {[dict exists $figures core_clk] && [dict exists $figures axi_clk]} {
     set difference [expr {[dict get $figures axi_clk] - [dict get $figures core_clk]}]
     verdict insertion_match [expr {abs($difference) <= $match_limit}] [format \
         "axi_clk mean insertion %+.0f ps from core_clk's (within %.0f)" [expr {$difference * 1000}] [expr {$match_limit * 1000}]]
+} else {
+    verdict insertion_match 0 "a tree has no register"
 }
 
 # SRAM clock pins ahead of the core registers
-set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] -filter "direction == input && name =~ *CLK"]
-set values [arrivals $sram_pins]
+set values [lsort -real -index 0 $sram_values]
 if {![llength $values] || ![dict exists $figures core_clk]} {
     verdict sram_offset 0 "[llength $values] SRAM clock pins with an arrival"
 } else {
