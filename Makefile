@@ -61,7 +61,7 @@ run = echo "Running $(2)"; $(1) > $(LOGS)/$(2).log 2>&1 || { tail -30 $(LOGS)/$(
 $(SUMS)/synth.sum: $(RTL) $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk
 $(BUILD)/1_synth.v: $(SUMS)/synth.sum
 	@$(call run,$(SYNTH) $@ $(REPORTS) $(SDC_FUNC) $(RTL),synth)
-	@grep -h FLOW-040 $(LOGS)/synth.log
+	@grep -a -h FLOW-040 $(LOGS)/synth.log
 
 # Floorplan, macros, pins and blockages
 $(SUMS)/floorplan.sum: $(BUILD)/1_synth.v flow/floorplan.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl $(FLOW_COMMON)
@@ -92,43 +92,49 @@ $(BUILD)/6_place.odb: $(SUMS)/place.sum
 $(SUMS)/detail.sum: $(BUILD)/6_place.odb flow/detail.tcl flow/settings/place.tcl $(SDC_FUNC) $(FLOW_COMMON)
 $(BUILD)/7_detail.odb: $(SUMS)/detail.sum
 	@$(call run,$(PNR) flow/detail.tcl,detail)
-	@grep -h "Density\|scan_en" $(LOGS)/detail.log
+	@grep -a -h "Density\|scan_en" $(LOGS)/detail.log
 
 # Placed timing in both modes
 $(SUMS)/report.sum: $(BUILD)/7_detail.odb flow/report.tcl $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON)
 $(REPORTS)/7_detail_%.txt: $(SUMS)/report.sum
 	@$(call run,STAGE=7_detail MODE=$* $(PNR) flow/report.tcl,report_$*)
-	@grep -h "^Timing\|^worst\|^tns" $(LOGS)/report_$*.log
+	@grep -a -h "^Timing\|^worst\|^tns" $(LOGS)/report_$*.log
 
 # Clock trees, then setup and hold repair at both corners
 $(SUMS)/cts.sum: $(BUILD)/7_detail.odb flow/cts.tcl flow/settings/cts.tcl $(SDC_FUNC) $(FLOW_COMMON)
 $(BUILD)/8_cts.odb: $(SUMS)/cts.sum
 	@$(call run,$(PNR) flow/cts.tcl,cts)
-	@grep -h "^Clocks at\|^Largest\|^worst" $(LOGS)/cts.log
+	@grep -a -h "^Clocks at\|^Largest\|^worst" $(LOGS)/cts.log
 
 # Hold repair in scan shift
 $(SUMS)/shift.sum: $(BUILD)/8_cts.odb flow/shift.tcl flow/settings/cts.tcl $(SDC_SHIFT) $(FLOW_COMMON)
 $(BUILD)/9_shift.odb: $(SUMS)/shift.sum
 	@$(call run,$(PNR) flow/shift.tcl,shift)
-	@grep -h "^worst" $(LOGS)/shift.log
+	@grep -a -h "^worst" $(LOGS)/shift.log
 
 # Global route, antennas and repair
 $(SUMS)/grt.sum: $(BUILD)/9_shift.odb flow/grt.tcl flow/settings/route.tcl flow/settings/cts.tcl $(SDC_FUNC) $(FLOW_COMMON)
 $(BUILD)/10_grt.odb: $(SUMS)/grt.sum
 	@$(call run,$(PNR) flow/grt.tcl,grt)
-	@grep -h "GRT-9011\|^worst\|^tns\|ANT-000" $(LOGS)/grt.log
+	@grep -a -h "GRT-9011\|^worst\|^tns\|ANT-000" $(LOGS)/grt.log
 
-# Fill and detailed route
+# Detailed route and functional repair
 $(SUMS)/route.sum: $(BUILD)/10_grt.odb flow/route.tcl flow/settings/route.tcl flow/settings/cts.tcl $(SDC_FUNC) $(FLOW_COMMON)
-$(BUILD)/11_route.odb: $(SUMS)/route.sum
+$(BUILD)/11_route_func.odb: $(SUMS)/route.sum
 	@$(call run,$(PNR) flow/route.tcl,route)
-	@grep -h "Number of violations\|ANT-000" $(LOGS)/route.log | tail -3
+	@grep -a -h "Number of violations\|ANT-000" $(LOGS)/route.log | tail -3
+
+# Hold repair in scan shift on the routes, and fill
+$(SUMS)/route_shift.sum: $(BUILD)/11_route_func.odb flow/route_shift.tcl flow/settings/route.tcl flow/settings/cts.tcl $(SDC_SHIFT) $(FLOW_COMMON)
+$(BUILD)/11_route.odb: $(SUMS)/route_shift.sum
+	@$(call run,$(PNR) flow/route_shift.tcl,route_shift)
+	@grep -a -h "Number of violations\|ANT-000\|^worst" $(LOGS)/route_shift.log | tail -6
 
 # Final layout, netlist, parasitics and routed timing
 $(SUMS)/final.sum: $(BUILD)/11_route.odb flow/final.tcl $(SDC_FUNC) $(FLOW_COMMON)
 $(BUILD)/12_final.odb: $(SUMS)/final.sum
 	@$(call run,$(PNR) flow/final.tcl,final)
-	@grep -h "^worst\|^tns" $(LOGS)/final.log
+	@grep -a -h "^worst\|^tns" $(LOGS)/final.log
 $(BUILD)/12_final.def $(BUILD)/12_final.v $(BUILD)/12_final.spef: $(BUILD)/12_final.odb ;
 
 # GDS merge
@@ -152,7 +158,7 @@ $(BUILD)/12_final.gds: $(SUMS)/gds.sum
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
 	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py >> $(LOGS)/gds.log 2>&1 \
 	  || { tail -20 $(LOGS)/gds.log; rm -f $@; exit 1; }
-	@grep -h "orphan\|ERROR" $(LOGS)/gds.log
+	@grep -a -h "orphan\|ERROR" $(LOGS)/gds.log
 
 # Hand-off views
 # Each corner's timing view comes from a session of its own.
@@ -172,7 +178,7 @@ $(BUILD)/handoff/itt.spef: $(BUILD)/12_final.spef
 $(SUMS)/power.sum: $(BUILD)/4_pdn.odb flow/power_sources.tcl flow/settings/pdn.tcl $(FLOW_COMMON)
 signoff/itt_power.toml: $(SUMS)/power.sum
 	@$(call run,POWER_TOML=$@ $(PNR) flow/power_sources.tcl,power)
-	@grep -h "crossings" $(LOGS)/power.log
+	@grep -a -h "crossings" $(LOGS)/power.log
 
 # Pictures of the placed and routed design
 $(BUILD)/7_detail.def: $(BUILD)/7_detail.odb ;
@@ -190,3 +196,4 @@ clean:
 include mk/ci.mk
 include mk/checks.mk
 include mk/signoff.mk
+include mk/eco.mk

@@ -1,0 +1,469 @@
+# Netlist of the rounding change
+
+set start $::env(ECO_START)
+set synth_netlist $::env(ECO_SYNTH)
+set out_netlist $::env(ECO_NETLIST)
+set chains_in $::env(ECO_CHAINS_IN)
+set chains_out $::env(ECO_CHAINS_OUT)
+set prefix eco1
+
+read_db $start
+set db [ord::get_db]
+set block [ord::get_db_block]
+puts "Editing the netlist of $start"
+
+# Name helpers
+# The database escapes brackets inside a name, and Verilog escapes the name.
+proc db_name {verilog_name} {
+  set name [string trimleft [string trim $verilog_name] "\\"]
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc iterm_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "[$inst getName] has no net on $pin"
+  }
+  return [$iterm getNet]
+}
+
+proc is_output {master pin} {
+  set mterm [$master findMTerm $pin]
+  return [expr {$mterm ne "NULL" && [$mterm getIoType] eq "OUTPUT"}]
+}
+
+set serial 0
+proc new_inst {master_name} {
+  global db block prefix serial
+  set master [$db findMaster $master_name]
+  set inst [odb::dbInst_create $block $master ${prefix}_cell_[incr serial]]
+  return $inst
+}
+
+proc new_net {} {
+  global block prefix serial
+  return [odb::dbNet_create $block ${prefix}_net_[incr serial]]
+}
+
+proc connect {inst pin net} {
+  [$inst findITerm $pin] connect $net
+}
+
+# Read the top module of the patched synthesis
+set handle [open $synth_netlist]
+set text [read $handle]
+close $handle
+set top_start [string first "\nmodule itt(" $text]
+set text [string range $text $top_start end]
+set synth_cells [dict create]
+set synth_driver [dict create]
+foreach {match master name body} [regexp -all -inline {\n\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\(([^;]*)\);} $text] {
+  set pins [dict create]
+  foreach {pin_match pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
+    set net [string trim $net]
+    dict set pins $pin $net
+    if {[is_output [$db findMaster $master] $pin]} {
+      dict set synth_driver $net [list $name $pin]
+    }
+  }
+  dict set synth_cells $name [list $master $pins]
+}
+puts "Read [dict size $synth_cells] cells of the patched synthesis"
+
+# Find the registers that the layout lacks
+set new_registers {}
+dict for {name cell} $synth_cells {
+  lassign $cell master pins
+  if {[dict exists $pins CLK] && [dict exists $pins Q] && [$block findInst [db_name $name]] eq "NULL"} {
+    lappend new_registers $name
+  }
+}
+puts "New registers: [llength $new_registers]"
+
+# Map a leaf of a cone to the layout's net
+proc layout_net {synth_net} {
+  global synth_driver synth_cells block
+  if {[dict exists $synth_driver $synth_net]} {
+    lassign [dict get $synth_driver $synth_net] name pin
+    set inst [$block findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+      error "the leaf $name is not in the layout"
+    }
+    return [iterm_net $inst $pin]
+  }
+  set bterm [$block findBTerm [string trim $synth_net]]
+  if {$bterm eq "NULL"} {
+    error "no driver for $synth_net"
+  }
+  return [$bterm getNet]
+}
+
+proc is_register {name} {
+  global synth_cells
+  set pins [lindex [dict get $synth_cells $name] 1]
+  return [expr {[dict exists $pins CLK] && [dict exists $pins Q]}]
+}
+
+# Copy the fan-in cone of a net, and return the layout's net for it
+proc copy_cone {synth_net} {
+  global synth_driver synth_cells copied block db
+  if {[dict exists $copied $synth_net]} {
+    return [dict get $copied $synth_net]
+  }
+  if {![dict exists $synth_driver $synth_net]} {
+    return [layout_net $synth_net]
+  }
+  lassign [dict get $synth_driver $synth_net] name out_pin
+  if {[is_register $name] && [$block findInst [db_name $name]] ne "NULL"} {
+    return [layout_net $synth_net]
+  }
+  lassign [dict get $synth_cells $name] master pins
+  if {[is_register $name] || [string match "*tie*" $master]} {
+    error "the cone of $synth_net reaches $name ($master)"
+  }
+  set inst [new_inst $master]
+  set net [new_net]
+  dict set copied $synth_net $net
+  dict for {pin net_name} $pins {
+    if {$pin eq $out_pin} {
+      connect $inst $pin $net
+    } else {
+      connect $inst $pin [copy_cone $net_name]
+    }
+  }
+  return $net
+}
+set copied [dict create]
+
+# Add each new register beside a register of its clock
+# The neighbour is the one of the same clock whose clock leaf, scan enable
+# and tied reset have the most room under the fanout limit. The new register
+# takes those three nets, and follows it in its scan chain.
+set chain_inserts [dict create]
+foreach name $new_registers {
+  lassign [dict get $synth_cells $name] master pins
+  set clock [dict get $pins CLK]
+  set neighbour NULL
+  set fewest 1000000
+  dict for {other cell} $synth_cells {
+    set other_pins [lindex $cell 1]
+    if {$other eq $name || ![dict exists $other_pins CLK] || [dict get $other_pins CLK] ne $clock} {
+      continue
+    }
+    set inst [$block findInst [db_name $other]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set sinks 0
+    foreach pin {CLK SCE RESET_B} {
+      if {[$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+        set sinks [expr {max($sinks, [llength [[iterm_net $inst $pin] getITerms]])}]
+      }
+    }
+    if {$sinks < $fewest} {
+      set fewest $sinks
+      set neighbour $inst
+      set neighbour_pins $other_pins
+    }
+  }
+  if {$neighbour eq "NULL"} {
+    error "no register in the layout shares the clock of $name"
+  }
+  set register [odb::dbInst_create $block [$neighbour getMaster] [db_name $name]]
+  set q_net [odb::dbNet_create $block [db_name [dict get $pins Q]]]
+  connect $register Q $q_net
+  connect $register D [copy_cone [dict get $pins D]]
+  connect $register CLK [iterm_net $neighbour CLK]
+  connect $register SCE [iterm_net $neighbour SCE]
+  if {[dict exists $pins RESET_B]} {
+    if {[dict get $pins RESET_B] ne [dict get $neighbour_pins RESET_B] && ![string match "*tie*" \
+          [lindex [dict get $synth_cells [lindex [dict get $synth_driver [dict get $pins RESET_B]] 0]] 0]]} {
+      error "$name has a reset of its own"
+    }
+    connect $register RESET_B [iterm_net $neighbour RESET_B]
+  }
+
+  # Follow the neighbour in its chain
+  set neighbour_q [iterm_net $neighbour Q]
+  set next {}
+  foreach iterm [$neighbour_q getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      lappend next $iterm
+    }
+  }
+  if {[llength $next] != 1} {
+    error "[$neighbour getName] has [llength $next] scan successors"
+  }
+  set next [lindex $next 0]
+  $next disconnect
+  $next connect $q_net
+  connect $register SCD $neighbour_q
+  dict set chain_inserts [$neighbour getName] [$register getName]
+  puts "Added [$register getName] after [$neighbour getName] on [[iterm_net $neighbour CLK] getName] (at most $fewest loads before)"
+}
+
+# Tell the polarity of a two-input gate's output
+proc gate_value {master values} {
+  set family [regsub {_[0-9]+$} [$master getName] ""]
+  dict with values {}
+  switch -- $family {
+    sg13g2_xor2 { return [expr {$A ^ $B}] }
+    sg13g2_xnor2 { return [expr {!($A ^ $B)}] }
+    sg13g2_and2 { return [expr {$A & $B}] }
+    sg13g2_nand2 { return [expr {!($A & $B)}] }
+    sg13g2_or2 { return [expr {$A | $B}] }
+    sg13g2_nor2 { return [expr {!($A | $B)}] }
+    sg13g2_nand2b { return [expr {!(!$A_N & $B)}] }
+    sg13g2_nor2b { return [expr {!($A | !$B_N)}] }
+  }
+  error "no function for [$master getName]"
+}
+
+proc truth_table {inst a_net x_net} {
+  set table {}
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  foreach a {0 1} {
+    foreach x {0 1} {
+      set values [dict create]
+      foreach {pin net} $inputs {
+        dict set values $pin [expr {$net eq $a_net ? $a : $x}]
+      }
+      lappend table [gate_value [$inst getMaster] $values]
+    }
+  }
+  return $table
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+# Move a cell's output to a new net, and return that net
+proc split_output {inst} {
+  set iterm [output_iterm $inst]
+  set old [$iterm getNet]
+  set net [new_net]
+  $iterm disconnect
+  $iterm connect $net
+  return [list $net $old]
+}
+
+# Find a copy of a register's output near a lane
+# Buffers and inverters are followed from the register. Of the copies with
+# room for the new loads under the fanout limit, the one whose driver stands
+# nearest the lane's bit 0 is taken, else the copy with the fewest loads.
+set fanout_limit 8
+proc lane_copy {register target added} {
+  lassign [$target getLocation] target_x target_y
+  set queue [list [iterm_net $register Q] 0 $register]
+  set best {}
+  set best_distance 1e30
+  set any {}
+  set any_loads 1000000
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net inverted driver]
+    set loads [llength [$net getITerms]]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set family [regsub {_[0-9]+$} [[$inst getMaster] getName] ""]
+      if {[$iterm isInputSignal] && ($family eq "sg13g2_buf" || $family eq "sg13g2_inv")} {
+        lappend queue [[output_iterm $inst] getNet] [expr {$inverted ^ ($family eq "sg13g2_inv")}] $inst
+      }
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+    if {$loads + $added <= $::fanout_limit && $distance < $best_distance} {
+      set best [list $net $inverted]
+      set best_distance $distance
+    }
+    if {$loads < $any_loads} {
+      set any [list $net $inverted]
+      set any_loads $loads
+    }
+  }
+  if {$best eq {}} {
+    return $any
+  }
+  return $best
+}
+
+# Round each lane's update
+# The rounding bit d[k-1] is chosen from difference bits 3 to 10 by k, and
+# enters the adder as a carry into bit 0: the sum of bit 0 takes it by an
+# exclusive or, and the carry out of bit 0 becomes the majority of base[0],
+# step[0] and the rounding bit.
+set lanes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set at [string first ".u_update/" $name]
+  if {$at > 0} {
+    set lane [string range $name 0 [expr {$at - 1}]]
+    if {$lane ni $lanes} {
+      lappend lanes $lane
+    }
+  }
+}
+puts "Update lanes: [llength $lanes]"
+
+set shift_registers {}
+foreach bit {0 1 2} {
+  set found [$block findInst "u_datapath.shift\\\[$bit\\\]\$_DFF_PP0_"]
+  if {$found eq "NULL"} {
+    error "no register for bit $bit of the shift"
+  }
+  lappend shift_registers $found
+}
+
+foreach lane [lsort $lanes] {
+  # Find the sum and carry of bit 0
+  set a_net [iterm_net [$block findInst "$lane.base_r5\\\[0\\\]\$_DFF_P_"] Q]
+  set bit_cells {}
+  foreach iterm [$a_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string first "$lane.u_update/" [$inst getName]] == 0} {
+      lappend bit_cells $inst
+    }
+  }
+  if {[llength $bit_cells] != 2} {
+    error "$lane: base\[0\] feeds [llength $bit_cells] cells of the adder"
+  }
+  set x_net {}
+  foreach iterm [[lindex $bit_cells 0] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne $a_net} {
+      set x_net [$iterm getNet]
+    }
+  }
+  set sum_cell {}
+  set carry_cell {}
+  foreach inst $bit_cells {
+    set table [truth_table $inst $a_net $x_net]
+    if {$table eq {0 1 1 0} || $table eq {1 0 0 1}} {
+      set sum_cell $inst
+    } else {
+      set carry_cell $inst
+      set carry_table $table
+    }
+  }
+  if {$sum_cell eq {} || $carry_cell eq {}} {
+    error "$lane: no sum and carry at bit 0"
+  }
+
+  # Tell the polarities from the carry's one odd entry
+  # Entries run over (a, x) = 00, 01, 10, 11. The carry a & step[0] differs
+  # from its other entries only at a = 1 and step[0] = 1.
+  set ones [llength [lsearch -all $carry_table 1]]
+  if {$ones == 1} {
+    set carry_inverted 0
+    set odd [lsearch $carry_table 1]
+  } elseif {$ones == 3} {
+    set carry_inverted 1
+    set odd [lsearch $carry_table 0]
+  } else {
+    error "$lane: [[$carry_cell getMaster] getName] is no carry"
+  }
+  if {$odd < 2} {
+    error "$lane: the carry is true without base\[0\]"
+  }
+  set step_inverted [expr {$odd == 2}]
+
+  # Choose the rounding bit by k
+  set select {}
+  foreach register $shift_registers added {2 2 1} {
+    lappend select [lane_copy $register $sum_cell $added]
+  }
+  lassign [lindex $select 0] k0_net k0_inverted
+  lassign [lindex $select 1] k1_net k1_inverted
+  lassign [lindex $select 2] k2_net k2_inverted
+  set quarters {}
+  foreach fine_high {0 1} {
+    set mux [new_inst sg13g2_mux4_1]
+    connect $mux S0 $k0_net
+    connect $mux S1 $k1_net
+    foreach s1 {0 1} {
+      foreach s0 {0 1} {
+        set fine [expr {4 * $fine_high + 2 * ($s1 ^ $k1_inverted) + ($s0 ^ $k0_inverted)}]
+        set bit [expr {3 + $fine}]
+        set register [$block findInst "$lane.difference_r5\\\[$bit\\\]\$_DFF_P_"]
+        if {$register eq "NULL"} {
+          error "$lane: no register for difference bit $bit"
+        }
+        connect $mux A[expr {2 * $s1 + $s0}] [iterm_net $register Q]
+      }
+    }
+    set net [new_net]
+    connect $mux X $net
+    lappend quarters $net
+  }
+
+  # The high bit of k - 4 is the inverse of k[2]
+  set round_mux [new_inst sg13g2_mux2_1]
+  set round_net [new_net]
+  connect $round_mux S $k2_net
+  connect $round_mux A[expr {$k2_inverted}] [lindex $quarters 1]
+  connect $round_mux A[expr {1 - $k2_inverted}] [lindex $quarters 0]
+  connect $round_mux X $round_net
+
+  # Add the rounding bit to the sum of bit 0
+  lassign [split_output $sum_cell] propagate_net sum_net
+  set sum_xor [new_inst sg13g2_xor2_1]
+  connect $sum_xor A $propagate_net
+  connect $sum_xor B $round_net
+  connect $sum_xor X $sum_net
+
+  # Carry out: base[0] | step[0] where the rounding bit is set
+  # The rounding bit selects, since it settles well before step[0], and the
+  # or term is made in the polarity of the existing carry.
+  set family [lindex {sg13g2_or2_1 sg13g2_nor2_1 sg13g2_nand2b_1 sg13g2_nor2b_1} [expr {2 * $step_inverted + $carry_inverted}]]
+  set either [new_inst $family]
+  set either_net [new_net]
+  switch -- $family {
+    sg13g2_nand2b_1 {
+      connect $either A_N $a_net
+      connect $either B $x_net
+    }
+    sg13g2_nor2b_1 {
+      connect $either A $a_net
+      connect $either B_N $x_net
+    }
+    default {
+      connect $either A $a_net
+      connect $either B $x_net
+    }
+  }
+  connect $either [expr {$family eq "sg13g2_or2_1" ? "X" : "Y"}] $either_net
+  lassign [split_output $carry_cell] generate_net carry_net
+  set carry_mux [new_inst sg13g2_mux2_1]
+  connect $carry_mux S $round_net
+  connect $carry_mux A0 $generate_net
+  connect $carry_mux A1 $either_net
+  connect $carry_mux X $carry_net
+  puts "Rounded $lane: sum [[$sum_cell getMaster] getName], carry [[$carry_cell getMaster] getName], k copies [lmap s $select {[lindex $s 0] getName}]"
+}
+
+# Write the netlist and the scan chains
+write_verilog $out_netlist
+set handle [open $chains_in]
+set lines [split [string trimright [read $handle] "\n"] "\n"]
+close $handle
+set handle [open $chains_out w]
+foreach line $lines {
+  puts $handle $line
+  set name [string map {\\ ""} [string trim $line]]
+  dict for {neighbour register} $chain_inserts {
+    if {[string map {\\ ""} $neighbour] eq $name} {
+      puts $handle "  $register"
+    }
+  }
+}
+close $handle
+puts "Wrote $out_netlist with $serial new cells and nets"
