@@ -34,6 +34,15 @@ if {[sta::worst_slack_cmd max] < 0} {
 if {[sta::worst_slack_cmd min] < $hold_margin / 2} {
   repair_timing -hold -hold_margin $hold_margin
 }
+
+# Repair the limits on the nets of the test inputs
+# The timer carries no slew through a net that a case analysis holds, so the
+# repairs skip the nets of test_mode and scan_en, which sign-off still checks
+# (such as the SRAM enables that test_mode holds low).
+set test_ports [get_ports {test_mode scan_en}]
+unset_case_analysis $test_ports
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 $test_ports
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/10_grt_congestion_repair.rpt
 estimate_parasitics -global_routing

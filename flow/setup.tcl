@@ -67,9 +67,18 @@ proc save_stage {name} {
 }
 
 # Read the constraints of one mode with wire values
+# Clock wires are estimated on Metal4 and Metal5, where the router puts the
+# long clock nets. The platform's clock values have about three times their
+# resistance, which left the wire-driven branches of the tree up to 100 ps
+# early once routed. Vias take the kit's resistance, as in sign-off, since the
+# platform's script gives them a tenth of it.
 proc read_mode {mode} {
   read_sdc $::env(SDC_[string toupper $mode])
   source $::platform/setRC.tcl
+  set_wire_rc -clock -layers $::clock_wire_layers
+  dict for {layer ohms} $::via_resistance {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
   set_routing_layers -signal $::signal_layers
 }
 

@@ -73,9 +73,31 @@ proc remove_unloaded {net} {
   }
 }
 
+# Flop with a working asynchronous reset
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $::tie_cells} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Distance between two flops
+proc distance {first second} {
+  set box1 [$first getBBox]
+  set box2 [$second getBBox]
+  expr {abs([$box1 xMin] - [$box2 xMin]) + abs([$box1 yMin] - [$box2 yMin])}
+}
+
 # Cut the order into balanced chains and stitch each
-# A chain whose last flop is a synchronizer's first stage ends on the flop
-# before it instead.
+# Each chain ends on the flop nearest its last one that has a working reset
+# and is no synchronizer's first stage, so that scan_out is known from reset
+# on.
 set count [llength $ordered]
 set chains {}
 set first 0
@@ -83,9 +105,22 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set length [expr {$count / $scan_chain_count + ($chain < $count % $scan_chain_count ? 1 : 0)}]
   set members [lrange $ordered $first [expr {$first + $length - 1}]]
   set first [expr {$first + $length}]
-  set last [expr {[llength $members] - 1}]
-  while {[string match $scan_end_excluded [[lindex $members $last] getName]]} {
-    incr last -1
+  set tail [lindex $members end]
+  set last -1
+  set nearest {}
+  for {set index 0} {$index < [llength $members]} {incr index} {
+    set inst [lindex $members $index]
+    if {[string match $scan_end_excluded [$inst getName]] || ![has_reset $inst]} {
+      continue
+    }
+    set gap [distance $inst $tail]
+    if {$last < 0 || $gap < $nearest} {
+      set last $index
+      set nearest $gap
+    }
+  }
+  if {$last < 0} {
+    error "Chain $chain has no flop with a reset to end on"
   }
   set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
   lappend chains $members

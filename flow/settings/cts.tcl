@@ -7,6 +7,12 @@ set cts_leaf_size 5
 set cts_max_skew 0.10
 set clock_buffer sg13g2_buf_4
 
+# Skew aim when the routed register trees are evened out
+set routed_max_skew 0.06
+
+# Layers of the long clock nets, for wire estimates before routing
+set clock_wire_layers {Metal4 Metal5}
+
 # Macro branch
 # The macro clock pins lead the registers by about this much at the slow
 # corner, which covers the macros' input hold and adds to the read path.

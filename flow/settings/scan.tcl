@@ -13,3 +13,6 @@ set scan_twins {
 # reset synchronizer.
 set scan_strip_height 30.24
 set scan_end_excluded {*_rst*.stage1*}
+
+# Cells that tie the reset of a flop that has none
+set tie_cells {sg13g2_tiehi sg13g2_tielo}
