@@ -52,6 +52,14 @@ cause and fix of each.
      - 0
      - 0
      - 2,116,184 (48.0%)
+   * - D11
+     - sign-off
+     - +0.632
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 2,116,443 (48.0%)
 
 Records
 -------
@@ -64,3 +72,4 @@ Records
    03_first_route
    04_signoff_b
    05_signoff_c
+   06_skew_and_chain_ends
