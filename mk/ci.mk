@@ -1,7 +1,8 @@
 # Continuous integration
 
 # Flow outputs through global placement
-FLOORPLAN_DEF ?= build/itt/2_floorplan.def
+# Utilization is judged on the floorplan with its flops swapped for scan flops
+FLOORPLAN_DEF ?= build/itt/3_scan.def
 PLACED_DEF ?= build/itt/6_place.def
 PLACED_NETLIST ?= build/itt/6_place.v
 FLOW_SETTINGS ?= $(wildcard flow/settings/*.tcl) flow/setup.tcl
