@@ -135,11 +135,32 @@ proc copy_cone {synth_net} {
 }
 set copied [dict create]
 
-# Add each new register beside a register of its clock
+# Read the scan chains of the start
+set handle [open $chains_in]
+set chain_lines [split [string trimright [read $handle] "\n"] "\n"]
+close $handle
+set chain_of [dict create]
+set chain_length [dict create]
+set chain -1
+foreach line $chain_lines {
+  if {[regexp {^chain\s+(\d+)\s} $line match number]} {
+    set chain $number
+    dict set chain_length $chain 0
+  } elseif {[string trim $line] ne "" && $chain >= 0} {
+    dict set chain_of [string trim $line] $chain
+    dict incr chain_length $chain
+  }
+}
+set chain_count [dict size $chain_length]
+set flops [expr {[tcl::mathop::+ {*}[dict values $chain_length]] + [llength $new_registers]}]
+set chain_goal [expr {($flops + $chain_count - 1) / $chain_count}]
+puts "Chain lengths: [dict values $chain_length], at most $chain_goal each after the change"
+
+# Add each new register on a clock leaf of its own clock
 # The neighbour is the one of the same clock whose clock leaf, scan enable
 # and tied reset have the most room under the fanout limit. The new register
-# takes those three nets, and follows it in its scan chain.
-set chain_inserts [dict create]
+# takes those three nets.
+set clock_neighbour [dict create]
 foreach name $new_registers {
   lassign [dict get $synth_cells $name] master pins
   set clock [dict get $pins CLK]
@@ -182,25 +203,145 @@ foreach name $new_registers {
     }
     connect $register RESET_B [iterm_net $neighbour RESET_B]
   }
+  dict set clock_neighbour $register $neighbour
+  puts "Added [$register getName] on [[iterm_net $neighbour CLK] getName] beside [$neighbour getName] (at most $fewest loads before)"
+}
 
-  # Follow the neighbour in its chain
-  set neighbour_q [iterm_net $neighbour Q]
+# Trace a clock net back through the tree to its port
+set clock_roots [dict create]
+proc clock_root {net} {
+  global clock_roots
+  set id [$net getId]
+  if {![dict exists $clock_roots $id]} {
+    set root [$net getName]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach pin {CLK A} {
+        set input [[$iterm getInst] findITerm $pin]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          set root [clock_root [$input getNet]]
+          break
+        }
+      }
+    }
+    dict set clock_roots $id $root
+  }
+  return [dict get $clock_roots $id]
+}
+
+proc scan_successor {inst} {
   set next {}
-  foreach iterm [$neighbour_q getITerms] {
+  foreach iterm [[iterm_net $inst Q] getITerms] {
     if {[[$iterm getMTerm] getName] eq "SCD"} {
       lappend next $iterm
     }
   }
-  if {[llength $next] != 1} {
-    error "[$neighbour getName] has [llength $next] scan successors"
-  }
-  set next [lindex $next 0]
-  $next disconnect
-  $next connect $q_net
-  connect $register SCD $neighbour_q
-  dict set chain_inserts [$neighbour getName] [$register getName]
-  puts "Added [$register getName] after [$neighbour getName] on [[iterm_net $neighbour CLK] getName] (at most $fewest loads before)"
+  return $next
 }
+
+# Find the nearest scan flop of a chain with the clock root of a new register
+proc chain_predecessor {register chain} {
+  global block chain_of chain_inserts clock_neighbour
+  set neighbour [dict get $clock_neighbour $register]
+  lassign [$neighbour getLocation] near_x near_y
+  set root [clock_root [iterm_net $neighbour CLK]]
+  set best NULL
+  set nearest 1e30
+  dict for {inst_name flop_chain} $chain_of {
+    if {$flop_chain != $chain || [dict exists $chain_inserts $inst_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "the chain flop $inst_name is not in the layout"
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $near_x) + abs($y - $near_y)}]
+    if {$distance >= $nearest || [clock_root [iterm_net $inst CLK]] ne $root
+        || [llength [scan_successor $inst]] != 1} {
+      continue
+    }
+    set nearest $distance
+    set best $inst
+  }
+  return [list $best $nearest]
+}
+
+# Share the new registers among the chains short of the goal
+# Chains are stitched by location, so a lane's own registers lie in a few
+# chains only. Each chain takes as many new registers as it lacks, and of
+# every such sharing the one whose longest link to a nearest scan flop is
+# shortest is taken, then the one shortest in total.
+set registers [dict keys $clock_neighbour]
+set chain_inserts [dict create]
+set open_chains {}
+dict for {chain length} $chain_length {
+  if {$length < $chain_goal} {
+    lappend open_chains $chain
+  }
+}
+set link_distance [dict create]
+foreach register $registers {
+  foreach chain $open_chains {
+    dict set link_distance $register $chain [lindex [chain_predecessor $register $chain] 1]
+  }
+}
+
+proc share {index room worst total sharing} {
+  global registers link_distance best_worst best_total best_sharing
+  if {$index == [llength $registers]} {
+    if {$worst < $best_worst || ($worst == $best_worst && $total < $best_total)} {
+      set best_worst $worst
+      set best_total $total
+      set best_sharing $sharing
+    }
+    return
+  }
+  set register [lindex $registers $index]
+  dict for {chain left} $room {
+    if {$left == 0} {
+      continue
+    }
+    set distance [dict get $link_distance $register $chain]
+    set next_worst [expr {max($worst, $distance)}]
+    if {$next_worst > $best_worst || ($next_worst == $best_worst && $total + $distance >= $best_total)} {
+      continue
+    }
+    share [expr {$index + 1}] [dict replace $room $chain [expr {$left - 1}]] $next_worst \
+      [expr {$total + $distance}] [concat $sharing [list $register $chain]]
+  }
+}
+
+set room [dict create]
+foreach chain $open_chains {
+  dict set room $chain [expr {$chain_goal - [dict get $chain_length $chain]}]
+}
+set best_worst 1e30
+set best_total 1e30
+set best_sharing {}
+share 0 $room 0 0 {}
+if {[llength $best_sharing] == 0} {
+  error "the chains short of $chain_goal flops cannot take [llength $registers] registers"
+}
+
+# Link each register after the nearest free scan flop of its chain
+foreach {register chain} $best_sharing {
+  lassign [chain_predecessor $register $chain] predecessor distance
+  if {$predecessor eq "NULL"} {
+    error "chain $chain has no scan flop for [$register getName]"
+  }
+  set next [lindex [scan_successor $predecessor] 0]
+  $next disconnect
+  $next connect [iterm_net $register Q]
+  connect $register SCD [iterm_net $predecessor Q]
+  dict set chain_inserts [$predecessor getName] [$register getName]
+  dict incr chain_length $chain
+  puts [format "Linked %s after %s in chain %d, %.1f um from its clock neighbour" [$register getName] \
+    [$predecessor getName] $chain [expr {$distance / 1000.0}]]
+}
+puts "Chain lengths after: [dict values $chain_length]"
 
 # Tell the polarity of a two-input gate's output
 proc gate_value {master values} {
@@ -452,15 +593,12 @@ foreach lane [lsort $lanes] {
 
 # Write the netlist and the scan chains
 write_verilog $out_netlist
-set handle [open $chains_in]
-set lines [split [string trimright [read $handle] "\n"] "\n"]
-close $handle
 set handle [open $chains_out w]
-foreach line $lines {
+foreach line $chain_lines {
   puts $handle $line
   set name [string map {\\ ""} [string trim $line]]
-  dict for {neighbour register} $chain_inserts {
-    if {[string map {\\ ""} $neighbour] eq $name} {
+  dict for {predecessor register} $chain_inserts {
+    if {[string map {\\ ""} $predecessor] eq $name} {
       puts $handle "  $register"
     }
   }

@@ -9,7 +9,7 @@ ECO1_PATCH := eco/eco1.patch
 ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(RTL))
 ECO_START := $(BUILD)/12_final.odb
 
-.PHONY: eco1 eco1-src eco1-synth eco1-netlist eco1-equiv eco1-signoff
+.PHONY: eco1 eco1-src eco1-synth eco1-netlist eco1-equiv eco1-scan-shift eco1-signoff
 
 eco1: $(ECO1)/itt_eco1.gds
 
@@ -33,7 +33,9 @@ $(ECO1_SRC)/patched: $(ECO1_SUMS)/src.sum
 
 # Synthesis of the patched RTL with the base's script
 eco1-synth: $(ECO1)/1_synth.v
-$(ECO1_SUMS)/synth.sum: $(ECO1_SRC)/patched $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk
+# The sum reads the patched files, since the stamp alone is always empty.
+$(ECO1_SUMS)/synth.sum: $(ECO1_SRC)/patched $(ECO1_RTL) $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk
+$(ECO1_RTL): $(ECO1_SRC)/patched ;
 $(ECO1)/1_synth.v: $(ECO1_SUMS)/synth.sum
 	@$(call run_eco1,$(SYNTH) $@ $(ECO1_REPORTS) $(SDC_FUNC) $(ECO1_RTL),synth)
 	@grep -h FLOW-040 $(ECO1_LOGS)/synth.log
@@ -47,7 +49,8 @@ $(ECO1_SUMS)/netlist.sum: $(ECO_START) $(ECO1)/1_synth.v $(BUILD)/scan_chains.tx
 $(ECO1)/itt_eco1_edit.v: $(ECO1_SUMS)/netlist.sum
 	@$(call run_eco1,ECO_START=$(ECO_START) ECO_SYNTH=$(ECO1)/1_synth.v ECO_NETLIST=$@ \
 	  ECO_CHAINS_IN=$(BUILD)/scan_chains.txt ECO_CHAINS_OUT=$(ECO1)/scan_chains.txt $(PNR) eco/eco1_netlist.tcl,netlist)
-	@grep -h "^New registers\|^Update lanes\|^Wrote" $(ECO1_LOGS)/netlist.log
+	@grep -h "^New registers\|^Chain lengths\|^Linked\|^Update lanes\|^Wrote" $(ECO1_LOGS)/netlist.log
+$(ECO1)/scan_chains.txt: $(ECO1)/itt_eco1_edit.v ;
 
 # Place and route the change on the start's layout
 $(ECO1_SUMS)/layout.sum: $(ECO_START) $(ECO1)/itt_eco1_edit.v flow/eco.tcl flow/settings/route.tcl $(SDC_FUNC) $(FLOW_COMMON)
@@ -74,6 +77,11 @@ $(ECO1)/itt_eco1.gds: $(ECO1_SUMS)/gds.sum
 eco1-equiv: RTL := $(ECO1_RTL)
 eco1-equiv: $(ECO1)/itt_eco1.v $(ECO1_SRC)/patched
 	$(call equiv,$(ECO1)/itt_eco1.v,$(ECO1)/equiv)
+
+# Shift through the chains of the ECO netlist
+eco1-scan-shift: $(ECO1)/itt_eco1.v $(ECO1)/scan_chains.txt
+	$(PIN) python3 scripts/scan_shift.py --netlist $(ECO1)/itt_eco1.v --chains $(ECO1)/scan_chains.txt \
+	  --out $(ECO1)/scan_shift --threads $(THREADS)
 
 # Sign-off of the ECO revision, without the whole-layout decks
 eco1-signoff: eco1
@@ -115,7 +123,8 @@ $(ECO2_SRC)/patched: $(ECO2_SUMS)/src.sum
 
 # Synthesis of the patched RTL with the base's script
 eco2-synth: $(ECO2)/1_synth.v
-$(ECO2_SUMS)/synth.sum: $(ECO2_SRC)/patched $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk
+$(ECO2_SUMS)/synth.sum: $(ECO2_SRC)/patched $(ECO2_RTL) $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk
+$(ECO2_RTL): $(ECO2_SRC)/patched ;
 $(ECO2)/1_synth.v: $(ECO2_SUMS)/synth.sum
 	@$(call run_eco2,$(SYNTH) $@ $(ECO2_REPORTS) $(SDC_FUNC) $(ECO2_RTL),synth)
 	@grep -h FLOW-040 $(ECO2_LOGS)/synth.log
@@ -126,7 +135,7 @@ $(ECO2_SUMS)/netlist.sum: $(ECO2_START) $(ECO2)/1_synth.v $(ECO1)/scan_chains.tx
 $(ECO2)/itt_eco2_edit.v: $(ECO2_SUMS)/netlist.sum
 	@$(call run_eco2,ECO_START=$(ECO2_START) ECO_SYNTH=$(ECO2)/1_synth.v ECO_NETLIST=$@ \
 	  ECO_CHAINS_IN=$(ECO1)/scan_chains.txt ECO_CHAINS_OUT=$(ECO2)/scan_chains.txt $(PNR) eco/eco2_netlist.tcl,netlist)
-	@grep -h "^New registers\|^Chain lengths\|^Added\|^Wrap\|^Read\|^Wrote" $(ECO2_LOGS)/netlist.log
+	@grep -h "^New registers\|^Chain lengths\|^Added\|^Read\|^Wrote" $(ECO2_LOGS)/netlist.log
 $(ECO2)/scan_chains.txt: $(ECO2)/itt_eco2_edit.v ;
 
 # Place and route the change on revision 1
