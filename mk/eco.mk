@@ -84,8 +84,8 @@ eco1-scan-shift: $(ECO1)/itt_eco1.v $(ECO1)/scan_chains.txt
 	  --out $(ECO1)/scan_shift --threads $(THREADS)
 
 # Sign-off of the ECO revision, without the whole-layout decks
-eco1-signoff: eco1
-	signoff run signoff/itt_eco1.toml --only lock,design,bench,frozen,equiv,slack,electrical,routing --out build/signoff-eco1
+eco1-signoff: eco1 eco1-equiv eco1-scan-shift
+	signoff run signoff/itt_eco1.toml --out build/signoff-eco1-full
 
 # Turn slip on the routed layout of revision 1
 ECO2 := build/eco2
@@ -170,5 +170,5 @@ eco2-scan-shift: $(ECO2)/itt_eco2.v $(ECO2)/scan_chains.txt
 	  --out $(ECO2)/scan_shift --threads $(THREADS)
 
 # Sign-off of the ECO revision, without the whole-layout decks
-eco2-signoff: eco2
-	signoff run signoff/itt_eco2.toml --only lock,design,bench,frozen,equiv,slack,electrical,routing --out build/signoff-eco2
+eco2-signoff: eco2 eco2-equiv eco2-scan-shift
+	signoff run signoff/itt_eco2.toml --out build/signoff-eco2-full

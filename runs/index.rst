@@ -73,3 +73,5 @@ Records
    04_signoff_b
    05_signoff_c
    06_skew_and_chain_ends
+   07_eco1_rounding
+   08_eco2_turn_slip
