@@ -60,6 +60,22 @@ cause and fix of each.
      - 0
      - 0
      - 2,116,443 (48.0%)
+   * - E1
+     - sign-off
+     - +0.089
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 2,118,455
+   * - E2
+     - sign-off
+     - +0.089
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 2,118,846
 
 Records
 -------
