@@ -12,7 +12,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 puts "Editing the netlist of $start"
 
-# Name helpers
+# Name lookups
 # The database escapes brackets inside a name, and Verilog escapes the name.
 proc db_name {verilog_name} {
   set name [string trimleft [string trim $verilog_name] "\\"]
