@@ -3,7 +3,7 @@ ECO 2: turn slip on the rounding revision
 
 The first version of the flag set it only for a marker off the 432-cycle
 grid, so markers 864 or 1,296 cycles apart, a missing marker, did not set
-it. The statement of work asks for a flag set by a marker that comes other
+it. The specification asks for a flag set by a marker that comes other
 than 432 cycles after the previous one, so the rule was changed before
 release: a marker sets the flag when a marker was seen since the core reset
 and the previous one was not exactly 432 cycles before. The three flops are
