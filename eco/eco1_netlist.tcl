@@ -12,42 +12,8 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 puts "Editing the netlist of $start"
 
-# Name lookups
-# The database escapes brackets inside a name, and Verilog escapes the name.
-proc db_name {verilog_name} {
-  set name [string trimleft [string trim $verilog_name] "\\"]
-  return [string map {[ \\[ ] \\]} $name]
-}
-
-proc iterm_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "[$inst getName] has no net on $pin"
-  }
-  return [$iterm getNet]
-}
-
-proc is_output {master pin} {
-  set mterm [$master findMTerm $pin]
-  return [expr {$mterm ne "NULL" && [$mterm getIoType] eq "OUTPUT"}]
-}
-
-set serial 0
-proc new_inst {master_name} {
-  global db block prefix serial
-  set master [$db findMaster $master_name]
-  set inst [odb::dbInst_create $block $master ${prefix}_cell_[incr serial]]
-  return $inst
-}
-
-proc new_net {} {
-  global block prefix serial
-  return [odb::dbNet_create $block ${prefix}_net_[incr serial]]
-}
-
-proc connect {inst pin net} {
-  [$inst findITerm $pin] connect $net
-}
+# Load the shared edit procedures
+source [file join [file dirname [info script]] eco_netlist.tcl]
 
 # Read the top module of the patched synthesis
 set handle [open $synth_netlist]
@@ -96,12 +62,6 @@ proc layout_net {synth_net} {
     error "no driver for $synth_net"
   }
   return [$bterm getNet]
-}
-
-proc is_register {name} {
-  global synth_cells
-  set pins [lindex [dict get $synth_cells $name] 1]
-  return [expr {[dict exists $pins CLK] && [dict exists $pins Q]}]
 }
 
 # Copy the fan-in cone of a net, and return the layout's net for it
@@ -229,16 +189,6 @@ proc clock_root {net} {
     dict set clock_roots $id $root
   }
   return [dict get $clock_roots $id]
-}
-
-proc scan_successor {inst} {
-  set next {}
-  foreach iterm [[iterm_net $inst Q] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      lappend next $iterm
-    }
-  }
-  return $next
 }
 
 # Find the nearest scan flop of a chain with the clock root of a new register
@@ -378,15 +328,6 @@ proc truth_table {inst a_net x_net} {
     }
   }
   return $table
-}
-
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  error "[$inst getName] has no output"
 }
 
 # Move a cell's output to a new net, and return that net

@@ -14,26 +14,10 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 puts "Editing the netlist of $start"
 
-# Name lookups
-# The database escapes brackets inside a name, and Verilog escapes the name.
-proc db_name {verilog_name} {
-  set name [string trimleft [string trim $verilog_name] "\\"]
-  return [string map {[ \\[ ] \\]} $name]
-}
+# Load the shared edit procedures
+source [file join [file dirname [info script]] eco_netlist.tcl]
 
-proc iterm_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "[$inst getName] has no net on $pin"
-  }
-  return [$iterm getNet]
-}
-
-proc is_output {master pin} {
-  set mterm [$master findMTerm $pin]
-  return [expr {$mterm ne "NULL" && [$mterm getIoType] eq "OUTPUT"}]
-}
-
+# Register masters, loads and drivers
 proc is_register_master {master} {
   return [expr {[$master findMTerm CLK] ne "NULL"}]
 }
@@ -55,27 +39,6 @@ proc driver {net} {
     }
   }
   return NULL
-}
-
-set serial 0
-set added_cells 0
-proc new_inst {master_name} {
-  global db block prefix serial added_cells
-  set master [$db findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "no cell $master_name"
-  }
-  incr added_cells
-  return [odb::dbInst_create $block $master ${prefix}_cell_[incr serial]]
-}
-
-proc new_net {} {
-  global block prefix serial
-  return [odb::dbNet_create $block ${prefix}_net_[incr serial]]
-}
-
-proc connect {inst pin net} {
-  [$inst findITerm $pin] connect $net
 }
 
 # Find a register of the layout by its RTL name
@@ -113,11 +76,6 @@ foreach {match master name body} [regexp -all -inline {\n\s*(sg13g2_\w+)\s+(\\\S
   dict set synth_cells $name [list $master $pins]
 }
 puts "Read [dict size $synth_cells] cells of the patched synthesis"
-
-proc is_register {name} {
-  set pins [lindex [dict get $::synth_cells $name] 1]
-  return [expr {[dict exists $pins CLK] && [dict exists $pins Q]}]
-}
 
 # Find the registers that the layout lacks
 set new_registers {}
@@ -424,7 +382,7 @@ proc register_copy {net} {
     foreach iterm [$net getITerms] {
       set family [regsub {_[0-9]+$} [[[$iterm getInst] getMaster] getName] ""]
       if {[$iterm isInputSignal] && $family eq "sg13g2_buf"} {
-        lappend queue [[driver_of_inst [$iterm getInst]] getNet]
+        lappend queue [[output_iterm [$iterm getInst]] getNet]
       }
     }
   }
@@ -432,15 +390,6 @@ proc register_copy {net} {
     error "no copy of [$net getName] has room for another load"
   }
   return $best
-}
-
-proc driver_of_inst {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  error "[$inst getName] has no output"
 }
 
 # Map a leaf of a cone to the layout's net
@@ -555,16 +504,6 @@ proc cone_registers {synth_net {seen {}}} {
     }
   }
   return [lsort -unique $found]
-}
-
-proc scan_successor {inst} {
-  set next {}
-  foreach iterm [[iterm_net $inst Q] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      lappend next $iterm
-    }
-  }
-  return $next
 }
 
 proc best_neighbour {name} {

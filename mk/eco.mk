@@ -45,7 +45,7 @@ run_eco1 = echo "Running eco1 $(2)"; $(1) > $(ECO1_LOGS)/$(2).log 2>&1 || { tail
 
 # Netlist of the change on the start's netlist
 eco1-netlist: $(ECO1)/itt_eco1_edit.v
-$(ECO1_SUMS)/netlist.sum: $(ECO_START) $(ECO1)/1_synth.v $(BUILD)/scan_chains.txt eco/eco1_netlist.tcl
+$(ECO1_SUMS)/netlist.sum: $(ECO_START) $(ECO1)/1_synth.v $(BUILD)/scan_chains.txt eco/eco1_netlist.tcl eco/eco_netlist.tcl
 $(ECO1)/itt_eco1_edit.v: $(ECO1_SUMS)/netlist.sum
 	@$(call run_eco1,ECO_START=$(ECO_START) ECO_SYNTH=$(ECO1)/1_synth.v ECO_NETLIST=$@ \
 	  ECO_CHAINS_IN=$(BUILD)/scan_chains.txt ECO_CHAINS_OUT=$(ECO1)/scan_chains.txt $(PNR) eco/eco1_netlist.tcl,netlist)
@@ -131,7 +131,7 @@ $(ECO2)/1_synth.v: $(ECO2_SUMS)/synth.sum
 
 # Netlist of the change on revision 1
 eco2-netlist: $(ECO2)/itt_eco2_edit.v
-$(ECO2_SUMS)/netlist.sum: $(ECO2_START) $(ECO2)/1_synth.v $(ECO1)/scan_chains.txt eco/eco2_netlist.tcl
+$(ECO2_SUMS)/netlist.sum: $(ECO2_START) $(ECO2)/1_synth.v $(ECO1)/scan_chains.txt eco/eco2_netlist.tcl eco/eco_netlist.tcl
 $(ECO2)/itt_eco2_edit.v: $(ECO2_SUMS)/netlist.sum
 	@$(call run_eco2,ECO_START=$(ECO2_START) ECO_SYNTH=$(ECO2)/1_synth.v ECO_NETLIST=$@ \
 	  ECO_CHAINS_IN=$(ECO1)/scan_chains.txt ECO_CHAINS_OUT=$(ECO2)/scan_chains.txt $(PNR) eco/eco2_netlist.tcl,netlist)
