@@ -87,3 +87,9 @@ min = 3.0
 [[goal]]
 figure = "bench_residual_latency_cycles"
 max = 7
+
+# Outline at RTL freeze: cells with scan flops and macros over a 1.6:1 core at
+# 46% utilization give a die of 2715.36 x 1697.22 um
+[[goal]]
+figure = "die_area_um2"
+max = 4610000
