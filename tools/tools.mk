@@ -13,8 +13,11 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH = $(PIN) $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
 # Place and route
+# The hooks hold the steps that use the tool's own repair commands.
 PNR_TOOL := laypnr
 PNR = $(PIN) $(PNR_TOOL) -exit
+PNR_HOOKS := tools/hooks.tcl
+export PNR_HOOKS
 
 # Pictures and other open-tool steps
 VIEW_TOOL := openroad
@@ -23,6 +26,10 @@ VIEW = QT_QPA_PLATFORM=offscreen $(PIN) $(VIEW_TOOL) -no_splash -exit
 # Simulation and equivalence
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
+
+# Log lines that sum up a stage
+SYNTH_SUMMARY := FLOW-040
+GRT_SUMMARY := GRT-9011
 
 # Versions recorded in the stage hashes
 TOOL_VERSIONS := $(shell { $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; } 2>&1 | tr '\n' ' ')
