@@ -61,7 +61,7 @@ run = echo "Running $(2)"; $(1) > $(LOGS)/$(2).log 2>&1 || { tail -30 $(LOGS)/$(
 $(SUMS)/synth.sum: $(RTL) $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk
 $(BUILD)/1_synth.v: $(SUMS)/synth.sum
 	@$(call run,$(SYNTH) $@ $(REPORTS) $(SDC_FUNC) $(RTL),synth)
-	@grep -a -h FLOW-040 $(LOGS)/synth.log
+	@grep -a -h "$(SYNTH_SUMMARY)" $(LOGS)/synth.log
 
 # Floorplan, macros, pins and blockages
 $(SUMS)/floorplan.sum: $(BUILD)/1_synth.v flow/floorplan.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl $(FLOW_COMMON)
@@ -116,16 +116,16 @@ $(BUILD)/9_shift.odb: $(SUMS)/shift.sum
 $(SUMS)/grt.sum: $(BUILD)/9_shift.odb flow/grt.tcl flow/settings/route.tcl flow/settings/cts.tcl $(SDC_FUNC) $(FLOW_COMMON)
 $(BUILD)/10_grt.odb: $(SUMS)/grt.sum
 	@$(call run,$(PNR) flow/grt.tcl,grt)
-	@grep -a -h "GRT-9011\|^worst\|^tns\|ANT-000" $(LOGS)/grt.log
+	@grep -a -h "$(GRT_SUMMARY)\|^worst\|^tns\|ANT-000" $(LOGS)/grt.log
 
 # Detailed route and functional repair
-$(SUMS)/route.sum: $(BUILD)/10_grt.odb flow/route.tcl flow/settings/route.tcl flow/settings/cts.tcl $(SDC_FUNC) $(FLOW_COMMON)
+$(SUMS)/route.sum: $(BUILD)/10_grt.odb flow/route.tcl $(PNR_HOOKS) flow/settings/route.tcl flow/settings/cts.tcl $(SDC_FUNC) $(FLOW_COMMON)
 $(BUILD)/11_route_func.odb: $(SUMS)/route.sum
 	@$(call run,$(PNR) flow/route.tcl,route)
 	@grep -a -h "Number of violations\|ANT-000" $(LOGS)/route.log | tail -3
 
 # Hold repair in scan shift on the routes, and fill
-$(SUMS)/route_shift.sum: $(BUILD)/11_route_func.odb flow/route_shift.tcl flow/settings/route.tcl flow/settings/cts.tcl $(SDC_SHIFT) $(FLOW_COMMON)
+$(SUMS)/route_shift.sum: $(BUILD)/11_route_func.odb flow/route_shift.tcl $(PNR_HOOKS) flow/settings/route.tcl flow/settings/cts.tcl $(SDC_SHIFT) $(FLOW_COMMON)
 $(BUILD)/11_route.odb: $(SUMS)/route_shift.sum
 	@$(call run,$(PNR) flow/route_shift.tcl,route_shift)
 	@grep -a -h "Number of violations\|ANT-000\|^worst" $(LOGS)/route_shift.log | tail -6

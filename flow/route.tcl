@@ -2,6 +2,7 @@
 
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
+source $::env(PNR_HOOKS)
 open_stage 10_grt
 set ::clock_tree_built 1
 read_mode func
@@ -21,10 +22,7 @@ if {[ant::antenna_violation_count] > 0} {
 # Repair timing on the extracted routes
 # Hold keeps its margin here, since routing takes most of what the repair on
 # estimated wires left.
-repair_routed_timing -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
-  -route_args [list -output_drc $build/reports/11_route_drc.rpt]
+repair_on_routes $platform/rcx_patterns.rules $build/reports/11_route_drc.rpt
 check_antennas
 
 # Even out the routed register trees, then repair again
@@ -60,9 +58,7 @@ foreach object $held {
   $object setDoNotTouch 1
 }
 detailed_route -output_drc $build/reports/11_route_drc.rpt -verbose 1
-repair_clock_tree -max_skew $routed_max_skew -judge_by skew -rounds 4 -more_rounds \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -route_args [list -output_drc $build/reports/11_route_drc.rpt]
+even_routed_trees $platform/rcx_patterns.rules $routed_max_skew $build/reports/11_route_drc.rpt
 foreach object $held {
   $object setDoNotTouch 0
 }
@@ -70,9 +66,6 @@ foreach {iterm net} $macro_pins {
   $iterm connect $net
 }
 detailed_route -output_drc $build/reports/11_route_drc.rpt -verbose 1
-repair_routed_timing -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
-  -route_args [list -output_drc $build/reports/11_route_drc.rpt]
+repair_on_routes $platform/rcx_patterns.rules $build/reports/11_route_drc.rpt
 check_antennas
 save_stage 11_route_func

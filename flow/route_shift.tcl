@@ -2,6 +2,7 @@
 
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
+source $::env(PNR_HOOKS)
 open_stage 11_route_func
 set ::clock_tree_built 1
 read_mode shift
@@ -14,10 +15,7 @@ set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 puts "Before repair"
 report_worst_slack -min
-repair_routed_timing -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
-  -route_args [list -output_drc $build/reports/11_route_shift_drc.rpt]
+repair_on_routes $platform/rcx_patterns.rules $build/reports/11_route_shift_drc.rpt
 check_antennas
 
 # Fill the rows

@@ -38,7 +38,7 @@ $(ECO1_SUMS)/synth.sum: $(ECO1_SRC)/patched $(ECO1_RTL) $(SYNTH_SCRIPT) $(SDC_FU
 $(ECO1_RTL): $(ECO1_SRC)/patched ;
 $(ECO1)/1_synth.v: $(ECO1_SUMS)/synth.sum
 	@$(call run_eco1,$(SYNTH) $@ $(ECO1_REPORTS) $(SDC_FUNC) $(ECO1_RTL),synth)
-	@grep -h FLOW-040 $(ECO1_LOGS)/synth.log
+	@grep -h "$(SYNTH_SUMMARY)" $(ECO1_LOGS)/synth.log
 
 # Run one ECO stage with its log
 run_eco1 = echo "Running eco1 $(2)"; $(1) > $(ECO1_LOGS)/$(2).log 2>&1 || { tail -30 $(ECO1_LOGS)/$(2).log; exit 1; }
@@ -127,7 +127,7 @@ $(ECO2_SUMS)/synth.sum: $(ECO2_SRC)/patched $(ECO2_RTL) $(SYNTH_SCRIPT) $(SDC_FU
 $(ECO2_RTL): $(ECO2_SRC)/patched ;
 $(ECO2)/1_synth.v: $(ECO2_SUMS)/synth.sum
 	@$(call run_eco2,$(SYNTH) $@ $(ECO2_REPORTS) $(SDC_FUNC) $(ECO2_RTL),synth)
-	@grep -h FLOW-040 $(ECO2_LOGS)/synth.log
+	@grep -h "$(SYNTH_SUMMARY)" $(ECO2_LOGS)/synth.log
 
 # Netlist of the change on revision 1
 eco2-netlist: $(ECO2)/itt_eco2_edit.v
