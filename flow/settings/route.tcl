@@ -15,3 +15,7 @@ set antenna_margin 10
 
 # Fill cells, without decap, which breaks the kit's Metal1 spacing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Capacitance of each corner's extraction against the kit's rules
+# These are sign-off's maximum and minimum RC.
+set corner_capacitance {slow 1.12 typ 1.00 fast 0.88}
