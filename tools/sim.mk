@@ -10,3 +10,8 @@ SIM_MACRO_MODELS := $(addprefix $(SIM_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_2P_51
 # and would turn the SRAM outputs unknown.
 four_state_sim = $(PIN) $(SIM_TOOL) sim -nospecify --seed 1 --threads $(THREADS) --top $(2) $(SIM_CELL_MODELS) \
   $(SIM_MACRO_MODELS) $(1) > $(3) 2>&1
+
+# Scan shift through the kit's models, to which the script adds the testbench,
+# the netlist and the chain lengths
+SCAN_SIM = $(SIM_TOOL) sim -nospecify --seed 1 --threads $(THREADS) --top scan_shift_tb $(SIM_CELL_MODELS) \
+  $(SIM_MACRO_MODELS)
