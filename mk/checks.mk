@@ -27,7 +27,7 @@ check-floorplan-final:
 check-scan-shift:
 	@netlist=$(latest_netlist); \
 	$(PIN) python3 scripts/scan_shift.py --netlist $$netlist --chains $(SCAN_CHAINS) \
-	  --out $(CHECKS_BUILD)/scan_shift --threads $(THREADS)
+	  --out $(CHECKS_BUILD)/scan_shift --simulator "$(SCAN_SIM)"
 
 # Show the shift failing on a chain that is cut
 check-scan-shift-bad:
@@ -36,7 +36,7 @@ check-scan-shift-bad:
 	@sed -f tests/cases/scan_shift_bad.sed $(PLACED_NETLIST) > $(CHECKS_BUILD)/scan_shift_bad/netlist.v
 	@! cmp -s $(PLACED_NETLIST) $(CHECKS_BUILD)/scan_shift_bad/netlist.v || { echo "the cut found no scan input"; exit 1; }
 	@status=0; $(PIN) python3 scripts/scan_shift.py --netlist $(CHECKS_BUILD)/scan_shift_bad/netlist.v \
-	  --chains $(SCAN_CHAINS) --out $(CHECKS_BUILD)/scan_shift_bad --threads $(THREADS) \
+	  --chains $(SCAN_CHAINS) --out $(CHECKS_BUILD)/scan_shift_bad --simulator "$(SCAN_SIM)" \
 	  > $(CHECKS_BUILD)/scan_shift_bad.log 2>&1 || status=$$?; \
 	  grep -E '^(PASS|FAIL)' $(CHECKS_BUILD)/scan_shift_bad.log; test $$status -eq 1
 	@grep -q '^FAIL  chain' $(CHECKS_BUILD)/scan_shift_bad.log || { echo "the cut chain passed"; exit 1; }

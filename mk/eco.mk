@@ -81,7 +81,7 @@ eco1-equiv: $(ECO1)/itt_eco1.v $(ECO1_SRC)/patched
 # Shift through the chains of the ECO netlist
 eco1-scan-shift: $(ECO1)/itt_eco1.v $(ECO1)/scan_chains.txt
 	$(PIN) python3 scripts/scan_shift.py --netlist $(ECO1)/itt_eco1.v --chains $(ECO1)/scan_chains.txt \
-	  --out $(ECO1)/scan_shift --threads $(THREADS)
+	  --out $(ECO1)/scan_shift --simulator "$(SCAN_SIM)"
 
 # Sign-off of the ECO revision, without the whole-layout decks
 eco1-signoff: eco1 eco1-equiv eco1-scan-shift
@@ -167,7 +167,7 @@ eco2-equiv: $(ECO2)/itt_eco2.v $(ECO2_SRC)/patched
 # Shift through the chains of the ECO netlist
 eco2-scan-shift: $(ECO2)/itt_eco2.v $(ECO2)/scan_chains.txt
 	$(PIN) python3 scripts/scan_shift.py --netlist $(ECO2)/itt_eco2.v --chains $(ECO2)/scan_chains.txt \
-	  --out $(ECO2)/scan_shift --threads $(THREADS)
+	  --out $(ECO2)/scan_shift --simulator "$(SCAN_SIM)"
 
 # Sign-off of the ECO revision, without the whole-layout decks
 eco2-signoff: eco2 eco2-equiv eco2-scan-shift
