@@ -119,7 +119,7 @@ $(BUILD)/10_grt.odb: $(SUMS)/grt.sum
 	@grep -a -h "$(GRT_SUMMARY)\|^worst\|^tns\|ANT-000" $(LOGS)/grt.log
 
 # Detailed route and functional repair
-$(SUMS)/route.sum: $(BUILD)/10_grt.odb flow/route.tcl $(PNR_HOOKS) flow/settings/route.tcl flow/settings/cts.tcl $(SDC_FUNC) $(FLOW_COMMON)
+$(SUMS)/route.sum: $(BUILD)/10_grt.odb flow/route.tcl flow/rules.tcl $(PNR_HOOKS) flow/settings/route.tcl flow/settings/cts.tcl $(SDC_FUNC) $(FLOW_COMMON)
 $(BUILD)/11_route_func.odb: $(SUMS)/route.sum
 	@$(call run,$(PNR) flow/route.tcl,route)
 	@grep -a -h "Number of violations\|ANT-000" $(LOGS)/route.log | tail -3

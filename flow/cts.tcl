@@ -47,14 +47,6 @@ detailed_placement
 clock_tree_synthesis -clk_nets core_clk_macro -sink_clustering_size 8
 estimate_parasitics -placement
 
-# Clock arrival at the slow corner, midway between early and late
-proc arrival {pin {corner slow}} {
-  with_output_to_variable text {report_arrival -scene $corner $pin}
-  if {![regexp {\([a-z_]+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "No clock arrival at $pin"
-  }
-  expr {($early + $late) / 2}
-}
 proc macro_arrival {{corner slow}} {
   set times [lmap pin $::macro_pins { arrival $pin $corner }]
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}

@@ -3,6 +3,7 @@
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 source $::env(PNR_HOOKS)
+source [file dirname [info script]]/rules.tcl
 open_stage 10_grt
 set ::clock_tree_built 1
 read_mode func
@@ -27,9 +28,10 @@ check_antennas
 
 # Even out the routed register trees, then repair again
 # Routed wires and vias move whole branches of the tree by up to 90 ps
-# against the estimates that it was balanced on. The macro clock pins are
-# taken off meanwhile, since the repair would count their intended offset as
-# skew, and their branch is held.
+# against the estimates that it was balanced on. The trees are evened on the
+# slow corner's maximum RC, where sign-off reads the most skew. The macro
+# clock pins are taken off meanwhile, since the repair would count their
+# intended offset as skew, and their branch is held.
 set block [ord::get_db_block]
 set macro_pins {}
 foreach inst [$block getInsts] {
@@ -58,13 +60,137 @@ foreach object $held {
   $object setDoNotTouch 1
 }
 detailed_route -output_drc $build/reports/11_route_drc.rpt -verbose 1
-even_routed_trees $platform/rcx_patterns.rules $routed_max_skew $build/reports/11_route_drc.rpt
+even_routed_trees [corner_rules slow] $routed_max_skew $build/reports/11_route_drc.rpt
+
+# Delay the earliest leaves of the register tree
+# The evening stops about 146 ps apart at the slow corner's maximum RC, where
+# sign-off reads a few more. Most of the early registers hang on leaves
+# whose parent net arrives early. Each such leaf gets a buffer of its own
+# size in front, which adds one stage and keeps the parent's load. Resizing
+# the leaves instead moved their siblings further than the leaves.
+proc leaf_arrivals {} {
+  set leaves [dict create]
+  dict for {pin time} [dict get [::clock_arrival::sinks core_clk] slow] {
+    if {[lindex [split [get_full_name $pin] /] end] in $::macro_clock_pins} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $time
+  }
+  return $leaves
+}
+proc register_mean {} {
+  set times [concat {*}[dict values [leaf_arrivals]]]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+proc register_spread {} {
+  extract_parasitics -ext_model_file [corner_rules slow] -for_timing
+  set times [concat {*}[dict values [leaf_arrivals]]]
+  expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}
+}
+
+# Place each new buffer beside its leaf and route the changed nets
+# The other cells are locked meanwhile, so that only the new ones move.
+proc place_and_route_new {insts} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $insts} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::build/reports/11_route_drc.rpt -verbose 1
+}
+
+set spread [register_spread]
+set mean [register_mean]
+global_route -start_incremental
+set inserted {}
+dict for {leaf leaf_times} [leaf_arrivals] {
+  set master [get_property [get_cells $leaf] ref_name]
+  if {[tcl::mathfunc::max {*}$leaf_times] > $mean - $leaf_trim_early || ![string match sg13g2_buf_* $master]} {
+    continue
+  }
+  set name clock_leaf_trim_[llength $inserted]
+  set inst [$block findInst [get_full_name [insert_buffer -buffer_cell $master -load_pins [list $leaf/A] \
+    -buffer_name $name -net_name ${name}_net]]]
+  $inst setLocation {*}[[$block findInst $leaf] getLocation]
+  $inst setPlacementStatus PLACED
+  lappend inserted $inst
+}
+place_and_route_new $inserted
+set trimmed_spread [register_spread]
+puts [format "Leaf trim: %d buffers, registers %.0f ps apart, %.0f before" [llength $inserted] \
+  [expr {1000 * $trimmed_spread}] [expr {1000 * $spread}]]
+
+# Undo a trim that did not help
+if {$trimmed_spread >= $spread && [llength $inserted] > 0} {
+  global_route -start_incremental
+  remove_buffers [get_cells [lmap inst $inserted { $inst getName }]]
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/11_route_drc.rpt -verbose 1
+  puts "Leaf trim undone"
+}
+detailed_placement
+
 foreach object $held {
   $object setDoNotTouch 0
 }
 foreach {iterm net} $macro_pins {
   $iterm connect $net
 }
+
+# Trim the macro clock pins that lead the most
+# Routed, the macro branch reaches some SRAMs up to 0.27 ns further ahead of
+# the registers than the tree aimed at. Such a pin gets the smaller delay
+# cell in front of it, and the larger one if that is not enough.
+set dbu [$block getDbUnitsPerMicron]
+set trimmed [dict create]
+foreach cell $macro_trim_cells {
+  extract_parasitics -ext_model_file [corner_rules slow] -for_timing
+  set mean [register_mean]
+  foreach {iterm net} $macro_pins {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set offset [expr {$mean - [arrival $pin]}]
+    if {$offset <= $macro_offset_trim} {
+      continue
+    }
+    if {[dict exists $trimmed $pin]} {
+      replace_cell [get_cells [dict get $trimmed $pin]] $cell
+      puts [format "Macro clock %s %.3f ns ahead: trim cell now %s" $pin $offset $cell]
+      continue
+    }
+    set name clock_trim_[dict size $trimmed]
+    set inst [insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net]
+    set inst [$block findInst [get_full_name $inst]]
+    lassign [$iterm getAvgXY] found x y
+    $inst setLocation $x [expr {$y - 10 * $dbu}]
+    $inst setPlacementStatus PLACED
+    dict set trimmed $pin [$inst getName]
+    puts [format "Macro clock %s %.3f ns ahead: trimmed with %s" $pin $offset $cell]
+  }
+  detailed_placement
+}
+extract_parasitics -ext_model_file [corner_rules slow] -for_timing
+set mean [register_mean]
+set offsets [lmap {iterm net} $macro_pins {
+  expr {$mean - [arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]}
+}]
+puts [format "Macro clocks %.3f to %.3f ns ahead of the registers at the slow corner" \
+  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 detailed_route -output_drc $build/reports/11_route_drc.rpt -verbose 1
 repair_on_routes $platform/rcx_patterns.rules $build/reports/11_route_drc.rpt
 check_antennas

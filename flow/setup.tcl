@@ -91,3 +91,12 @@ proc pad_late_change_cells {} {
   set_placement_padding -instances $cells -left $::late_change_padding -right $::late_change_padding
   puts "Padded [llength $cells] cells of the update lanes and the turn logic"
 }
+
+# Clock arrival at a pin, midway between early and late
+proc arrival {pin {corner slow}} {
+  with_output_to_variable text {report_arrival -scene $corner $pin}
+  if {![regexp {\([a-z_]+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "No clock arrival at $pin"
+  }
+  expr {($early + $late) / 2}
+}

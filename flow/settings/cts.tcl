@@ -10,6 +10,11 @@ set clock_buffer sg13g2_buf_4
 # Skew aim when the routed register trees are evened out
 set routed_max_skew 0.06
 
+# Leaf trim on the routes
+# A leaf whose registers all come this far ahead of the mean at the slow
+# corner gets a buffer of its own size in front.
+set leaf_trim_early 0.055
+
 # Layers of the long clock nets, for wire estimates before routing
 set clock_wire_layers {Metal4 Metal5}
 
@@ -19,6 +24,10 @@ set clock_wire_layers {Metal4 Metal5}
 set macro_clock_pins {A_CLK B_CLK}
 set macro_clock_offset 1.0
 set macro_root_buffer sg13g2_buf_8
+
+# Macro clock pins further ahead than this on the routes get a delay cell
+set macro_offset_trim 1.12
+set macro_trim_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1}
 
 # Match of the register bus tree to the core tree at the slow corner
 set latency_match 0.05
