@@ -22,9 +22,7 @@ export BUILD_DIR := $(BUILD)
 export NETLIST := $(BUILD)/1_synth.v
 
 .DEFAULT_GOAL := all
-.SECONDARY: $(foreach corner,slow typ fast,$(SUMS)/handoff_$(corner).sum)
-
-.PHONY: all synth floorplan scan pdn stitch place detail report cts shift grt route final gds picture power handoff clean FORCE
+.PHONY: all synth floorplan scan pdn stitch place detail report cts shift grt route final gds picture power clean FORCE
 
 all: report gds picture power
 
@@ -44,7 +42,6 @@ final: $(BUILD)/12_final.odb
 gds: $(BUILD)/12_final.gds
 picture: $(BUILD)/7_detail.png $(BUILD)/12_final.png
 power: signoff/itt_power.toml
-handoff: $(addprefix $(BUILD)/handoff/,itt.gds itt.lef itt_slow.lib itt_typ.lib itt_fast.lib itt.v itt.spef itt_func.sdc)
 
 # Sum the inputs of a stage
 # The sum file is rewritten only when the content of the inputs changes, so
@@ -160,20 +157,6 @@ $(BUILD)/12_final.gds: $(SUMS)/gds.sum
 	  || { tail -20 $(LOGS)/gds.log; rm -f $@; exit 1; }
 	@grep -a -h "orphan\|ERROR" $(LOGS)/gds.log
 
-# Hand-off views
-# Each corner's timing view comes from a session of its own.
-$(SUMS)/handoff_%.sum: $(BUILD)/12_final.odb $(BUILD)/12_final.spef flow/handoff.tcl $(SDC_FUNC) $(FLOW_COMMON)
-$(BUILD)/handoff/itt_%.lib: $(SUMS)/handoff_%.sum
-	@mkdir -p $(BUILD)/handoff
-	@$(call run,CORNER=$* $(PNR) flow/handoff.tcl,handoff_$*)
-$(BUILD)/handoff/itt.lef $(BUILD)/handoff/itt.v $(BUILD)/handoff/itt_func.sdc: $(BUILD)/handoff/itt_slow.lib ;
-$(BUILD)/handoff/itt.gds: $(BUILD)/12_final.gds
-	@mkdir -p $(BUILD)/handoff
-	cp $< $@
-$(BUILD)/handoff/itt.spef: $(BUILD)/12_final.spef
-	@mkdir -p $(BUILD)/handoff
-	cp $< $@
-
 # Power sources at the crossings of the chip's straps
 $(SUMS)/power.sum: $(BUILD)/4_pdn.odb flow/power_sources.tcl flow/settings/pdn.tcl $(FLOW_COMMON)
 signoff/itt_power.toml: $(SUMS)/power.sum
@@ -204,3 +187,4 @@ include mk/ci.mk
 include mk/checks.mk
 include mk/signoff.mk
 include mk/eco.mk
+include mk/handoff.mk
