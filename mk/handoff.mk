@@ -11,14 +11,27 @@ HANDOFF_INPUTS := flow/handoff.tcl flow/rules.tcl flow/settings/route.tcl flow/s
 HANDOFF_BASE ?= $(BUILD)
 HANDOFF_ECO1 ?= $(ECO1)
 HANDOFF_ECO2 ?= $(ECO2)
+HANDOFF_BAD ?= $(CHECKS_BUILD)/handoff_bad
 
 # Run one hand-off step with its log in the revision's folder
 handoff_run = echo "Running $(2) in $(3)"; $(1) > $(3)/logs/$(2).log 2>&1 || { tail -30 $(3)/logs/$(2).log; exit 1; }
 
+# Read back one set of views
+# Both scripts run even after a failure, and a session that stops before its
+# last line counts as a failure of its own.
+define check_handoff
+status=0; HANDOFF_DIR=$(1) $(VIEW) -threads $(THREADS) scripts/check_handoff.tcl > $(2) 2>&1 || status=1; \
+  grep -E '^(PASS|FAIL)|passed' $(2); \
+  if test $$status -ne 0 && ! grep -q '^FAIL' $(2); then tail -5 $(2); echo "FAIL  check_handoff: the session stopped"; fi; \
+  $(PIN) $(PYTHON_EXE) scripts/check_handoff.py $(1) >> $(2) 2>&1 || status=1; \
+  grep -E '^(PASS|FAIL)  gds' $(2) || { tail -5 $(2); echo "FAIL  gds: the read stopped"; status=1; }; \
+  exit $$status
+endef
+
 # Rules of one revision
 # Arguments: the target, the revision's name, its folder and its layout's name
 define handoff_rules
-.PHONY: $(1)
+.PHONY: $(1) check-handoff-$(2)
 $(1): $(addprefix $(3)/handoff/,$(HANDOFF_VIEWS))
 
 # Sum the inputs of each corner
@@ -38,8 +51,33 @@ $(3)/handoff/itt_min.spef: $(3)/handoff/itt_fast.lib ;
 $(3)/handoff/itt.gds: $(3)/$(4).gds
 	@mkdir -p $(3)/handoff
 	cp $$< $$@
+
+# Read the views back
+check-handoff-$(2): $(1)
+	@echo "Reading back the views of $(2)"
+	@$$(call check_handoff,$(3)/handoff,$(3)/logs/check_handoff.log)
 endef
 
 $(eval $(call handoff_rules,handoff,itt,$(HANDOFF_BASE),12_final))
 $(eval $(call handoff_rules,eco1-handoff,eco1,$(HANDOFF_ECO1),itt_eco1))
 $(eval $(call handoff_rules,eco2-handoff,eco2,$(HANDOFF_ECO2),itt_eco2))
+
+.PHONY: check-handoff check-handoff-bad
+
+check-handoff: check-handoff-itt check-handoff-eco1 check-handoff-eco2
+
+# Show the read-back failing on a damaged copy of the base's views
+# A port is taken out of the netlist, the typical timing view is cut short
+# and the GDS is left out, and each of the three must fail.
+check-handoff-bad: handoff
+	@rm -rf $(HANDOFF_BAD); mkdir -p $(HANDOFF_BAD)
+	@echo "Damaging a copy of $(HANDOFF_BASE)/handoff, which must fail"
+	@cp $(filter-out %.gds %.v %_typ.lib,$(addprefix $(HANDOFF_BASE)/handoff/,$(HANDOFF_VIEWS))) $(HANDOFF_BAD)/
+	@sed -f tests/cases/handoff_port_bad.sed $(HANDOFF_BASE)/handoff/itt.v > $(HANDOFF_BAD)/itt.v
+	@! cmp -s $(HANDOFF_BASE)/handoff/itt.v $(HANDOFF_BAD)/itt.v || { echo "the edit found no port"; exit 1; }
+	@head -c 500000 $(HANDOFF_BASE)/handoff/itt_typ.lib > $(HANDOFF_BAD)/itt_typ.lib
+	@status=0; ( $(call check_handoff,$(HANDOFF_BAD),$(HANDOFF_BAD).log) ) || status=$$?; test $$status -eq 1
+	@for view in netlist liberty_typ gds; do \
+	  grep -q "^FAIL  $$view:" $(HANDOFF_BAD).log || { echo "the damaged set passed $$view"; exit 1; }; \
+	done
+	@echo "The damaged views failed as expected"
