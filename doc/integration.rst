@@ -176,28 +176,72 @@ Layers
 Views
 -----
 
-Each revision is handed over with these views, built from the same routed
-database.
+Each revision is handed over as one set of views, all written from that
+revision's routed database. The base layout and the two late changes have a
+set each, under the same file names. The late changes move no pin, so the
+LEF and the south pin list are the same for all three.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 26 12 62
 
-   * - View
+   * - File
+     - View
      - Contents
-   * - GDS
-     - Full layout, merged with the standard cells and macros
-   * - LEF
+   * - ``itt.gds``
+     - GDS
+     - Full layout under the top cell ``itt``, merged with the standard
+       cells and macros
+   * - ``itt.lef``
+     - LEF
      - Outline, pins with layers and positions, obstructions on Metal1 to
        TopMetal1
-   * - Liberty
-     - Timing model of the block at the slow (1.08 V, 125 C), typical and
-       fast corners
-   * - Netlist
+   * - ``itt_slow.lib``, ``itt_typ.lib``, ``itt_fast.lib``
+     - Liberty
+     - Timing model of the block in the ``func`` mode at the slow (1.08 V,
+       125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners
+   * - ``itt.v``
+     - Netlist
      - Gate-level Verilog with scan chains and clock tree
-   * - SPEF
-     - Extracted parasitics at maximum and minimum RC
-   * - SDC
-     - Constraints of the ``func`` and ``shift`` modes as signed off
-   * - South pin list
-     - The order and positions of the 338 south pins, as described above
+   * - ``itt_max.spef``, ``itt_nom.spef``, ``itt_min.spef``
+     - SPEF
+     - Extracted parasitics at maximum, nominal and minimum RC
+   * - ``itt_func.sdc``, ``itt_shift.sdc``
+     - SDC
+     - Constraints of the ``func`` and ``shift`` modes as signed off, with
+       the clocks propagated
+
+The three extractions use the kit's rules with the capacitance scaled and
+the resistance unchanged, as in sign-off. Each timing model was written with
+only its own corner loaded and annotated with the matching extraction, so
+use the same pairs when you time the block at the chip level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 24 28
+
+   * - File
+     - RC
+     - Capacitance
+     - Timing model
+   * - ``itt_max.spef``
+     - maximum
+     - 1.12 times the kit's
+     - ``itt_slow.lib``
+   * - ``itt_nom.spef``
+     - nominal
+     - the kit's
+     - ``itt_typ.lib``
+   * - ``itt_min.spef``
+     - minimum
+     - 0.88 times the kit's
+     - ``itt_fast.lib``
+
+Every set is read back before it is handed over. The LEF must load with
+the kit's technology LEF, and each Liberty must hold the cell ``itt`` with
+the LEF's signal pins. The netlist must link against the kit's cells and
+SRAMs with the LEF's pins as its ports. Each SPEF must read onto that
+netlist with every net found, and only unloaded drivers (such as unused
+SRAM outputs) may lack parasitics. Each SDC must apply to the netlist with
+no query that matches nothing, and the GDS must have the single top cell
+``itt``. A missing file fails the read-back.
