@@ -22,5 +22,7 @@ signoff: all
 	  else echo "FAIL  sign-off command"; status=1; fi; \
 	  echo "Running the sign-off of both late changes"; \
 	  $(MAKE) --no-print-directory -k eco1-signoff eco2-signoff || status=1; \
+	  echo "Reading back the hand-off views of every revision"; \
+	  $(MAKE) --no-print-directory -k check-handoff || status=1; \
 	  if [ $$status -eq 0 ]; then echo "Sign-off and own checks passed"; else echo "Sign-off or an own check failed"; fi; \
 	  exit $$status
