@@ -70,7 +70,7 @@ module scan_shift_tb;
     pattern_bits = longest + 16;
     for (int chain = 0; chain < CHAINS; chain++) begin
       pattern[chain] = new[pattern_bits];
-      foreach (pattern[chain][bit_index]) pattern[chain][bit_index] = 1'($urandom);
+      for (int bit_index = 0; bit_index < pattern_bits; bit_index++) pattern[chain][bit_index] = 1'($urandom);
     end
     $display("Shifting %0d bits through chains of %0d to %0d flops", pattern_bits, shortest, longest);
 
