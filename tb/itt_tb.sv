@@ -691,6 +691,35 @@ module itt_tb;
     end
   end
 
+  // a response answers only an open transfer, and of its own kind
+  bit transfer_open = 1'b0;
+  bit transfer_write = 1'b0;
+  always @(negedge core_clk) begin
+    if (ready_checks && axi_clk == 1'b0) begin
+      if (!axi_rst_n) begin
+        transfer_open = 1'b0;
+      end else begin
+        if (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1) begin
+          if (!transfer_open)
+            fail($sformatf("a response is valid with no transfer open (bvalid %b, rvalid %b)", s_axi_bvalid,
+                           s_axi_rvalid));
+          else if (s_axi_bvalid !== transfer_write || s_axi_rvalid !== !transfer_write)
+            fail($sformatf("the response to a %s has bvalid %b and rvalid %b", transfer_write ? "write" : "read",
+                           s_axi_bvalid, s_axi_rvalid));
+        end
+        if ((s_axi_bvalid === 1'b1 && s_axi_bready) || (s_axi_rvalid === 1'b1 && s_axi_rready))
+          transfer_open = 1'b0;
+        if (s_axi_awvalid && s_axi_awready === 1'b1 && s_axi_wvalid && s_axi_wready === 1'b1) begin
+          transfer_open = 1'b1;
+          transfer_write = 1'b1;
+        end else if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+          transfer_open = 1'b1;
+          transfer_write = 1'b0;
+        end
+      end
+    end
+  end
+
   //--------------------------------------------------------------------------
   // AXI4-Lite master
   //--------------------------------------------------------------------------
@@ -966,6 +995,7 @@ module itt_tb;
     axi_rst_n = 1'b0;
     sb_reset();
     checking = 1'b1;
+    $display("CHECK throughout the run: single-cycle readies, and every response answers an open transfer of its kind");
     ready_checks = 1'b1;
     fork
       begin
@@ -1012,6 +1042,17 @@ module itt_tb;
   task automatic write_gains(input int low, input int span);
     for (int n = 0; n < 12; n++)
       axi_write(16'(16'h0100 + 4 * n), 32'(low + ($urandom % span)));
+  endtask
+
+  // each writable bit set alone and then cleared alone, read back against the model
+  task automatic walk_bits(input logic [15:0] address, input logic [31:0] writable, input string what);
+    for (int b = 0; b < 32; b++)
+      if (writable[b]) begin
+        axi_write(address, 32'h1 << b);
+        expect_read(address, sb_read(address), $sformatf("%s with bit %0d alone set", what, b));
+        axi_write(address, ~(32'h1 << b));
+        expect_read(address, sb_read(address), $sformatf("%s with bit %0d alone clear", what, b));
+      end
   endtask
 
   // check every known entry of some turns
@@ -1195,6 +1236,19 @@ module itt_tb;
     expect_unmapped(1'b1, 16'h0018);
     expect_unmapped(1'b1, 16'h0200);
     expect_read(16'h000C, 32'h0000_ABCD, "unmapped writes had no effect");
+
+    // Commands sit in CONTROL bits 1 and 2, so only FREEZE and every K are written there.
+    $display("CHECK every writable bit read back, set alone and cleared alone: GAIN, POST_TURNS, SELECT, CONTROL");
+    for (int n = 0; n < 12; n++)
+      walk_bits(16'(16'h0100 + 4 * n), 32'h0000_FFFF, $sformatf("GAIN[%0d]", n));
+    walk_bits(16'h000C, 32'h0000_FFFF, "POST_TURNS");
+    for (int i = 0; i < 8; i++)
+      walk_bits(16'(16'h0020 + 4 * i), 32'h8000_07FF, $sformatf("SELECT[%0d]", i));
+    for (int value = 0; value < 16; value++) begin
+      axi_write(16'h0004, 32'(value << 8) | 32'(value % 2));
+      expect_read(16'h0004, sb_read(16'h0004), $sformatf("CONTROL with K written as %0d", value));
+    end
+    axi_write(16'h0004, 32'h0000_0800);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1346,6 +1400,18 @@ module itt_tb;
     wait_cycles(3 * SLOTS);
     check_turns(int'(sb_turn) - 2, int'(sb_turn) - 1);
     check_status(32'h0000_0100, 32'h0, "no overrun from captures of different selections");
+
+    $display("CHECK a trigger with POST_TURNS = 0x4002, bit 14 set, is still counting four turns later");
+    axi_write(16'h000C, 32'h0000_4002);
+    wait_slot(60);
+    trigger_at = cycle + 40;
+    wait_cycles(4 * SLOTS + 80);
+    check(sb_record == COUNTING, "bench: the model is counting");
+    check_status(32'h0000_000F, 32'h0000_0007, "counting four turns after the trigger");
+    check_turns(int'(sb_turn) - 3, int'(sb_turn) - 1);
+    wait_slot(60);
+    axi_write(16'h0004, 32'h0000_0802);
+    check_status(32'h0000_000F, 32'h0000_0001, "rearmed while counting");
     $display("  trajectory entries checked: %0d", entries_checked);
   endtask
 
@@ -1651,20 +1717,43 @@ module itt_tb;
   int first_cycle_accesses = 0;
   int kept_responses = 0;
 
+  // entries that the trajectory read sweep reads
+  int sweep_entries [$];
+
   task automatic sweep_one(input int kind, input int which, input int offset);
     transfer_t result;
     bit finished;
     longint assert_cycle;
     logic [15:0] address;
     logic [31:0] value;
+    logic [31:0] expected;
+    logic [15:0] next_address;
+    logic [31:0] next_expected;
+    int entry;
+    int next_entry;
     int old_post;
     string name;
 
     old_post = sb_post;
     value = 32'(($urandom % 60000) + 1);
     address = (kind == 0) ? 16'h000C : (kind == 1) ? 16'h0004 : 16'(16'h8000 + 64 * ((word_slot + 40) % SLOTS));
+    expected = 32'h0000_0800;
+    next_address = 16'h0000;
+    next_expected = ID_VALUE;
+
+    // Kind 3 reads word 0 of one entry, and the read after the reset takes
+    // word 1 of another, so that a late answer to the first shows.
+    if (kind == 3) begin
+      entry = sweep_entries[offset % sweep_entries.size()];
+      next_entry = sweep_entries[(offset + 1) % sweep_entries.size()];
+      address = 16'(16'h4000 + 8 * entry);
+      expected = sb_entry[entry][31:0];
+      next_address = 16'(16'h4004 + 8 * next_entry);
+      next_expected = {16'h0, sb_entry[next_entry][47:32]};
+    end
     name = $sformatf("%s reset at core cycle %0d of a %s", (which == 0) ? "core" : (which == 1) ? "AXI" : "both",
-                     offset, (kind == 0) ? "register write" : (kind == 1) ? "register read" : "background read");
+                     offset, (kind == 0) ? "register write" : (kind == 1) ? "register read"
+                                         : (kind == 2) ? "background read" : "trajectory read");
     finished = 1'b0;
     axi_after_edge();
     fork
@@ -1683,19 +1772,21 @@ module itt_tb;
         assert_cycle = (which == 1) ? axi_reset_assert_time : core_reset_assert_time;
         if (finished) begin
           first_cycle_accesses++;
-          first_cycle_read(16'h0000, ID_VALUE, name);
+          first_cycle_read(next_address, next_expected, name);
         end
       end
     join
 
     // outcome of the interrupted transfer
     if (result.outcome == DONE && result.response_cycle <= assert_cycle) begin
-      check(result.response === OKAY, $sformatf("%s: completed before the reset with OKAY", name));
+      check(result.response === OKAY && (kind != 3 || result.data === expected),
+            $sformatf("%s: completed before the reset with OKAY and its data (resp %b, data %h, expected %h)", name,
+                      result.response, result.data, expected));
       if (kind == 0 && which == 1)
         sb_post = int'(value[15:0]);
     end else if (which == 0 && result.outcome == DONE && result.valid_cycle >= 0 && result.valid_cycle <= assert_cycle) begin
       kept_responses++;
-      check(result.response === OKAY && (kind != 1 || result.data === 32'h0000_0800),
+      check(result.response === OKAY && (kind % 2 == 0 || result.data === expected),
             $sformatf("%s: a response valid since cycle %0d, before the reset, stays OKAY with its data (resp %b, data %h)",
                       name, result.valid_cycle, result.response, result.data));
     end else if (which != 0) begin
@@ -1714,11 +1805,14 @@ module itt_tb;
             $sformatf("%s: the open transfer answers SLVERR with data 0 (outcome %s, resp %b, data %h)", name,
                       result.outcome.name(), result.response, result.data));
     end else begin
-      check(result.outcome == DONE && result.response === OKAY,
-            $sformatf("%s: a transfer taken after the reset completes (resp %b)", name, result.response));
+      check(result.outcome == DONE && result.response === OKAY && (kind != 3 || result.data === expected),
+            $sformatf("%s: a transfer taken after the reset completes (resp %b, data %h)", name, result.response,
+                      result.data));
       if (kind == 0)
         sb_post = int'(value[15:0]);
     end
+    if (kind == 3)
+      expect_read(next_address, next_expected, $sformatf("%s: the next trajectory read gets its own entry", name));
     expect_read(16'h000C, 32'(sb_post), $sformatf("%s: POST_TURNS afterwards", name));
     wait_cycles(4);
   endtask
@@ -1747,6 +1841,32 @@ module itt_tb;
     wait_running();
     wait_cycles(SLOTS + 20);
     report_residuals("after the sweeps");
+
+    // Core resets clear the selections, so the entries written here stay
+    // in the memory through the sweep.
+    $display("CHECK trajectory entries for the next sweep: eight selections over two turns");
+    for (int i = 0; i < 8; i++)
+      axi_write(16'(16'h0020 + 4 * i), {1'b1, 20'h0, 11'(3 * (20 + 50 * i) + i % 3)});
+    wait_cycles(2 * SLOTS + 20);
+    for (int i = 0; i < 8; i++)
+      axi_write(16'(16'h0020 + 4 * i), 32'h0);
+    wait_cycles(ENTRY_WRITE_CYCLES + 20);
+    for (int e = 0; e < 2048; e++)
+      if (sb_entry_known[e])
+        sweep_entries.push_back(e);
+    check(sweep_entries.size() >= 8, $sformatf("bench: the model knows %0d entries", sweep_entries.size()));
+    foreach (sweep_entries[i])
+      check_entry(sweep_entries[i], 1'b1);
+    for (int which = 0; which < 3; which++) begin
+      $display("CHECK %s reset asserted at each core cycle of a trajectory read, then a read of another entry",
+               (which == 0) ? "core" : (which == 1) ? "AXI" : "both");
+      for (int offset = 0; offset < 24; offset++)
+        sweep_one(3, which, offset);
+    end
+    $display("CHECK the trajectory entries are unchanged after the resets");
+    foreach (sweep_entries[i])
+      check_entry(sweep_entries[i], 1'b1);
+    $display("  trajectory entries checked: %0d", entries_checked);
   endtask
 
   initial begin
