@@ -47,7 +47,7 @@ diff -ru a/tb/itt_tb.sv b/tb/itt_tb.sv
            residual[16 * l +: 16] = 16'(results[l]);
          end
          if (!frozen)
-@@ -1092,10 +1092,10 @@
+@@ -1133,10 +1133,10 @@
      logic [1:0] response;
      transfer_t result;
  

@@ -217,10 +217,10 @@ diff -ru a/rtl/itt_turn_ctrl.sv b/rtl/itt_turn_ctrl.sv
 diff -ru a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -70,6 +70,15 @@
-        the first cycle after the release. A response that is already valid
-        when the core reset falls must stay OKAY with its data, and one that
-        becomes valid later must be SLVERR with data 0.
+@@ -80,6 +80,15 @@
+        made over a trajectory read of a written entry, from the handshake
+        through the memory read to the answer. After each reset, a read of
+        another entry must return that entry, and no entry may change.
 +   * - ``+test=slip``
 +     - The turn-slip flag, ``STATUS`` bit 9: its reset value, a first marker
 +       in slot 123 of the count, markers 425, 431, 432, 433, 439, 864 and
@@ -290,7 +290,7 @@ diff -ru a/tb/itt_tb.sv b/tb/itt_tb.sv
      return value;
    endfunction
  
-@@ -1092,10 +1111,10 @@
+@@ -1133,10 +1152,10 @@
      logic [1:0] response;
      transfer_t result;
  
@@ -305,7 +305,7 @@ diff -ru a/tb/itt_tb.sv b/tb/itt_tb.sv
      cases = int'(case_table[0]);
      check(cases > 0 && cases < 15, "the case table was read");
      word_base = 0;
-@@ -1175,7 +1194,7 @@
+@@ -1216,7 +1235,7 @@
      expect_read(16'h0000, ID_VALUE, "a write to ID is ignored");
      axi_write(16'h0010, 32'h5555);
      expect_read(16'h0010, sb_turn[31:0], "a write to TURN is ignored");
@@ -314,7 +314,7 @@ diff -ru a/tb/itt_tb.sv b/tb/itt_tb.sv
      axi_transfer(1'b1, 16'h4010, 32'h1, 4'hF, 3000, result);
      check(result.response === SLVERR, "a write to the trajectory window answers SLVERR");
      axi_transfer(1'b1, 16'h8044, 32'h1, 4'hF, 3000, result);
-@@ -1428,6 +1447,182 @@
+@@ -1494,6 +1513,182 @@
    endtask
  
    //--------------------------------------------------------------------------
@@ -497,7 +497,7 @@ diff -ru a/tb/itt_tb.sv b/tb/itt_tb.sv
    // Background store: passes, freeze and reload
    //--------------------------------------------------------------------------
  
-@@ -1771,6 +1966,7 @@
+@@ -1891,6 +2086,7 @@
        "store": run_store();
        "reset_traffic": run_reset_traffic();
        "reset_sweep": run_reset_sweep();
