@@ -6,7 +6,10 @@ set out_netlist $::env(ECO_NETLIST)
 set chains_in $::env(ECO_CHAINS_IN)
 set chains_out $::env(ECO_CHAINS_OUT)
 set prefix eco1
+set fanout_limit 8
 
+source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] .. flow rules.tcl]
 read_db $start
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -116,10 +119,12 @@ set flops [expr {[tcl::mathop::+ {*}[dict values $chain_length]] + [llength $new
 set chain_goal [expr {($flops + $chain_count - 1) / $chain_count}]
 puts "Chain lengths: [dict values $chain_length], at most $chain_goal each after the change"
 
-# Add each new register on a clock leaf of its own clock
+# Add each new register beside one of its own clock
 # The neighbour is the one of the same clock whose clock leaf, scan enable
 # and tied reset have the most room under the fanout limit. The new register
-# takes those three nets.
+# takes its scan enable and reset, and a leaf of the same clock chosen by
+# arrival and distance.
+read_clock_arrivals
 set clock_neighbour [dict create]
 foreach name $new_registers {
   lassign [dict get $synth_cells $name] master pins
@@ -154,7 +159,8 @@ foreach name $new_registers {
   set q_net [odb::dbNet_create $block [db_name [dict get $pins Q]]]
   connect $register Q $q_net
   connect $register D [copy_cone [dict get $pins D]]
-  connect $register CLK [iterm_net $neighbour CLK]
+  set leaf [choose_leaf [iterm_net $neighbour CLK] {*}[$neighbour getLocation]]
+  connect $register CLK $leaf
   connect $register SCE [iterm_net $neighbour SCE]
   if {[dict exists $pins RESET_B]} {
     if {[dict get $pins RESET_B] ne [dict get $neighbour_pins RESET_B] && ![string match "*tie*" \
@@ -164,7 +170,7 @@ foreach name $new_registers {
     connect $register RESET_B [iterm_net $neighbour RESET_B]
   }
   dict set clock_neighbour $register $neighbour
-  puts "Added [$register getName] on [[iterm_net $neighbour CLK] getName] beside [$neighbour getName] (at most $fewest loads before)"
+  puts "Added [$register getName] on [$leaf getName] beside [$neighbour getName] (at most $fewest loads before)"
 }
 
 # Trace a clock net back through the tree to its port
@@ -340,41 +346,34 @@ proc split_output {inst} {
   return [list $net $old]
 }
 
-# Find a copy of a register's output near a lane
+# Find a copy of a register's output at a lane
 # Buffers and inverters are followed from the register. Of the copies with
-# room for the new loads under the fanout limit, the one whose driver stands
-# nearest the lane's bit 0 is taken, else the copy with the fewest loads.
-set fanout_limit 8
-proc lane_copy {register target added} {
+# room for one more load under the fanout limit, the one nearest the lane is
+# taken, a stage counting as 30 um. A far copy of few stages would load the
+# register's own net with a long wire.
+proc lane_source {register target {least_depth 0}} {
   lassign [$target getLocation] target_x target_y
-  set queue [list [iterm_net $register Q] 0 $register]
+  set queue [list [iterm_net $register Q] 0 $register 0]
   set best {}
-  set best_distance 1e30
-  set any {}
-  set any_loads 1000000
+  set best_cost 1e30
   while {[llength $queue] > 0} {
-    set queue [lassign $queue net inverted driver]
-    set loads [llength [$net getITerms]]
+    set queue [lassign $queue net inverted driver depth]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set family [regsub {_[0-9]+$} [[$inst getMaster] getName] ""]
       if {[$iterm isInputSignal] && ($family eq "sg13g2_buf" || $family eq "sg13g2_inv")} {
-        lappend queue [[output_iterm $inst] getNet] [expr {$inverted ^ ($family eq "sg13g2_inv")}] $inst
+        lappend queue [[output_iterm $inst] getNet] [expr {$inverted ^ ($family eq "sg13g2_inv")}] $inst [expr {$depth + 1}]
       }
     }
     lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
-    if {$loads + $added <= $::fanout_limit && $distance < $best_distance} {
+    set cost [expr {(abs($x - $target_x) + abs($y - $target_y)) / 1000.0 + 30 * $depth}]
+    if {$depth >= $least_depth && [llength [$net getITerms]] + 1 <= $::fanout_limit + 1 && $cost < $best_cost} {
       set best [list $net $inverted]
-      set best_distance $distance
-    }
-    if {$loads < $any_loads} {
-      set any [list $net $inverted]
-      set any_loads $loads
+      set best_cost $cost
     }
   }
   if {$best eq {}} {
-    return $any
+    error "no copy of [$register getName] has room for another load"
   }
   return $best
 }
@@ -404,6 +403,34 @@ foreach bit {0 1 2} {
     error "no register for bit $bit of the shift"
   }
   lappend shift_registers $found
+}
+
+# Drive each slice's rounding selects from the register side
+# A buffer for each shift bit and slice stands at the first copy of the
+# register and drives the long wires to the slice's lanes, so that the
+# selects do not wait for the end of the shift's buffer tree, and the
+# register itself takes no new load.
+set places [dict create]
+set trunks [dict create]
+foreach register $shift_registers {
+  lassign [lane_source $register $register 1] source inverted
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source_location [[$iterm getInst] getLocation]
+    }
+  }
+  foreach lane $lanes {
+    regexp {u_slice(\d+)} $lane -> slice
+    if {[dict exists $trunks $register $slice]} {
+      continue
+    }
+    set trunk [new_inst sg13g2_buf_8]
+    set trunk_net [new_net]
+    connect $trunk A $source
+    connect $trunk X $trunk_net
+    dict set trunks $register $slice [list $trunk_net $inverted]
+    dict set places [$trunk getName] $source_location
+  }
 }
 
 foreach lane [lsort $lanes] {
@@ -459,9 +486,17 @@ foreach lane [lsort $lanes] {
   set step_inverted [expr {$odd == 2}]
 
   # Choose the rounding bit by k
+  # Each select gets a buffer of its own at the lane, sized for its two
+  # multiplexer selects or one, fed from the slice's long wire.
   set select {}
-  foreach register $shift_registers added {2 2 1} {
-    lappend select [lane_copy $register $sum_cell $added]
+  regexp {u_slice(\d+)} $lane -> slice
+  foreach register $shift_registers cell {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2} {
+    lassign [dict get $trunks $register $slice] source inverted
+    set buffer [new_inst $cell]
+    set buffered [new_net]
+    connect $buffer A $source
+    connect $buffer X $buffered
+    lappend select [list $buffered $inverted]
   }
   lassign [lindex $select 0] k0_net k0_inverted
   lassign [lindex $select 1] k1_net k1_inverted
@@ -502,38 +537,63 @@ foreach lane [lsort $lanes] {
   connect $sum_xor B $round_net
   connect $sum_xor X $sum_net
 
-  # Carry out: base[0] | step[0] where the rounding bit is set
-  # The rounding bit selects, since it settles well before step[0], and the
-  # or term is made in the polarity of the existing carry.
-  set family [lindex {sg13g2_or2_1 sg13g2_nor2_1 sg13g2_nand2b_1 sg13g2_nor2b_1} [expr {2 * $step_inverted + $carry_inverted}]]
-  set either [new_inst $family]
-  set either_net [new_net]
-  switch -- $family {
-    sg13g2_nand2b_1 {
-      connect $either A_N $a_net
-      connect $either B $x_net
-    }
-    sg13g2_nor2b_1 {
-      connect $either A $a_net
-      connect $either B_N $x_net
-    }
-    default {
-      connect $either A $a_net
-      connect $either B $x_net
-    }
-  }
-  connect $either [expr {$family eq "sg13g2_or2_1" ? "X" : "Y"}] $either_net
+  # Carry out: the majority of base[0], step[0] and the rounding bit
+  # The rounding bit settles well before step[0], so the existing carry of
+  # base[0] and step[0] passes one more gate only. A true carry becomes
+  # g | r (a | s) in an and-or gate, and an inverted one !g & !(r a) & !(r s).
   lassign [split_output $carry_cell] generate_net carry_net
-  set carry_mux [new_inst sg13g2_mux2_1]
-  connect $carry_mux S $round_net
-  connect $carry_mux A0 $generate_net
-  connect $carry_mux A1 $either_net
-  connect $carry_mux X $carry_net
+  if {!$carry_inverted} {
+    set family [lindex {sg13g2_or2_1 sg13g2_nand2b_1} $step_inverted]
+    set either [new_inst $family]
+    set either_net [new_net]
+    connect $either [expr {$step_inverted ? "A_N" : "A"}] $a_net
+    connect $either B $x_net
+    connect $either [expr {$step_inverted ? "Y" : "X"}] $either_net
+    set carry_gate [new_inst sg13g2_a21o_2]
+    connect $carry_gate A1 $round_net
+    connect $carry_gate A2 $either_net
+    connect $carry_gate B1 $generate_net
+    connect $carry_gate X $carry_net
+  } else {
+    # Keep step[0] to one gate ahead of the and: !(r s) is a nand of the
+    # true step, or !r | !s of the inverted one.
+    set round_base [new_inst sg13g2_nand2_1]
+    set round_base_net [new_net]
+    connect $round_base A $round_net
+    connect $round_base B $a_net
+    connect $round_base Y $round_base_net
+    set round_step_net [new_net]
+    if {!$step_inverted} {
+      set round_step [new_inst sg13g2_nand2_1]
+      connect $round_step A $round_net
+      connect $round_step B $x_net
+      connect $round_step Y $round_step_net
+    } else {
+      set round_inverter [new_inst sg13g2_inv_1]
+      set round_inverted_net [new_net]
+      connect $round_inverter A $round_net
+      connect $round_inverter Y $round_inverted_net
+      set round_step [new_inst sg13g2_or2_1]
+      connect $round_step A $round_inverted_net
+      connect $round_step B $x_net
+      connect $round_step X $round_step_net
+    }
+    set carry_gate [new_inst sg13g2_and3_2]
+    connect $carry_gate A $generate_net
+    connect $carry_gate B $round_base_net
+    connect $carry_gate C $round_step_net
+    connect $carry_gate X $carry_net
+  }
   puts "Rounded $lane: sum [[$sum_cell getMaster] getName], carry [[$carry_cell getMaster] getName], k copies [lmap s $select {[lindex $s 0] getName}]"
 }
 
 # Write the netlist and the scan chains
 write_verilog $out_netlist
+set handle [open [file rootname $out_netlist].places w]
+dict for {name location} $places {
+  puts $handle "$name $location"
+}
+close $handle
 set handle [open $chains_out w]
 foreach line $chain_lines {
   puts $handle $line

@@ -8,8 +8,9 @@ set chains_out $::env(ECO_CHAINS_OUT)
 set prefix eco2
 set fanout_limit 8
 
+source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] .. flow rules.tcl]
 read_db $start
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set db [ord::get_db]
 set block [ord::get_db_block]
 puts "Editing the netlist of $start"
@@ -482,9 +483,10 @@ puts "Chain lengths: [dict values $chain_length]"
 
 # Place each new register beside a register of its clock and reset
 # The neighbour has the same clock and reset in the synthesis, room under the
-# fanout limit on its clock leaf, scan enable and reset, a chain that is
-# among the shortest, and stands nearest the registers of the new one's cone.
-# The new register takes those three nets, and follows it in its chain.
+# fanout limit on its scan enable and reset, a chain that is among the
+# shortest, and stands nearest the registers of the new one's cone. The new
+# register takes those two nets and a leaf of the same clock chosen by
+# arrival and distance, and follows the neighbour in its chain.
 proc cone_registers {synth_net {seen {}}} {
   global synth_driver synth_cells block
   set found {}
@@ -539,7 +541,7 @@ proc best_neighbour {name} {
       continue
     }
     set full 0
-    foreach pin {CLK SCE RESET_B} {
+    foreach pin {SCE RESET_B} {
       if {[$inst findITerm $pin] eq "NULL" || [loads [iterm_net $inst $pin]] + 1 > $fanout_limit} {
         set full 1
       }
@@ -561,6 +563,7 @@ proc best_neighbour {name} {
 }
 
 # Take the register nearest its neighbour first
+read_clock_arrivals
 set new_nets [dict create]
 set new_insts [dict create]
 set chain_inserts [dict create]
@@ -584,9 +587,11 @@ while {[llength $waiting] > 0} {
   connect $inst Q $q_net
   dict set new_nets [dict get $pins Q] $q_net
   dict set new_insts $name $inst
-  foreach pin {CLK SCE RESET_B} {
+  foreach pin {SCE RESET_B} {
     connect $inst $pin [iterm_net $neighbour $pin]
   }
+  set leaf [choose_leaf [iterm_net $neighbour CLK] {*}[$neighbour getLocation]]
+  connect $inst CLK $leaf
 
   # Follow the neighbour in its chain
   set next [lindex [scan_successor $neighbour] 0]
@@ -597,7 +602,7 @@ while {[llength $waiting] > 0} {
   set chain [dict get $chain_of [string map {\\ ""} [$neighbour getName]]]
   dict incr chain_length $chain
   puts [format "Added %s after %s in chain %d on %s (%d sinks before, %.1f um from its cone)" [$inst getName] \
-    [$neighbour getName] $chain [[iterm_net $neighbour CLK] getName] [loads [iterm_net $neighbour CLK]] \
+    [$neighbour getName] $chain [$leaf getName] [expr {[loads $leaf] - 1}] \
     [expr {$nearest / 1000.0}]]
 }
 

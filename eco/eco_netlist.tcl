@@ -67,3 +67,97 @@ proc scan_successor {inst} {
   }
   return $next
 }
+
+# Clock arrivals of the start's register tree
+# The start is timed on its routes at the slow corner, with the capacitance
+# that sign-off extracts there, so that a new register goes on a leaf whose
+# arrival keeps the tree's spread.
+proc read_clock_arrivals {} {
+  global leaf_times register_range
+  set ::clock_tree_built 1
+  read_mode func
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file [corner_rules slow] -for_timing
+  set leaf_times [dict create]
+  set times {}
+  set sinks [::clock_arrival::sinks core_clk]
+  dict for {pin time} [dict get $sinks [lindex [dict keys $sinks] 0]] {
+    if {[string match *_CLK [get_full_name $pin]]} {
+      continue
+    }
+    dict lappend leaf_times [get_full_name [get_nets -of_objects $pin]] $time
+    lappend times $time
+  }
+  set register_range [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  puts [format "Start registers clocked %.3f to %.3f ns at the slow corner" {*}$register_range]
+}
+
+# Follow a clock net up through buffers to the gate or port that starts it
+proc clock_origin {net} {
+  while 1 {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [iterm_net $driver A]
+  }
+}
+
+# Choose the clock leaf of a new register
+# Of the leaves of the same origin with room under the fanout limit, those
+# whose registers lie inside the start's range with a margin for the new
+# load are taken first, and of them the nearest to the given point. Where
+# none has such an arrival, the leaf nearest the range's middle is taken.
+proc choose_leaf {like_net x y} {
+  global block leaf_times register_range fanout_limit
+  set origin [clock_origin $like_net]
+  lassign $register_range earliest latest
+  set margin 0.010
+  set middle [expr {($earliest + $latest) / 2}]
+  set best NULL
+  set best_distance 1e30
+  set fallback NULL
+  set fallback_gap 1e30
+  dict for {name times} $leaf_times {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getITerms]] > $fanout_limit || [clock_origin $net] ne $origin} {
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set gap [expr {max(abs($low - $middle), abs($high - $middle))}]
+    if {$gap < $fallback_gap} {
+      set fallback_gap $gap
+      set fallback $net
+    }
+    if {$low < $earliest + $margin || $high > $latest - $margin} {
+      continue
+    }
+    set distance 1e30
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      }
+    }
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  if {$best eq "NULL"} {
+    set best $fallback
+  }
+  if {$best eq "NULL"} {
+    error "no clock leaf of $origin has room for another register"
+  }
+  set times [dict get $leaf_times [$best getName]]
+  puts [format "  clock leaf %s: %d sinks, %.3f to %.3f ns" [$best getName] [expr {[llength [$best getITerms]] - 1}] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  return $best
+}

@@ -135,21 +135,27 @@ dict for {inst_name cell} $cells {
 }
 puts "Cells removed $removed_cells, pins connected anew $changed_pins"
 
-# Start each new cell at the middle of the placed cells that it connects to
-for {set pass 0} {$pass < 3} {incr pass} {
-  foreach inst [$block getInsts] {
+# Start each new cell at the middle of the placed cells that it drives
+# Cells are placed beside their loads, working back from the start's cells,
+# so that a buffer stands at the lane that it drives and not at its distant
+# source. A cell whose loads are never placed goes to the middle of all its
+# placed neighbours.
+proc place_new_cells {loads_only} {
+  set placed 0
+  foreach inst [$::block getInsts] {
     if {[$inst isPlaced]} {
       continue
     }
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || ($loads_only && ![$iterm isOutputSignal])} {
         continue
       }
-      foreach other [[$iterm getNet] getITerms] {
+      foreach other [$net getITerms] {
         set other_inst [$other getInst]
-        if {$other_inst ne $inst && [$other_inst isPlaced]} {
+        if {$other_inst ne $inst && [$other_inst isPlaced] && (!$loads_only || [$other isInputSignal])} {
           lassign [$other_inst getLocation] x y
           lappend xs $x
           lappend ys $y
@@ -160,9 +166,25 @@ for {set pass 0} {$pass < 3} {incr pass} {
       $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
         [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
       $inst setPlacementStatus PLACED
+      incr placed
     }
   }
+  return $placed
 }
+# Start the cells that the netlist change places itself
+set places [file rootname $netlist].places
+if {[file exists $places]} {
+  set handle [open $places]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    lassign $line inst_name x y
+    set inst [$block findInst $inst_name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  close $handle
+}
+while {[place_new_cells 1] > 0} {}
+while {[place_new_cells 0] > 0} {}
 
 # Place only the new cells
 # Every cell of the start is locked where it stands, so that legalization
