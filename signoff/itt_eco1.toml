@@ -19,14 +19,15 @@ except = ["*difference_r5[3]*"]
 reason = "the rounding change adds a difference register in each lane, on an existing clock leaf of its lane and in an existing scan chain"
 
 # Limits of a late change
-# A move is counted against 1% of the 37,923 placed cells of the base.
+# A move is counted against 1% of the 38,328 placed cells of the base (run
+# F), fill excluded, as scripts/cell_classes.py counts them.
 [[goal]]
 figure = "cells_added"
 max = 200
 
 [[goal]]
 figure = "cells_moved"
-max = 379
+max = 383
 
 # Modes
 [[mode]]

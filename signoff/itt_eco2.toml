@@ -19,15 +19,15 @@ except = ["u_turn.marker_seen*", "u_turn.wrapped*", "u_regs.slip_flag*"]
 reason = "the turn-slip change adds three flops on existing clock leaves and in existing scan chains"
 
 # Limits of a late change
-# A move is counted against 1% of the 38,072 placed cells of revision 1,
-# macros, fill and antenna diodes aside.
+# A move is counted against 1% of the 38,458 placed cells of revision 1
+# (run F1), fill excluded, as scripts/cell_classes.py counts them.
 [[goal]]
 figure = "cells_added"
 max = 200
 
 [[goal]]
 figure = "cells_moved"
-max = 380
+max = 384
 
 # Modes
 [[mode]]
