@@ -188,3 +188,4 @@ include mk/checks.mk
 include mk/signoff.mk
 include mk/eco.mk
 include mk/handoff.mk
+include mk/formal.mk

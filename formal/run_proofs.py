@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+"""Run the mutant proofs and sum up each result"""
+
+import argparse
+import pathlib
+import re
+import subprocess
+import sys
+import time
+
+# Tasks of each run, with the result that each must give
+PLAIN_TASKS = [("reach", "PASS"), ("proof", "PASS")]
+RELAXED_TASKS = [("relaxed", "FAIL")]
+
+SUMMARY = {
+    "reach": "every cover point reached under the interface's rules",
+    "proof": "every output equal at every step under the interface's rules",
+    "relaxed": "a counterexample without the interface's rule",
+}
+
+
+def run(proof, task, expected, build, timeout):
+    folder = build / f"{proof}_{task}"
+    log = build / f"{proof}_{task}.log"
+    print(f"Running {proof} {task}, expecting {expected}", flush=True)
+
+    # Run the task from the folder of the proof files, which name their
+    # inputs relative to it, and count a crash or a time-out as a failure
+    start = time.monotonic()
+    try:
+        with open(log, "w") as out:
+            code = subprocess.run(["sby", "-f", f"{proof}.sby", task, "-d", str(folder.resolve())],
+                                  cwd="formal", stdout=out, stderr=subprocess.STDOUT,
+                                  timeout=timeout).returncode
+    except subprocess.TimeoutExpired:
+        print(f"FAIL  {proof} {task}: no answer within {timeout} s, see {log}")
+        return False
+    seconds = time.monotonic() - start
+
+    # Read the verdict from the last lines of the log
+    text = log.read_text(errors="replace")
+    done = re.findall(r"DONE \((\w+), rc=(\d+)\)", text)
+    verdict = done[-1][0] if done else "NONE"
+    wanted_code = 0 if expected == "PASS" else 2
+    if verdict != expected or code != wanted_code:
+        print(f"FAIL  {proof} {task}: {verdict} with exit {code} where {expected} was expected, see {log}")
+        for line in text.splitlines():
+            if "summary:" in line and ("failed assertion" in line or "trace" in line or "returned" in line):
+                print("      " + line.split("summary:", 1)[1].strip())
+        return False
+
+    # Show the counterexample of a relaxed run
+    if expected == "FAIL":
+        failed = [line.split("summary:", 1)[1].strip() for line in text.splitlines()
+                  if "summary:" in line and ("failed assertion" in line or "counterexample trace" in line)]
+        if not any("failed assertion" in line for line in failed):
+            print(f"FAIL  {proof} {task}: no failed assertion in {log}")
+            return False
+        for line in failed:
+            print("      " + line)
+    print(f"PASS  {proof} {task}: {SUMMARY[task]} ({seconds:.0f} s)")
+    return True
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build/formal")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each task")
+    parser.add_argument("--relaxed", action="store_true", help="run the relaxed tasks, which must fail")
+    parser.add_argument("proofs", nargs="+")
+    args = parser.parse_args()
+
+    build = pathlib.Path(args.build)
+    build.mkdir(parents=True, exist_ok=True)
+    tasks = RELAXED_TASKS if args.relaxed else PLAIN_TASKS
+    results = [run(proof, task, expected, build, args.timeout)
+               for proof in args.proofs for task, expected in tasks]
+    passed = sum(results)
+    print(f"{passed} passed, {len(results) - passed} failed")
+    sys.exit(0 if all(results) else 1)
+
+
+if __name__ == "__main__":
+    main()
