@@ -123,9 +123,11 @@ puts "Chain lengths: [dict values $chain_length], at most $chain_goal each after
 # The neighbour is the one of the same clock whose clock leaf, scan enable
 # and tied reset have the most room under the fanout limit. The new register
 # takes its scan enable and reset, and a leaf of the same clock chosen by
-# arrival and distance.
+# arrival and distance, and starts at the neighbour's place, so that its
+# clock wire stays short.
 read_clock_arrivals
 set clock_neighbour [dict create]
+set places [dict create]
 foreach name $new_registers {
   lassign [dict get $synth_cells $name] master pins
   set clock [dict get $pins CLK]
@@ -170,6 +172,7 @@ foreach name $new_registers {
     connect $register RESET_B [iterm_net $neighbour RESET_B]
   }
   dict set clock_neighbour $register $neighbour
+  dict set places [$register getName] [$neighbour getLocation]
   puts "Added [$register getName] on [$leaf getName] beside [$neighbour getName] (at most $fewest loads before)"
 }
 
@@ -410,7 +413,6 @@ foreach bit {0 1 2} {
 # register and drives the long wires to the slice's lanes, so that the
 # selects do not wait for the end of the shift's buffer tree, and the
 # register itself takes no new load.
-set places [dict create]
 set trunks [dict create]
 foreach register $shift_registers {
   lassign [lane_source $register $register 1] source inverted
@@ -591,7 +593,7 @@ foreach lane [lsort $lanes] {
 write_verilog $out_netlist
 set handle [open [file rootname $out_netlist].places w]
 dict for {name location} $places {
-  puts $handle "$name $location"
+  puts $handle [list $name {*}$location]
 }
 close $handle
 set handle [open $chains_out w]

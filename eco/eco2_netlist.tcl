@@ -486,7 +486,8 @@ puts "Chain lengths: [dict values $chain_length]"
 # fanout limit on its scan enable and reset, a chain that is among the
 # shortest, and stands nearest the registers of the new one's cone. The new
 # register takes those two nets and a leaf of the same clock chosen by
-# arrival and distance, and follows the neighbour in its chain.
+# arrival and distance, starts at the neighbour's place, and follows the
+# neighbour in its chain.
 proc cone_registers {synth_net {seen {}}} {
   global synth_driver synth_cells block
   set found {}
@@ -566,6 +567,7 @@ proc best_neighbour {name} {
 read_clock_arrivals
 set new_nets [dict create]
 set new_insts [dict create]
+set places [dict create]
 set chain_inserts [dict create]
 set waiting $new_registers
 while {[llength $waiting] > 0} {
@@ -587,6 +589,7 @@ while {[llength $waiting] > 0} {
   connect $inst Q $q_net
   dict set new_nets [dict get $pins Q] $q_net
   dict set new_insts $name $inst
+  dict set places [$inst getName] [$neighbour getLocation]
   foreach pin {SCE RESET_B} {
     connect $inst $pin [iterm_net $neighbour $pin]
   }
@@ -632,6 +635,11 @@ puts "Read data bit 9: [$answer getName] now takes [$answer_next getName]"
 
 # Write the netlist and the scan chains
 write_verilog $out_netlist
+set handle [open [file rootname $out_netlist].places w]
+dict for {name location} $places {
+  puts $handle [list $name {*}$location]
+}
+close $handle
 set handle [open $chains_out w]
 foreach line $chain_lines {
   puts $handle $line

@@ -178,6 +178,9 @@ if {[file exists $places]} {
   foreach line [split [string trim [read $handle]] "\n"] {
     lassign $line inst_name x y
     set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "$places names $inst_name, which the netlist lacks"
+    }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
   }
