@@ -1,27 +1,43 @@
 # Sign-off of the whole design
 
 SIGNOFF_FULL := build/signoff-full
+REVISIONS := itt itt_eco1 itt_eco2
+JUDGED := $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(ECO1)/itt_eco1.def $(ECO1)/itt_eco1.gds $(ECO1)/itt_eco1.v \
+  $(ECO2)/itt_eco2.def $(ECO2)/itt_eco2.gds $(ECO2)/itt_eco2.v
 
 .PHONY: signoff
 
-# Rebuild to GDS, then run the sign-off command and every own check, then
-# the same for both late changes
+# Rebuild the base and both late changes, sign them off side by side, then
+# run every own check
 # The own checks run even after a failure, so that one run shows every miss.
-# They read the layout that sign-off exported, and the sums show that the
-# flow's GDS and netlist stayed those that sign-off judged.
-signoff: all
+# They read the layouts that sign-off exported, and the sums show that the
+# flow's layouts, GDS and netlists stayed those that sign-off judged.
+signoff: all eco1 eco2
 	@mkdir -p $(CHECKS_BUILD)
-	@sha256sum $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) > $(CHECKS_BUILD)/judged.sum
-	@echo "Running sign-off"; status=0; signoff run signoff/itt.toml --out $(SIGNOFF_FULL) || status=$$?; \
-	  echo $$status > $(CHECKS_BUILD)/signoff.status
+	@sha256sum $(JUDGED) > $(CHECKS_BUILD)/judged.sum
+	@echo "Running sign-off of the base and both late changes side by side"; \
+	  for revision in $(REVISIONS); do \
+	    case $$revision in itt) out=$(SIGNOFF_FULL);; *) out=build/signoff-$${revision#itt_}-full;; esac; \
+	    { status=0; signoff run signoff/$$revision.toml --out $$out > $(CHECKS_BUILD)/signoff_$$revision.log 2>&1 || status=$$?; \
+	      echo $$status > $(CHECKS_BUILD)/signoff_$$revision.status; } & \
+	  done; wait
 	@status=0; \
-	  if sha256sum --check --quiet $(CHECKS_BUILD)/judged.sum; then echo "PASS  judged_layout: the own checks read the layout that sign-off judged"; \
-	  else echo "FAIL  judged_layout: the layout changed while sign-off ran"; status=1; fi; \
+	  for revision in $(REVISIONS); do \
+	    echo "Sign-off of $$revision"; cat $(CHECKS_BUILD)/signoff_$$revision.log; \
+	    if test "$$(cat $(CHECKS_BUILD)/signoff_$$revision.status)" = 0; then echo "PASS  sign-off command: $$revision"; \
+	    else echo "FAIL  sign-off command: $$revision"; status=1; fi; \
+	  done; \
+	  if sha256sum --check --quiet $(CHECKS_BUILD)/judged.sum; then echo "PASS  judged_layout: the own checks read the layouts that sign-off judged"; \
+	  else echo "FAIL  judged_layout: a layout changed while sign-off ran"; status=1; fi; \
 	  $(MAKE) --no-print-directory -k own-checks SIGNOFF_OUT=$(SIGNOFF_FULL) FINAL_DEF=$(SIGNOFF_FULL)/layout/final.def || status=1; \
-	  if test "$$(cat $(CHECKS_BUILD)/signoff.status)" = 0; then echo "PASS  sign-off command"; \
-	  else echo "FAIL  sign-off command"; status=1; fi; \
-	  echo "Running the sign-off of both late changes"; \
-	  $(MAKE) --no-print-directory -k eco1-signoff eco2-signoff || status=1; \
+	  for revision in eco1 eco2; do \
+	    echo "Own checks of $$revision"; \
+	    $(MAKE) --no-print-directory -k $$revision-equiv $$revision-scan-shift || status=1; \
+	    $(MAKE) --no-print-directory -k check-clock-tree SIGNOFF_OUT=build/signoff-$$revision-full \
+	      FINAL_DEF=build/signoff-$$revision-full/layout/final.def CHECKS_BUILD=$(CHECKS_BUILD)/$$revision || status=1; \
+	  done; \
+	  echo "Proving the surviving mutants equal to the design"; \
+	  $(MAKE) --no-print-directory -k mutant-proofs || status=1; \
 	  echo "Reading back the hand-off views of every revision"; \
 	  $(MAKE) --no-print-directory -k check-handoff || status=1; \
 	  if [ $$status -eq 0 ]; then echo "Sign-off and own checks passed"; else echo "Sign-off or an own check failed"; fi; \
