@@ -34,6 +34,28 @@ chains, and they are shared among the chains so that the eight chains
 differ by at most one flop after each change (591 flops each after
 revision 1).
 
+Change scripts
+--------------
+
+Each change has two scripts. The netlist script (``eco/eco1_netlist.tcl``
+or ``eco/eco2_netlist.tcl``, with procedures shared in
+``eco/eco_netlist.tcl``) reads the routed start and the synthesis of the
+patched RTL, adds the new registers, copies their input cones and makes the
+edits that the change needs, and writes the edited netlist and scan chains.
+The layout script (``flow/eco.tcl``) applies that netlist by cell name and
+pin, places only the new cells with every other cell locked, and routes the
+changed nets again.
+
+A new register takes the scan enable and reset of a neighbour of the same
+clock, follows it in a chain that is among the shortest, and goes on a
+clock leaf of the same clock gate or root. The start is timed on its routes
+at the slow corner with maximum RC, and of the leaves with room under the
+fanout limit, those whose registers lie inside the start's spread, 10 ps
+from either end, are taken first, and of them the one nearest the
+neighbour. A new cell starts beside the cells that it drives, so that a
+buffer stands at the lane that it serves, and the netlist script places
+some buffers itself.
+
 Rounding (revision 1)
 ---------------------
 
@@ -45,6 +67,17 @@ The rounding bit ``d[k-1]`` enters the update adder of each of the nine
 lanes as a carry into bit 0. Everything else in the Interface document
 stays as it is. This removes the downward bias of truncation, which over
 thousands of turns reads as false residual charge.
+
+In each lane, two ``mux4`` cells and a ``mux2`` choose the rounding bit from
+difference bits 3 to 10 by ``k``, and a new register keeps difference bit 3.
+The sum of bit 0 takes the rounding bit by an exclusive or. The carry out of
+bit 0 becomes the majority of ``base[0]``, ``step[0]`` and the rounding
+bit, made from the existing carry gate and one more gate, so that
+``step[0]``, which settles last, passes one extra gate only. The selects
+of the multiplexers come from the shift register through a ``buf_8`` for
+each shift bit and slice, placed at the first copy of the register, and a
+buffer at each lane, so that they do not wait for the end of the shift's
+buffer tree. The change adds 130 cells, 9 of them registers.
 
 Turn slip (revision 2)
 ----------------------

@@ -335,6 +335,14 @@ tree confirms it. Any delay cells that remain are counted in the area. The
 same offset adds 1 ns to the read path, because the read data starts 1 ns
 earlier (see Timing).
 
+The routes shift both trees by up to 0.25 ns against the estimates that the
+tree is built on. After routing, each macro clock pin more than 1.12 ns
+ahead of the registers' mean at the slow corner, with maximum RC, gets a
+buffer or delay cell in front of it, and each leaf of the core tree whose
+registers all come 55 ps or more ahead of the mean gets a buffer of its own
+size in front. Run F has its macro clock pins 0.97 to 1.08 ns ahead and
+128 ps of core skew, both at the slow corner.
+
 The ``axi_clk`` tree serves the AXI channel logic at the west end of the
 band. Its insertion delay is matched to that of the core tree within 150 ps,
 because the crossings between the two domains are timed as synchronous
@@ -658,7 +666,63 @@ of setup margin on a short path.
 Size
 ----
 
-At ``GAIN_WIDTH`` 12 the design is estimated at these counts.
+The planned size of the block is the size measured on the frozen RTL, with
+``GAIN_WIDTH`` at 14, the top of its range. The design is neither padded
+nor cut to reach an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Count
+     - Cells
+     - Measured by
+   * - Synthesized netlist, standard cells (and 10 SRAMs)
+     - 28,725
+     - synthesis, run record 1
+   * - Synthesized netlist, buffers and tie cells aside
+     - 27,486
+     - sign-off's size check, run F
+   * - Placed standard cells, fill aside
+     - 38,328
+     - ``scripts/cell_classes.py`` on run F
+
+The placed cells of run F fall into these classes. Clock gates count with
+the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Class
+     - Cells
+   * - Logic
+     - 20,010
+   * - Scan flops
+     - 4,719
+   * - Buffers and inverters
+     - 9,338
+   * - Clock tree cells and clock gates
+     - 1,789
+   * - Tie cells
+     - 2,230
+   * - Hold delay cells
+     - 239
+   * - Antenna diodes
+     - 3
+   * - Total
+     - 38,328
+
+Placement adds to the synthesized netlist the tie cells for the SRAMs'
+constant pins, the port buffers and the repair buffers, the clock trees and
+the hold delay cells. Each late change's move budget is 1% of the placed
+cells of the layout that it starts from, counted the same way. The sign-off
+limits set a ceiling of 62,000 cells, twice the estimate below, for the
+size check, which holds the synthesized cells without buffers and ties to
+1.5 times that ceiling.
+
+Before the first synthesis the design was estimated at these counts, at
+``GAIN_WIDTH`` 12, against about 31,000 cells.
 
 .. list-table::
    :header-rows: 1
@@ -675,17 +739,15 @@ At ``GAIN_WIDTH`` 12 the design is estimated at these counts.
    * - Buffers, clock and tie cells
      - about 4,000
    * - Total
-     - about 30,300, against 31,000 planned
+     - about 30,300
 
 The multipliers scale roughly with ``GAIN_WIDTH``, by about 900 cells a
-bit. The first synthesis counts the cells, and ``GAIN_WIDTH`` is then set
-within 10 to 14 to come nearest the planned size. The register map does not
+bit. The first synthesis counted the cells, and ``GAIN_WIDTH`` was then set
+within 10 to 14 to come nearest the estimate. The register map does not
 depend on it.
 
 The first synthesis of the full design (slow corner, registers kept, before
-placement) gave these counts, tie cells not included. The tie cells that
-placement adds for the SRAMs' constant pins (about 2,230) belong to the
-planned 4,000 buffers, clock and tie cells.
+placement) gave these counts, SRAMs included.
 
 .. list-table::
    :header-rows: 1
@@ -710,7 +772,7 @@ planned 4,000 buffers, clock and tie cells.
      - 28,735
      - 4,719
 
-Every width is below the planned size, so ``GAIN_WIDTH`` is 14, the nearest.
+Every width is below the estimate, so ``GAIN_WIDTH`` is 14, the nearest.
 The count grows by about 850 cells a bit on average, less than estimated.
 
 Late changes
