@@ -77,6 +77,31 @@ cause and fix of each.
      - 0
      - 2,118,846
 
+   * - F
+     - sign-off
+     - +0.677
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 2,117,342
+   * - F1
+     - sign-off
+     - +0.490
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 2,119,947
+   * - F2
+     - sign-off
+     - +0.490
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 2,120,337
+
 Records
 -------
 
@@ -91,3 +116,5 @@ Records
    06_skew_and_chain_ends
    07_eco1_rounding
    08_eco2_turn_slip
+   09_skew_and_sram_offset
+   10_late_changes_on_f

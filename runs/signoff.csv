@@ -2,48 +2,48 @@ name,figure,value
 itt,bench_buckets_per_cycle,3
 itt,bench_cycles,5101
 itt,bench_residual_latency_cycles,7
-itt,cell_area_um2,611585
+itt,cell_area_um2,612483
 itt,core_area_um2,4.40556e+06
 itt,die_area_um2,4.60856e+06
 itt,excepted_endpoints,18
 itt,exceptions,6
-itt,hold_slack_ns,0.084001
+itt,hold_slack_ns,0.078565
 itt,max_delays_ns,4.2625
 itt,period_ns,8.525
-itt,power_mw,112.515
-itt,setup_slack_ns,0.63215
+itt,power_mw,112.698
+itt,setup_slack_ns,0.676594
 itt,synth_cells,28725
 itt,timed_endpoints,21856
-itt,wire_length_um,3.03581e+06
+itt,wire_length_um,3.0342e+06
 itt-eco1,bench_buckets_per_cycle,3
 itt-eco1,bench_cycles,5101
 itt-eco1,bench_residual_latency_cycles,7
-itt-eco1,cell_area_um2,613597
+itt-eco1,cell_area_um2,615089
 itt-eco1,core_area_um2,4.40556e+06
 itt-eco1,die_area_um2,4.60856e+06
 itt-eco1,excepted_endpoints,18
 itt-eco1,exceptions,6
-itt-eco1,hold_slack_ns,0.084251
+itt-eco1,hold_slack_ns,0.080125
 itt-eco1,max_delays_ns,4.2625
 itt-eco1,period_ns,8.525
-itt-eco1,power_mw,112.689
-itt-eco1,setup_slack_ns,0.088908
+itt-eco1,power_mw,112.883
+itt-eco1,setup_slack_ns,0.490313
 itt-eco1,synth_cells,28870
 itt-eco1,timed_endpoints,21892
-itt-eco1,wire_length_um,3.04829e+06
+itt-eco1,wire_length_um,3.05572e+06
 itt-eco2,bench_buckets_per_cycle,3
 itt-eco2,bench_cycles,5101
 itt-eco2,bench_residual_latency_cycles,7
-itt-eco2,cell_area_um2,613988
+itt-eco2,cell_area_um2,615479
 itt-eco2,core_area_um2,4.40556e+06
 itt-eco2,die_area_um2,4.60856e+06
 itt-eco2,excepted_endpoints,18
 itt-eco2,exceptions,6
-itt-eco2,hold_slack_ns,0.084463
+itt-eco2,hold_slack_ns,0.080104
 itt-eco2,max_delays_ns,4.2625
 itt-eco2,period_ns,8.525
-itt-eco2,power_mw,112.713
-itt-eco2,setup_slack_ns,0.08851
+itt-eco2,power_mw,112.905
+itt-eco2,setup_slack_ns,0.490367
 itt-eco2,synth_cells,28891
 itt-eco2,timed_endpoints,21910
-itt-eco2,wire_length_um,3.0519e+06
+itt-eco2,wire_length_um,3.05897e+06
