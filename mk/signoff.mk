@@ -2,7 +2,7 @@
 
 SIGNOFF_FULL := build/signoff-full
 REVISIONS := itt itt_eco1 itt_eco2
-JUDGED := $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(ECO1)/itt_eco1.def $(ECO1)/itt_eco1.gds $(ECO1)/itt_eco1.v \
+JUDGED = $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(ECO1)/itt_eco1.def $(ECO1)/itt_eco1.gds $(ECO1)/itt_eco1.v \
   $(ECO2)/itt_eco2.def $(ECO2)/itt_eco2.gds $(ECO2)/itt_eco2.v
 
 .PHONY: signoff
