@@ -102,6 +102,15 @@ cause and fix of each.
      - 0
      - 2,120,337
 
+   * - R1 (release 1.0)
+     - sign-off of F, F1 and F2 from a fresh clone
+     - +0.677, +0.490, +0.490
+     - 0
+     - +0.079, +0.080, +0.080
+     - 0
+     - 0
+     - as F, F1 and F2
+
 Records
 -------
 
@@ -118,3 +127,4 @@ Records
    08_eco2_turn_slip
    09_skew_and_sram_offset
    10_late_changes_on_f
+   11_release_1_0
