@@ -143,5 +143,10 @@ late (131 ps of skew). They now start at their neighbour's place. Both
 revisions still read 2 ps more skew than the base, because the whole tree
 arrives 3 to 6 ps later in them, the earliest registers 3 ps and the latest
 6 ps. Only the ten leaf nets with new flops changed among the 1,627 clock
-nets, so the rerouted signal nets beside the trunk are the likely cause,
-which was not measured net by net.
+nets, but the revision's new wires beside and across the trunk add to the
+trunk nets' capacitance. In sign-off's slow extraction the ground
+capacitance of ``clknet_6_44__f_core_clk`` rose from 91.4 to 93.3 fF and
+its couplings stayed at 1.6 fF, and the stages of the latest registers'
+branch each came 0.4 to 1.2 ps later. The aim of no more skew than the base
+is missed by these 2 ps. The frozen clock tree leaves no trim to a late
+change.
