@@ -150,3 +150,15 @@ its couplings stayed at 1.6 fF, and the stages of the latest registers'
 branch each came 0.4 to 1.2 ps later. The aim of no more skew than the base
 is missed by these 2 ps. The frozen clock tree leaves no trim to a late
 change.
+
+A third try, made after the release run, gave every changed net of a
+revision longer than 200 um double spacing (seven nets of revision 2, the
+select wires among them). The skew read 129 ps in both revisions, with
+setup at +0.491 ns and hold at +0.080 ns, so side coupling is a small part
+of the cause. Over all 1,623 clock nets, revision 1 adds 97 fF to sign-off's
+slow extraction, 1 to 5 fF on many branch nets across the die (for example
+``clknet_0__00700_``, +3.7 fF, and ``clknet_leaf_17_core_clk``, +4.5 fF),
+where the long new wires cross the tree on the neighbouring layers. The try
+was not kept, so that the revisions stay those of the release. The aim
+stays open with 129 ps as the best figure; keeping the long new wires two
+layers away from the clock wires that they cross is the next step.
