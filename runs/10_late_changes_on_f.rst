@@ -152,8 +152,8 @@ is missed by these 2 ps. The frozen clock tree leaves no trim to a late
 change.
 
 A third try, made after the release run, gave every changed net of a
-revision longer than 200 um double spacing (seven nets of revision 2, the
-select wires among them). The skew read 129 ps in both revisions, with
+revision longer than 200 um double spacing (revision 1's select wires
+among them, and seven nets of revision 2's own change). The skew read 129 ps in both revisions, with
 setup at +0.491 ns and hold at +0.080 ns, so side coupling is a small part
 of the cause. Over all 1,623 clock nets, revision 1 adds 97 fF to sign-off's
 slow extraction, 1 to 5 fF on many branch nets across the die (for example
