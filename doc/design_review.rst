@@ -6,7 +6,11 @@ through it step by step, and its area, pin counts, timing budgets, clock and
 power plans and the design's own hazards were recomputed. Thirteen faults
 were shown in a first reading (1 to 13) and six more in a second reading of
 the corrected plan (14 to 19). Each was fixed before the RTL, and the
-specification and the Interface document describe the fixed design.
+specification and the Interface document describe the fixed design. A third
+reading, of the plan for spare cells and the metal-only change (revision
+3), worked the slip cases, the reach and count arithmetic and other late
+changes through it, and showed ten more (20 to 29). They were fixed in the
+plan before the layout work.
 
 The bench runs are named by the test that selects them (``test=NAME``).
 Layout runs are named by the report that shows the result.
@@ -214,9 +218,93 @@ Layout runs are named by the report that shows the result.
      - ``test=store``, with a second marker one to six cycles after the one
        that starts the pass
 
+   * - 20
+     - A new register of revisions 1 and 2 takes the reset and scan enable
+       of a neighbour of the same clock. A spare flop at the turn logic is
+       on that clock and stands where the new registers start, so it could
+       be chosen, and ``STATUS.SLIP`` would then take a tied reset and
+       never clear on a core reset.
+     - medium
+     - Neighbours are picked among the registers of the patched synthesis,
+       which holds no spare. The leaf room of the late changes counts the
+       spare flops as sinks.
+     - Revisions 1 and 2 rebuilt on the base with spares (runs G1 and G2):
+       equivalence, scan shift and ``test=slip``
+   * - 21
+     - The continuous integration stopped at global placement, before the
+       spare stage, so its floorplan check would find no spare and its
+       equivalence proof would never see the spare flops.
+     - medium
+     - The integration runs the flow through the spare stage, and both
+       checks read that stage's layout and netlist.
+     - ``make ci``: floorplan check (spare rows) and equivalence on the
+       spare stage's netlist
+   * - 22
+     - The Interface document did not say which ``core_clk`` edge a
+       register read reflects, so a read of ``STATUS`` around a slip could
+       not be checked. The write decision's instant was also worded three
+       ways.
+     - medium
+     - A register read returns the state after the edge three cycles before
+       ``s_axi_rvalid`` rises, and the decision is made from the state after
+       the edge at which the word is sampled, worded once.
+     - ``test=slipfreeze``, with reads of ``STATUS`` around the slip
+   * - 23
+     - A spare flop taken into use by a metal-only change would stay out of
+       the scan chains, against full scan.
+     - low
+     - The change that takes a spare flop also stitches it into the
+       shortest chain in metal.
+     - A rule of the plan; revision 3 uses no spare flop, so no run covers
+       it yet
+   * - 24
+     - Revision 3 puts two spare gates in series, and the reach budget
+       covers the detour and one gate: at the full reach of 360 um two
+       gates take 0.91 ns against 0.85 ns.
+     - low
+     - Revision 3's paths are given with their measured distance and slack.
+     - Revision 3's sign-off, slack check (run G3)
+   * - 25
+     - A cluster at the centre of its tile's cells need not be within the
+       reach of every cell of the tile.
+     - low
+     - The spare stage adds a cluster at the farthest cell until every
+       logic cell and flop lies within the reach.
+     - The floorplan check's ``spare_reach`` row, and its bad input
+   * - 26
+     - The plan said no cluster stands in the macro channels, while a third
+       of the tiles with logic lie above the first row.
+     - low
+     - Corrected: clusters stand beside the logic in front of the second and
+       north rows' macros.
+     - The layout picture of run G
+   * - 27
+     - The tie count gave 33 gate inputs for 29, and the wire term 0.18 ps
+       for 0.018 ps per (10 um)^2.
+     - low
+     - Corrected. The tie count and the 0.59 ns detour stand.
+     - The floorplan check's ``spare_ties`` row
+   * - 28
+     - The Scan section still gave the estimated 540 flops a chain and a
+       21.6 us load.
+     - low
+     - Corrected to about 590 flops and 23.6 us.
+     - The floorplan check's ``chains_balanced`` row
+   * - 29
+     - ``GAIN_WIDTH`` was chosen by comparing synthesized counts with an
+       estimate that includes about 4,000 buffers, clock and tie cells.
+       Like for like, a width of 11 is the nearest.
+     - low
+     - The Size section now says so. The RTL stays frozen at 14.
+     - Not covered by a run; a statement of the record
+
 The same readings found these parts of the plan sound: the pin map and
 order (338 pins at about 2.66 um), the area and core size, the row widths,
 rank timing at the slow corner with scan flops, the port budgets, the
 synchronous crossings, the divider throughput (272 of 432 cycles), the
 trajectory packing, the static drop with Metal1 rails and TopMetal1 straps,
-and the first late change at about seven cells a lane.
+and the first late change at about seven cells a lane. The third reading
+found sound the revision 3 logic and every slip case worked through it,
+the reach and pitch arithmetic, the count of 42 clusters, the tie fanout,
+and other metal-only changes with the given mix (a new sticky status bit,
+an extra condition on a write enable, a rounding-mode bit).

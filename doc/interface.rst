@@ -225,9 +225,18 @@ background of another slot.
 
 A word is frozen when ``CONTROL.FREEZE`` is set, when a trigger has been
 accepted and not yet followed by a rearm, or when the word itself carries
-an accepted trigger. The decision to write is made once per word when it is
-sampled, so a word keeps its decision through the pipeline whatever happens
-to the freeze state later.
+an accepted trigger. The decision to write is made once per word, from the
+state after the ``core_clk`` edge at which the word is sampled, so a word
+keeps its decision through the pipeline whatever happens to the freeze
+state later.
+
+Later revisions widen the freeze: from revision 3 a word is also frozen
+while ``STATUS.SLIP`` is set, and when the word itself carries the marker
+that sets it, as the Late changes document gives in section Slip freeze.
+A write that clears ``SLIP`` clears it at the ``core_clk`` edge two cycles
+before ``s_axi_bvalid`` rises, and the word sampled at that edge is the
+first that updates again. When a slip sets the flag at the same edge as the
+clear, the flag stays set and the words stay frozen.
 
 ``fe_residual_valid`` is high for a word that is valid, in the running
 state, not a repeat, and whose slot's flag is set. Otherwise
@@ -335,10 +344,12 @@ A read of a reserved bit returns 0.
    * - 0x0008
      - ``STATUS``
      - Bit 0 ``RECORDING`` (not stopped). Bit 1 ``FROZEN`` (the background
-       is not updating because of ``FREEZE`` or a trigger). Bit 2
-       ``TRIGGERED`` (counting, stopping or stopped). Bit 3 ``INIT``
-       (clearing or loading). Bit 8 ``OVERRUN``, sticky, cleared by writing
-       1. Bit 9 is reserved for a turn-slip flag and reads 0.
+       is not updating because of ``FREEZE`` or a trigger, and from
+       revision 3 also because of ``SLIP``). Bit 2 ``TRIGGERED`` (counting,
+       stopping or stopped). Bit 3 ``INIT`` (clearing or loading). Bit 8
+       ``OVERRUN``, sticky, cleared by writing 1. Bit 9 is reserved for a
+       turn-slip flag and reads 0; from revision 2 it is ``SLIP``, as the
+       Late changes document gives.
    * - 0x000C
      - ``POST_TURNS``
      - Bits 15:0, turns recorded after the trigger's turn. Reset 0.
@@ -385,7 +396,11 @@ after the response has been handed over.
 
 Every register lives in the core domain. The register bus side holds only
 the channel logic and the open transaction. Register reads and writes
-complete in a few cycles.
+complete in a few cycles. A write takes effect at the ``core_clk`` edge two
+cycles before ``s_axi_bvalid`` rises. A register read returns the values
+that the registers hold after the ``core_clk`` edge three cycles before
+``s_axi_rvalid`` rises, so a flag that hardware sets at the edge two cycles
+before ``s_axi_rvalid`` rises is seen by the next read.
 
 Where accesses meet on one resource, the outcome is as follows.
 

@@ -383,13 +383,13 @@ Scan
 ----
 
 Every flop is a scan flop. The flops are stitched into eight chains of
-about 540 flops (4,300 / 8), balanced within one flop and ordered by
+about 590 flops (4,719 / 8), balanced within one flop and ordered by
 location after the first global placement. The chains run from
 ``scan_in[i]`` to ``scan_out[i]`` on the west edge.
 
 In the ``shift`` mode both clock ports carry the 40 ns tester clock (25
 MHz), so a chain may cross between the two trees where hold allows. One
-load of the chains takes about 540 x 40 ns = 21.6 us. With ``test_mode``
+load of the chains takes about 591 x 40 ns = 23.6 us. With ``test_mode``
 high, the reset synchronizers are bypassed, every macro's enables are held
 low, the BIST ports are tied off and every ``*_DLY`` pin is tied high.
 
@@ -772,7 +772,12 @@ placement) gave these counts, SRAMs included.
      - 28,735
      - 4,719
 
-Every width is below the estimate, so ``GAIN_WIDTH`` is 14, the nearest.
+``GAIN_WIDTH`` was set to 14 because every width came out below the whole
+estimate. That compared unlike counts: the estimate includes about 4,000
+buffers, clock and tie cells that synthesis does not make, and against the
+remaining 26,300 a width of 11 is the nearest. The RTL is frozen at 14, the
+top of the range and the finest gain step, and the register map does not
+depend on the width.
 The count grows by about 850 cells a bit on average, less than estimated.
 
 Late changes
@@ -793,4 +798,168 @@ base revision. It is set when a turn marker arrives other than 432 cycles
 after the previous one, and it is cleared by writing 1. It takes about 40
 gates and three flops beside the slot counter. The clock leaves near the
 update lanes and the turn logic keep room for three more sinks under the
-fanout limit of 8.
+fanout limit of 8, with the spare flops counted as sinks. A change script
+picks a new register's neighbour among the registers of the patched
+synthesis, which holds no spare, so a new register never takes a spare's
+tied reset or scan enable.
+
+A third change, after the masks of the base layers, may only rewire spare
+cells that the base already holds (see Spare cells). It adds, removes and
+moves no cell.
+
+Spare cells
+-----------
+
+The base carries spare gates and flops, so that a change after tape-out
+needs new metal masks only. Every spare is a placed, powered cell with its
+inputs tied and its outputs open. A metal-only change takes spares near the
+logic that it changes, connects their pins to that logic in the metal
+layers and leaves every other cell, the fill and every base layer as they
+are.
+
+Mix of a cluster
+~~~~~~~~~~~~~~~~
+
+Spares stand in clusters of sixteen cells, the same mix in every cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - Cell
+     - Count
+     - Reason
+   * - ``sg13g2_inv_2``
+     - 2
+     - Inverts a signal, or as a pair buffers it. The size 2 drives the
+       wire back from the cluster to a load up to the reach below.
+   * - ``sg13g2_buf_4``
+     - 1
+     - Drives a net with up to eight loads, or one that the change makes
+       long, within the slew limit.
+   * - ``sg13g2_nand2_1``
+     - 2
+     - Gates or combines two conditions. NAND and NOR together make any
+       function, and a change often needs a set and a clear term.
+   * - ``sg13g2_nor2_1``
+     - 2
+     - As the NAND, for conditions that are true low.
+   * - ``sg13g2_nand3_1``
+     - 1
+     - A three-term condition, such as a decode.
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - Adds a term to an enable or a status bit without an inverter. Both
+       late changes so far widened such conditions.
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - And-or and or-and terms in one stage, as in a set-over-clear flag.
+   * - ``sg13g2_xor2_1``
+     - 1
+     - Inverts a bit under a condition, or compares two bits.
+   * - ``sg13g2_mux2_1``
+     - 1
+     - Selects between an old and a new source of a field.
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - A new register. It is the design's own scan flop with reset, so that
+       a late register can take its neighbours' reset and, in a later
+       change, a place in a chain.
+
+The gates are the smallest sizes that meet the reach below, so that a
+spare costs little leakage and area. Each cluster has five ``sg13g2_tielo``
+cells, which hold its 29 gate inputs and the flops' ``D``, ``SCD``,
+``SCE`` and ``CLK`` low (37 pins), with at most eight pins each (the kit's
+fanout limit), and one
+``sg13g2_tiehi`` on the two flops' ``RESET_B``. A change disconnects a pin
+from its tie net and connects it to its logic. Outputs are left open.
+
+Reach and pitch
+~~~~~~~~~~~~~~~
+
+A change through a spare adds a detour to the path: the wire from the
+logic to the nearest cluster and the wire back. The detour and one spare
+gate may take 10% of the ``core_clk`` period, 0.85 ns at the slow corner,
+so that a change reaches a cluster and returns well within one cycle and
+fits the slack of nearly every path of the base.
+
+At the slow corner a gate of size 1 drives a wire at about 0.75 ps per
+micrometer: its output resistance of about 4.3 kOhm, from the slope of the
+delay tables of ``sg13g2_nand2_1`` and ``sg13g2_or2_1`` at loads above 65
+fF, times the platform's 0.173 fF/um of signal wire. The wire's own RC,
+0.5 x 2.07 Ohm/um x 0.173 fF/um x L^2, adds 0.018 ps per (10 um)^2. A reach
+of R um, there and back, therefore costs 2 x (0.75 R + 0.00018 R^2) ps,
+and the spare gate itself up to 0.16 ns (``sg13g2_or2_1`` at light load).
+With R = 360 um the detour is 0.59 ns and the whole 0.75 ns, inside the
+0.85 ns. The reach R is the Manhattan distance from any logic cell or flop
+to the nearest cluster, and it is at most 360 um.
+
+The standard-cell area is divided into tiles no wider and no taller than
+the reach: the core's 2,654.88 x 1,659.42 um gives 8 x 5 tiles of 331.9 x
+331.9 um. Each tile that holds logic cells or flops after global placement
+gets a cluster at the centre of those cells, so that clusters stand
+where changes can happen. Tiles with nothing but buffers get none, and so do
+the empty parts of the core. The tiles above the first row hold the lanes
+and registers in front of the second and north rows' macros, so about a
+third of the clusters stand in those channels, beside that logic. The
+centre of a tile's cells need not lie within the reach of all of them, so
+the stage then measures the reach of every logic cell and flop and adds a
+cluster at the farthest one until every one is within the reach.
+
+Near the logic that the late changes have touched, each of the following
+gets one more cluster at the centre of its cells: the nine update lanes
+beside the background SRAMs (``u_datapath.u_slice*.g_quantity[*].u_lane``),
+the turn logic (``u_turn``) and the register block (``u_regs`` and
+``u_axi``). These eleven cover the turn slip and the rounding.
+
+Count
+~~~~~
+
+On the base's global placement, 31 of the 40 tiles hold logic, so the base
+has 31 + 11 = 42 clusters of 16: 672 spare gates and flops and 252 tie
+cells. Against the 38,328 placed cells of the base before spares, the
+spares come to 672 / (38,328 + 924) = 1.7%, inside the 1% to 2% that is
+usual for a block that expects late changes. The count follows from the
+reach, and the reach from the period, so a faster clock would need more
+clusters.
+
+Insertion
+~~~~~~~~~
+
+The flow inserts the spares in a stage of its own (``flow/spares.tcl``)
+after the global placement for timing and its repairs, and before the
+detailed placement. The stage finds the tiles, the cells in each tile and
+the late-change groups by query of the placed database, creates each
+cluster's cells beside the cluster's point, and leaves it to the detailed
+placement to legalize them with everything else.
+
+- Gates and tie cells are ``dont_touch``, so that no repair resizes,
+  buffers or removes them.
+- Flops are not ``dont_touch``, because the clock tree tools stop on a
+  register that they may not touch. Nothing else changes them, since no
+  timed path starts or ends on them.
+- Flops are kept out of the scan chains: the stage runs after the chains
+  are stitched, and the chain checks leave out cells named ``spare_*``.
+  Their ``SCE`` and ``SCD`` are tied low. A change that takes a spare flop
+  into use also stitches it into the shortest chain in metal: its ``SCE``
+  on a neighbour's scan enable, its ``SCD`` on that neighbour's ``Q``, and
+  the ``SCD`` of the neighbour's successor on the spare's ``Q``.
+- The flops' clock pins do not join the tree; they are tied low. With
+  the clock pins on ``core_clk``, the tree builder gave the flops of
+  clusters far from other registers leaves of their own, which came up to
+  135 ps early on the routes (240 ps of skew before the routed tree was
+  evened, against 199 ps without them). Evening that made the whole tree
+  0.2 ns later, which put the SRAM clock pins up to 1.256 ns ahead and the
+  ``axi_clk`` tree 283 ps early, outside their windows (see Clocks). A
+  change that takes a spare flop into use connects its clock pin in metal
+  to the nearest leaf of its clock that has room under the fanout limit and
+  an arrival inside the tree's spread, as revisions 1 and 2 choose leaves
+  for their new registers. The leaf then drives one more pin of 2.9 fF and
+  a short wire.
+
+Cells are named ``spare_c<cluster>_<n>_<cell>`` (such as
+``spare_c41_05_nor2_1``) and tie cells ``spare_c<cluster>_tie_<n>``, so that
+the cell counts, the checks and the change scripts find them by name. ``scripts/cell_classes.py``
+counts spare gates and flops, and spare tie cells, as classes of their own.
+The floorplan check holds their number, each cluster's mix, the reach of
+every logic cell and flop, and a cluster at each late-change group.
