@@ -22,7 +22,7 @@ export BUILD_DIR := $(BUILD)
 export NETLIST := $(BUILD)/1_synth.v
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan scan pdn stitch place detail report cts shift grt route final gds picture power clean FORCE
+.PHONY: all synth floorplan scan pdn stitch place spares detail report cts shift grt route final gds picture power clean FORCE
 
 all: report gds picture power
 
@@ -32,6 +32,7 @@ scan: $(BUILD)/3_scan.odb
 pdn: $(BUILD)/4_pdn.odb
 stitch: $(BUILD)/5_stitch.odb
 place: $(BUILD)/6_place.odb
+spares: $(BUILD)/6_spares.odb
 detail: $(BUILD)/7_detail.odb
 report: $(REPORTS)/7_detail_func.txt $(REPORTS)/7_detail_shift.txt
 cts: $(BUILD)/8_cts.odb
@@ -85,8 +86,15 @@ $(SUMS)/place.sum: $(BUILD)/5_stitch.odb flow/place.tcl flow/settings/place.tcl 
 $(BUILD)/6_place.odb: $(SUMS)/place.sum
 	@$(call run,$(PNR) flow/place.tcl,place)
 
+# Spare cells
+$(SUMS)/spares.sum: $(BUILD)/6_place.odb flow/spares.tcl flow/settings/spares.tcl $(FLOW_COMMON)
+$(BUILD)/6_spares.odb: $(SUMS)/spares.sum
+	@$(call run,$(PNR) flow/spares.tcl,spares)
+	@grep -a -h "^Tiles\|^Spare clusters\|^Largest reach" $(LOGS)/spares.log
+$(BUILD)/6_spares.def $(BUILD)/6_spares.v: $(BUILD)/6_spares.odb ;
+
 # Detailed placement
-$(SUMS)/detail.sum: $(BUILD)/6_place.odb flow/detail.tcl flow/settings/place.tcl $(SDC_FUNC) $(FLOW_COMMON)
+$(SUMS)/detail.sum: $(BUILD)/6_spares.odb flow/detail.tcl flow/settings/place.tcl $(SDC_FUNC) $(FLOW_COMMON)
 $(BUILD)/7_detail.odb: $(SUMS)/detail.sum
 	@$(call run,$(PNR) flow/detail.tcl,detail)
 	@grep -a -h "Density\|scan_en" $(LOGS)/detail.log

@@ -1,7 +1,7 @@
 # Detailed placement
 
 source [file dirname [info script]]/setup.tcl
-open_stage 6_place
+open_stage 6_spares
 read_mode func
 
 # Legalize and improve

@@ -3,8 +3,8 @@
 # Flow outputs through global placement
 # Utilization is judged on the floorplan with its flops swapped for scan flops
 FLOORPLAN_DEF ?= build/itt/3_scan.def
-PLACED_DEF ?= build/itt/6_place.def
-PLACED_NETLIST ?= build/itt/6_place.v
+PLACED_DEF ?= build/itt/6_spares.def
+PLACED_NETLIST ?= build/itt/6_spares.v
 FLOW_SETTINGS ?= $(wildcard flow/settings/*.tcl) flow/setup.tcl
 CI_BUILD := build/ci
 
@@ -13,12 +13,12 @@ CI_BUILD := build/ci
 ci: ci-function ci-placed ci-equivalence ci-early ci-floorplan check-placed-bad check-floorplan-bad
 	@echo "CI checks passed"
 
-# Check the lock, the design's description, the testbench and its mutants on the RTL
+# Check the lock, the design's description, the testbench, its coverage and its mutants on the RTL
 ci-function:
-	signoff run signoff/itt.toml --only lock,design,bench,mutants --out build/signoff-ci-function
+	signoff run signoff/itt.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-function
 
-# Run the flow through global placement
-ci-flow: place
+# Run the flow through global placement and the spare cells
+ci-flow: spares
 
 # Check constraints, macros and supplies of the placed design in both modes
 ci-placed: ci-flow
@@ -65,7 +65,8 @@ check-floorplan-bad:
 	  cat $(CI_BUILD)/floorplan_bad.log; test $$status -eq 1
 	@for check in outline macro_orientation macro_halo macro_channels pin_sides south_order south_pitch pin_layers \
 	  no_topmetal2 routing_layers setting/floorplan_utilization setting/macro_halo setting/scan_chain_count \
-	  scan_flops chains_traced chains_balanced; do \
+	  scan_flops chains_traced chains_balanced setting/spare_reach spare_mix spare_count spare_share spare_reach \
+	  spare_groups spare_ties; do \
 	  grep -q "^FAIL  $$check:" $(CI_BUILD)/floorplan_bad.log || { echo "the bad floorplan passed $$check"; exit 1; }; \
 	done
 	@echo "The bad floorplan failed every planted check"

@@ -8,6 +8,8 @@ import sys
 # Classes in the order of the table
 # A cell's class goes by its name where the flow named it, else by its kind.
 CLASSES = [
+    ("spare gates and flops", lambda name, kind: name.startswith("spare_") and not kind.startswith("sg13g2_tie")),
+    ("spare tie cells", lambda name, kind: name.startswith("spare_")),
     ("clock tree cells", lambda name, kind: name.startswith(("clkbuf_", "clock_")) or kind == "sg13g2_slgcp"),
     ("hold delay cells", lambda name, kind: kind.startswith("sg13g2_dlygate")),
     ("tie cells", lambda name, kind: kind in ("sg13g2_tiehi", "sg13g2_tielo")),

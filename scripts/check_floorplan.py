@@ -2,6 +2,7 @@
 """Floorplan and scan targets on a placed DEF."""
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -26,6 +27,16 @@ CHAINS = 8
 MACROS = {"RM_IHPSG13_2P_512x32_c2_bm_bist": 7, "RM_IHPSG13_1P_512x64_c2_bm_bist": 3}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 LEGAL_ORIENTATIONS = {"N", "S", "FN", "FS"}
+SPARE_REACH_UM = 360.0
+SPARE_MIX = {"sg13g2_inv_2": 2, "sg13g2_buf_4": 1, "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2, "sg13g2_nand3_1": 1,
+             "sg13g2_and2_1": 1, "sg13g2_or2_1": 1, "sg13g2_a21oi_1": 1, "sg13g2_o21ai_1": 1, "sg13g2_xor2_1": 1,
+             "sg13g2_mux2_1": 1, "sg13g2_sdfrbpq_1": 2, "sg13g2_tielo": 5, "sg13g2_tiehi": 1}
+SPARE_SHARE_PCT = (1.0, 2.0)
+SPARE_GROUP_DISTANCE_UM = 50.0
+SPARE_GROUPS = [f"u_datapath.u_slice{s}.g_quantity[{q}].u_lane." for s in range(3) for q in range(3)] + [
+    ("u_turn.",), ("u_regs.", "u_axi.")]
+NOT_LOGIC = re.compile(r"^sg13g2_(buf|inv|tie|dly|antenna|slgcp|lgcp|fill|decap)")
+OUTPUT_PINS = ("Y", "X", "Q", "L_LO", "L_HI")
 
 results = []
 
@@ -421,6 +432,7 @@ def check_layers(design, settings):
         ("macro_halo", lambda value: float(value) >= HALO_UM, f"at least {HALO_UM:.0f}"),
         ("south_span", lambda value: float(value) <= SPAN_UM, f"at most {SPAN_UM:.0f}"),
         ("scan_chain_count", lambda value: int(value) == CHAINS, f"{CHAINS}"),
+        ("spare_reach", lambda value: float(value) == SPARE_REACH_UM, f"{SPARE_REACH_UM:.0f}"),
     ]
     for name, test, wanted in targets:
         found = re.findall(rf"^\s*set\s+{name}\s+(\S+)", text, re.M)
@@ -435,7 +447,7 @@ def check_layers(design, settings):
 
 def check_chains(design):
     flops = {name for name, component in design["components"].items()
-             if re.match(r"sg13g2_sdf", component["master"])}
+             if re.match(r"sg13g2_sdf", component["master"]) and not name.startswith("spare_")}
     plain = sorted(name for name, component in design["components"].items()
                    if re.match(r"sg13g2_df", component["master"]))
     report("scan_flops", not plain and bool(flops),
@@ -512,6 +524,124 @@ def check_chains(design):
            f"lengths {min(lengths)} to {max(lengths)}, {sum(lengths)} of {len(flops)} scan flops in chains")
 
 
+# Spare cells
+
+def check_spares(design, masters):
+    components = design["components"]
+
+    def centre(component):
+        width, height = masters.get(component["master"], {"size": (0.0, 0.0)})["size"]
+        return (component["place"][0] + width / 2, component["place"][1] + height / 2)
+
+    clusters = {}
+    for name, component in components.items():
+        match = re.match(r"spare_(c\d+)_", name)
+        if match and component["place"]:
+            clusters.setdefault(match.group(1), []).append(name)
+    logic = [centre(component) for name, component in components.items()
+             if component["place"] and not name.startswith("spare_") and component["master"] in masters
+             and masters[component["master"]]["class"].startswith("CORE") and not NOT_LOGIC.match(component["master"])]
+    if not clusters or not logic:
+        report("spare_clusters", False, f"{len(clusters)} spare clusters and {len(logic)} logic cells found")
+        return
+
+    # Mix of each cluster
+    wrong = []
+    for cluster, names in sorted(clusters.items()):
+        mix = {}
+        for name in names:
+            mix[components[name]["master"]] = mix.get(components[name]["master"], 0) + 1
+        if mix != SPARE_MIX:
+            wrong.append(cluster)
+    report("spare_mix", not wrong, f"{len(clusters) - len(wrong)} of {len(clusters)} clusters hold the planned mix"
+           + (": wrong in " + ", ".join(wrong[:8]) if wrong else ""))
+
+    # Count against the tiles that hold logic
+    rows = design["rows"]
+    site_width, site_height = 0.48, 3.78
+    core = (min(row[1] for row in rows), min(row[2] for row in rows),
+            max(row[1] + row[3] * site_width for row in rows), max(row[2] + site_height for row in rows)) if rows else None
+    if core is None:
+        report("spare_count", False, "the DEF has no rows, so the tiles are unknown")
+    else:
+        columns = math.ceil((core[2] - core[0]) / SPARE_REACH_UM)
+        tile_rows = math.ceil((core[3] - core[1]) / SPARE_REACH_UM)
+        width = (core[2] - core[0]) / columns
+        height = (core[3] - core[1]) / tile_rows
+        tiles = {(min(columns - 1, int((x - core[0]) // width)), min(tile_rows - 1, int((y - core[1]) // height)))
+                 for x, y in logic}
+        wanted = len(tiles) + len(SPARE_GROUPS)
+        report("spare_count", len(clusters) >= wanted,
+               f"{len(clusters)} clusters, at least one for each of {len(tiles)} tiles with logic and "
+               f"{len(SPARE_GROUPS)} late-change groups")
+    cells = [name for name, component in components.items()
+             if component["master"] in masters and masters[component["master"]]["class"].startswith("CORE")
+             and not re.match(r"sg13g2_(fill|decap)", component["master"])]
+    spares = [name for names in clusters.values() for name in names
+              if not re.match(r"sg13g2_tie", components[name]["master"])]
+    share = 100.0 * len(spares) / len(cells) if cells else 0.0
+    report("spare_share", SPARE_SHARE_PCT[0] <= share <= SPARE_SHARE_PCT[1],
+           f"{len(spares)} spare gates and flops are {share:.2f}% of {len(cells)} standard cells "
+           f"(wanted {SPARE_SHARE_PCT[0]:.0f}% to {SPARE_SHARE_PCT[1]:.0f}%)")
+
+    # Reach of every logic cell and flop
+    points = {}
+    for cluster, names in clusters.items():
+        centres = [centre(components[name]) for name in names]
+        points[cluster] = (sum(x for x, _ in centres) / len(centres), sum(y for _, y in centres) / len(centres))
+    reach = max(min(abs(x - px) + abs(y - py) for px, py in points.values()) for x, y in logic)
+    report("spare_reach", reach <= SPARE_REACH_UM,
+           f"every one of {len(logic)} logic cells and flops lies within {reach:.0f} um of a cluster "
+           f"(at most {SPARE_REACH_UM:.0f})")
+
+    # A cluster at each late-change group
+    far = []
+    for group in SPARE_GROUPS:
+        prefixes = group if isinstance(group, tuple) else (group,)
+        members = [centre(component) for name, component in components.items()
+                   if name.startswith(prefixes) and component["place"] and component["master"] in masters
+                   and not NOT_LOGIC.match(component["master"])]
+        if not members:
+            far.append(f"{prefixes[0]} has no cells")
+            continue
+        x = sum(point[0] for point in members) / len(members)
+        y = sum(point[1] for point in members) / len(members)
+        distance = min(abs(x - px) + abs(y - py) for px, py in points.values())
+        if distance > SPARE_GROUP_DISTANCE_UM:
+            far.append(f"{prefixes[0]} {distance:.0f} um")
+    report("spare_groups", not far, f"{len(SPARE_GROUPS) - len(far)} of {len(SPARE_GROUPS)} late-change groups have "
+           f"a cluster within {SPARE_GROUP_DISTANCE_UM:.0f} um of their middle" + (": " + ", ".join(far) if far else ""))
+
+    # Inputs tied within the cluster, outputs open, clocks on a clock net
+    pins = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            pins[(instance, pin)] = net
+    loads = {}
+    by_instance = {}
+    for (instance, pin), net in pins.items():
+        loads.setdefault(net, []).append((instance, pin))
+        by_instance.setdefault(instance, []).append((pin, net))
+    bad = []
+    for cluster, names in clusters.items():
+        ties = {pins.get((name, "L_LO")) for name in names} | {pins.get((name, "L_HI")) for name in names}
+        ties.discard(None)
+        for net in ties:
+            if len(loads.get(net, [])) - 1 > 8:
+                bad.append(f"{net} ties {len(loads[net]) - 1} pins")
+        for name in names:
+            if re.match(r"sg13g2_tie", components[name]["master"]):
+                continue
+            for pin, net in by_instance.get(name, []):
+                if pin in OUTPUT_PINS:
+                    if len(loads[net]) > 1:
+                        bad.append(f"{name}/{pin} drives {net}")
+                elif net not in ties:
+                    bad.append(f"{name}/{pin} on {net}")
+    report("spare_ties", not bad, "every spare input, clock pins included, is tied in its cluster, and every output "
+           "is open" + (": " + ", ".join(sorted(bad)[:8]) if bad else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF, scan chains stitched")
@@ -532,6 +662,7 @@ def main():
         check_pins(design)
     check_layers(design, arguments.settings)
     check_chains(design)
+    check_spares(design, masters)
 
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")

@@ -7,7 +7,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 2400000 1687500 ) ;
 ROW ROW_0 CoreSite 20160 22680 N DO 4950 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 20160 1641060 FS DO 4950 BY 1 STEP 480 0 ;
-COMPONENTS 11 ;
+COMPONENTS 14 ;
     - u_datapath.u_bg.u_ram0.u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIRM ( 40000 40000 ) E + HALO 40000 40000 40000 40000 ;
     - u_datapath.u_bg.u_ram1.u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIRM ( 900000 60000 ) N ;
     - u_tracker.u_store.g_ram\[0\].u_ram.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIRM ( 900000 1400000 ) N + HALO 40000 40000 40000 40000 ;
@@ -19,6 +19,9 @@ COMPONENTS 11 ;
     - repeat_1 sg13g2_inv_1 + PLACED ( 1210000 800000 ) N ;
     - repeat_2 sg13g2_inv_4 + PLACED ( 1215000 800000 ) N ;
     - flip_0 sg13g2_inv_1 + PLACED ( 1245000 800000 ) N ;
+    - spare_c01_01_nand2_1 sg13g2_nand2_1 + PLACED ( 100000 100000 ) N ;
+    - spare_c01_02_sdfrbpq_1 sg13g2_sdfrbpq_1 + PLACED ( 102000 100000 ) N ;
+    - spare_c01_tie_1 sg13g2_tielo + PLACED ( 120000 100000 ) N ;
 END COMPONENTS
 PINS 8 ;
     - fe_button[0] + NET fe_button[0] + DIRECTION INPUT + USE SIGNAL
@@ -43,7 +46,7 @@ SPECIALNETS 1 ;
       + ROUTED TopMetal2 10000 + SHAPE STRIPE ( 1000000 0 ) ( 1000000 1687500 )
       + USE POWER ;
 END SPECIALNETS
-NETS 8 ;
+NETS 10 ;
     - scan_in[0] ( PIN scan_in[0] ) ( flop_0 SCD ) + USE SIGNAL ;
     - chain_0_1 ( flop_0 Q ) ( repeat_0 A ) + USE SIGNAL ;
     - chain_0_2 ( repeat_0 X ) ( repeat_1 A ) + USE SIGNAL ;
@@ -53,5 +56,7 @@ NETS 8 ;
     - scan_in[1] ( PIN scan_in[1] ) ( flop_2 SCD ) + USE SIGNAL ;
     - chain_1_1 ( flop_2 Q ) ( flip_0 A ) + USE SIGNAL ;
     - scan_out[1] ( flip_0 Y ) ( PIN scan_out[1] ) + USE SIGNAL ;
+    - spare_c01_tie_1_net ( spare_c01_tie_1 L_LO ) ( spare_c01_01_nand2_1 A ) ( spare_c01_02_sdfrbpq_1 CLK ) + USE SIGNAL ;
+    - spare_used ( spare_c01_01_nand2_1 Y ) ( flop_2 D ) + USE SIGNAL ;
 END NETS
 END DESIGN

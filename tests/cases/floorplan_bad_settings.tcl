@@ -9,3 +9,6 @@ set scan_chain_count 6
 
 # Placement
 set signal_layers Metal1-TopMetal2
+
+# Spare cells
+set spare_reach 500
