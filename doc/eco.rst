@@ -22,9 +22,15 @@ revision before it. The revisions are cumulative:
    * - 2
      - base, rounding and turn slip
      - ``eco/eco1.patch``, then ``eco/eco2.patch``
+   * - 3
+     - base, rounding, turn slip and slip freeze, in metal only
+     - ``eco/eco1.patch``, ``eco/eco2.patch``, then ``eco/eco3.patch``
 
 The base sources stay as they are, so that make can always rebuild the base
-layout that the change scripts start from. Make applies the patches with
+layout that the change scripts start from. Revisions 1 and 2 add cells
+(below). Revision 3 is made after the base layers are fixed: it only
+rewires spare cells that the base holds (the specification, section Spare
+cells). Make applies the patches with
 ``patch -p1`` to a copy under the revision's build folder (``build/eco1/src``
 and ``build/eco2/src``), and the testbench of each copy reads its data path
 cases from that copy. The clock tree, the macros and the pins of the base
@@ -195,3 +201,127 @@ meeting of a slip and a clear at each cycle around the clear, and both
 resets, as listed in the testbench's own notes. The testbench's model of
 the core domain and the reference model keep the same flag, and the data
 path run checks bit 9 against it after its cases.
+
+Slip freeze (revision 3)
+------------------------
+
+A turn slip means that the slots of the words around it may be wrong. From
+revision 3, the background does not update with such words: while
+``STATUS.SLIP`` is set, every word is frozen as after a trigger, and
+``STATUS.FROZEN`` reads 1. The turn-slip rule, the flag's register and its
+clear are those of revision 2, and the slot numbering, the repeat rule, the
+loading pass, the residuals and the tracker are not changed.
+
+Rule
+~~~~
+
+A word is frozen when any of these holds at its write decision, which is
+made once per word from the state after the ``core_clk`` edge at which the
+word is sampled (the Interface document, section Background and
+residuals):
+
+- ``CONTROL.FREEZE`` is set;
+- a trigger has been accepted and not yet followed by a rearm;
+- the word itself carries an accepted trigger;
+- ``STATUS.SLIP`` is set (new);
+- the word itself carries the marker that sets ``STATUS.SLIP`` (new).
+
+The last two follow the trigger's two rules: as the word of an accepted
+trigger is frozen, so is the word of the slipped marker, whose slot is the
+first that may be wrong. Frozen has no effect on the clearing and loading
+states, so a reload after a slip loads the whole turn as before, and the
+store then stays frozen in the running state until ``SLIP`` is cleared.
+
+Timing and meeting a clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counted in edges of ``core_clk`` at which words are sampled:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Words frozen by the slip
+   * - A marker sampled at edge n slips
+     - the marker's word (edge n) and every word from edge n + 1 on, while
+       the flag stays set
+   * - A write of ``STATUS`` clears the flag at edge c
+     - words up to edge c - 1; the word sampled at edge c is the first that
+       updates again
+   * - A slip that sets the flag at the same edge c as the clear (its
+       marker sampled at edge c - 1)
+     - the flag stays set, so the marker's word and every later word stay
+       frozen
+   * - A slip while a trigger's freeze holds
+     - no change at the time; after a rearm the words stay frozen until
+       the flag is cleared, and ``STATUS.FROZEN`` reads 1 throughout
+   * - The core reset
+     - clears the flag, so the first word after the reset updates unless
+       something else freezes it
+
+``STATUS.FROZEN`` (bit 1) reads ``FREEZE``, or a trigger's freeze, or
+``SLIP``. A marker sampled at edge n sets ``SLIP`` and ``FROZEN`` at edge
+n + 1, so a read that reflects the state after edge n still shows both
+low, as it does for a trigger before the state changes. A read of
+``STATUS`` after the response of the write that cleared ``SLIP`` shows
+``FROZEN`` low, unless something else freezes the store or a new slip has
+come.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The RTL change is two terms. In the turn logic, the freeze of a word at R0
+becomes ``FREEZE | not recording | trigger_r0 | slip_flag | turn_slip``,
+where ``turn_slip`` is revision 2's slip decision in the marker's own cycle,
+and the status bit becomes ``FREEZE | not recording | slip_flag``. The
+register block passes ``slip_flag`` to the turn logic. No register is added.
+
+The layout change is made in metal only, on revision 2's routed database,
+from the spare cells of the base (the specification, section Spare cells).
+In revision 2's netlist, ``FREEZE | not recording`` is one net that feeds
+both the status read and the write decision, and revision 2's slip
+decision enters the flag's next state as its complement, the OR of two
+nets (``!(marker_r0 & marker_seen)`` and ``!wrapped & wrap_r0``). Three
+spares of one cluster near the turn logic make the change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Spare
+     - Function
+   * - ``sg13g2_nor2_1``
+     - ``!(F | slip_flag)``, where F is ``FREEZE | not recording``
+   * - ``sg13g2_inv_2``
+     - its complement, ``F | slip_flag``, which replaces F at the status
+       read
+   * - ``sg13g2_o21ai_1``
+     - ``!((!turn_slip) & !(F | slip_flag))`` = ``F | slip_flag | turn_slip``,
+       which replaces F at the write decision
+
+The script (``eco/eco3_netlist.tcl``) finds the net F by structure (the
+gate that takes ``u_regs.sw_freeze`` and whose output reaches both
+``u_datapath.write_r1`` and the status read), finds the two slip nets at
+the gate that drives the flag's ``D``, takes the three spares from the
+nearest cluster that has them free, and writes the edited netlist. The
+layout script then connects the pins, clears the wires of the changed nets
+and routes them again, with no cell added, removed, moved or resized, the
+fill kept and no antenna diode added; it fails if any of that would
+change. Sign-off's frozen check compares revision 3 with revision 2 for
+the base layers (the same cells in the same places, fill included), the
+placement, the clock tree, the pins and the outline, with goals of 0 cells
+added and 0 moved. Sign-off's equivalence check and the project's own
+check prove the netlist equal to the patched RTL, as for revisions 1
+and 2.
+
+Verification
+~~~~~~~~~~~~
+
+The testbench's ``+test=slipfreeze`` run, in the patched copy, shows the
+hold (a slip and then no update of any slot while the flag is set), the
+resume (the first word sampled at the clearing edge updates, and every
+later word), a slip and a clear at the same edge, and a slip during a
+trigger's freeze followed by a rearm, each against the model. The data
+path run checks ``STATUS.FROZEN`` and ``STATUS.SLIP`` against the model
+after its cases.
