@@ -6,6 +6,7 @@ set start $::env(ECO_START)
 set netlist $::env(ECO_NETLIST)
 set out $::env(ECO_OUT)
 set name $::env(ECO_NAME)
+set metal_only [expr {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY)}]
 file mkdir $out/reports
 
 read_db $start
@@ -56,7 +57,10 @@ proc layout_name {verilog_name} {
   return $verilog_name
 }
 
-remove_fillers
+# Keep the fill of a metal-only change, whose cells all stay
+if {!$metal_only} {
+  remove_fillers
+}
 set handle [open $netlist]
 set text [read $handle]
 close $handle
@@ -100,7 +104,13 @@ dict for {inst_name cell} $cells {
   set created [expr {$inst eq "NULL"}]
   if {$created} {
     set inst [odb::dbInst_create $block $master $inst_name]
+  } elseif {[$inst getMaster] ne $master} {
+    error "$inst_name changes from [[$inst getMaster] getName] to [$master getName]"
   }
+
+  # Lift a spare's protection while its pins are set
+  set protected [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
       continue
@@ -132,8 +142,12 @@ dict for {inst_name cell} $cells {
       puts "Connected $inst_name/$pin to $net_name"
     }
   }
+  $inst setDoNotTouch $protected
 }
 puts "Cells removed $removed_cells, pins connected anew $changed_pins"
+if {$metal_only && ($removed_cells > 0 || [dict size $cells] != [dict size $start_places])} {
+  error "a metal-only change may add or remove no cell ([dict size $start_places] before, [dict size $cells] after)"
+}
 
 # Start each new cell at the middle of the placed cells that it drives
 # Cells are placed beside their loads, working back from the start's cells,
@@ -208,7 +222,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "New cells: [llength $new_cells]"
-detailed_placement
+if {!$metal_only} {
+  detailed_placement
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -247,6 +263,9 @@ global_route -end_incremental -congestion_report_file $out/reports/${name}_conge
 # Route in detail and repair antennas
 detailed_route -output_drc $out/reports/${name}_drc.rpt -verbose 1
 check_antennas
+if {$metal_only && [ant::antenna_violation_count] > 0} {
+  error "antenna violations on the changed nets, and a metal-only change may add no diode"
+}
 if {[ant::antenna_violation_count] > 0} {
   repair_antennas -ratio_margin $antenna_margin
   detailed_route -output_drc $out/reports/${name}_drc.rpt -verbose 1
@@ -287,7 +306,9 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # Fill the rows
-filler_placement $fill_cells
+if {!$metal_only} {
+  filler_placement $fill_cells
+}
 global_connect
 check_placement
 

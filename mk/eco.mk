@@ -172,3 +172,89 @@ eco2-scan-shift: $(ECO2)/itt_eco2.v $(ECO2)/scan_chains.txt
 # Sign-off of the ECO revision, without the whole-layout decks
 eco2-signoff: eco2 eco2-equiv eco2-scan-shift
 	signoff run signoff/itt_eco2.toml --out build/signoff-eco2-full
+
+# Slip freeze on the routed layout of revision 2, in metal only
+ECO3 := build/eco3
+ECO3_SRC := $(ECO3)/src
+ECO3_SUMS := $(ECO3)/sums
+ECO3_LOGS := $(ECO3)/logs
+ECO3_REPORTS := $(ECO3)/reports
+ECO3_PATCHES := $(ECO2_PATCHES) eco/eco3.patch
+ECO3_RTL := $(addprefix $(ECO3_SRC)/,$(RTL))
+ECO3_START := $(ECO2)/itt_eco2.odb
+
+.PHONY: eco3 eco3-src eco3-synth eco3-netlist eco3-equiv eco3-scan-shift eco3-signoff
+
+eco3: $(ECO3)/itt_eco3.gds
+
+# Sum the inputs of an ECO stage
+$(ECO3_SUMS)/%.sum: FORCE
+	@mkdir -p $(ECO3_SUMS) $(ECO3_LOGS) $(ECO3_REPORTS)
+	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of eco3 $* changed"; fi
+
+# Run one ECO stage with its log
+run_eco3 = echo "Running eco3 $(2)"; $(1) > $(ECO3_LOGS)/$(2).log 2>&1 || { tail -30 $(ECO3_LOGS)/$(2).log; exit 1; }
+
+# Patch a copy of the sources with all three changes, and regenerate the cases
+eco3-src: $(ECO3_SRC)/patched
+$(ECO3_SUMS)/src.sum: $(ECO3_PATCHES) $(RTL) tb/itt_tb.sv $(wildcard tb/*.rst) $(wildcard model/*.py)
+$(ECO3_SRC)/patched: $(ECO3_SUMS)/src.sum
+	@echo "Patching a copy of the sources with $(ECO3_PATCHES)"
+	@rm -rf $(ECO3_SRC); mkdir -p $(ECO3_SRC)/tests/cases
+	@cp -r rtl tb model $(ECO3_SRC)/
+	@for patch in $(ECO3_PATCHES); do patch -s -p1 -d $(ECO3_SRC) < $$patch || exit 1; done
+	@python3 $(ECO3_SRC)/model/generate_cases.py $(ECO3_SRC)/tests/cases > $(ECO3_LOGS)/cases.log
+	@touch $@
+
+# Synthesis of the patched RTL with the base's script
+eco3-synth: $(ECO3)/1_synth.v
+$(ECO3_SUMS)/synth.sum: $(ECO3_SRC)/patched $(ECO3_RTL) $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk
+$(ECO3_RTL): $(ECO3_SRC)/patched ;
+$(ECO3)/1_synth.v: $(ECO3_SUMS)/synth.sum
+	@$(call run_eco3,$(SYNTH) $@ $(ECO3_REPORTS) $(SDC_FUNC) $(ECO3_RTL),synth)
+	@grep -h "$(SYNTH_SUMMARY)" $(ECO3_LOGS)/synth.log
+
+# Netlist of the change on revision 2, from its spare cells
+eco3-netlist: $(ECO3)/itt_eco3_edit.v
+$(ECO3_SUMS)/netlist.sum: $(ECO3_START) $(ECO2)/scan_chains.txt eco/eco3_netlist.tcl eco/eco_netlist.tcl
+$(ECO3)/itt_eco3_edit.v: $(ECO3_SUMS)/netlist.sum
+	@$(call run_eco3,ECO_START=$(ECO3_START) ECO_NETLIST=$@ \
+	  ECO_CHAINS_IN=$(ECO2)/scan_chains.txt ECO_CHAINS_OUT=$(ECO3)/scan_chains.txt $(PNR) eco/eco3_netlist.tcl,netlist)
+	@grep -h "^Freeze\|^Slip\|^Cluster\|^Using\|^Wrote" $(ECO3_LOGS)/netlist.log
+$(ECO3)/scan_chains.txt: $(ECO3)/itt_eco3_edit.v ;
+
+# Route the change on revision 2, with every cell and the fill in place
+$(ECO3_SUMS)/layout.sum: $(ECO3_START) $(ECO3)/itt_eco3_edit.v flow/eco.tcl flow/settings/route.tcl $(SDC_FUNC) $(FLOW_COMMON)
+$(ECO3)/itt_eco3.odb: $(ECO3_SUMS)/layout.sum
+	@$(call run_eco3,BUILD_DIR=$(ECO3) ECO_START=$(ECO3_START) ECO_NETLIST=$(ECO3)/itt_eco3_edit.v \
+	  ECO_OUT=$(ECO3) ECO_NAME=itt_eco3 ECO_METAL_ONLY=1 $(PNR) flow/eco.tcl,layout)
+	@grep -h "^Cells added\|^Nets to route\|Number of violations\|^worst\|^tns" $(ECO3_LOGS)/layout.log | tail -8
+$(ECO3)/itt_eco3.def $(ECO3)/itt_eco3.v $(ECO3)/itt_eco3.spef: $(ECO3)/itt_eco3.odb ;
+
+# GDS merge, as for the base
+$(ECO3_SUMS)/gds.sum: $(ECO3)/itt_eco3.def
+$(ECO3)/itt_eco3.gds: $(ECO3_SUMS)/gds.sum
+	@echo "Running eco3 gds"
+	@$(PIN) python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(ECO3)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(ECO3) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map > $(ECO3_LOGS)/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='RM_IHPSG13_.P_BITKIT_.*' $(PIN) klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(ECO3)/itt_eco3.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO3)/klayout.lyt \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py >> $(ECO3_LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(ECO3_LOGS)/gds.log; rm -f $@; exit 1; }
+	@grep -h "orphan\|ERROR" $(ECO3_LOGS)/gds.log
+
+# Prove the ECO netlist equal to the patched RTL
+eco3-equiv: RTL := $(ECO3_RTL)
+eco3-equiv: $(ECO3)/itt_eco3.v $(ECO3_SRC)/patched
+	$(call equiv,$(ECO3)/itt_eco3.v,$(ECO3)/equiv)
+
+# Shift through the chains of the ECO netlist
+eco3-scan-shift: $(ECO3)/itt_eco3.v $(ECO3)/scan_chains.txt
+	$(PIN) python3 scripts/scan_shift.py --netlist $(ECO3)/itt_eco3.v --chains $(ECO3)/scan_chains.txt \
+	  --out $(ECO3)/scan_shift --simulator "$(SCAN_SIM)"
+
+# Sign-off of the ECO revision
+eco3-signoff: eco3 eco3-synth eco3-equiv eco3-scan-shift
+	signoff run signoff/itt_eco3.toml --out build/signoff-eco3-full

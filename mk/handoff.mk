@@ -11,6 +11,7 @@ HANDOFF_INPUTS := flow/handoff.tcl flow/rules.tcl flow/settings/route.tcl flow/s
 HANDOFF_BASE ?= $(BUILD)
 HANDOFF_ECO1 ?= $(ECO1)
 HANDOFF_ECO2 ?= $(ECO2)
+HANDOFF_ECO3 ?= $(ECO3)
 HANDOFF_BAD ?= $(CHECKS_BUILD)/handoff_bad
 
 # Run one hand-off step with its log in the revision's folder
@@ -61,10 +62,11 @@ endef
 $(eval $(call handoff_rules,handoff,itt,$(HANDOFF_BASE),12_final))
 $(eval $(call handoff_rules,eco1-handoff,eco1,$(HANDOFF_ECO1),itt_eco1))
 $(eval $(call handoff_rules,eco2-handoff,eco2,$(HANDOFF_ECO2),itt_eco2))
+$(eval $(call handoff_rules,eco3-handoff,eco3,$(HANDOFF_ECO3),itt_eco3))
 
 .PHONY: check-handoff check-handoff-bad
 
-check-handoff: check-handoff-itt check-handoff-eco1 check-handoff-eco2
+check-handoff: check-handoff-itt check-handoff-eco1 check-handoff-eco2 check-handoff-eco3
 
 # Show the read-back failing on a damaged copy of the base's views
 # A port is taken out of the netlist, the typical timing view is cut short

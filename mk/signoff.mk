@@ -1,26 +1,29 @@
 # Sign-off of the whole design
 
 SIGNOFF_FULL := build/signoff-full
-REVISIONS := itt itt_eco1 itt_eco2
+REVISIONS := itt itt_eco1 itt_eco2 itt_eco3
 JUDGED = $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(ECO1)/itt_eco1.def $(ECO1)/itt_eco1.gds $(ECO1)/itt_eco1.v \
-  $(ECO2)/itt_eco2.def $(ECO2)/itt_eco2.gds $(ECO2)/itt_eco2.v
+  $(ECO2)/itt_eco2.def $(ECO2)/itt_eco2.gds $(ECO2)/itt_eco2.v $(ECO3)/itt_eco3.def $(ECO3)/itt_eco3.gds $(ECO3)/itt_eco3.v
 
 .PHONY: signoff
 
-# Rebuild the base and both late changes, sign them off side by side, then
-# run every own check
+# Sign-offs at once
+# Each takes up to about 11 GB while its decks run, so three fit in memory.
+SIGNOFF_JOBS ?= 3
+
+# Rebuild the base and the three late changes, sign them off side by side,
+# then run every own check
 # The own checks run even after a failure, so that one run shows every miss.
 # They read the layouts that sign-off exported, and the sums show that the
 # flow's layouts, GDS and netlists stayed those that sign-off judged.
-signoff: all eco1 eco2
+signoff: all eco1 eco2 eco3 eco3-synth
 	@mkdir -p $(CHECKS_BUILD)
 	@sha256sum $(JUDGED) > $(CHECKS_BUILD)/judged.sum
-	@echo "Running sign-off of the base and both late changes side by side"; \
-	  for revision in $(REVISIONS); do \
-	    case $$revision in itt) out=$(SIGNOFF_FULL);; *) out=build/signoff-$${revision#itt_}-full;; esac; \
-	    { status=0; signoff run signoff/$$revision.toml --out $$out > $(CHECKS_BUILD)/signoff_$$revision.log 2>&1 || status=$$?; \
-	      echo $$status > $(CHECKS_BUILD)/signoff_$$revision.status; } & \
-	  done; wait
+	@echo "Running sign-off of the base and the three late changes, $(SIGNOFF_JOBS) at a time"; \
+	  printf '%s\n' $(REVISIONS) | xargs -P $(SIGNOFF_JOBS) -I REVISION sh -c \
+	    'case REVISION in itt) out=$(SIGNOFF_FULL);; *) out=build/signoff-$$(echo REVISION | sed s/itt_//)-full;; esac; \
+	     status=0; signoff run signoff/REVISION.toml --out $$out > $(CHECKS_BUILD)/signoff_REVISION.log 2>&1 || status=$$?; \
+	     echo $$status > $(CHECKS_BUILD)/signoff_REVISION.status'
 	@status=0; \
 	  for revision in $(REVISIONS); do \
 	    echo "Sign-off of $$revision"; cat $(CHECKS_BUILD)/signoff_$$revision.log; \
@@ -30,7 +33,7 @@ signoff: all eco1 eco2
 	  if sha256sum --check --quiet $(CHECKS_BUILD)/judged.sum; then echo "PASS  judged_layout: the own checks read the layouts that sign-off judged"; \
 	  else echo "FAIL  judged_layout: a layout changed while sign-off ran"; status=1; fi; \
 	  $(MAKE) --no-print-directory -k own-checks SIGNOFF_OUT=$(SIGNOFF_FULL) FINAL_DEF=$(SIGNOFF_FULL)/layout/final.def || status=1; \
-	  for revision in eco1 eco2; do \
+	  for revision in eco1 eco2 eco3; do \
 	    echo "Own checks of $$revision"; \
 	    $(MAKE) --no-print-directory -k $$revision-equiv $$revision-scan-shift || status=1; \
 	    $(MAKE) --no-print-directory -k check-clock-tree SIGNOFF_OUT=build/signoff-$$revision-full \
