@@ -209,8 +209,9 @@ A turn slip means that the slots of the words around it may be wrong. From
 revision 3, the background does not update with such words: while
 ``STATUS.SLIP`` is set, every word is frozen as after a trigger, and
 ``STATUS.FROZEN`` reads 1. The turn-slip rule, the flag's register and its
-clear are those of revision 2, and the slot numbering, the repeat rule, the
-loading pass, the residuals and the tracker are not changed.
+clear are those of revision 2. The rules of slot numbering, repeats, the
+loading pass, the residuals and the tracker are not changed, and the
+residuals follow the held background.
 
 Rule
 ~~~~

@@ -255,7 +255,8 @@ Recording has four states:
      - Meaning
    * - recording
      - The tracker writes every turn. The background updates unless
-       ``CONTROL.FREEZE`` is set. This is the state after the core reset.
+       ``CONTROL.FREEZE`` is set, or from revision 3 ``STATUS.SLIP``. This
+       is the state after the core reset.
    * - counting
      - A trigger was accepted in turn T. The background is frozen, and the
        tracker records turns T to T + ``POST_TURNS``.
@@ -343,9 +344,10 @@ A read of a reserved bit returns 0.
        ``K`` (read and write, reset 8, stored within 4 to 10).
    * - 0x0008
      - ``STATUS``
-     - Bit 0 ``RECORDING`` (not stopped). Bit 1 ``FROZEN`` (the background
-       is not updating because of ``FREEZE`` or a trigger, and from
-       revision 3 also because of ``SLIP``). Bit 2 ``TRIGGERED`` (counting,
+     - Bit 0 ``RECORDING`` (not stopped). Bit 1 ``FROZEN`` (``FREEZE`` or
+       a trigger's freeze, and from revision 3 also ``SLIP``; while it reads
+       1 the running store does not update, and it does not stop the
+       clearing and loading writes). Bit 2 ``TRIGGERED`` (counting,
        stopping or stopped). Bit 3 ``INIT`` (clearing or loading). Bit 8
        ``OVERRUN``, sticky, cleared by writing 1. Bit 9 is reserved for a
        turn-slip flag and reads 0; from revision 2 it is ``SLIP``, as the

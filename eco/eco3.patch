@@ -127,7 +127,7 @@ diff -ruN a/rtl/itt_turn_ctrl.sv b/rtl/itt_turn_ctrl.sv
  endmodule
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst	2026-12-26 03:52:06.931359731 +0000
-+++ b/tb/README.rst	2026-12-26 05:15:14.216261177 +0000
++++ b/tb/README.rst	2026-12-26 05:27:22.068129062 +0000
 @@ -39,7 +39,10 @@
         read-only and window writes, and unmapped addresses (SLVERR at once).
         Every writable bit of ``GAIN``, ``POST_TURNS`` and ``SELECT`` is
@@ -140,7 +140,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``+test=tracker``
       - Sparse selections out of slot order (one in slot 431, one disabled,
         one above 1295), quotients of S = 0, +1 and -1 and an invalid sample,
-@@ -89,6 +92,21 @@
+@@ -89,6 +92,25 @@
         clear's own cycle leaves the flag set), an AXI reset that keeps the
         flag and a core reset that clears it, after which the next marker is
         a first marker again.
@@ -157,25 +157,31 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       cleared). It also covers a slip while a trigger freezes the store
 +       followed by a rearm (frozen until ``SLIP`` is cleared), ``FREEZE``
 +       and ``SLIP`` together, and a reload after a slip, whose loading pass
-+       writes every slot. Every residual of the turn after each step is
-+       checked against the bench's model.
++       writes every slot. Last, slips placed from the measured latency of a
++       read set the flag from three edges before to three edges after the
++       edge three cycles before ``s_axi_rvalid`` rises, and a ``STATUS`` read
++       must show ``SLIP`` and ``FROZEN`` only for a flag set at or before
++       that edge. Every residual of the turn after each step is checked
++       against the bench's model.
  
  The bench reads its case files relative to the project's root, so run it
  from there. To build and run it in the simulator that sign-off uses:
 diff -ruN a/tb/itt_tb.sv b/tb/itt_tb.sv
 --- a/tb/itt_tb.sv	2026-12-26 03:52:06.931664334 +0000
-+++ b/tb/itt_tb.sv	2026-12-26 05:02:06.615436669 +0000
-@@ -10,6 +10,9 @@
++++ b/tb/itt_tb.sv	2026-12-26 05:22:15.230140171 +0000
+@@ -10,6 +10,11 @@
    localparam int AXI_RESET_CYCLES = 4;
    localparam int REPEAT_WINDOW = 6;
    localparam int ENTRY_WRITE_CYCLES = 300;
 +  localparam int SLIP_SET_EDGES = 1;
 +  localparam int CLEAR_BEFORE_BVALID = 2;
++  localparam int READ_BEFORE_RVALID = 3;
++  localparam int READ_SWEEP_EDGES = 3;
 +  localparam int HELD_EDGES = 64;
    localparam logic [31:0] ID_VALUE = 32'h4954_5401;
    localparam logic [1:0] OKAY = 2'b00;
    localparam logic [1:0] SLVERR = 2'b10;
-@@ -199,9 +202,11 @@
+@@ -199,9 +204,11 @@
    longint last_reset_cycle = 0;
    bit sb_overrun_expected = 1'b0;
    bit sb_slip = 1'b0;
@@ -187,7 +193,7 @@ diff -ruN a/tb/itt_tb.sv b/tb/itt_tb.sv
  
    // trajectory entries as the model expects them
    logic [47:0] sb_entry [2048];
-@@ -221,6 +226,23 @@
+@@ -221,6 +228,23 @@
    // state of the data path the last word left
    bit last_frozen;
  
@@ -211,7 +217,7 @@ diff -ruN a/tb/itt_tb.sv b/tb/itt_tb.sv
    task automatic sb_reset();
      for (int i = 0; i < 12; i++)
        sb_gain[i] = 64'h8000;
-@@ -240,6 +262,8 @@
+@@ -240,6 +264,8 @@
      sb_trigger_turn = 0;
      sb_trigger_freeze = 1'b0;
      sb_slip = 1'b0;
@@ -220,7 +226,7 @@ diff -ruN a/tb/itt_tb.sv b/tb/itt_tb.sv
      sb_marker_seen = 1'b0;
      sb_marker_gap = 0;
      sb_core_resets++;
-@@ -282,11 +306,20 @@
+@@ -282,11 +308,20 @@
      longint results [LANES];
      longint updated [LANES];
      longint d;
@@ -244,7 +250,7 @@ diff -ruN a/tb/itt_tb.sv b/tb/itt_tb.sv
      if (marker) begin
        sb_marker_seen = 1'b1;
        sb_marker_gap = 0;
-@@ -326,7 +359,8 @@
+@@ -326,7 +361,8 @@
        sb_trigger_turn = sb_turn;
        sb_trigger_freeze = 1'b1;
      end
@@ -254,7 +260,7 @@ diff -ruN a/tb/itt_tb.sv b/tb/itt_tb.sv
      last_frozen = frozen;
      captured = sb_record == RECORDING || sb_record == COUNTING;
  
-@@ -346,6 +380,7 @@
+@@ -346,6 +382,7 @@
  
      residual_valid = 1'b0;
      residual = '0;
@@ -262,7 +268,7 @@ diff -ruN a/tb/itt_tb.sv b/tb/itt_tb.sv
      if (sb_store == CLEARING || (sb_store == LOADING && !valid)) begin
        for (int l = 0; l < LANES; l++)
          sb_state[slot][l] = 0;
-@@ -371,7 +406,25 @@
+@@ -371,7 +408,25 @@
            sb_state[slot][l] = values[l] * 64;
          sb_flag[slot] = 1'b1;
        end
@@ -288,7 +294,7 @@ diff -ruN a/tb/itt_tb.sv b/tb/itt_tb.sv
  
      if (sb_store == LOADING) begin
        sb_load_count++;
-@@ -393,8 +446,45 @@
+@@ -393,8 +448,45 @@
          end
    endtask
  
@@ -336,7 +342,7 @@ diff -ruN a/tb/itt_tb.sv b/tb/itt_tb.sv
      logic [31:0] mask;
      logic [31:0] value;
      mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
-@@ -414,7 +504,7 @@
+@@ -414,7 +506,7 @@
          sb_k = (value[11:8] < 4) ? 4 : (value[11:8] > 10) ? 10 : int'(value[11:8]);
      end else if (address == 16'h0008) begin
        if (strobe[1] && data[9])
@@ -345,7 +351,7 @@ diff -ruN a/tb/itt_tb.sv b/tb/itt_tb.sv
      end else if (address == 16'h000C) begin
        sb_post = int'(((32'(sb_post) & ~mask) | (data & mask)) & 32'hFFFF);
      end else if (address >= 16'h0020 && address < 16'h0040) begin
-@@ -430,7 +520,7 @@
+@@ -430,7 +522,7 @@
      logic [31:0] value;
      value = '0;
      value[0] = sb_record != STOPPED;
@@ -354,7 +360,7 @@ diff -ruN a/tb/itt_tb.sv b/tb/itt_tb.sv
      value[2] = sb_record != RECORDING;
      value[3] = sb_store != RUNNING;
      value[9] = sb_slip;
-@@ -887,7 +977,7 @@
+@@ -887,7 +979,7 @@
      axi_transfer(1'b1, address, data, strobe, 3000, result);
      repeat (4) @(negedge core_clk);
      if (result.outcome == DONE && result.response == OKAY)
@@ -363,7 +369,7 @@ diff -ruN a/tb/itt_tb.sv b/tb/itt_tb.sv
      config_window = 1'b0;
      if (quiet) begin
        repeat (2) @(negedge core_clk);
-@@ -917,6 +1007,7 @@
+@@ -917,6 +1009,7 @@
    endtask
  
    // background read, accepted against every state its slot held while it waited
@@ -371,7 +377,7 @@ diff -ruN a/tb/itt_tb.sv b/tb/itt_tb.sv
    task automatic check_background(input int slot, input int lane, input string what);
      transfer_t result;
      bit found;
-@@ -927,6 +1018,7 @@
+@@ -927,6 +1020,7 @@
      watch_active = 1'b1;
      axi_transfer(1'b0, 16'(16'h8000 + 64 * slot + 4 * lane), 32'h0, 4'h0, 3000, result);
      watch_active = 1'b0;
@@ -379,7 +385,7 @@ diff -ruN a/tb/itt_tb.sv b/tb/itt_tb.sv
      found = 1'b0;
      foreach (watch_values[i])
        if (watch_values[i] === result.data)
-@@ -1152,10 +1244,10 @@
+@@ -1152,10 +1246,10 @@
      logic [1:0] response;
      transfer_t result;
  
@@ -394,7 +400,7 @@ diff -ruN a/tb/itt_tb.sv b/tb/itt_tb.sv
      cases = int'(case_table[0]);
      check(cases > 0 && cases < 15, "the case table was read");
      word_base = 0;
-@@ -1179,6 +1271,18 @@
+@@ -1179,6 +1273,18 @@
        case_end = word_base + count;
        case_done = 1'b0;
        stream_mode = CASE;
@@ -413,7 +419,7 @@ diff -ruN a/tb/itt_tb.sv b/tb/itt_tb.sv
        while (!case_done)
          @(negedge core_clk);
        wait_cycles(12);
-@@ -1235,7 +1339,7 @@
+@@ -1235,7 +1341,7 @@
      expect_read(16'h0000, ID_VALUE, "a write to ID is ignored");
      axi_write(16'h0010, 32'h5555);
      expect_read(16'h0010, sb_turn[31:0], "a write to TURN is ignored");
@@ -422,7 +428,7 @@ diff -ruN a/tb/itt_tb.sv b/tb/itt_tb.sv
      axi_transfer(1'b1, 16'h4010, 32'h1, 4'hF, 3000, result);
      check(result.response === SLVERR, "a write to the trajectory window answers SLVERR");
      axi_transfer(1'b1, 16'h8044, 32'h1, 4'hF, 3000, result);
-@@ -1430,7 +1534,9 @@
+@@ -1430,7 +1536,9 @@
      check_turns(int'(sb_turn) - 3, int'(sb_turn) - 1);
      wait_slot(60);
      axi_write(16'h0004, 32'h0000_0802);
@@ -433,7 +439,7 @@ diff -ruN a/tb/itt_tb.sv b/tb/itt_tb.sv
      $display("  trajectory entries checked: %0d", entries_checked);
    endtask
  
-@@ -1516,9 +1622,6 @@
+@@ -1516,9 +1624,6 @@
    // Turn slip flag
    //--------------------------------------------------------------------------
  
@@ -443,7 +449,7 @@ diff -ruN a/tb/itt_tb.sv b/tb/itt_tb.sv
    longint slip_last_marker;
  
    task automatic check_slip(input bit expected, input string what);
-@@ -1646,11 +1749,12 @@
+@@ -1646,11 +1751,12 @@
        if (marker_edge + SLIP_SET_EDGES == clear_edge)
          same_cycle++;
        check(result.outcome == DONE && result.response === OKAY, "the clearing write completes");
@@ -457,7 +463,7 @@ diff -ruN a/tb/itt_tb.sv b/tb/itt_tb.sv
      end
      $display("  outcomes: %0d cleared, %0d set, %0d slips in the clear's own cycle", both_outcomes[0], both_outcomes[1],
               same_cycle);
-@@ -1689,6 +1793,212 @@
+@@ -1689,6 +1795,278 @@
    endtask
  
    //--------------------------------------------------------------------------
@@ -515,6 +521,10 @@ diff -ruN a/tb/itt_tb.sv b/tb/itt_tb.sv
 +    int meeting;
 +    int outcomes [3];
 +    int slot;
++    int offset;
++    int reached [2 * READ_SWEEP_EDGES + 1];
++    string counts;
++    bit expected;
 +    logic [31:0] before_own;
 +    logic [31:0] before_held;
 +    transfer_t result;
@@ -663,6 +673,68 @@ diff -ruN a/tb/itt_tb.sv b/tb/itt_tb.sv
 +    check_frozen(1'b0, 1'b0, "SLIP cleared after the pass");
 +    wait_cycles(SLOTS + 20);
 +    check_residuals_since(mark, "reload after a slip");
++
++    // A read returns STATUS as it stood after the edge READ_BEFORE_RVALID
++    // edges before s_axi_rvalid rises. The slips are placed from the latency
++    // of a first read offered right after an AXI edge, and every read of the
++    // sweep is offered the same way. The offset is then taken from the read's
++    // own response.
++    $display("CHECK STATUS reads around a slip: SLIP and FROZEN read 1 when set at or before the edge %0d cycles before s_axi_rvalid rises, and 0 when set later",
++             READ_BEFORE_RVALID);
++    axi_after_edge();
++    start = cycle;
++    axi_transfer(1'b0, 16'h0008, 32'h0, 4'h0, 3000, result, 1'b1);
++    check(result.outcome == DONE && result.response === OKAY, "the first STATUS read completes");
++    latency = int'(result.valid_cycle - start);
++    $display("  STATUS read offered after edge %0d, s_axi_rvalid at edge %0d (latency %0d)", start, result.valid_cycle,
++             latency);
++    reached = '{default: 0};
++    for (int delta = -READ_SWEEP_EDGES; delta <= READ_SWEEP_EDGES; delta++) begin
++      mark = residual_mismatches;
++      wait_cycles(40);
++
++      // offer the read on a later AXI edge, with the marker placed ahead of it
++      axi_after_edge();
++      start = cycle + 20;
++      marker_edge = start + latency - READ_BEFORE_RVALID + delta - SLIP_SET_EDGES;
++      if (marker_edge == next_marker) begin
++        start += 10;
++        marker_edge += 10;
++      end
++      next_marker = marker_edge;
++      marker_period = SLOTS;
++      wait_until(start);
++      axi_transfer(1'b0, 16'h0008, 32'h0, 4'h0, 3000, result, 1'b1);
++      wait_until(marker_edge + 4);
++      check(result.outcome == DONE && result.response === OKAY,
++            $sformatf("STATUS read with a slip at offset %0d completes", delta));
++      check(sb_slip && sb_slip_edge == marker_edge + SLIP_SET_EDGES,
++            $sformatf("bench: the marker at edge %0d slipped", marker_edge));
++
++      // judge from the edges seen, not the ones aimed at
++      offset = int'(marker_edge + SLIP_SET_EDGES - (result.valid_cycle - READ_BEFORE_RVALID));
++      expected = offset <= 0;
++      if (offset >= -READ_SWEEP_EDGES && offset <= READ_SWEEP_EDGES)
++        reached[offset + READ_SWEEP_EDGES]++;
++      $display("  offset %0d: marker at edge %0d, flag set at edge %0d, s_axi_rvalid at edge %0d, read SLIP %b FROZEN %b",
++               offset, marker_edge, marker_edge + SLIP_SET_EDGES, result.valid_cycle, result.data[9], result.data[1]);
++      check(result.data[9] === expected && result.data[1] === expected,
++            $sformatf("flag set at edge %0d, s_axi_rvalid at edge %0d (offset %0d): read SLIP %b FROZEN %b, expected %b",
++                      marker_edge + SLIP_SET_EDGES, result.valid_cycle, offset, result.data[9], result.data[1],
++                      expected));
++
++      // clear the slip before the next offset
++      axi_write(16'h0008, 32'h0000_0200, 4'h2);
++      check_frozen(1'b0, 1'b0, $sformatf("SLIP cleared after the read at offset %0d", offset));
++      wait_cycles(SLOTS + 20);
++      check_residuals_since(mark, $sformatf("read with a slip at offset %0d", offset));
++    end
++    counts = "";
++    foreach (reached[i])
++      counts = {counts, $sformatf(" %0d", reached[i])};
++    $display("  reads at offsets %0d to %0d:%s", -READ_SWEEP_EDGES, READ_SWEEP_EDGES, counts);
++    check((reached.sum() with (int'(item == 1))) == 2 * READ_SWEEP_EDGES + 1,
++          $sformatf("every offset from %0d to %0d was reached exactly once", -READ_SWEEP_EDGES, READ_SWEEP_EDGES));
 +    report_residuals("slip freeze run");
 +  endtask
 +
@@ -670,7 +742,7 @@ diff -ruN a/tb/itt_tb.sv b/tb/itt_tb.sv
    // Background store: passes, freeze and reload
    //--------------------------------------------------------------------------
  
-@@ -2087,6 +2397,7 @@
+@@ -2087,6 +2465,7 @@
        "reset_traffic": run_reset_traffic();
        "reset_sweep": run_reset_sweep();
        "slip": run_slip();
