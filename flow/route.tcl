@@ -13,12 +13,11 @@ set_propagated_clock [all_clocks]
 detailed_route -output_drc $build/reports/11_route_drc.rpt -verbose 1
 
 # Repair antennas that routing left
+# The repair aims under the limit by its margin, so it runs whether or not
+# the check finds a net over the limit itself.
+repair_antennas -ratio_margin $antenna_margin
+detailed_route -output_drc $build/reports/11_route_drc.rpt -verbose 1
 check_antennas
-if {[ant::antenna_violation_count] > 0} {
-  repair_antennas -ratio_margin $antenna_margin
-  detailed_route -output_drc $build/reports/11_route_drc.rpt -verbose 1
-  check_antennas
-}
 
 # Repair timing on the extracted routes
 # Hold keeps its margin here, since routing takes most of what the repair on
@@ -191,6 +190,34 @@ set offsets [lmap {iterm net} $macro_pins {
 }]
 puts [format "Macro clocks %.3f to %.3f ns ahead of the registers at the slow corner" \
   [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+
+# Match the register bus tree to the core tree again
+# Evening can make the core tree later as a whole, by up to 0.2 ns, so the
+# bus tree gets a buffer beside its port for as long as it comes early by
+# more than the match allows.
+set bus_delays 0
+while {$bus_delays < 4} {
+  set gap [expr {[register_mean] - [mean_clock_arrival axi_clk slow]}]
+  if {$gap <= $latency_match} {
+    break
+  }
+  global_route -start_incremental
+  set port_net [[$block findBTerm axi_clk] getNet]
+  set loads [lmap iterm [$port_net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]
+  set name clock_bus_delay_[incr bus_delays]
+  set inst [$block findInst [get_full_name [insert_buffer -buffer_cell $clock_buffer -load_pins $loads \
+    -buffer_name $name -net_name ${name}_net]]]
+  set box [[$block findBTerm axi_clk] getBBox]
+  $inst setLocation [expr {[$box xMax] + 40 * $dbu}] [$box yMin]
+  $inst setPlacementStatus PLACED
+  place_and_route_new [list $inst]
+  extract_parasitics -ext_model_file [corner_rules slow] -for_timing
+  puts [format "Bus tree %.0f ps early: delayed by %s" [expr {1000 * $gap}] $name]
+}
+puts [format "Bus tree %.0f ps from the core tree's mean at the slow corner" \
+  [expr {1000 * ([mean_clock_arrival axi_clk slow] - [register_mean])}]]
 detailed_route -output_drc $build/reports/11_route_drc.rpt -verbose 1
 repair_on_routes $platform/rcx_patterns.rules $build/reports/11_route_drc.rpt
 check_antennas

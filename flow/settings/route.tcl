@@ -11,7 +11,10 @@ set layer_adjustments {
 }
 
 # Antenna repair
-set antenna_margin 10
+# The router's count of a net's cumulative area came 24% under sign-off's on
+# a net into an SRAM address pin (172.9 against 226.95 of 200), so repairs
+# aim 30% under the limit.
+set antenna_margin 30
 
 # Fill cells, without decap, which breaks the kit's Metal1 spacing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
