@@ -316,13 +316,27 @@ added and 0 moved. Sign-off's equivalence check and the project's own
 check prove the netlist equal to the patched RTL, as for revisions 1
 and 2.
 
+In run G3 the script took ``spare_c10_06_nor2_1``, ``spare_c10_01_inv_2``
+and ``spare_c10_12_o21ai_1`` of cluster c10, whose nearest cell is 57 um
+from the middle of the changed cells, and routed 10 nets again. The base's
+freeze gate stands about 120 um from the spares and revision 2's slip gate
+about 140 um, so each path takes two spare gates and about 260 um of
+detour, more than the one gate that the reach budget allows for. Their
+slack keeps far more than that costs: on run G3's extracted routes the
+worst paths through the spares have +4.46 ns of setup slack at the slow
+corner (into ``u_regs.ack_rdata[1]``) and +0.63 ns of hold slack at the
+fast corner (into ``u_datapath.write_r1``).
+
 Verification
 ~~~~~~~~~~~~
 
 The testbench's ``+test=slipfreeze`` run, in the patched copy, shows the
 hold (a slip and then no update of any slot while the flag is set), the
 resume (the first word sampled at the clearing edge updates, and every
-later word), a slip and a clear at the same edge, and a slip during a
-trigger's freeze followed by a rearm, each against the model. The data
+later word), a slip and a clear at the same edge, a slip during a
+trigger's freeze followed by a rearm, and reads of ``STATUS`` with the
+flag set from three edges before to three edges after the read's sampling
+edge, each against the model. On revision 2's RTL it fails, first at the
+read of ``STATUS`` after the slip. The data
 path run checks ``STATUS.FROZEN`` and ``STATUS.SLIP`` against the model
 after its cases.

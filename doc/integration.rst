@@ -177,9 +177,12 @@ Views
 -----
 
 Each revision is handed over as one set of views, all written from that
-revision's routed database. The base layout and the two late changes have a
-set each, under the same file names. The late changes move no pin, so the
-LEF and the south pin list are the same for all three.
+revision's routed database. The base layout and the three late changes have
+a set each, under the same file names (``make handoff``, ``eco1-handoff``,
+``eco2-handoff`` and ``eco3-handoff``). The late changes move no pin, so the
+LEF and the south pin list are the same for all four. Revision 3 changes
+only the metal layers of revision 2, so the base layers of its GDS are
+revision 2's.
 
 .. list-table::
    :header-rows: 1
@@ -245,3 +248,16 @@ netlist with every net found, and only unloaded drivers (such as unused
 SRAM outputs) may lack parasitics. Each SDC must apply to the netlist with
 no query that matches nothing, and the GDS must have the single top cell
 ``itt``. A missing file fails the read-back.
+
+Spare cells
+-----------
+
+The block holds 42 clusters of spare gates and flops for changes after
+tape-out, placed over its logic as the specification gives in section Spare
+cells. Their cells are named ``spare_c<cluster>_<n>_<cell>``, their inputs
+and clock pins are tied low (``RESET_B`` high) and their outputs are open.
+They draw only leakage, and the timing views hold no path through them.
+A change that uses them rewires them in the metal layers, keeps every
+cell where it is and is handed over as a new set of views, as revision 3
+is. Keep them out of any chip-level repair that removes cells with open
+outputs.
