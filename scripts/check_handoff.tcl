@@ -183,7 +183,12 @@ foreach extraction $extractions {
         set name [string trim $line]
         if {$name eq "" || [regexp {^Found \d+ (partially )?unannotated drivers\.$} $name]} continue
         set pin [get_pins -quiet $name]
-        set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
+        # An output that the netlist leaves open, such as a spare's, has no
+        # net, and the query then answers NULL
+        set net {}
+        if {[llength $pin] && ([catch {set net [get_nets -quiet -of_objects $pin]}] || $net eq "NULL")} {
+            set net {}
+        }
         if {[llength $pin] && (![llength $net] || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1)} {
             incr idle
         } else {

@@ -48,12 +48,40 @@ foreach line $unmatched { puts "  $line" }
 verdict unmatched [llength $unmatched] "constraint queries match nothing"
 
 # Find unconstrained endpoints and unclocked registers
-set unconstrained 0
-foreach error [sta::check_timing_cmd 0 0 0 1 1 0 0] {
-    puts "  [lindex $error 0]"
-    foreach object [lrange $error 1 8] { puts "    $object" }
-    incr unconstrained [llength [lrange $error 1 end]]
+# The spare flops' clock pins are tied low until a change puts a flop to
+# use, so a clock pin of a spare on a tie cell's net is left out.
+proc tied_spare_clock {object} {
+    if {![string match spare_*/CLK $object]} {
+        return 0
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet $object]]
+    if {![llength $net]} {
+        return 0
+    }
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {[string match sg13g2_tie* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            return 1
+        }
+    }
+    return 0
 }
+set unconstrained 0
+set tied_spares 0
+foreach error [sta::check_timing_cmd 0 0 0 1 1 0 0] {
+    set objects {}
+    foreach object [lrange $error 1 end] {
+        if {[tied_spare_clock $object]} {
+            incr tied_spares
+        } else {
+            lappend objects $object
+        }
+    }
+    if {![llength $objects]} continue
+    puts "  [lindex $error 0]"
+    foreach object [lrange $objects 0 7] { puts "    $object" }
+    incr unconstrained [llength $objects]
+}
+puts "  $tied_spares spare flop clock pins tied low, left out"
 verdict unconstrained $unconstrained "endpoints or register clock pins have no timing constraint"
 
 # Check each macro's place and orientation
