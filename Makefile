@@ -180,11 +180,13 @@ $(SUMS)/picture_final.sum: $(BUILD)/12_final.def flow/picture.tcl
 $(BUILD)/12_final.png: $(SUMS)/picture_final.sum
 	@$(call run,DEF=$(BUILD)/12_final.def IMAGE=$@ $(VIEW) flow/picture.tcl,picture_final)
 
-# Layout picture and south pin order of the documents
-# Both are committed under doc/ as generated files, made again on request.
+# Layout pictures and south pin order of the documents
+# All are committed under doc/ as generated files, made again on request.
 .PHONY: docs
 docs: $(BUILD)/12_final.gds $(BUILD)/12_final.def
 	$(PIN) $(PYTHON_EXE) flow/layout_picture.py $(BUILD)/12_final.gds $(PLATFORM_DIR)/sg13g2.lyp doc/images/itt_layout.png
+	$(PIN) $(PYTHON_EXE) flow/spare_picture.py $(BUILD)/12_final.def doc/images/itt_spares.png \
+	  $(KIT_SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 	python3 flow/pin_order.py $(BUILD)/12_final.def doc/south_pin_order.csv
 
 clean:

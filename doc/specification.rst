@@ -340,8 +340,10 @@ tree is built on. After routing, each macro clock pin more than 1.12 ns
 ahead of the registers' mean at the slow corner, with maximum RC, gets a
 buffer or delay cell in front of it, and each leaf of the core tree whose
 registers all come 55 ps or more ahead of the mean gets a buffer of its own
-size in front. Run F has its macro clock pins 0.97 to 1.08 ns ahead and
-128 ps of core skew, both at the slow corner.
+size in front. Evening can make the core tree later as a whole, so after
+it the ``axi_clk`` tree gets a buffer beside its port until the two trees'
+mean insertions match within 50 ps. Run G has its macro clock pins 1.11 to
+1.18 ns ahead and 133 ps of core skew, both at the slow corner.
 
 The ``axi_clk`` tree serves the AXI channel logic at the west end of the
 band. Its insertion delay is matched to that of the core tree within 150 ps,
@@ -682,12 +684,12 @@ nor cut to reach an estimate.
      - synthesis, run record 1
    * - Synthesized netlist, buffers and tie cells aside
      - 27,486
-     - sign-off's size check, run F
+     - sign-off's size check, run G
    * - Placed standard cells, fill aside
-     - 38,328
-     - ``scripts/cell_classes.py`` on run F
+     - 39,029
+     - ``scripts/cell_classes.py`` on run G
 
-The placed cells of run F fall into these classes. Clock gates count with
+The placed cells of run G fall into these classes. Clock gates count with
 the clock tree.
 
 .. list-table::
@@ -701,17 +703,21 @@ the clock tree.
    * - Scan flops
      - 4,719
    * - Buffers and inverters
-     - 9,338
+     - 9,316
    * - Clock tree cells and clock gates
-     - 1,789
+     - 1,619
    * - Tie cells
      - 2,230
    * - Hold delay cells
-     - 239
+     - 208
    * - Antenna diodes
      - 3
+   * - Spare gates and flops
+     - 672
+   * - Tie cells of the spares
+     - 252
    * - Total
-     - 38,328
+     - 39,029
 
 Placement adds to the synthesized netlist the tie cells for the SRAMs'
 constant pins, the port buffers and the repair buffers, the clock trees and
@@ -917,9 +923,11 @@ Count
 
 On the base's global placement, 31 of the 40 tiles hold logic, so the base
 has 31 + 11 = 42 clusters of 16: 672 spare gates and flops and 252 tie
-cells. Against the 38,328 placed cells of the base before spares, the
-spares come to 672 / (38,328 + 924) = 1.7%, inside the 1% to 2% that is
-usual for a block that expects late changes. The count follows from the
+cells. Against the 38,328 placed cells of the base before spares (run F),
+that is 672 / (38,328 + 924) = 1.7%, inside the 1% to 2% that is usual for
+a block that expects late changes. Run G has 39,029 placed cells, of which
+the spares are 1.72%, and its farthest logic cell lies 309 um from a
+cluster. The count follows from the
 reach, and the reach from the period, so a faster clock would need more
 clusters.
 
