@@ -101,6 +101,54 @@ cause and fix of each.
      - 0
      - 0
      - 2,120,337
+   * - G-a
+     - sign-off timing and clock trees
+     - +1.258
+     - 0
+     - +0.098
+     - 0
+     - not run
+     - not recorded
+   * - G-b
+     - sign-off
+     - +1.276
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 2,129,730 (antenna check failed)
+   * - G
+     - sign-off
+     - +1.312
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 2,128,852
+   * - G1
+     - sign-off
+     - +1.033
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 2,131,457
+   * - G2
+     - sign-off
+     - +1.033
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 2,131,848
+   * - G3
+     - sign-off
+     - +1.033
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 2,131,848
 
    * - R1 (release 1.0)
      - sign-off of F, F1 and F2 from a fresh clone
@@ -128,3 +176,5 @@ Records
    09_skew_and_sram_offset
    10_late_changes_on_f
    11_release_1_0
+   12_spare_cells
+   13_revisions_on_g

@@ -47,3 +47,19 @@ itt-eco2,setup_slack_ns,1.03297
 itt-eco2,synth_cells,28891
 itt-eco2,timed_endpoints,21910
 itt-eco2,wire_length_um,3.07409e+06
+itt-eco3,bench_buckets_per_cycle,3
+itt-eco3,bench_cycles,5101
+itt-eco3,bench_residual_latency_cycles,7
+itt-eco3,cell_area_um2,626990
+itt-eco3,core_area_um2,4.40556e+06
+itt-eco3,die_area_um2,4.60856e+06
+itt-eco3,excepted_endpoints,18
+itt-eco3,exceptions,6
+itt-eco3,hold_slack_ns,0.090171
+itt-eco3,max_delays_ns,4.2625
+itt-eco3,period_ns,8.525
+itt-eco3,power_mw,113.254
+itt-eco3,setup_slack_ns,1.03297
+itt-eco3,synth_cells,28786
+itt-eco3,timed_endpoints,21910
+itt-eco3,wire_length_um,3.07496e+06
