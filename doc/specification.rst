@@ -876,8 +876,7 @@ The gates are the smallest sizes that meet the reach below, so that a
 spare costs little leakage and area. Each cluster has five ``sg13g2_tielo``
 cells, which hold its 29 gate inputs and the flops' ``D``, ``SCD``,
 ``SCE`` and ``CLK`` low (37 pins), with at most eight pins each (the kit's
-fanout limit), and one
-``sg13g2_tiehi`` on the two flops' ``RESET_B``. A change disconnects a pin
+fanout limit), and one ``sg13g2_tiehi`` on the two flops' ``RESET_B``. A change disconnects a pin
 from its tie net and connects it to its logic. Outputs are left open.
 
 Reach and pitch
@@ -927,9 +926,8 @@ cells. Against the 38,328 placed cells of the base before spares (run F),
 that is 672 / (38,328 + 924) = 1.7%, inside the 1% to 2% that is usual for
 a block that expects late changes. Run G has 39,029 placed cells, of which
 the spares are 1.72%, and its farthest logic cell lies 309 um from a
-cluster. The count follows from the
-reach, and the reach from the period, so a faster clock would need more
-clusters.
+cluster. The count follows from the reach, and the reach from the period,
+so a faster clock would need more clusters.
 
 Insertion
 ~~~~~~~~~
@@ -966,8 +964,9 @@ placement to legalize them with everything else.
   a short wire.
 
 Cells are named ``spare_c<cluster>_<n>_<cell>`` (such as
-``spare_c41_05_nor2_1``) and tie cells ``spare_c<cluster>_tie_<n>``, so that
-the cell counts, the checks and the change scripts find them by name. ``scripts/cell_classes.py``
-counts spare gates and flops, and spare tie cells, as classes of their own.
+``spare_c41_06_nor2_1``) and tie cells ``spare_c<cluster>_tie_<n>``, so that
+the cell counts, the checks and the change scripts find them by name.
+``scripts/cell_classes.py`` counts spare gates and flops, and spare tie
+cells, as classes of their own.
 The floorplan check holds their number, each cluster's mix, the reach of
 every logic cell and flop, and a cluster at each late-change group.

@@ -158,6 +158,14 @@ cause and fix of each.
      - 0
      - 0
      - as F, F1 and F2
+   * - R2 (release 1.1)
+     - sign-off of G, G1, G2 and G3 from a fresh clone
+     - +1.312, +1.033, +1.033, +1.033
+     - 0
+     - +0.090, +0.091, +0.090, +0.090
+     - 0
+     - 0
+     - as G to G3
 
 Records
 -------
@@ -178,3 +186,4 @@ Records
    11_release_1_0
    12_spare_cells
    13_revisions_on_g
+   14_release_1_1
