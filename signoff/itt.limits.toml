@@ -93,3 +93,13 @@ max = 7
 [[goal]]
 figure = "die_area_um2"
 max = 4610000
+
+# Power recovery: power on the bench's whole workload run at the typical
+# corner, from 112.7 mW, of which the background SRAMs' read and write in
+# every cycle take about 64 mW; the limit takes about a fifth off the rest
+[[goal]]
+figure = "power_mw"
+max = 104.0
+
+[power]
+workload = "test=workload"
