@@ -15,3 +15,10 @@ proc even_routed_trees {rules max_skew drc_report} {
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -output_drc $drc_report]
 }
+
+# Price the clock pins of registers in placement
+# With a price on power, global placement lines the registers up for their
+# clock, so that the tree's leaves and their wires come shorter.
+proc price_clock_power {weight} {
+  set_opt_config -area_per_power $weight
+}

@@ -15,3 +15,15 @@ four_state_sim = $(PIN) $(SIM_TOOL) sim -nospecify --seed 1 --threads $(THREADS)
 # the netlist and the chain lengths
 SCAN_SIM = $(SIM_TOOL) sim -nospecify --seed 1 --threads $(THREADS) --top scan_shift_tb $(SIM_CELL_MODELS) \
   $(SIM_MACRO_MODELS)
+
+# Activity of the workload run on the RTL, as SAIF, for the power estimate:
+# $(call activity_sim,FILES,FOLDER) builds in FOLDER and runs from the
+# project's root, where the bench finds its cases, into FOLDER/activity.saif
+activity_sim = $(PIN) $(SIM_TOOL) verilate --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint \
+  -Wno-style -j $(THREADS) --top-module activity_top -Mdir $(2)/obj $(1) $(SIM_MACRO_MODELS) > $(2)/build.log 2>&1 \
+  && $(PIN) $(2)/obj/Vactivity_top +test=workload +period_ns=$(WORKLOAD_PERIOD_NS) +saif=$(2)/activity.saif > $(2)/run.log 2>&1
+
+# Differential run of two designs in four states:
+# $(call diff_sim,FILES,TOP,LOG,SEED,PLUSARGS)
+diff_sim = $(PIN) $(SIM_TOOL) sim -nospecify --seed $(4) --threads $(THREADS) --top $(2) $(SIM_MACRO_MODELS) $(1) \
+  +seed=$(4) $(5) > $(3) 2>&1
