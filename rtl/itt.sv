@@ -141,6 +141,7 @@ module itt #(
   logic         bg_rd_ack;
   logic [31:0]  bg_rd_data;
   logic         bg_rd_error;
+  logic         bg_rd_issue;
   logic         trj_rd_req;
   logic [10:0]  trj_rd_entry;
   logic         trj_rd_word;
@@ -184,6 +185,7 @@ module itt #(
     .turn             (turn_r0),
     .trigger_turn     (trigger_turn),
     .bg_rd_req        (bg_rd_req),
+    .bg_rd_issue      (bg_rd_issue),
     .bg_rd_slot       (bg_rd_slot),
     .bg_rd_lane       (bg_rd_lane),
     .bg_rd_ack        (bg_rd_ack),
@@ -199,6 +201,7 @@ module itt #(
   // Turns and recording
   itt_turn_ctrl u_turn (
     .clk              (core_clk),
+    .scan_en          (scan_en),
     .rst_n            (core_rst_sync_n),
     .tim_turn         (tim_turn),
     .tim_trigger      (tim_trigger),
@@ -238,6 +241,7 @@ module itt #(
     .k                 (k),
     .reload            (reload),
     .bg_rd_req         (bg_rd_req),
+    .bg_rd_issue       (bg_rd_issue),
     .bg_rd_slot        (bg_rd_slot),
     .bg_rd_lane        (bg_rd_lane),
     .fe_residual       (fe_residual),

@@ -3,6 +3,7 @@
 module itt_bg_ram (
     input  logic        clk,
     input  logic        test_mode,
+    input  logic        read_enable,
     input  logic [8:0]  read_address,
     output logic [31:0] read_data,
     input  logic        write_enable,
@@ -12,17 +13,21 @@ module itt_bg_ram (
 
     logic read_active;
     logic write_active;
+    logic port_allowed;
 
-    // Hold both ports disabled in test mode
-    assign read_active = !test_mode;
+    // Enable each port's macro select only for an access, and hold both
+    // ports disabled in test mode. The read and write enables stay high
+    // outside test mode, since with the select low a port does nothing.
+    assign read_active = read_enable && !test_mode;
     assign write_active = write_enable && !test_mode;
+    assign port_allowed = !test_mode;
 
     // Read on port A, write on port B, BIST tied off
     RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
         .A_CLK(clk),
         .A_MEN(read_active),
         .A_WEN(1'b0),
-        .A_REN(read_active),
+        .A_REN(port_allowed),
         .A_ADDR(read_address),
         .A_DIN(32'b0),
         .A_DLY(1'b1),
@@ -38,7 +43,7 @@ module itt_bg_ram (
         .A_BIST_BM(32'b0),
         .B_CLK(clk),
         .B_MEN(write_active),
-        .B_WEN(write_active),
+        .B_WEN(port_allowed),
         .B_REN(1'b0),
         .B_ADDR(write_address),
         .B_DIN(write_data),

@@ -6,6 +6,8 @@ module itt_bg_store (
     input  logic         scan_en,
     input  logic         test_mode,
     input  logic [8:0]   read_slot,
+    input  logic         read_live,
+    input  logic         snoop_issue,
     input  logic [8:0]   slot_r2,
     input  logic         live_r2,
     input  logic         live_r3,
@@ -38,6 +40,16 @@ module itt_bg_store (
     logic [23:0]           lane_state;
     logic                  lane_signed;
     logic [31:0]           lane_value;
+    logic                  read_wanted;
+    logic                  snoop_found;
+    logic                  snoop_done;
+    logic                  answer_clk;
+
+    // Read a slot for a live word, and every slot while a background read
+    // is in flight, from the cycle that issues it: its slot may be at the read
+    // port then, and it is compared two cycles later at R2. No other read is
+    // used: a word that is not live neither writes nor gives a residual.
+    assign read_wanted = read_live || snoop_issue || snoop_request || pending;
 
     // Pack lanes, the loaded flag and zero padding
     assign write_word = {7'b0, write_loaded, write_state};
@@ -45,6 +57,7 @@ module itt_bg_store (
     itt_bg_ram u_ram0 (
         .clk(clk),
         .test_mode(test_mode),
+        .read_enable(read_wanted),
         .read_address(read_slot),
         .read_data(read_word[31:0]),
         .write_enable(write_enable),
@@ -55,6 +68,7 @@ module itt_bg_store (
     itt_bg_ram u_ram1 (
         .clk(clk),
         .test_mode(test_mode),
+        .read_enable(read_wanted),
         .read_address(read_slot),
         .read_data(read_word[63:32]),
         .write_enable(write_enable),
@@ -65,6 +79,7 @@ module itt_bg_store (
     itt_bg_ram u_ram2 (
         .clk(clk),
         .test_mode(test_mode),
+        .read_enable(read_wanted),
         .read_address(read_slot),
         .read_data(read_word[95:64]),
         .write_enable(write_enable),
@@ -75,6 +90,7 @@ module itt_bg_store (
     itt_bg_ram u_ram3 (
         .clk(clk),
         .test_mode(test_mode),
+        .read_enable(read_wanted),
         .read_address(read_slot),
         .read_data(read_word[127:96]),
         .write_enable(write_enable),
@@ -85,6 +101,7 @@ module itt_bg_store (
     itt_bg_ram u_ram4 (
         .clk(clk),
         .test_mode(test_mode),
+        .read_enable(read_wanted),
         .read_address(read_slot),
         .read_data(read_word[159:128]),
         .write_enable(write_enable),
@@ -95,6 +112,7 @@ module itt_bg_store (
     itt_bg_ram u_ram5 (
         .clk(clk),
         .test_mode(test_mode),
+        .read_enable(read_wanted),
         .read_address(read_slot),
         .read_data(read_word[191:160]),
         .write_enable(write_enable),
@@ -105,6 +123,7 @@ module itt_bg_store (
     itt_bg_ram u_ram6 (
         .clk(clk),
         .test_mode(test_mode),
+        .read_enable(read_wanted),
         .read_address(read_slot),
         .read_data(read_word[223:192]),
         .write_enable(write_enable),
@@ -162,6 +181,9 @@ module itt_bg_store (
     assign lane_value = {{8{lane_signed && lane_state[23]}}, lane_state};
 
     // Snoop port A for a background read
+    assign snoop_found = pending && slot_r2 == request_slot;
+    assign snoop_done = !snoop_request && pending && (snoop_found || wait_count == LAST_WAIT);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending <= 1'b0;
@@ -170,7 +192,6 @@ module itt_bg_store (
             wait_count <= '0;
             snoop_ack <= 1'b0;
             snoop_error <= 1'b0;
-            snoop_data <= '0;
         end else begin
             snoop_ack <= 1'b0;
             snoop_error <= 1'b0;
@@ -179,19 +200,32 @@ module itt_bg_store (
                 request_slot <= snoop_slot;
                 request_lane <= snoop_lane;
                 wait_count <= '0;
-            end else if (pending && slot_r2 == request_slot) begin
+            end else if (snoop_found) begin
                 pending <= 1'b0;
                 snoop_ack <= 1'b1;
-                snoop_data <= lane_value;
             end else if (pending && wait_count == LAST_WAIT) begin
                 pending <= 1'b0;
                 snoop_ack <= 1'b1;
                 snoop_error <= 1'b1;
-                snoop_data <= '0;
             end else if (pending) begin
                 wait_count <= wait_count + 10'd1;
             end
         end
+    end
+
+    // Hold the answer, which changes once a read
+    itt_clock_gate u_gate_answer (
+        .clk(clk),
+        .enable(snoop_done),
+        .scan_en(scan_en),
+        .gclk(answer_clk)
+    );
+
+    always_ff @(posedge answer_clk or negedge rst_n) begin
+        if (!rst_n)
+            snoop_data <= '0;
+        else
+            snoop_data <= snoop_found ? lane_value : '0;
     end
 
 endmodule

@@ -15,6 +15,7 @@ module itt_datapath #(
     input  logic [3:0]   k,
     input  logic         reload,
     input  logic         bg_rd_req,
+    input  logic         bg_rd_issue,
     input  logic [8:0]   bg_rd_slot,
     input  logic [3:0]   bg_rd_lane,
     output logic [143:0] fe_residual,
@@ -47,6 +48,8 @@ module itt_datapath #(
     logic         write_r0;
     logic         live_r0;
     logic         fill_r0;
+    logic [8:0]   clear_count;
+    logic         cleared_r0;
 
     logic         valid_r1;
     logic         valid_r2;
@@ -130,8 +133,24 @@ module itt_datapath #(
     // Compare the slot with every word in flight
     assign repeat_r0 = (slot_r0 == slot_r1) || (slot_r0 == slot_r2) || (slot_r0 == slot_r3) || (slot_r0 == slot_r4) || (slot_r0 == slot_r5) || (slot_r0 == slot_r6);
 
+    // Count the words of a clearing pass up to one turn
+    // The slot count steps by one with every word and meets no marker while
+    // clearing, so 432 clearing words in a row have written zero to every
+    // slot, and no other write comes between them.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            clear_count <= 9'd0;
+        else if (!clearing_r0)
+            clear_count <= 9'd0;
+        else if (word_r0 && !cleared_r0)
+            clear_count <= clear_count + 9'd1;
+    end
+
+    assign cleared_r0 = (clear_count == LAST_SLOT + 9'd1);
+
     // Decide once per word whether it writes
-    assign write_r0 = word_r0 && (!running_r0 || (valid_r0 && !freeze_r0 && !repeat_r0));
+    // A clearing word after a whole pass would only write zero over zero.
+    assign write_r0 = word_r0 && (!running_r0 || (valid_r0 && !freeze_r0 && !repeat_r0)) && !(clearing_r0 && cleared_r0);
     assign live_r0 = running_r0 && valid_r0 && !repeat_r0;
     assign fill_r0 = loading_r0 && valid_r0;
 
@@ -325,6 +344,8 @@ module itt_datapath #(
         .scan_en(scan_en),
         .test_mode(test_mode),
         .read_slot(slot_r0),
+        .read_live(live_r0),
+        .snoop_issue(bg_rd_issue),
         .slot_r2(slot_r2),
         .live_r2(live_r2),
         .live_r3(live_r3),

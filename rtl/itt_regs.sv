@@ -38,6 +38,7 @@ module itt_regs (
 
   // Background read
   output logic         bg_rd_req,
+  output logic         bg_rd_issue,
   output logic [8:0]   bg_rd_slot,
   output logic [3:0]   bg_rd_lane,
   input  logic         bg_rd_ack,
@@ -122,6 +123,10 @@ module itt_regs (
   assign finish_reg = (state == EXEC) && ((kind == KIND_REG) || (kind == KIND_ERR));
   assign issue_bg   = (state == EXEC) && (kind == KIND_BG) && !bg_pending;
   assign issue_trj  = (state == EXEC) && (kind == KIND_TRJ) && !trj_pending;
+
+  // The store reads every slot from the cycle that issues a background read,
+  // since the slot that the read asks for may be at its read port then
+  assign bg_rd_issue = issue_bg;
   assign finish_bg  = (state == WAIT_BG) && bg_rd_ack;
   assign finish_trj = (state == WAIT_TRJ) && trj_rd_ack;
 

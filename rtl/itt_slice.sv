@@ -81,6 +81,8 @@ module itt_slice #(
         itt_gain_mul #(
             .GAIN_WIDTH(GAIN_WIDTH)
         ) u_mul (
+            .clk(clk),
+            .scan_en(scan_en),
             .clk_product(clk_r1),
             .clk_result(clk_r2),
             .amplitude(button_r0[16*j +: 16]),

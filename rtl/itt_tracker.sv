@@ -108,7 +108,22 @@ module itt_tracker (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The turn moves once a turn, so the delay is clocked only while a stage
+  // differs from the one before it
+  logic turn_clk;
+  logic turn_moving;
+
+  assign turn_moving = (turn_delay[0] != turn_r0[7:0]) || (turn_delay[1] != turn_delay[0])
+                    || (turn_delay[2] != turn_delay[1]) || (turn_delay[3] != turn_delay[2]);
+
+  itt_clock_gate u_gate_turn (
+    .clk     (clk),
+    .enable  (turn_moving),
+    .scan_en (scan_en),
+    .gclk    (turn_clk)
+  );
+
+  always_ff @(posedge turn_clk) begin
     turn_delay[0] <= turn_r0[7:0];
     for (int d = 1; d < 4; d++) begin
       turn_delay[d] <= turn_delay[d-1];

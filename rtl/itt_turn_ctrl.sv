@@ -3,6 +3,7 @@
 module itt_turn_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        tim_turn,
   input  logic        tim_trigger,
@@ -42,11 +43,20 @@ module itt_turn_ctrl (
   end
 
   // Count turns, including the marker in R0
+  // The count is clocked only at a marker, once a turn.
   logic [31:0] turn_before;
+  logic        count_clk;
 
   assign turn_r0 = marker_r0 ? turn_before + 32'd1 : turn_before;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  itt_clock_gate u_gate_count (
+    .clk     (clk),
+    .enable  (marker_r0),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       turn_before <= 32'd0;
     end else begin
@@ -83,12 +93,21 @@ module itt_turn_ctrl (
 
   // Count the turns after the trigger's turn. The trigger's own word may
   // carry the marker of its turn, which is not counted.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic left_clk;
+
+  itt_clock_gate u_gate_left (
+    .clk     (clk),
+    .enable  (accept_trigger || (marker_r0 && (state == COUNTING) && (turns_left != 16'd0))),
+    .scan_en (scan_en),
+    .gclk    (left_clk)
+  );
+
+  always_ff @(posedge left_clk or negedge rst_n) begin
     if (!rst_n) begin
       turns_left <= 16'd0;
     end else if (accept_trigger) begin
       turns_left <= post_turns;
-    end else if (marker_r0 && (state == COUNTING) && (turns_left != 16'd0)) begin
+    end else begin
       turns_left <= turns_left - 16'd1;
     end
   end
@@ -106,10 +125,19 @@ module itt_turn_ctrl (
   end
 
   // Hold the trigger's turn
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic trigger_clk;
+
+  itt_clock_gate u_gate_trigger (
+    .clk     (clk),
+    .enable  (accept_trigger),
+    .scan_en (scan_en),
+    .gclk    (trigger_clk)
+  );
+
+  always_ff @(posedge trigger_clk or negedge rst_n) begin
     if (!rst_n) begin
       trigger_turn <= 32'd0;
-    end else if (accept_trigger) begin
+    end else begin
       trigger_turn <= turn_r0;
     end
   end

@@ -1,0 +1,949 @@
+// Differential bench against release 1.1
+
+`timescale 1ns/100fs
+
+module diff_tb;
+
+  localparam realtime CORE_HALF = 4.2625;
+  localparam int SLOTS = 432;
+  localparam int HISTORY = 16;
+  localparam int BUS_PATIENCE = 6000;
+
+  // Run settings
+  int unsigned seed = 1;
+  longint unsigned run_cycles = 60000;
+  bit quiet_gains = 1'b0;
+
+  // Clocks with aligned rising edges
+  logic core_clk = 1'b0;
+  logic axi_clk = 1'b0;
+  longint unsigned cycle = 0;
+
+  // Shared inputs
+  logic         core_rst_n = 1'b1;
+  logic         axi_rst_n = 1'b1;
+  logic [191:0] fe_button = '0;
+  logic         fe_valid = 1'b0;
+  logic         tim_turn = 1'b0;
+  logic         tim_trigger = 1'b0;
+  logic [15:0]  s_axi_awaddr = '0;
+  logic         s_axi_awvalid = 1'b0;
+  logic [31:0]  s_axi_wdata = '0;
+  logic [3:0]   s_axi_wstrb = '0;
+  logic         s_axi_wvalid = 1'b0;
+  logic         s_axi_bready = 1'b0;
+  logic [15:0]  s_axi_araddr = '0;
+  logic         s_axi_arvalid = 1'b0;
+  logic         s_axi_rready = 1'b0;
+  logic [7:0]   scan_in = '0;
+
+  // Outputs of release 1.1
+  logic [143:0] release_fe_residual;
+  logic         release_fe_residual_valid;
+  logic         release_awready;
+  logic         release_wready;
+  logic [1:0]   release_bresp;
+  logic         release_bvalid;
+  logic         release_arready;
+  logic [31:0]  release_rdata;
+  logic [1:0]   release_rresp;
+  logic         release_rvalid;
+  logic [7:0]   release_scan_out;
+
+  // Outputs of the current RTL
+  logic [143:0] current_fe_residual;
+  logic         current_fe_residual_valid;
+  logic         current_awready;
+  logic         current_wready;
+  logic [1:0]   current_bresp;
+  logic         current_bvalid;
+  logic         current_arready;
+  logic [31:0]  current_rdata;
+  logic [1:0]   current_rresp;
+  logic         current_rvalid;
+  logic [7:0]   current_scan_out;
+
+  r11_itt u_release (
+    .core_clk          (core_clk),
+    .axi_clk           (axi_clk),
+    .core_rst_n        (core_rst_n),
+    .axi_rst_n         (axi_rst_n),
+    .fe_button         (fe_button),
+    .fe_valid          (fe_valid),
+    .fe_residual       (release_fe_residual),
+    .fe_residual_valid (release_fe_residual_valid),
+    .tim_turn          (tim_turn),
+    .tim_trigger       (tim_trigger),
+    .s_axi_awaddr      (s_axi_awaddr),
+    .s_axi_awvalid     (s_axi_awvalid),
+    .s_axi_awready     (release_awready),
+    .s_axi_wdata       (s_axi_wdata),
+    .s_axi_wstrb       (s_axi_wstrb),
+    .s_axi_wvalid      (s_axi_wvalid),
+    .s_axi_wready      (release_wready),
+    .s_axi_bresp       (release_bresp),
+    .s_axi_bvalid      (release_bvalid),
+    .s_axi_bready      (s_axi_bready),
+    .s_axi_araddr      (s_axi_araddr),
+    .s_axi_arvalid     (s_axi_arvalid),
+    .s_axi_arready     (release_arready),
+    .s_axi_rdata       (release_rdata),
+    .s_axi_rresp       (release_rresp),
+    .s_axi_rvalid      (release_rvalid),
+    .s_axi_rready      (s_axi_rready),
+    .test_mode         (1'b0),
+    .scan_en           (1'b0),
+    .scan_in           (scan_in),
+    .scan_out          (release_scan_out)
+  );
+
+  itt u_current (
+    .core_clk          (core_clk),
+    .axi_clk           (axi_clk),
+    .core_rst_n        (core_rst_n),
+    .axi_rst_n         (axi_rst_n),
+    .fe_button         (fe_button),
+    .fe_valid          (fe_valid),
+    .fe_residual       (current_fe_residual),
+    .fe_residual_valid (current_fe_residual_valid),
+    .tim_turn          (tim_turn),
+    .tim_trigger       (tim_trigger),
+    .s_axi_awaddr      (s_axi_awaddr),
+    .s_axi_awvalid     (s_axi_awvalid),
+    .s_axi_awready     (current_awready),
+    .s_axi_wdata       (s_axi_wdata),
+    .s_axi_wstrb       (s_axi_wstrb),
+    .s_axi_wvalid      (s_axi_wvalid),
+    .s_axi_wready      (current_wready),
+    .s_axi_bresp       (current_bresp),
+    .s_axi_bvalid      (current_bvalid),
+    .s_axi_bready      (s_axi_bready),
+    .s_axi_araddr      (s_axi_araddr),
+    .s_axi_arvalid     (s_axi_arvalid),
+    .s_axi_arready     (current_arready),
+    .s_axi_rdata       (current_rdata),
+    .s_axi_rresp       (current_rresp),
+    .s_axi_rvalid      (current_rvalid),
+    .s_axi_rready      (s_axi_rready),
+    .test_mode         (1'b0),
+    .scan_en           (1'b0),
+    .scan_in           (scan_in),
+    .scan_out          (current_scan_out)
+  );
+
+  // Recent events, printed with a difference
+  string history [HISTORY];
+  int history_next = 0;
+
+  function automatic void note(input string text);
+    history[history_next % HISTORY] = $sformatf("  edge %0d: %s", cycle, text);
+    history_next++;
+  endfunction
+
+  // Counts of what the stimulus reached
+  int markers = 0;
+  int slips_early = 0;
+  int slips_late = 0;
+  int marker_pairs = 0;
+  int markers_missed = 0;
+  int short_turns = 0;
+  int repeat_words = 0;
+  int valid_residuals = 0;
+  int background_reads = 0;
+  int background_unmapped = 0;
+  int background_errors = 0;
+  int background_in_init = 0;
+  int background_without_valid = 0;
+  int background_after_init = 0;
+  int background_data = 0;
+  int unknown_residuals = 0;
+  int unknown_read_data = 0;
+  int status_reads = 0;
+  int turn_reads = 0;
+  int trajectory_reads = 0;
+  int register_reads = 0;
+  int gain_writes = 0;
+  int gain_writes_on_words = 0;
+  int other_writes = 0;
+  int error_accesses = 0;
+  int reloads = 0;
+  int rearms = 0;
+  int freezes = 0;
+  int triggers = 0;
+  int entries_written = 0;
+  int clearing_passes = 0;
+  int clearing_run = 0;
+  int longest_clearing = 0;
+  int skipped_clearing_writes = 0;
+  int bus_aborts = 0;
+  int core_resets = 0;
+  int bus_resets = 0;
+  bit failed = 1'b0;
+
+  // Pick a number in a range, and an event of a given chance
+  function automatic int unsigned pick(input int unsigned low, input int unsigned high);
+    return low + ($urandom % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(input int unsigned percent);
+    return ($urandom % 100) < percent;
+  endfunction
+
+  function automatic bit rare(input int unsigned one_in);
+    return ($urandom % one_in) == 0;
+  endfunction
+
+  // Compare every output before each core edge
+  task automatic check(input string port, input logic [143:0] release_value, input logic [143:0] current_value);
+    if (release_value !== current_value) begin
+      $display("DIFF at %0.3f ns, before core edge %0d: %s is %0h in release 1.1 and %0h in the current RTL",
+               $realtime, cycle, port, release_value, current_value);
+      $error("the current RTL differs from release 1.1");
+      $display("Last events before the difference:");
+      for (int i = history_next - HISTORY; i < history_next; i++) begin
+        if (i >= 0)
+          $display("%s", history[i % HISTORY]);
+      end
+      report();
+      $display("DIFF FAIL");
+      $finish;
+    end
+  endtask
+
+  // Watch the internals for the counts
+  logic [191:0] gain_before;
+  logic valid_before;
+
+  task automatic count_cases();
+    if (u_release.core_rst_sync_n !== 1'b1) begin
+      clearing_run = 0;
+      return;
+    end
+    if (u_release.u_datapath.word_r0 && u_release.u_datapath.repeat_r0)
+      repeat_words++;
+    if (release_fe_residual_valid === 1'b1)
+      valid_residuals++;
+    if ($isunknown({release_fe_residual, release_fe_residual_valid}))
+      unknown_residuals++;
+    if (release_rvalid === 1'b1 && $isunknown(release_rdata))
+      unknown_read_data++;
+    if (u_release.u_turn.accept_trigger === 1'b1) begin
+      triggers++;
+      note("trigger accepted");
+    end
+    if (u_release.u_tracker.divide_complete === 1'b1)
+      entries_written++;
+    if (u_release.u_datapath.bg_rd_ack === 1'b1 && u_release.u_datapath.bg_rd_error === 1'b1) begin
+      background_errors++;
+      note("background read timed out");
+    end
+    if (u_current.u_datapath.word_r0 && u_current.u_datapath.clearing_r0 && u_current.u_datapath.cleared_r0)
+      skipped_clearing_writes++;
+
+    // Count clearing passes as runs of clearing words
+    if (u_release.u_datapath.word_r0 && u_release.u_datapath.clearing_r0) begin
+      clearing_run++;
+      if (clearing_run == SLOTS + 1)
+        clearing_passes++;
+    end else begin
+      if (clearing_run > longest_clearing)
+        longest_clearing = clearing_run;
+      if (clearing_run > 0)
+        note($sformatf("clearing ended after %0d words", clearing_run));
+      clearing_run = 0;
+    end
+
+    // Note a gain change at an edge that takes a word into the multipliers
+    if (u_release.gain !== gain_before && valid_before === 1'b1) begin
+      gain_writes_on_words++;
+      note($sformatf("a gain changed at edge %0d, which took a valid word into the multipliers", cycle - 1));
+    end
+  endtask
+
+  // Compare the values held before each core edge, then count
+  always @(posedge core_clk) begin
+    check("fe_residual", release_fe_residual, current_fe_residual);
+    check("fe_residual_valid", release_fe_residual_valid, current_fe_residual_valid);
+    check("s_axi_awready", release_awready, current_awready);
+    check("s_axi_wready", release_wready, current_wready);
+    check("s_axi_bresp", release_bresp, current_bresp);
+    check("s_axi_bvalid", release_bvalid, current_bvalid);
+    check("s_axi_arready", release_arready, current_arready);
+    check("s_axi_rdata", release_rdata, current_rdata);
+    check("s_axi_rresp", release_rresp, current_rresp);
+    check("s_axi_rvalid", release_rvalid, current_rvalid);
+    check("scan_out", release_scan_out, current_scan_out);
+    count_cases();
+    gain_before = u_release.gain;
+    valid_before = u_release.u_datapath.valid_r0;
+    cycle++;
+  end
+
+  // Step to the next core or bus cycle, away from the edges
+  task automatic core_step();
+    @(negedge core_clk);
+  endtask
+
+  task automatic bus_step();
+    do @(negedge core_clk); while (axi_clk !== 1'b1);
+  endtask
+
+  // Resets at the start and once in mid-run
+  bit resets_done = 1'b0;
+  longint unsigned last_init = 0;
+  bit hold_front_end = 1'b0;
+  longint unsigned marker_pause = 0;
+
+  task automatic pause_markers(input int unsigned low, input int unsigned high);
+    marker_pause = cycle + pick(low, high);
+    note($sformatf("markers paused until edge %0d", marker_pause));
+  endtask
+
+  task automatic pulse_core_reset(input int unsigned length);
+    core_step();
+    core_rst_n = 1'b0;
+    core_resets++;
+    note($sformatf("core reset for %0d cycles", length));
+    repeat (length) core_step();
+    core_rst_n = 1'b1;
+    last_init = cycle;
+    note("core reset released");
+  endtask
+
+  task automatic pulse_bus_reset(input int unsigned length);
+    bus_step();
+    axi_rst_n = 1'b0;
+    bus_resets++;
+    note($sformatf("bus reset for %0d bus cycles", length));
+    repeat (length) bus_step();
+    axi_rst_n = 1'b1;
+    note("bus reset released");
+  endtask
+
+  task automatic drive_resets();
+    longint unsigned core_at;
+    longint unsigned bus_at;
+
+    // Assert both at once, at their shortest
+    #1;
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    core_resets++;
+    bus_resets++;
+    note("both resets asserted");
+    fork
+      begin
+        repeat (8) core_step();
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (4) bus_step();
+        axi_rst_n = 1'b1;
+      end
+    join
+    note("both resets released");
+    pause_markers(SLOTS + 20, 2 * SLOTS + 100);
+    resets_done = 1'b1;
+
+    // Reset the core mid-run, and the bus with it or later
+    core_at = run_cycles * pick(35, 50) / 100;
+    bus_at = chance(50) ? core_at + pick(0, 6) : run_cycles * pick(55, 65) / 100;
+    fork
+      begin
+        wait (cycle >= core_at);
+        pulse_core_reset(8 + (chance(50) ? 0 : pick(1, 4)));
+        if (chance(70))
+          pause_markers(SLOTS + 20, 2 * SLOTS);
+      end
+      begin
+        wait (cycle >= bus_at);
+        pulse_bus_reset(4 + (chance(50) ? 0 : pick(1, 2)));
+      end
+    join
+  endtask
+
+  // Turn markers, mostly in step, with slips, close pairs and pauses
+  task automatic drive_markers();
+    int unsigned gap = SLOTS;
+    int unsigned left = 0;
+    bit started = 1'b0;
+    longint unsigned short_from = run_cycles * 72 / 100;
+    longint unsigned short_until = run_cycles * 80 / 100;
+
+    forever begin
+      core_step();
+      tim_turn = 1'b0;
+      if (cycle < marker_pause) begin
+        started = 1'b0;
+        continue;
+      end
+      if (started && left > 0) begin
+        left--;
+        continue;
+      end
+
+      tim_turn = 1'b1;
+      markers++;
+      started = 1'b1;
+      if (cycle >= short_from && cycle < short_until) begin
+        gap = pick(150, 400);
+        short_turns++;
+        note($sformatf("marker, short turn of %0d", gap));
+      end else begin
+        case (pick(0, 99)) inside
+          [0:74]: gap = SLOTS;
+          [75:82]: begin
+            gap = SLOTS - pick(1, 8);
+            slips_early++;
+          end
+          [83:90]: begin
+            gap = SLOTS + pick(1, 8);
+            slips_late++;
+          end
+          [91:96]: begin
+            gap = pick(1, 10);
+            marker_pairs++;
+          end
+          default: begin
+            gap = 2 * SLOTS + pick(0, 3);
+            markers_missed++;
+          end
+        endcase
+        note($sformatf("marker, next after %0d", gap));
+      end
+      left = gap - 1;
+    end
+  endtask
+
+  // Words, valid in runs with gaps of one cycle and longer, and triggers
+  task automatic drive_front_end();
+    int unsigned run = 0;
+    bit valid = 1'b1;
+
+    forever begin
+      core_step();
+      for (int lane = 0; lane < 12; lane++) begin
+        case (pick(0, 9))
+          0: fe_button[16*lane +: 16] = 16'hffff - 16'(pick(0, 255));
+          1: fe_button[16*lane +: 16] = 16'(pick(0, 255));
+          default: fe_button[16*lane +: 16] = 16'($urandom);
+        endcase
+      end
+      scan_in = 8'($urandom);
+
+      if (run == 0) begin
+        valid = !valid;
+        if (valid)
+          run = pick(1, 400);
+        else
+          case (pick(0, 9))
+            0, 1, 2, 3, 4: run = 1;
+            5, 6, 7, 8: run = pick(2, 30);
+            default: run = pick(50, 700);
+          endcase
+      end
+      run--;
+      fe_valid = valid && !hold_front_end;
+      tim_trigger = rare(2500);
+    end
+  endtask
+
+  // Register bus master
+  // A bus reset drops the open transaction without an answer, so every
+  // wait gives up when the count of bus resets moves.
+  task automatic bus_idle();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
+  function automatic bit bus_lost(input int resets);
+    return (resets != bus_resets) || !axi_rst_n;
+  endfunction
+
+  task automatic bus_give_up();
+    bus_idle();
+    bus_aborts++;
+    note("bus transaction dropped by the bus reset");
+    wait (axi_rst_n);
+    repeat (2) bus_step();
+  endtask
+
+  task automatic bus_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                           output logic [1:0] response, output bit dropped);
+    int resets = bus_resets;
+    int patience = 0;
+
+    // Offer the address, sometimes ahead of its data
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobes;
+    s_axi_awvalid = 1'b1;
+    if (chance(15)) begin
+      repeat (pick(1, 4)) bus_step();
+      dropped = bus_lost(resets);
+      if (dropped) begin
+        bus_give_up();
+        return;
+      end
+    end
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = chance(50);
+
+    // Hold until the readies, then wait for the answer
+    do begin
+      bus_step();
+      dropped = bus_lost(resets);
+      if (dropped || ++patience > BUS_PATIENCE) begin
+        if (!dropped) begin
+          $error("bus write of %h found no ready", address);
+          failed = 1'b1;
+        end
+        bus_give_up();
+        return;
+      end
+    end while (!(release_awready && release_wready));
+    bus_step();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_awaddr = 16'($urandom);
+    s_axi_wdata = $urandom;
+
+    // The response is handed over at the edge after a step that shows
+    // both the valid and the ready
+    forever begin
+      dropped = bus_lost(resets);
+      if (dropped || ++patience > BUS_PATIENCE) begin
+        if (!dropped) begin
+          $error("bus write of %h got no answer", address);
+          failed = 1'b1;
+        end
+        bus_give_up();
+        return;
+      end
+      s_axi_bready = s_axi_bready || chance(50);
+      if (release_bvalid && s_axi_bready) begin
+        response = release_bresp;
+        bus_step();
+        s_axi_bready = 1'b0;
+        return;
+      end
+      bus_step();
+    end
+  endtask
+
+  task automatic bus_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output bit dropped);
+    int resets = bus_resets;
+    int patience = 0;
+
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = chance(50);
+    do begin
+      bus_step();
+      dropped = bus_lost(resets);
+      if (dropped || ++patience > BUS_PATIENCE) begin
+        if (!dropped) begin
+          $error("bus read of %h found no ready", address);
+          failed = 1'b1;
+        end
+        bus_give_up();
+        return;
+      end
+    end while (!release_arready);
+    bus_step();
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = 16'($urandom);
+
+    forever begin
+      dropped = bus_lost(resets);
+      if (dropped || ++patience > BUS_PATIENCE) begin
+        if (!dropped) begin
+          $error("bus read of %h got no answer", address);
+          failed = 1'b1;
+        end
+        bus_give_up();
+        return;
+      end
+      s_axi_rready = s_axi_rready || chance(50);
+      if (release_rvalid && s_axi_rready) begin
+        data = release_rdata;
+        response = release_rresp;
+        bus_step();
+        s_axi_rready = 1'b0;
+        return;
+      end
+      bus_step();
+    end
+  endtask
+
+  // Offer a write and a read in the same cycle, the write going first
+  task automatic bus_write_and_read(input logic [15:0] write_address, input logic [31:0] data,
+                                    input logic [15:0] read_address);
+    int resets = bus_resets;
+    int patience = 0;
+    bit dropped;
+    bit written = 1'b0;
+    bit read = 1'b0;
+
+    s_axi_awaddr = write_address;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hf;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_araddr = read_address;
+    s_axi_arvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    while (!(written && read)) begin
+      bus_step();
+      dropped = bus_lost(resets);
+      if (dropped || ++patience > BUS_PATIENCE) begin
+        if (!dropped) begin
+          $error("bus write of %h and read of %h did not finish", write_address, read_address);
+          failed = 1'b1;
+        end
+        bus_give_up();
+        return;
+      end
+      if (release_awready && release_wready) begin
+        bus_step();
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+      end else if (release_arready) begin
+        bus_step();
+        s_axi_arvalid = 1'b0;
+      end else if (release_bvalid) begin
+        bus_step();
+        written = 1'b1;
+      end else if (release_rvalid) begin
+        bus_step();
+        read = 1'b1;
+      end
+    end
+    bus_idle();
+  endtask
+
+  // Register addresses
+  localparam logic [15:0] ID_ADDRESS = 16'h0000;
+  localparam logic [15:0] CONTROL_ADDRESS = 16'h0004;
+  localparam logic [15:0] STATUS_ADDRESS = 16'h0008;
+  localparam logic [15:0] POST_TURNS_ADDRESS = 16'h000c;
+  localparam logic [15:0] TURN_ADDRESS = 16'h0010;
+  localparam logic [15:0] TRIGGER_TURN_ADDRESS = 16'h0014;
+  localparam logic [15:0] SELECT_ADDRESS = 16'h0020;
+  localparam logic [15:0] GAIN_ADDRESS = 16'h0100;
+  localparam logic [15:0] TRAJECTORY_ADDRESS = 16'h4000;
+  localparam logic [15:0] BACKGROUND_ADDRESS = 16'h8000;
+
+  bit sw_freeze = 1'b0;
+  logic [3:0] k_setting = 4'd8;
+  logic [31:0] last_turn = '0;
+
+  function automatic logic [31:0] control_word(input bit rearm, input bit reload);
+    return {20'd0, k_setting, 5'd0, reload, rearm, sw_freeze};
+  endfunction
+
+  task automatic read_background();
+    logic [8:0] slot;
+    logic [3:0] lane;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit dropped;
+
+    // Ask for a slot that comes soon at times, so that reads follow closely
+    case (pick(0, 19))
+      0, 1, 2: slot = 9'(pick(SLOTS, 511));
+      3, 4, 5, 6, 7, 8, 9, 10: slot = 9'((u_release.u_datapath.next_slot + pick(8, 80)) % SLOTS);
+      default: slot = 9'(pick(0, SLOTS - 1));
+    endcase
+    lane = chance(85) ? 4'(pick(0, 8)) : 4'(pick(9, 15));
+    background_reads++;
+    if (slot >= SLOTS || lane > 8)
+      background_unmapped++;
+    if (u_release.init_active === 1'b1)
+      background_in_init++;
+    if (!fe_valid)
+      background_without_valid++;
+    if (cycle - last_init < 2 * SLOTS)
+      background_after_init++;
+    bus_read(BACKGROUND_ADDRESS | {1'b0, slot, lane, 2'b00}, data, response, dropped);
+    if (dropped)
+      return;
+    if (response == 2'b00 && data != 0 && !$isunknown(data))
+      background_data++;
+    note($sformatf("background read of slot %0d lane %0d gave %h, response %0d", slot, lane, data, response));
+  endtask
+
+  task automatic read_register(input logic [15:0] address, input string name);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit dropped;
+
+    bus_read(address, data, response, dropped);
+    if (dropped)
+      return;
+    if (address == TURN_ADDRESS && response == 2'b00)
+      last_turn = data;
+    note($sformatf("read %s gave %h, response %0d", name, data, response));
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                                input string name);
+    logic [1:0] response;
+    bit dropped;
+
+    bus_write(address, data, strobes, response, dropped);
+    if (!dropped)
+      note($sformatf("wrote %s with %h, strobes %b, response %0d", name, data, strobes, response));
+  endtask
+
+  // Keep words off the multipliers while a gain lands, if asked
+  task automatic quiet_begin();
+    if (quiet_gains) begin
+      hold_front_end = 1'b1;
+      repeat (4) core_step();
+    end
+  endtask
+
+  task automatic quiet_end();
+    if (quiet_gains) begin
+      repeat (4) core_step();
+      hold_front_end = 1'b0;
+    end
+  endtask
+
+  task automatic write_gain();
+    int unsigned index = pick(0, 11);
+    logic [15:0] value;
+
+    case (pick(0, 3))
+      0: value = 16'(pick(16'h4000, 16'h7fff));
+      1: value = 16'(pick(16'h8001, 16'hc000));
+      2: value = 16'(pick(16'hc000, 16'hffff));
+      default: value = 16'($urandom);
+    endcase
+    gain_writes++;
+
+    quiet_begin();
+    write_register(GAIN_ADDRESS + 16'(4 * index), {16'($urandom), value}, chance(85) ? 4'hf : 4'(pick(1, 15)),
+                   $sformatf("GAIN[%0d]", index));
+    quiet_end();
+  endtask
+
+  task automatic write_control();
+    bit rearm = 1'b0;
+    bit reload = 1'b0;
+
+    case (pick(0, 5))
+      0, 1: begin
+        rearm = 1'b1;
+        rearms++;
+      end
+      2: begin
+        reload = 1'b1;
+        reloads++;
+        last_init = cycle;
+        if (chance(50))
+          pause_markers(SLOTS + 20, 2 * SLOTS);
+      end
+      3: begin
+        sw_freeze = !sw_freeze && chance(60);
+        if (sw_freeze)
+          freezes++;
+      end
+      default: k_setting = 4'(pick(0, 15));
+    endcase
+    write_register(CONTROL_ADDRESS, control_word(rearm, reload), chance(90) ? 4'hf : 4'(pick(1, 15)), "CONTROL");
+  endtask
+
+  task automatic read_trajectory();
+    logic [10:0] entry;
+    logic [31:0] turn = last_turn - pick(0, 3);
+
+    entry = chance(70) ? {turn[7:0], 3'(pick(0, 7))} : 11'($urandom);
+    trajectory_reads++;
+    read_register(TRAJECTORY_ADDRESS | {2'b00, entry, chance(50), 2'b00}, $sformatf("TRAJ[%0d]", entry));
+  endtask
+
+  task automatic access_unmapped();
+    logic [15:0] address;
+
+    case (pick(0, 5))
+      0: address = 16'h0018 + 16'(4 * pick(0, 1));
+      1: address = 16'h0130 + 16'(4 * pick(0, 3));
+      2: address = 16'h0200 | 16'(4 * pick(0, 127));
+      3: address = 16'h2000 | 16'(4 * pick(0, 127));
+      4: address = TRAJECTORY_ADDRESS | 16'(8 * pick(0, 2047));
+      default: address = BACKGROUND_ADDRESS | 16'(4 * pick(0, 8191));
+    endcase
+    error_accesses++;
+    if (chance(50))
+      read_register(address, $sformatf("address %h", address));
+    else
+      write_register(address, $urandom, 4'hf, $sformatf("address %h", address));
+  endtask
+
+  task automatic drive_bus();
+    wait (resets_done);
+    repeat (pick(0, 3)) bus_step();
+    forever begin
+      // Read the background more often while the store clears or loads
+      if (u_release.init_active === 1'b1 && chance(40)) begin
+        read_background();
+        repeat (pick(0, 12)) bus_step();
+        continue;
+      end
+
+      case (pick(0, 99)) inside
+        [0:29]: read_background();
+        [30:37]: begin
+          status_reads++;
+          read_register(STATUS_ADDRESS, "STATUS");
+        end
+        [38:44]: begin
+          turn_reads++;
+          read_register(TURN_ADDRESS, "TURN");
+        end
+        [45:46]: begin
+          register_reads++;
+          read_register(TRIGGER_TURN_ADDRESS, "TRIGGER_TURN");
+        end
+        [47:49]: begin
+          register_reads++;
+          case (pick(0, 4))
+            0: read_register(ID_ADDRESS, "ID");
+            1: read_register(CONTROL_ADDRESS, "CONTROL");
+            2: read_register(POST_TURNS_ADDRESS, "POST_TURNS");
+            3: read_register(SELECT_ADDRESS + 16'(4 * pick(0, 7)), "SELECT");
+            default: read_register(GAIN_ADDRESS + 16'(4 * pick(0, 11)), "GAIN");
+          endcase
+        end
+        [50:58]: read_trajectory();
+        [59:66]: write_gain();
+        [67:74]: write_control();
+        [75:77]: begin
+          other_writes++;
+          write_register(POST_TURNS_ADDRESS, pick(0, 3), chance(90) ? 4'hf : 4'(pick(1, 15)), "POST_TURNS");
+        end
+        [78:82]: begin
+          int unsigned index = pick(0, 7);
+          logic [10:0] bucket = chance(90) ? 11'(pick(0, 1295)) : 11'(pick(1296, 2047));
+
+          other_writes++;
+          write_register(SELECT_ADDRESS + 16'(4 * index), {chance(80), 20'(pick(0, 1 << 20)), bucket},
+                         chance(90) ? 4'hf : 4'(pick(1, 15)), $sformatf("SELECT[%0d]", index));
+        end
+        [83:84]: begin
+          other_writes++;
+          write_register(STATUS_ADDRESS, 32'h0000_0100, 4'hf, "STATUS");
+        end
+        [85:86]: begin
+          other_writes++;
+          write_register(TURN_ADDRESS, $urandom, 4'hf, "TURN");
+        end
+        [87:88]: begin
+          background_reads++;
+          other_writes++;
+          if (u_release.init_active === 1'b1)
+            background_in_init++;
+          gain_writes++;
+          quiet_begin();
+          bus_write_and_read(GAIN_ADDRESS + 16'(4 * pick(0, 11)), 32'(pick(16'h6000, 16'ha000)),
+                             BACKGROUND_ADDRESS | 16'(64 * pick(0, SLOTS - 1)));
+          quiet_end();
+          note("wrote a gain and read the background together");
+        end
+        [89:91]: access_unmapped();
+        default: repeat (pick(5, 60)) bus_step();
+      endcase
+      repeat (pick(0, 12)) bus_step();
+    end
+  endtask
+
+  // Fail a run whose stimulus missed a case that it must cover
+  task automatic aim(input bit reached, input string text);
+    if (!reached) begin
+      $error("the stimulus fell short: %s", text);
+      failed = 1'b1;
+    end
+  endtask
+
+  task automatic check_aims();
+    aim(clearing_passes >= 2, "fewer than two clearing passes of a whole turn");
+    aim(skipped_clearing_writes > 0, "no clearing word after a whole pass");
+    aim(reloads >= 1, "no reload");
+    aim(background_in_init >= 5, "fewer than five background reads while clearing or loading");
+    aim(background_data >= 5, "fewer than five background reads with data");
+    aim(background_errors >= 1, "no background read timed out");
+    aim(slips_early >= 1 && slips_late >= 1 && marker_pairs >= 1, "no early, late or close marker");
+    aim(repeat_words >= 1, "no repeat word");
+    aim(core_resets >= 2 && bus_resets >= 2, "no reset in mid-run");
+    aim(triggers >= 1 && entries_written >= 1, "no trigger or trajectory entry");
+    aim(valid_residuals > 0, "no valid residual");
+    aim(unknown_residuals == 0, "residuals unknown after reset");
+  endtask
+
+  // Sum up the run
+  function automatic void report();
+    if (clearing_run > longest_clearing)
+      longest_clearing = clearing_run;
+    $display("Run of seed %0d: %0d core cycles compared", seed, cycle);
+    $display("  markers %0d: %0d early, %0d late, %0d close pairs, %0d missed, %0d short turns; %0d repeat words",
+             markers, slips_early, slips_late, marker_pairs, markers_missed, short_turns, repeat_words);
+    $display("  clearing passes of more than %0d words %0d, longest %0d words, writes skipped by the count %0d",
+             SLOTS, clearing_passes, longest_clearing, skipped_clearing_writes);
+    $display("  background reads %0d: %0d unmapped, %0d timed out, %0d with data, %0d in clearing or loading, %0d with fe_valid low, %0d soon after a reset or reload",
+             background_reads, background_unmapped, background_errors, background_data, background_in_init,
+             background_without_valid, background_after_init);
+    $display("  reads: STATUS %0d, TURN %0d, trajectory %0d, other registers %0d; unmapped accesses %0d",
+             status_reads, turn_reads, trajectory_reads, register_reads, error_accesses);
+    $display("  writes: gains %0d (%0d landing on a word), reloads %0d, rearms %0d, freezes %0d, others %0d",
+             gain_writes, gain_writes_on_words, reloads, rearms, freezes, other_writes);
+    $display("  triggers accepted %0d, trajectory entries written %0d, valid residual words %0d",
+             triggers, entries_written, valid_residuals);
+    $display("  resets: core %0d, bus %0d, transactions dropped by a bus reset %0d", core_resets, bus_resets, bus_aborts);
+    $display("  unknown values in release 1.1: residual cycles %0d, read data %0d", unknown_residuals, unknown_read_data);
+  endfunction
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cycles=%d", run_cycles));
+    quiet_gains = $test$plusargs("quiet_gains");
+    process::self().srandom(seed);
+    $display("Differential run of seed %0d for %0d core cycles%s", seed, run_cycles,
+             quiet_gains ? ", gains written between words" : "");
+
+    fork
+      forever begin
+        #(CORE_HALF) core_clk = 1'b1;
+        axi_clk = !axi_clk;
+        #(CORE_HALF) core_clk = 1'b0;
+      end
+      drive_resets();
+      drive_markers();
+      drive_front_end();
+      drive_bus();
+    join_none
+
+    // Report progress, then sum up
+    for (longint unsigned mark = 10000; mark < run_cycles; mark += 10000) begin
+      wait (cycle >= mark);
+      $display("cycle %0d: markers %0d, background reads %0d, reloads %0d, clearing passes %0d, valid residual words %0d",
+               cycle, markers, background_reads, reloads, clearing_passes, valid_residuals);
+    end
+    wait (cycle >= run_cycles);
+    report();
+    if (!failed)
+      check_aims();
+    if (failed)
+      $display("DIFF FAIL");
+    else
+      $display("DIFF PASS");
+    $finish;
+  end
+
+endmodule
