@@ -82,7 +82,7 @@ $(BUILD)/5_stitch.odb: $(SUMS)/stitch.sum
 	@$(call run,$(PNR) flow/stitch.tcl,stitch)
 
 # Global placement for timing
-$(SUMS)/place.sum: $(BUILD)/5_stitch.odb flow/place.tcl flow/settings/place.tcl $(SDC_FUNC) $(FLOW_COMMON)
+$(SUMS)/place.sum: $(BUILD)/5_stitch.odb flow/place.tcl flow/settings/place.tcl $(PNR_HOOKS) $(SDC_FUNC) $(FLOW_COMMON)
 $(BUILD)/6_place.odb: $(SUMS)/place.sum
 	@$(call run,$(PNR) flow/place.tcl,place)
 
@@ -199,3 +199,6 @@ include mk/signoff.mk
 include mk/eco.mk
 include mk/handoff.mk
 include mk/formal.mk
+include mk/power.mk
+include mk/power_equiv.mk
+include mk/power_diff.mk

@@ -435,9 +435,46 @@ foreach register $shift_registers {
   }
 }
 
+# Follow a net through repair buffers and pairs of inverters to the net that
+# reaches a lane's adder with the same sense
+proc adder_net {net lane} {
+  set frontier [list [list $net 0]]
+  while {[llength $frontier] > 0} {
+    set following {}
+    foreach entry $frontier {
+      lassign $entry current inverted
+      set repeaters {}
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[string first "$lane.u_update/" [$inst getName]] == 0 && !$inverted} {
+          return $current
+        }
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+          lappend repeaters $inst
+        }
+      }
+      foreach inst $repeaters {
+        set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend following [list [$out getNet] [expr {$inverted ^ $flip}]]
+          }
+        }
+      }
+    }
+    set frontier $following
+  }
+  return $net
+}
+
 foreach lane [lsort $lanes] {
   # Find the sum and carry of bit 0
-  set a_net [iterm_net [$block findInst "$lane.base_r5\\\[0\\\]\$_DFF_P_"] Q]
+  # Repair may have put buffers or a pair of inverters between the base
+  # register and the adder, so the adder's own input net is followed.
+  set a_net [adder_net [iterm_net [$block findInst "$lane.base_r5\\\[0\\\]\$_DFF_P_"] Q] $lane]
   set bit_cells {}
   foreach iterm [$a_net getITerms] {
     set inst [$iterm getInst]

@@ -481,13 +481,15 @@ foreach line $chain_lines {
 }
 puts "Chain lengths: [dict values $chain_length]"
 
-# Place each new register beside a register of its clock and reset
-# The neighbour has the same clock and reset in the synthesis, room under the
-# fanout limit on its scan enable and reset, a chain that is among the
-# shortest, and stands nearest the registers of the new one's cone. The new
-# register takes those two nets and a leaf of the same clock chosen by
-# arrival and distance, starts at the neighbour's place, and follows the
-# neighbour in its chain.
+# Place each new register beside a register of its reset
+# The neighbour has the same reset in the synthesis, a chain that is among
+# the shortest, and stands nearest the registers of the new one's cone. The
+# new register starts at the neighbour's place, follows it in its chain and
+# takes its scan enable and reset, or a net of the same buffer tree with
+# room under the fanout limit where the neighbour's is full. Its clock leaf
+# comes from the origin of its own clock in the synthesis, chosen by arrival
+# and distance, since the registers beside the turn logic are behind clock
+# gates of their own.
 proc cone_registers {synth_net {seen {}}} {
   global synth_driver synth_cells block
   set found {}
@@ -529,7 +531,7 @@ proc best_neighbour {name} {
   set nearest 1e30
   dict for {other cell} $synth_cells {
     set other_pins [lindex $cell 1]
-    if {$other eq $name || ![dict exists $other_pins CLK] || [dict get $other_pins CLK] ne [dict get $pins CLK]
+    if {$other eq $name || ![dict exists $other_pins CLK]
         || ![dict exists $other_pins RESET_B] || [dict get $other_pins RESET_B] ne [dict get $pins RESET_B]} {
       continue
     }
@@ -541,13 +543,7 @@ proc best_neighbour {name} {
     if {![dict exists $chain_of $key] || [dict get $chain_length [dict get $chain_of $key]] != $shortest} {
       continue
     }
-    set full 0
-    foreach pin {SCE RESET_B} {
-      if {[$inst findITerm $pin] eq "NULL" || [loads [iterm_net $inst $pin]] + 1 > $fanout_limit} {
-        set full 1
-      }
-    }
-    if {$full || [llength [scan_successor $inst]] != 1} {
+    if {[$inst findITerm SCE] eq "NULL" || [$inst findITerm RESET_B] eq "NULL" || [llength [scan_successor $inst]] != 1} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -560,10 +556,75 @@ proc best_neighbour {name} {
   if {$neighbour eq "NULL"} {
     error "no register of the layout can take $name beside it"
   }
-  return [list $neighbour $nearest]
+  return [list $neighbour $nearest [expr {round($anchor_x)}] [expr {round($anchor_y)}]]
+}
+
+# Follow a net up through buffers to the cell or port that starts it
+proc buffer_origin {net} {
+  while 1 {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [iterm_net $driver A]
+  }
+}
+
+# A net of the same buffer tree with room for one more load, nearest a point
+proc net_with_room {net x y} {
+  global block fanout_limit
+  if {[loads $net] + 1 <= $fanout_limit} {
+    return $net
+  }
+  set origin [buffer_origin $net]
+  set best NULL
+  set best_distance 1e30
+  foreach other [$block getNets] {
+    if {[$other getSigType] ne "SIGNAL" || [loads $other] + 1 > $fanout_limit || [buffer_origin $other] ne $origin} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $other
+        }
+      }
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no net of the tree of [$net getName] has room for another load"
+  }
+  return $best
+}
+
+# The layout clock net of a register that the synthesis clocks as this one
+proc clock_like {name} {
+  global synth_cells block
+  set clock [dict get [lindex [dict get $synth_cells $name] 1] CLK]
+  dict for {other cell} $synth_cells {
+    set other_pins [lindex $cell 1]
+    if {$other ne $name && [dict exists $other_pins CLK] && [dict get $other_pins CLK] eq $clock} {
+      set inst [$block findInst [db_name $other]]
+      if {$inst ne "NULL"} {
+        return [iterm_net $inst CLK]
+      }
+    }
+  }
+  error "no register of the layout shares the clock of $name"
 }
 
 # Take the register nearest its neighbour first
+# Beyond this reach in um a new register stands beside its cone instead.
+set scan_link_reach 100
+set dbu [$block getDbUnitsPerMicron]
 read_clock_arrivals
 set new_nets [dict create]
 set new_insts [dict create]
@@ -573,11 +634,12 @@ set waiting $new_registers
 while {[llength $waiting] > 0} {
   set nearest 1e30
   foreach candidate $waiting {
-    lassign [best_neighbour $candidate] inst distance
+    lassign [best_neighbour $candidate] inst distance x y
     if {$distance < $nearest} {
       set nearest $distance
       set name $candidate
       set neighbour $inst
+      set anchor [list $x $y]
     }
   }
   set waiting [lsearch -all -inline -exact -not $waiting $name]
@@ -589,18 +651,40 @@ while {[llength $waiting] > 0} {
   connect $inst Q $q_net
   dict set new_nets [dict get $pins Q] $q_net
   dict set new_insts $name $inst
-  dict set places [$inst getName] [$neighbour getLocation]
+
+  # Stand beside the cone, or beside a neighbour that is near it
+  # A neighbour far from the cone is only the new register's place in the
+  # shortest chain, reached by a buffer at each end of the scan link, so
+  # that neither register's own output carries the long wire.
+  set far [expr {$nearest > $scan_link_reach * $dbu}]
+  set place [expr {$far ? $anchor : [$neighbour getLocation]}]
+  dict set places [$inst getName] $place
   foreach pin {SCE RESET_B} {
-    connect $inst $pin [iterm_net $neighbour $pin]
+    connect $inst $pin [net_with_room [iterm_net $neighbour $pin] {*}$place]
   }
-  set leaf [choose_leaf [iterm_net $neighbour CLK] {*}[$neighbour getLocation]]
+  set leaf [choose_leaf [clock_like $name] {*}$place]
   connect $inst CLK $leaf
 
   # Follow the neighbour in its chain
   set next [lindex [scan_successor $neighbour] 0]
   $next disconnect
-  $next connect $q_net
-  connect $inst SCD [iterm_net $neighbour Q]
+  if {$far} {
+    set into [new_inst sg13g2_buf_1]
+    set into_net [new_net]
+    connect $into A [iterm_net $neighbour Q]
+    connect $into X $into_net
+    dict set places [$into getName] [$neighbour getLocation]
+    connect $inst SCD $into_net
+    set out [new_inst sg13g2_buf_1]
+    set out_net [new_net]
+    connect $out A $q_net
+    connect $out X $out_net
+    dict set places [$out getName] $place
+    $next connect $out_net
+  } else {
+    $next connect $q_net
+    connect $inst SCD [iterm_net $neighbour Q]
+  }
   dict set chain_inserts [$neighbour getName] [$inst getName]
   set chain [dict get $chain_of [string map {\\ ""} [$neighbour getName]]]
   dict incr chain_length $chain

@@ -4,11 +4,9 @@ source [file dirname [info script]]/setup.tcl
 open_stage 6_spares
 read_mode func
 
-# Legalize and improve
+# Legalize
 pad_late_change_cells
 detailed_placement
-optimize_mirroring
-check_placement -verbose
 
 # Measure the density where the late changes go
 # Cell area and row area are shared out over square bins by overlap. Bins
@@ -34,42 +32,81 @@ proc add_by_overlap {name box} {
   }
   return $keys
 }
-set cell_area [dict create]
-set watched [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set keys [add_by_overlap cell_area [$inst getBBox]]
-  foreach pattern $density_watch {
-    if {[string match $pattern [$inst getName]]} {
-      foreach key $keys {
-        dict set watched $key 1
+proc dense_bins {} {
+  global block bin density_watch density_limit
+  set cell_area [dict create]
+  set watched [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set keys [add_by_overlap cell_area [$inst getBBox]]
+    foreach pattern $density_watch {
+      if {[string match $pattern [$inst getName]]} {
+        foreach key $keys {
+          dict set watched $key 1
+        }
       }
     }
   }
-}
-set row_area [dict create]
-foreach row [$block getRows] {
-  add_by_overlap row_area [$row getBBox]
-}
-set worst 0.0
-set over 0
-set judged 0
-foreach key [dict keys $watched] {
-  if {![dict exists $row_area $key] || [dict get $row_area $key] < $bin * $bin / 2} {
-    continue
+  set row_area [dict create]
+  foreach row [$block getRows] {
+    add_by_overlap row_area [$row getBBox]
   }
-  incr judged
-  set density [expr {double([dict get $cell_area $key]) / [dict get $row_area $key]}]
-  set worst [expr {max($worst, $density)}]
-  if {$density > $density_limit} {
-    incr over
+  set worst 0.0
+  set dense {}
+  set judged 0
+  foreach key [dict keys $watched] {
+    if {![dict exists $row_area $key] || [dict get $row_area $key] < $bin * $bin / 2} {
+      continue
+    }
+    incr judged
+    set density [expr {double([dict get $cell_area $key]) / [dict get $row_area $key]}]
+    set worst [expr {max($worst, $density)}]
+    if {$density > $density_limit} {
+      lappend dense $key
+    }
   }
+  puts [format "Density near the update lanes and turn logic: worst %.1f%%, %d of %d bins over %.0f%%" \
+    [expr {100 * $worst}] [llength $dense] $judged [expr {100 * $density_limit}]]
+  return $dense
 }
-puts [format "Density near the update lanes and turn logic: worst %.1f%%, %d of %d bins over %.0f%%" \
-  [expr {100 * $worst}] $over $judged [expr {100 * $density_limit}]]
-if {$over > 0} {
+
+# Spread the bins that stand over the limit
+# Registers that the placement lines up for their clock can crowd a bin
+# beside the update lanes or the turn logic. The cells of such a bin get a
+# free site on each side and are legalized again, for a few rounds.
+set dense [dense_bins]
+for {set round 1} {$round <= $density_rounds && [llength $dense] > 0} {incr round} {
+  set crowded {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    set late 0
+    foreach pattern $density_watch {
+      if {[string match $pattern [$inst getName]]} {
+        set late 1
+      }
+    }
+    lassign [$inst getLocation] x y
+    if {$late} {
+      continue
+    }
+    if {[list [expr {$x / $bin}] [expr {$y / $bin}]] in $dense} {
+      lappend crowded [$inst getName]
+    }
+  }
+  set_placement_padding -instances [get_cells $crowded] -left $round -right $round
+  detailed_placement
+  puts "Round $round: [llength $crowded] cells of [llength $dense] bins spread"
+  set dense [dense_bins]
+}
+
+# Improve and check
+optimize_mirroring
+check_placement -verbose
+if {[llength $dense] > 0} {
   error "The update lanes or the turn logic are placed denser than [expr {100 * $density_limit}]%"
 }
 

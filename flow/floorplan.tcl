@@ -40,7 +40,8 @@ foreach inst [$block getInsts] {
 puts [format "Cells %.0f um2 with scan flops, macros %.0f um2" $cell_area $macro_area]
 
 # Size the core
-# Heights are whole rows and widths whole sites.
+# Heights are whole rows and widths whole sites. The outline was frozen with
+# the RTL, so the rows and sites are those that the utilization gave then.
 set site {}
 foreach lib [$db getLibs] {
   if {[$lib findSite CoreSite] ne "NULL"} {
@@ -49,9 +50,8 @@ foreach lib [$db getLibs] {
 }
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
-set core_area [expr {($cell_area + $macro_area) / $floorplan_utilization}]
-set rows [expr {round(sqrt($core_area / $floorplan_aspect) / $row_height)}]
-set sites [expr {round($floorplan_aspect * $rows * $row_height / $site_width)}]
+set rows $core_rows
+set sites $core_sites
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]

@@ -4,8 +4,10 @@ source [file dirname [info script]]/setup.tcl
 open_stage 5_stitch
 read_mode func
 
-# Place for timing from the rough placement
+# Place for timing and clock power from the rough placement
+source $::env(PNR_HOOKS)
 pad_late_change_cells
+price_clock_power $clock_power_weight
 global_placement -timing_driven -skip_initial_place -density $place_density
 
 # Buffer the ports that meet logic

@@ -16,6 +16,7 @@ DEFAULT_LEFS = [
 ]
 
 UTILIZATION_PCT = 46.0
+DIE_FROZEN = (2715.36, 1697.22)
 ASPECT = 1.6
 SPAN_UM = 900.0
 SOUTH_PITCHES_UM = (2.40, 2.88)
@@ -210,8 +211,10 @@ def check_outline(design, masters, sites, floorplan):
     width = x1 - x0
     height = y1 - y0
     aspect = width / height
-    report("outline", width > height and abs(aspect - ASPECT) <= 0.02,
-           f"die {width:.2f} x {height:.2f} um, {aspect:.3f}:1, long edge {'south' if width > height else 'west'}")
+    frozen = abs(width - DIE_FROZEN[0]) < 0.01 and abs(height - DIE_FROZEN[1]) < 0.01
+    report("outline", width > height and abs(aspect - ASPECT) <= 0.02 and frozen,
+           f"die {width:.2f} x {height:.2f} um, {aspect:.3f}:1, long edge {'south' if width > height else 'west'}, "
+           f"frozen at {DIE_FROZEN[0]:.2f} x {DIE_FROZEN[1]:.2f} um")
 
     source = floorplan if floorplan else design
     rows = source["rows"]

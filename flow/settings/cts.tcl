@@ -33,6 +33,10 @@ set macro_trim_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1}
 set latency_match 0.05
 
 # Repair after the tree
+# Setup is repaired to 0.6 ns at the slow corner, so that the base keeps the
+# 0.43 ns of later changes after the routes take about 0.1 ns and the
+# rounding change about 0.3 ns on the update adders.
+set setup_margin 0.6
 set hold_margin 0.10
 
 # Share of the slew and capacitance limits kept in hand for routed wires,

@@ -2,9 +2,12 @@
 
 # Core
 # Cells with every flop counted at the area of its scan twin, plus macros,
-# fill this share of the core, whose long edge lies south.
+# filled 46% of a core of 1.6:1, long edge south, at the RTL freeze. That
+# gave 439 rows of 5,531 sites, which stay as the outline.
 set floorplan_utilization 0.46
 set floorplan_aspect 1.6
+set core_rows 439
+set core_sites 5531
 set core_margin_y 18.90
 set core_margin_x 30.24
 set track_pitch_x 0.48
