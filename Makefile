@@ -24,7 +24,7 @@ export NETLIST := $(BUILD)/1_synth.v
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan scan pdn stitch place spares detail report cts shift grt route final gds picture power clean FORCE
 
-all: report gds picture power
+all: report gds picture power macro-power
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb

@@ -24,3 +24,29 @@ $(ACTIVITY)/activity.tsv: $(SUMS)/activity.sum
 estimate-%: $(BUILD)/%.odb $(ACTIVITY)/activity.tsv flow/power_estimate.tcl
 	@$(call run,POWER_STAGE=$* POWER_TABLE=$(ACTIVITY)/activity.tsv $(PNR) flow/power_estimate.tcl,power_$*)
 	@sed -n '/^Activity from/,$$p' $(LOGS)/power_$*.log | tee $(REPORTS)/power_$*.txt
+
+# SRAM access power that sign-off's pin model leaves out
+# Sign-off adds it to each macro instance (macro_mw), so that its figure
+# counts every access of the trajectory macros at its real share.
+MACRO_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+MACRO_CORRECTION := --macro RM_IHPSG13_2P_512x32_c2_bm_bist \
+    $(MACRO_LIBS)/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib 'u_datapath\.u_bg\.u_ram\d\.u_macro' \
+  --macro RM_IHPSG13_1P_512x64_c2_bm_bist \
+    $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+    'u_tracker\.u_store\.g_ram\[\d\]\.u_ram\.u_macro'
+
+.PHONY: macro-power macro-power-bad
+macro-power: signoff/itt_macro_power.toml
+
+signoff/itt_macro_power.toml: $(ACTIVITY)/activity.tsv scripts/power/macro_correction.py
+	@python3 scripts/power/macro_correction.py $< $@ $(MACRO_CORRECTION) | tail -2
+
+# Show the correction failing where a port's enables overlap inside its select
+macro-power-bad:
+	@mkdir -p $(CI_BUILD)
+	@echo "Correcting a bad activity table, which must fail"
+	@status=0; python3 scripts/power/macro_correction.py tests/cases/macro_activity_bad.tsv $(CI_BUILD)/macro_bad.toml \
+	  $(MACRO_CORRECTION) > $(CI_BUILD)/macro_bad.log 2>&1 || status=$$?; \
+	  cat $(CI_BUILD)/macro_bad.log; test $$status -eq 1
+	@grep -q "do not share out its high time" $(CI_BUILD)/macro_bad.log
+	@echo "The bad activity table failed as expected"

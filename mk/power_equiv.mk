@@ -17,13 +17,16 @@ replace = grep -q "$(2)" $(1) || { echo "FAIL  power-equiv: nothing matches '$(2
 
 # Take out the changes whose registers differ from release 1.1
 # The copy selects the background macros' read port at every cycle, drives
-# the write enable with the write, writes every clearing word and forms two
-# partial products in each multiplier, as release 1.1 does, and keeps the
-# clock gates. The release's multiplier takes the two new clock ports and
+# the write enable with the write, writes every clearing word, selects all
+# three trajectory macros for each access and forms two partial products in
+# each multiplier, as release 1.1 does, and keeps the clock gates. The release's multiplier takes the two new clock ports and
 # leaves them unread.
 neutralize = $(call replace,$(1)/rtl/itt_bg_store.sv,assign read_wanted = .*;,assign read_wanted = 1'b1;); \
   $(call replace,$(1)/rtl/itt_bg_ram.sv,\.B_WEN(port_allowed),.B_WEN(write_active)); \
   $(call replace,$(1)/rtl/itt_datapath.sv,!(clearing_r0 && cleared_r0),1'b1); \
+  $(call replace,$(1)/rtl/itt_traj_store.sv,(ram_enable \&\& ram_select\[m\]),(ram_enable)); \
+  $(call replace,$(1)/rtl/itt_traj_store.sv,(ram_write \&\& ram_select\[m\]),(ram_write)); \
+  $(call replace,$(1)/rtl/itt_traj_store.sv,(ram_read \&\& ram_select\[m\]),(ram_read)); \
   cp $(POWER_EQUIV)/release/rtl/itt_gain_mul.sv $(1)/rtl/itt_gain_mul.sv; \
   $(call replace,$(1)/rtl/itt_gain_mul.sv,^\( *\)input  logic        clk_product$(comma),\1input  logic        clk$(comma)\n\1input  logic        scan_en$(comma)\n\1input  logic        clk_product$(comma))
 

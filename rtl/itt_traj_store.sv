@@ -24,6 +24,10 @@ module itt_traj_store (
   logic         ram_enable;
   logic         ram_write;
   logic         ram_read;
+  logic [2:0]   ram_select;
+  logic [2:0]   select_next;
+  logic [7:0]   bit_low;
+  logic [7:0]   bit_high;
   logic [8:0]   address_q;
   logic [3:0]   quarter_q;
   logic [47:0]  data_q;
@@ -57,16 +61,34 @@ module itt_traj_store (
 
   assign issue = read_pending && !write;
 
+  // Select the macros that hold the bits of the access
+  // A write stores one entry of 48 bits and a read returns one word of it,
+  // which lie in one or two of the three macros of the row.
+  always_comb begin
+    if (write) begin
+      bit_low = 8'(48 * write_entry[1:0]);
+      bit_high = 8'(48 * write_entry[1:0] + 47);
+    end else begin
+      bit_low = 8'(48 * read_entry_q[1:0] + (read_word_q ? 32 : 0));
+      bit_high = 8'(48 * read_entry_q[1:0] + (read_word_q ? 47 : 31));
+    end
+    for (int m = 0; m < 3; m++) begin
+      select_next[m] = (bit_low <= 8'(64 * m + 63)) && (bit_high >= 8'(64 * m));
+    end
+  end
+
   // Register the macro inputs, write first
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ram_enable <= 1'b0;
       ram_write <= 1'b0;
       ram_read <= 1'b0;
+      ram_select <= 3'b000;
     end else begin
       ram_enable <= write || issue;
       ram_write <= write;
       ram_read <= issue;
+      ram_select <= select_next;
     end
   end
 
@@ -104,9 +126,9 @@ module itt_traj_store (
     itt_traj_ram u_ram (
       .clk        (clk),
       .test_mode  (test_mode),
-      .enable     (ram_enable),
-      .write      (ram_write),
-      .read       (ram_read),
+      .enable     (ram_enable && ram_select[m]),
+      .write      (ram_write && ram_select[m]),
+      .read       (ram_read && ram_select[m]),
       .address    (address_q),
       .write_data (row_data[64*m +: 64]),
       .write_mask (row_mask[64*m +: 64]),

@@ -1,4 +1,4 @@
-include = ["signoff/itt.limits.toml", "signoff/itt_power.toml"]
+include = ["signoff/itt.limits.toml", "signoff/itt_power.toml", "signoff/itt_macro_power.toml"]
 design = "design.json"
 patience = 2
 

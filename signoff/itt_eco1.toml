@@ -1,4 +1,4 @@
-include = ["signoff/itt.limits.toml", "signoff/itt_power.toml"]
+include = ["signoff/itt.limits.toml", "signoff/itt_power.toml", "signoff/itt_macro_power.toml"]
 name = "itt-eco1"
 design = "eco/itt_eco1.json"
 patience = 2

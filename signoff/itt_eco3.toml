@@ -1,4 +1,4 @@
-include = ["signoff/itt.limits.toml", "signoff/itt_power.toml"]
+include = ["signoff/itt.limits.toml", "signoff/itt_power.toml", "signoff/itt_macro_power.toml"]
 name = "itt-eco3"
 design = "eco/itt_eco3.json"
 patience = 2
