@@ -223,6 +223,9 @@ foreach inst [$block getInsts] {
 }
 puts "New cells: [llength $new_cells]"
 if {!$metal_only} {
+  # Keep a free site on each side of a new cell, so that its pins can be
+  # reached beside cells that the routes already hold in
+  set_placement_padding -instances [get_cells [lmap inst $new_cells { $inst getName }]] -left 1 -right 1
   detailed_placement
 }
 foreach inst [$block getInsts] {
@@ -274,15 +277,34 @@ if {[ant::antenna_violation_count] > 0} {
 
 # Route again the signal nets of any violation left
 # The router sometimes leaves a knot beside a rail on a net that it changed.
-# Clearing those nets' wires and routing them again has opened it.
-proc violation_nets {report} {
+# Clearing those nets' wires and routing them again has opened it. From the
+# second round the nets of a cell that the violation names are routed again
+# too, since a knot against a cell's pin can need room on that cell's own
+# nets.
+proc violation_nets {report round} {
+  set block [ord::get_db_block]
   set nets {}
   set handle [open $report]
   foreach line [split [read $handle] "\n"] {
     foreach {match net} [regexp -all -inline {net:(\S+)} $line] {
-      set found [[ord::get_db_block] findNet $net]
+      set found [$block findNet $net]
       if {$found ne "NULL" && ![$found isSpecial] && $net ni $nets} {
         lappend nets $net
+      }
+    }
+    if {$round < 2} {
+      continue
+    }
+    foreach {match inst_name} [regexp -all -inline {inst:(\S+)} $line] {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getName] ni $nets} {
+          lappend nets [$net getName]
+        }
       }
     }
   }
@@ -291,7 +313,7 @@ proc violation_nets {report} {
 }
 
 for {set round 1} {$round <= 3} {incr round} {
-  set nets [violation_nets $out/reports/${name}_drc.rpt]
+  set nets [violation_nets $out/reports/${name}_drc.rpt $round]
   if {[llength $nets] == 0} {
     break
   }
