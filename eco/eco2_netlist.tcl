@@ -387,10 +387,31 @@ proc register_copy {net} {
       }
     }
   }
-  if {$best_loads + 1 > $::fanout_limit} {
+  if {$best_loads + 1 <= $::fanout_limit} {
+    return $best
+  }
+
+  # Split the fullest copy's loads over a new buffer
+  # Where every copy is full, one load of the copy with the fewest moves
+  # behind a new buffer, which then has room.
+  set moved {}
+  foreach iterm [$best getITerms] {
+    if {[$iterm isInputSignal] && [regsub {_[0-9]+$} [[[$iterm getInst] getMaster] getName] ""] ne "sg13g2_buf"} {
+      set moved $iterm
+    }
+  }
+  if {$moved eq {}} {
     error "no copy of [$net getName] has room for another load"
   }
-  return $best
+  set buffer [new_inst sg13g2_buf_1]
+  set buffer_net [new_net]
+  connect $buffer A $best
+  connect $buffer X $buffer_net
+  $moved disconnect
+  $moved connect $buffer_net
+  dict set ::places [$buffer getName] [[$moved getInst] getLocation]
+  puts "Moved [[$moved getInst] getName]/[[$moved getMTerm] getName] behind [$buffer getName] to make room on [$best getName]"
+  return $buffer_net
 }
 
 # Map a leaf of a cone to the layout's net

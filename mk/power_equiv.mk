@@ -28,7 +28,7 @@ neutralize = $(call replace,$(1)/rtl/itt_bg_store.sv,assign read_wanted = .*;,as
   $(call replace,$(1)/rtl/itt_traj_store.sv,(ram_write \&\& ram_select\[m\]),(ram_write)); \
   $(call replace,$(1)/rtl/itt_traj_store.sv,(ram_read \&\& ram_select\[m\]),(ram_read)); \
   cp $(POWER_EQUIV)/release/rtl/itt_gain_mul.sv $(1)/rtl/itt_gain_mul.sv; \
-  $(call replace,$(1)/rtl/itt_gain_mul.sv,^\( *\)input  logic        clk_product$(comma),\1input  logic        clk$(comma)\n\1input  logic        scan_en$(comma)\n\1input  logic        clk_product$(comma))
+  $(call replace,$(1)/rtl/itt_gain_mul.sv,^\( *\)input  logic        clk_product$(comma),\1input  logic        clk$(comma)\n\1input  logic        rst_n$(comma)\n\1input  logic        scan_en$(comma)\n\1input  logic        clk_product$(comma))
 
 # Give the turn delay's clock gate a wrong enable, the first stage alone
 spoil = $(call replace,$(1)/rtl/itt_tracker.sv,(turn_moving),(turn_delay[0] != turn_r0[7:0]))

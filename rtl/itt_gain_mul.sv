@@ -4,6 +4,7 @@ module itt_gain_mul #(
     parameter int GAIN_WIDTH = 14
 ) (
     input  logic        clk,
+    input  logic        rst_n,
     input  logic        scan_en,
     input  logic        clk_product,
     input  logic        clk_result,
@@ -33,10 +34,11 @@ module itt_gain_mul #(
     // Follow the gain one edge behind
     // The product of a word takes the gain as it stood at the word's R1 edge,
     // so a gain write reaches the same word as with the product formed there.
-    // The copy is clocked only when it differs from the gain.
+    // The copy is clocked only when it differs from the gain, and in every
+    // cycle of the core reset, so that it leaves the reset known.
     itt_clock_gate u_gate_coefficient (
         .clk(clk),
-        .enable(coefficient_r1 != coefficient),
+        .enable((coefficient_r1 != coefficient) || !rst_n),
         .scan_en(scan_en),
         .gclk(coefficient_clk)
     );

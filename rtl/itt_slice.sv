@@ -82,6 +82,7 @@ module itt_slice #(
             .GAIN_WIDTH(GAIN_WIDTH)
         ) u_mul (
             .clk(clk),
+            .rst_n(rst_n),
             .scan_en(scan_en),
             .clk_product(clk_r1),
             .clk_result(clk_r2),

@@ -64,6 +64,12 @@ module itt_tracker (
   logic [15:0] quotient_y;
   logic [47:0] write_data;
   logic        store_busy;
+  logic        tap_taken;
+  logic [53:0] taken_sum;
+  logic [53:0] taken_x;
+  logic [53:0] taken_y;
+  logic        residual_taken;
+  logic [47:0] taken_residual;
 
   // Convert one selection a cycle, slot = bucket / 3
   // The constant divide takes most of a cycle, so the bucket is taken into a
@@ -109,12 +115,12 @@ module itt_tracker (
   end
 
   // The turn moves once a turn, so the delay is clocked only while a stage
-  // differs from the one before it
+  // differs from the one before it, and in every cycle of the core reset
   logic turn_clk;
   logic turn_moving;
 
   assign turn_moving = (turn_delay[0] != turn_r0[7:0]) || (turn_delay[1] != turn_delay[0])
-                    || (turn_delay[2] != turn_delay[1]) || (turn_delay[3] != turn_delay[2]);
+                    || (turn_delay[2] != turn_delay[1]) || (turn_delay[3] != turn_delay[2]) || !rst_n;
 
   itt_clock_gate u_gate_turn (
     .clk     (clk),
@@ -138,6 +144,24 @@ module itt_tracker (
       match[i] = select_on[i] && select_slot[i] == {1'b0, tap_slot} && record_r4;
     end
   end
+
+  // Hold the entries' data inputs still between captures
+  // The taps and residuals change in every cycle, and the entries' data pins
+  // would follow them although their clocks are gated, so each bus reaches
+  // the entries only in a cycle that captures from it.
+  assign tap_taken = |match;
+  assign taken_sum = tap_sum & {54{tap_taken}};
+  assign taken_x = tap_x & {54{tap_taken}};
+  assign taken_y = tap_y & {54{tap_taken}};
+
+  always_comb begin
+    residual_taken = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      residual_taken = residual_taken || waiting[i][2];
+    end
+  end
+
+  assign taken_residual = {fe_residual[111:96], fe_residual[63:48], fe_residual[15:0]} & {48{residual_taken}};
 
   // Entry registers, one per selection
   for (genvar i = 0; i < 8; i++) begin : g_entry
@@ -163,19 +187,19 @@ module itt_tracker (
       turn_q <= turn_delay[3];
       case (select_lane[i])
         2'd0: begin
-          sum_q <= tap_sum[17:0];
-          x_q <= tap_x[17:0];
-          y_q <= tap_y[17:0];
+          sum_q <= taken_sum[17:0];
+          x_q <= taken_x[17:0];
+          y_q <= taken_y[17:0];
         end
         2'd1: begin
-          sum_q <= tap_sum[35:18];
-          x_q <= tap_x[35:18];
-          y_q <= tap_y[35:18];
+          sum_q <= taken_sum[35:18];
+          x_q <= taken_x[35:18];
+          y_q <= taken_y[35:18];
         end
         default: begin
-          sum_q <= tap_sum[53:36];
-          x_q <= tap_x[53:36];
-          y_q <= tap_y[53:36];
+          sum_q <= taken_sum[53:36];
+          x_q <= taken_x[53:36];
+          y_q <= taken_y[53:36];
         end
       endcase
     end
@@ -190,9 +214,9 @@ module itt_tracker (
 
     always_ff @(posedge residual_clk) begin
       case (lane_q)
-        2'd0: residual_q <= fe_residual[15:0];
-        2'd1: residual_q <= fe_residual[63:48];
-        default: residual_q <= fe_residual[111:96];
+        2'd0: residual_q <= taken_residual[15:0];
+        2'd1: residual_q <= taken_residual[31:16];
+        default: residual_q <= taken_residual[47:32];
       endcase
       valid_q <= fe_residual_valid;
     end

@@ -124,8 +124,10 @@ def main():
             print(f"{instance}: {total:.4f} mW left out")
         if missing:
             mean = sum(missing) / len(missing)
-            lines.append(f"macro_mw.{master} = {mean:.4f}")
             print(f"{master}: {mean:.4f} mW an instance, {sum(missing):.4f} mW for {len(missing)}")
+            # Sign-off takes only a power above zero
+            if round(mean, 4) > 0:
+                lines.append(f"macro_mw.{master} = {mean:.4f}")
     if failed:
         return 1
     with open(arguments.out, "w") as handle:
