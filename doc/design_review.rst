@@ -10,7 +10,15 @@ specification and the Interface document describe the fixed design. A third
 reading, of the plan for spare cells and the metal-only change (revision
 3), worked the slip cases, the reach and count arithmetic and other late
 changes through it, and showed ten more (20 to 29). They were fixed in the
-plan before the layout work.
+plan before the layout work. A fourth reading, of the power plan (the port A
+select, the clearing pass, the new clock gates, the single-rank multiplier
+and the placement that prices clock pins), worked background reads at every
+offset to their slot, reloads and markers in a clearing pass, repeats, test
+mode and the three late changes through it, recomputed its budgets and
+savings, and showed eleven more (30 to 40). A fifth reading, of the later
+additions (the trajectory selects, the held data pins of the trajectory
+entries, the gain copies and the added macro power), showed seven more
+(41 to 47).
 
 The bench runs are named by the test that selects them (``test=NAME``).
 Layout runs are named by the report that shows the result.
@@ -298,6 +306,145 @@ Layout runs are named by the report that shows the result.
      - The Size section now says so. The RTL stays frozen at 14.
      - Not covered by a run; a statement of the record
 
+   * - 30
+     - A background read issued as its slot passes port A could capture a
+       word that port A did not read, since the plan did not tie the
+       capture to the select.
+     - high
+     - No fault in the design: the store compares a read's slot at R2 only
+       from two cycles after the issue, so the word that it captures was
+       read in the issue cycle or later, with the select high. The plan now
+       says so.
+     - ``make power-diff``: 2,099 to 2,161 background reads a seed, 368 to
+       447 with ``fe_valid`` low and 395 to 681 in clearing or loading,
+       equal to release 1.1 at every port
+   * - 31
+     - A background read captured from a repeat word six cycles after a word
+       of the same slot reads at the edge of that word's write.
+     - medium
+     - Unchanged from release 1.1, which read in every cycle: the select is
+       high for every word while such a read is in flight.
+     - ``make power-diff``, with 46 to 50 close marker pairs and 275 to 351
+       repeat words a seed
+   * - 32
+     - A register of revision 2 or 3 could land on a leaf behind one of the
+       new gates beside the turn logic and miss a clear.
+     - medium
+     - The change scripts take a leaf that starts at the same gate or port
+       as the new register's clock in the patched synthesis; the plan now
+       says so.
+     - Revision 2's netlist log (three leaves of ``core_clk``), ``make
+       eco2-equiv`` and revision 2's sign-off
+   * - 33
+     - The budget of the new R1 to R2 stage was not shown against the
+       0.43 ns margin, and the gains come from registers at the west end.
+     - medium
+     - The Rank timing table now gives the stage, and the placed slack to
+       the corrected amplitudes, from the gains included, is quoted in the
+       Power section.
+     - Run H's timing (worst path to ``u_mul.corrected``)
+   * - 34
+     - A proof against release 1.1 with only the port A changes taken out
+       fails on the clearing stop and the multiplier.
+     - medium
+     - The proof's copy also takes out the clearing stop and uses release
+       1.1's multiplier, so that the gates are the only difference.
+     - ``make power-equiv``, and ``make power-equiv-bad`` with a wrong enable
+   * - 35
+     - The measured SRAM saving of run X10 (7.5 mW) is larger than the
+       accesses allow (6.7 mW).
+     - medium
+     - Sign-off prices a macro access by each pin's share of high time
+       taken alone, so with the select and the write enable on one net it
+       counted writes at the square of their share. The read and write
+       enables now stay high outside test mode and only the selects follow
+       the accesses, so each access counts once.
+     - Runs X15 and H, with 0.97 mW more SRAM power than the same layouts
+       gave before
+   * - 36
+     - No sign-off figure existed for the base with every kept measure.
+     - medium
+     - Run H and its revisions are signed off whole.
+     - Runs H to H3
+   * - 37
+     - A live word was not defined.
+     - low
+     - Defined in the Background store section.
+     - ``make power-diff``
+   * - 38
+     - The Scan section's counts predate the multiplier change.
+     - low
+     - Corrected from run H.
+     - The floorplan check's ``chains_balanced`` row
+   * - 39
+     - The unit split of run G did not add up to its total.
+     - low
+     - Rows for the other units and classes added.
+     - Run G's sign-off power table
+   * - 40
+     - The Clocks section gave run G's SRAM clocks up to 1.18 ns early after a
+       rule that trims them above 1.12 ns.
+     - low
+     - The trim runs before the routed evening, which can make the
+       registers later again; the window is 0.75 to 1.25 ns.
+     - The clock tree check's ``sram_offset`` row
+
+   * - 41
+     - With one gate per trajectory entry, the residual capture two cycles
+       after the taps would load the held-at-zero taps over the captured S,
+       X and Y.
+     - high
+     - No fault in the design: each entry has a gate for its taps, turn bits
+       and lane, and another for its residual and valid bit, and each bus is
+       held at zero unless a capture takes from it. The Clock gating table
+       now names both gates.
+     - ``make power-diff`` (2,851 to 3,412 entries written a seed, with
+       close marker pairs), equal to release 1.1 at every port
+   * - 42
+     - Gates that compare a register with its own source (the gain copies,
+       the turn bits beside the tracker) may never pass an edge in a
+       four-state netlist run that starts those registers unknown.
+     - medium
+     - Sign-off's netlist runs start from random and all-ones states, in
+       two states, where the copy loads at the first edge that it differs.
+       The four-state run after reset is held to the control outputs.
+     - Sign-off's ``gatesim`` and the own check ``check-reset-unknown`` of
+       the release run
+   * - 43
+     - No sign-off figure of the base with every kept measure was given.
+     - medium
+     - The release run gives them for the base and each revision.
+     - The release run of release 1.2
+   * - 44
+     - The leaf rule of revision 2 did not tie the new register's clock to
+       its own gate or port.
+     - medium
+     - No fault in the script: the leaf is chosen by the clock of the new
+       register in the patched synthesis, not by the neighbour's. The Late
+       changes section now says so.
+     - Revision 2's netlist log (three leaves of ``core_clk``) and
+       ``make eco2-equiv``
+   * - 45
+     - A residual capture could take its lane from a selection rewritten
+       after the taps were captured.
+     - medium
+     - No fault in the design: each entry steers its residual by the lane it
+       captured with its taps.
+     - ``make power-diff``, which rewrites selections while words flow
+   * - 46
+     - The setup aim of 0.6 ns did not follow from 0.43 ns plus the routes
+       and the rounding change on the same path.
+     - low
+     - The Setup margin section now gives the measured costs: the routes
+       took about 0.1 ns and the rounding change 0.1 to 0.3 ns of the worst
+       slack.
+     - The release run's revisions
+   * - 47
+     - The Scan section's counts predate the multiplier change.
+     - low
+     - Corrected from the release run.
+     - The floorplan check's ``chains_balanced`` row
+
 The same readings found these parts of the plan sound: the pin map and
 order (338 pins at about 2.66 um), the area and core size, the row widths,
 rank timing at the slow corner with scan flops, the port budgets, the
@@ -307,4 +454,8 @@ and the first late change at about seven cells a lane. The third reading
 found sound the revision 3 logic and every slip case worked through it,
 the reach and pitch arithmetic, the count of 42 clusters, the tie fanout,
 and other metal-only changes with the given mix (a new sticky status bit,
-an extra condition on a write enable, a rounding-mode bit).
+an extra condition on a write enable, a rounding-mode bit). The fourth
+reading found sound the clearing stop under reloads, markers and resets,
+the repeat window, test mode, the enables of the new gates, the port A
+address budget, the read capture and macro hold margins, the rounding and
+slip freeze changes on the new logic, and the predicted savings.

@@ -52,15 +52,28 @@ The layout script (``flow/eco.tcl``) applies that netlist by cell name and
 pin, places only the new cells with every other cell locked, and routes the
 changed nets again.
 
-A new register takes the scan enable and reset of a neighbour of the same
-clock, follows it in a chain that is among the shortest, and goes on a
-clock leaf of the same clock gate or root. The start is timed on its routes
-at the slow corner with maximum RC, and of the leaves with room under the
-fanout limit, those whose registers lie inside the start's spread, 10 ps
-from either end, are taken first, and of them the one nearest the
-neighbour. A new cell starts beside the cells that it drives, so that a
-buffer stands at the lane that it serves, and the netlist script places
-some buffers itself.
+A new register of revision 1 takes the scan enable and reset of a neighbour
+of the same clock, follows it in a chain that is among the shortest, and
+goes on a clock leaf of the same clock gate or root. A new register of
+revision 2 takes a neighbour of the same reset in a chain that is among the
+shortest, nearest the registers of its cone, whatever that neighbour's
+clock: from release 1.2 the registers beside the turn logic are behind
+clock gates of their own. It takes the neighbour's scan enable and reset,
+or a net of the same buffer tree with room under the fanout limit, and a
+leaf that starts at the same clock gate or root as its own clock in the
+patched synthesis. Where that neighbour stands more than 100 um from the
+cone, the register stands beside its cone instead, with a buffer at each
+end of its scan link.
+
+The start is timed on its routes at the slow corner with maximum RC, and of
+the leaves with room under the fanout limit, those whose registers lie
+inside the start's spread, 10 ps from either end, are taken first, and of
+them the one nearest the register's place. A new cell starts beside the
+cells that it drives, so that a buffer stands at the lane that it serves,
+and the netlist script places some buffers itself. New cells keep a free
+site on each side when they are legalized. The rounding change finds bit 0
+of each lane's adder by following the base register's output through any
+repair buffers or pair of inverters to the adder.
 
 Rounding (revision 1)
 ---------------------

@@ -48,12 +48,12 @@ the output register. A word sampled at edge n passes these ranks.
        counter
    * - R1
      - n+1
-     - Partial products of the twelve multipliers reduced to carry-save
-       form
+     - Amplitudes beside the twelve multipliers, with each multiplier's
+       gain as it stood at this edge
      - slice
    * - R2
      - n+2
-     - Corrected amplitudes, rounded and saturated to 16 bits
+     - Corrected amplitudes, multiplied, rounded and saturated to 16 bits
      - slice
    * - R3
      - n+3
@@ -138,7 +138,19 @@ Port A only reads and port B only writes. A free-running slot counter wraps
 after 431 and is set to zero by each turn marker. It is never clock-gated,
 and it drives the address of port A in every cycle, whether or not a word
 is valid. The counter holds the slot of the word in R0, so the read of that
-slot takes place at the next edge.
+slot takes place at the next edge. The macro select of port A is high only
+for a live word, and for every word while an AXI read of the background is
+in flight, from the cycle that issues it. A live word is a running, valid
+word that is not a repeat, whether or not it is frozen. No other read is
+used, because a word that is not live neither writes a state that it read
+nor gives a residual.
+
+An AXI read compares its slot with the word at R2 from two cycles after the
+cycle that issues it, because the request reaches the store one cycle after
+the issue and is held there from the next. So every word that it can
+capture was read with the select high, in the issue cycle or later. Port
+A's read enable and port B's write enable stay high outside test mode and
+only the macro selects follow the accesses.
 
 .. list-table::
    :header-rows: 1
@@ -150,8 +162,8 @@ slot takes place at the next edge.
      - The word is in R0 and the counter holds its slot. The write decision
        is made.
    * - n+1
-     - Port A reads the slot. The macro clock arrives about 1 ns before the
-       edge.
+     - Port A reads the slot of a live word. The macro clock arrives about
+       1 ns before the edge.
    * - n+2
      - The read registers beside the macro pins capture the word. They are
        ungated and have no logic in front of them.
@@ -185,6 +197,12 @@ running word. Writes of the clearing and loading states ignore the repeat
 compare because they do not use the read state, and each word writes at a
 fixed seven cycles after it entered, so the writes of one slot land in the
 order of their words.
+
+A clearing pass writes zero to one slot in each cycle, and the slot number
+steps by one with every word and meets no marker while clearing. So after
+432 clearing words in a row every slot holds zero, and later clearing words
+of the same pass make no write. Their write decision is low, which also
+stops the update registers.
 
 An AXI read of the background is served from the read registers. When the
 requested slot passes, the read registers hold it at edge n+2, and the
@@ -239,6 +257,13 @@ one or two macros.
 The tracker's write has priority, and an AXI read takes the next cycle in
 which the tracker does not write. The tracker writes at most eight entries
 a turn, so a read waits for one cycle at most.
+
+Only the macros that hold bits of the access are selected: those of the
+entry for a write, and those of the requested word for a read (bits 0 to 31
+or 32 to 47 of the entry). A macro's write and read enables are high only
+inside its select. The row register at the read pins takes all 192 bits,
+and only the requested word's bits, which all come from selected macros,
+reach the answer.
 
 Register interface and crossings
 --------------------------------
@@ -338,7 +363,9 @@ earlier (see Timing).
 The routes shift both trees by up to 0.25 ns against the estimates that the
 tree is built on. After routing, each macro clock pin more than 1.12 ns
 ahead of the registers' mean at the slow corner, with maximum RC, gets a
-buffer or delay cell in front of it, and each leaf of the core tree whose
+buffer or delay cell in front of it (the evening below can then make the
+registers later again, so the final offsets may stand above 1.12 ns inside
+the window of 0.75 to 1.25 ns), and each leaf of the core tree whose
 registers all come 55 ps or more ahead of the mean gets a buffer of its own
 size in front. Evening can make the core tree later as a whole, so after
 it the ``axi_clk`` tree gets a buffer beside its port until the two trees'
@@ -371,27 +398,49 @@ scan-enabled latch gate (``sg13g2_slgcp_1``), with its test enable on
      - the word's write decision
    * - Gains, settings and selections
      - write decode of the register
-   * - Each trajectory entry
+   * - Each trajectory entry's taps, turn bits and lane
      - capture by its selection
+   * - Each trajectory entry's residual and valid bit
+     - the residual capture two cycles later
    * - Divider
      - busy
+   * - Turn count
+     - the turn marker
+   * - Trigger turn
+     - a trigger is taken
+   * - Turns left
+     - a trigger is taken, or a marker while counting down
+   * - Turn bits beside the tracker (four ranks)
+     - a rank differs from the one before it
+   * - Answer of an AXI read of the background
+     - the read is answered
+   * - Gain copy in each multiplier
+     - the copy differs from the gain
+   * - Each selection's slot and lane
+     - its own conversion differs from what it holds
 
 Valids, write enables, memory enables, the write decisions, the slot
-numbers that the repeat compare reads, counters and state machines are
-never gated. The read registers and R7 are not gated either, because they
-must load in every cycle.
+numbers that the repeat compare reads and state machines are never gated.
+The read registers and R7 are not gated either, because they must load in
+every cycle. The gates of the turn count, the trigger turn, the turns left,
+the turn bits, the background answer, the gain copies and the selections
+pass an edge exactly when their registers would change, so these registers
+hold the same values as they would without the gates. The taps and the
+residuals reach the trajectory entries' data pins only in a cycle that
+captures from them, and are held at zero otherwise, since the entries' data
+pins would follow them in every cycle although their clocks are gated.
 
 Scan
 ----
 
 Every flop is a scan flop. The flops are stitched into eight chains of
-about 590 flops (4,719 / 8), balanced within one flop and ordered by
-location after the first global placement. The chains run from
+about 578 flops (4,623 / 8 in run H), balanced within one flop and ordered
+by location after the first global placement. The chains run from
 ``scan_in[i]`` to ``scan_out[i]`` on the west edge.
 
 In the ``shift`` mode both clock ports carry the 40 ns tester clock (25
 MHz), so a chain may cross between the two trees where hold allows. One
-load of the chains takes about 591 x 40 ns = 23.6 us. With ``test_mode``
+load of the chains takes about 579 x 40 ns = 23.2 us. With ``test_mode``
 high, the reset synchronizers are bypassed, every macro's enables are held
 low, the BIST ports are tied off and every ``*_DLY`` pin is tied high.
 
@@ -626,12 +675,12 @@ and are confirmed by placed timing.
      - Longest logic
      - Estimate (ns)
    * - R0 to R1
-     - Wire from the span up to 600 um, Booth selection of a 16 x 12
-       product and four levels of carry-save reduction
-     - 3.5
+     - Wire from the span up to 600 um
+     - 1.5
    * - R1 to R2
-     - 28-bit carry-propagate add, rounding and saturation
-     - 3.0
+     - 16 x 14 product, 30-bit add with the rounding constant, and
+       saturation
+     - 5.0
    * - R2 to R3
      - 17-bit add
      - 1.5
@@ -664,6 +713,15 @@ to reach the slice at n+4.
 The write to port B starts from registers beside the pins at edge n+6, and
 the macro samples it about 1 ns before edge n+7, which leaves about 6.5 ns
 of setup margin on a short path.
+
+Setup margin
+~~~~~~~~~~~~
+
+The base and every revision keep at least 0.43 ns (5% of the period) of
+setup slack at the slow corner, so that later changes have room. The
+routes took about 0.1 ns from the worst slack after the tree, and the
+rounding change 0.1 to 0.3 ns of the worst slack of the revisions, so the
+repair after the tree aims at 0.6 ns.
 
 Size
 ----
@@ -807,7 +865,9 @@ update lanes and the turn logic keep room for three more sinks under the
 fanout limit of 8, with the spare flops counted as sinks. A change script
 picks a new register's neighbour among the registers of the patched
 synthesis, which holds no spare, so a new register never takes a spare's
-tied reset or scan enable.
+tied reset or scan enable. The leaf that it takes starts at the same clock
+gate or port as the neighbour's clock in that synthesis, so a register
+that the patched RTL clocks freely never lands behind a gate.
 
 A third change, after the masks of the base layers, may only rewire spare
 cells that the base already holds (see Spare cells). It adds, removes and
@@ -970,3 +1030,232 @@ the cell counts, the checks and the change scripts find them by name.
 cells, as classes of their own.
 The floorplan check holds their number, each cluster's mix, the reach of
 every logic cell and flop, and a cluster at each late-change group.
+
+Power
+-----
+
+Sign-off reads the power of the final netlist with its extracted wires at
+the typical corner (1.2 V, 25 C), in the ``func`` mode, over the whole
+``test=workload`` run of the testbench: 5,101 cycles of 8.525 ns, with a
+valid word in every cycle after the first 11% of the run, a marker every
+432 cycles, eight selections and ten turns. The limit is 104.0 mW, for the
+base and for every revision.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Run G, the base of release 1.1, read 113.0 mW. The tables split it by the
+cell classes of ``scripts/cell_classes.py`` and by unit
+(``scripts/power/power_split.py`` gives a cell that synthesis or the layout
+named to the unit of the nearest named cell that it drives), beside run H,
+the base of this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - Run G (mW)
+     - Run H (mW)
+     - Change
+   * - SRAMs, with the added trajectory access power
+     - 65.20
+     - 59.06
+     - -6.14
+   * - Scan flops
+     - 26.81
+     - 22.86
+     - -3.95
+   * - Clock tree cells
+     - 8.97
+     - 8.41
+     - -0.56
+   * - Logic
+     - 7.23
+     - 6.67
+     - -0.56
+   * - Buffers and inverters
+     - 4.60
+     - 3.94
+     - -0.66
+   * - Hold delay cells
+     - 0.23
+     - 0.27
+     - +0.04
+   * - Spares, ties and diodes
+     - 0.00
+     - 0.00
+     -
+   * - Total
+     - 113.04
+     - 101.21
+     - -11.83
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Run G (mW)
+     - Run H (mW)
+     - Change
+   * - Background store
+     - 73.57
+     - 66.91
+     - -6.66
+   * - Twelve multipliers
+     - 11.57
+     - 8.94
+     - -2.63
+   * - Nine lanes
+     - 10.44
+     - 10.06
+     - -0.38
+   * - Rest of the three slices
+     - 9.36
+     - 9.18
+     - -0.18
+   * - Tracker, with its three macros
+     - 5.13
+     - 3.69
+     - -1.44
+   * - Control, registers, turn, AXI and resets
+     - 2.98
+     - 2.42
+     - -0.56
+
+In each cycle of run G a background macro read (36.0 pJ at the typical
+corner) and wrote (42.3 pJ), which is 64.3 mW for the seven. Of the rest,
+about 22 mW was the clock pins of the flops (4.7 uW for each flop clocked in
+every cycle, whether its data moves or not) and 9 mW the clock tree, so the
+clock carried most of the power that the limit could take.
+
+Measures
+~~~~~~~~
+
+The measures were tried in this order. Each prediction is worked from the
+figures of run G; each result is sign-off's power check on a routed layout,
+or the flow's estimate after the tree (``make estimate-8_cts``) where the
+table says so. A measure that did not pay was dropped. The runs are those of
+the records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 22 18
+
+   * - Measure
+     - Prediction
+     - Result
+     - Kept
+   * - Port A selected only for a live word or while an AXI read of the
+       background is in flight (Background store)
+     - 19.7% of cycles read nothing that is used: 7 x 36.0 pJ x 117.3 MHz
+       x 0.197 = 5.8 mW
+     - with the next, -6.5 mW of SRAM power, enables held high as below
+     - yes
+   * - No clearing writes after a whole pass (Background store)
+     - 2.5% of cycles: 7 x 42.3 pJ x 117.3 MHz x 0.025 = 0.9 mW
+     - see above
+     - yes
+   * - Clock gates on the turn count, trigger turn, turns left, turn bits
+       and background answer (144 flops)
+     - 144 x 4.5 uW, less five gates and their leaves: 0.5 mW
+     - -0.4 mW of flop power (estimate, run X2)
+     - yes
+   * - Clock gates on the read registers
+     - 0.2 mW
+     - about 0 mW (estimate): their own branches of the tree cost what their
+       gates save
+     - no
+   * - Clock gates on the selections, passing an edge only when a
+       selection's conversion changes it
+     - 96 x 4.7 uW: 0.45 mW
+     - 0.49 to 0.05 mW of selection power (run X20); a first form that
+       passed every eighth edge read +0.95 mW (estimate), since the data
+       pins then moved in every cycle
+     - yes
+   * - Taps and residuals held at the trajectory entries' data pins
+       between captures
+     - 1.2 mW of the entries' data pins (run X20)
+     - 1.20 to 0.09 mW of the entries' data pins (runs X20 to H)
+     - yes
+   * - One rank of amplitudes in place of two partial products in each
+       multiplier, with a gated copy of the gain (R1 above)
+     - 30 fewer flops clocked in each of twelve: about 2.3 mW with their
+       leaves
+     - -3.4 mW (runs X10 to X12B)
+     - yes
+   * - Placement that prices the registers' clock pins, so that registers
+       line up for their clock
+     - shorter leaves
+     - -1.2 mW of clock power (estimate, runs X2 to X8)
+     - yes
+   * - Trajectory macros selected only where an entry or a word lies
+     - 44% of the accesses: 0.5 mW
+     - 0.93 to 0.41 mW of trajectory access power (own count below)
+     - yes
+   * - Leaves filled to the fanout limit of 8
+     - fewer leaf buffers
+     - +0.6 mW (estimate, run X1): larger buffers for the same slew
+     - no
+   * - Leaf slew aim of 150 or 200 ps in place of 84 ps
+     - smaller leaf buffers
+     - -0.5 to -1.6 mW (estimate), with 219 to 423 ps of skew at the tree
+     - no
+   * - Removing the 3,336 buffers of placement and repairing again
+     - fewer buffers
+     - no change: repair put back buffers on the same long wires
+     - no
+   * - Synthesis with a price on power
+     - less switching
+     - +0.1 mW (estimate, run X5)
+     - no
+   * - Skipping a write whose word equals the stored one
+     - a share of 34.6 mW of writes
+     - none of the 4,096 running writes stores an equal word
+     - no
+   * - Reset distribution
+     - the reset nets toggle twice in the run
+     - 0.0 mW
+     - no change
+
+Setup is repaired to 0.6 ns after the tree (see Timing), which the
+measures above do not cost back: run H keeps +0.837 ns at sign-off.
+The worst path to the new R1 to R2 stage, from the gain registers, keeps
++0.84 ns.
+
+The ranks of the multipliers, the two changes of port A and port B access
+and the trajectory selects change registers or macro pins, so they are shown
+by the testbench, its coverage and its mutants, and by a differential run
+that compares every port with release 1.1's RTL in every cycle on four
+seeds of 400,000 cycles (``make power-diff``). The clock gates keep every
+register's next value and are proved equal to release 1.1's RTL with the
+other changes taken out of a copy (``make power-equiv``).
+
+Macro accesses
+~~~~~~~~~~~~~~
+
+Sign-off prices each state of a macro's clock pin by the product of its
+pins' shares of high time. The read enable of port A and the write enable of
+port B of the background macros stay high outside test mode, and only the
+macro selects follow the accesses, so that product is exact there. A
+trajectory macro needs its read and write enables as well, which lie inside
+its select, and the product counts its accesses at a small fraction of
+their share. ``scripts/power/macro_correction.py`` counts the real share of
+each state from the workload's activity and adds the difference to each
+trajectory macro instance (``signoff/itt_macro_power.toml``, generated by
+``make macro-power``): 0.13 mW an instance on run H.
+
+The flow's estimate reads the workload's activity from the RTL run onto the
+layout by name and propagates it through the logic. It agrees with
+sign-off on the SRAMs, the flops and the clock within a few percent, but
+it takes the inputs of a gate to move independently, which put run G's
+logic 8 mW and run H's 15 mW above sign-off's. It judges a measure only by
+the classes that the measure changes.
+
+Room for the revisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 3 read 0.21 mW above the base on run G, from the cells and wires
+of revisions 1 and 2. Run H leaves 2.79 mW of the limit, and its
+revisions read 101.43, 101.46 and 101.46 mW.

@@ -149,6 +149,62 @@ cause and fix of each.
      - 0
      - 0
      - 2,131,848
+   * - X1 to X17
+     - placement, tree or routing, scratch copies (record 15)
+     - see record 15
+     - 0
+     - +0.10 (flow)
+     - 0
+     - not run
+     - not recorded
+   * - H-a
+     - sign-off, stopped before DRC
+     - +0.86 (flow)
+     - 0
+     - +0.10 (flow)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - X18
+     - sign-off
+     - not recorded
+     - 0
+     - not recorded
+     - 0
+     - 0 on the base, 1 router marker on revision 1
+     - not recorded
+   * - H
+     - sign-off of the power, timing, routing, placement and drop checks
+     - +0.837
+     - 0
+     - +0.085
+     - 0
+     - 0 (router)
+     - 2,127,589
+   * - H1
+     - as H
+     - +0.790
+     - 0
+     - +0.086
+     - 0
+     - 0 (router)
+     - 2,130,222
+   * - H2
+     - as H
+     - +0.673
+     - 0
+     - +0.085
+     - 0
+     - 0 (router)
+     - 2,130,679
+   * - H3
+     - as H
+     - +0.672
+     - 0
+     - +0.085
+     - 0
+     - 0 (router)
+     - 2,130,679
 
    * - R1 (release 1.0)
      - sign-off of F, F1 and F2 from a fresh clone
@@ -187,3 +243,5 @@ Records
    12_spare_cells
    13_revisions_on_g
    14_release_1_1
+   15_power_recovery
+   16_power_on_h
