@@ -81,8 +81,8 @@ module itt_formal_mutant8 #(
   );
 
   // Both copies, with shared inputs
-  logic [378:0] observed_original;
-  logic [378:0] observed_mutant;
+  logic [379:0] observed_original;
+  logic [379:0] observed_mutant;
 
   itt_formal_register_side #(.MUTANT(1'b0)) original (.*, .observed(observed_original));
   itt_formal_register_side #(.MUTANT(1'b1)) mutant (.*, .observed(observed_mutant));

@@ -35,7 +35,7 @@ module itt_formal_register_side #(
   input  logic         trj_rd_ack,
   input  logic [31:0]  trj_rd_data,
 
-  output logic [378:0] observed
+  output logic [379:0] observed
 );
 
   logic        s_axi_awready;
@@ -73,6 +73,7 @@ module itt_formal_register_side #(
   logic         rearm;
   logic         reload;
   logic         bg_rd_req;
+  logic         bg_rd_issue;
   logic [8:0]   bg_rd_slot;
   logic [3:0]   bg_rd_lane;
   logic         trj_rd_req;
@@ -86,6 +87,6 @@ module itt_formal_register_side #(
   assign observed = {s_axi_awready, s_axi_wready, s_axi_bresp, s_axi_bvalid, s_axi_arready,
                      s_axi_rdata, s_axi_rresp, s_axi_rvalid,
                      sw_freeze, k, post_turns, select_bucket, select_enable, gain, rearm, reload,
-                     bg_rd_req, bg_rd_slot, bg_rd_lane, trj_rd_req, trj_rd_entry, trj_rd_word};
+                     bg_rd_req, bg_rd_issue, bg_rd_slot, bg_rd_lane, trj_rd_req, trj_rd_entry, trj_rd_word};
 
 endmodule
