@@ -99,6 +99,42 @@ if {$freeze eq "NULL"} {
 }
 puts "Freeze of the base: [$freeze getName], driven by [[[driver_iterm $freeze] getInst] getName]"
 
+# Read the sense of the freeze net
+# Synthesis may build FREEZE or not recording as its complement. With
+# sw_freeze high the freeze holds whatever the gate's other inputs are, so
+# the gate's function gives the net's sense there.
+proc gate_output {inst values} {
+  set master [[$inst getMaster] getName]
+  set output [[output_iterm $inst] getMTerm]
+  set function [get_property [lindex [get_lib_pins */$master/[$output getName]] 0] function]
+  set expression [string map {+ " || " * " && " & " && " | " || " ! "!"} $function]
+  dict for {pin value} $values {
+    set expression [regsub -all "\\m$pin\\M" $expression $value]
+  }
+  return [expr $expression]
+}
+set freeze_gate [[driver_iterm $freeze] getInst]
+set freeze_pins {}
+foreach iterm [$freeze_gate getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend freeze_pins [list [[$iterm getMTerm] getName] [expr {[$iterm getNet] eq $sw_freeze}]]
+  }
+}
+set senses {}
+foreach others {0 1} {
+  set values {}
+  foreach pin $freeze_pins {
+    lassign $pin name is_switch
+    dict set values $name [expr {$is_switch ? 1 : $others}]
+  }
+  lappend senses [gate_output $freeze_gate $values]
+}
+if {[lindex $senses 0] != [lindex $senses 1]} {
+  error "the freeze net does not follow sw_freeze alone when it is high"
+}
+set freeze_inverted [expr {[lindex $senses 0] == 0}]
+puts "The freeze net carries [expr {$freeze_inverted ? {its complement} : {FREEZE or not recording}}]"
+
 # Split its loads into the write decision and the status read
 set write_loads {}
 set status_loads {}
@@ -132,11 +168,12 @@ set no_slip_b [iterm_net $next_gate A2]
 puts "Slip decision: the complement of [$no_slip_a getName] | [$no_slip_b getName]"
 
 # Free spares of a cluster
+set taken {}
 # A spare is free while no input of any cell hangs on its output.
 proc free_spares {cluster kind} {
   set found {}
   foreach inst [$::block getInsts] {
-    if {[string match "spare_${cluster}_*_$kind" [$inst getName]]} {
+    if {[string match "spare_${cluster}_*_$kind" [$inst getName]] && $inst ni $::taken} {
       set net [[output_iterm $inst] getNet]
       if {$net eq "NULL" || [llength [input_iterms $net]] == 0} {
         lappend found $inst
@@ -166,7 +203,7 @@ foreach inst [$block getInsts] {
 set nearest ""
 dict for {cluster distances} $clusters {
   set distance [tcl::mathfunc::min {*}$distances]
-  if {[llength [free_spares $cluster nor2_1]] && [llength [free_spares $cluster inv_2]]
+  if {[llength [free_spares $cluster nor2_1]] && [llength [free_spares $cluster inv_2]] > $freeze_inverted
       && [llength [free_spares $cluster o21ai_1]] && ($nearest eq "" || $distance < $best)} {
     set nearest $cluster
     set best $distance
@@ -197,31 +234,51 @@ set nor [take_spare $nearest nor2_1]
 set inverter [take_spare $nearest inv_2]
 set or_invert [take_spare $nearest o21ai_1]
 
-# Wire the three gates
-# The NOR gives !(F | slip_flag), the inverter gives F | slip_flag to the
-# status read, and the or-and-invert gives F | slip_flag | slip to the write
-# decision.
+# Turn a complemented freeze net back with a second inverter
+if {$freeze_inverted} {
+  set restore [take_spare $nearest inv_2]
+  set freeze_true [new_net]
+  connect $restore A $freeze
+  connect $restore Y $freeze_true
+} else {
+  set freeze_true $freeze
+}
+
+# Wire the gates
+# The NOR gives !(F | slip_flag) and the or-and-invert gives
+# F | slip_flag | slip. Where the loads take F, the inverter gives
+# F | slip_flag to the status read and the write decision takes the
+# or-and-invert. Where they take the complement of F, the status read takes
+# the NOR and the inverter gives the write decision !(F | slip_flag | slip).
 set not_frozen [new_net]
-set frozen [new_net]
 set frozen_or_slip [new_net]
-connect $nor A $freeze
+connect $nor A $freeze_true
 connect $nor B $flag_q
 connect $nor Y $not_frozen
-connect $inverter A $not_frozen
-connect $inverter Y $frozen
 connect $or_invert A1 $no_slip_a
 connect $or_invert A2 $no_slip_b
 connect $or_invert B1 $not_frozen
 connect $or_invert Y $frozen_or_slip
+if {$freeze_inverted} {
+  set status_net $not_frozen
+  set write_net [new_net]
+  connect $inverter A $frozen_or_slip
+  connect $inverter Y $write_net
+} else {
+  set status_net [new_net]
+  set write_net $frozen_or_slip
+  connect $inverter A $not_frozen
+  connect $inverter Y $status_net
+}
 foreach iterm $status_loads {
   $iterm disconnect
-  $iterm connect $frozen
+  $iterm connect $status_net
 }
 foreach iterm $write_loads {
   $iterm disconnect
-  $iterm connect $frozen_or_slip
+  $iterm connect $write_net
 }
-puts "Status read now takes [$frozen getName], write decision [$frozen_or_slip getName]"
+puts "Status read now takes [$status_net getName], write decision [$write_net getName]"
 foreach inst $taken {
   $inst setDoNotTouch 1
 }

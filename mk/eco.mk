@@ -103,4 +103,16 @@ $(eval $(call revision_rules,eco2,eco/eco1.patch eco/eco2.patch,$(ECO1)/itt_eco1
 
 # Slip freeze on revision 2, in metal only, from its spare cells
 $(eval $(call revision_rules,eco3,eco/eco1.patch eco/eco2.patch eco/eco3.patch,$(ECO2)/itt_eco2.odb,$(ECO2)/scan_chains.txt,\
-  eco/eco3_netlist.tcl,,^Freeze\|^Slip\|^Cluster\|^Using\|^Wrote,ECO_METAL_ONLY=1))
+  eco/eco3_netlist.tcl,,^Freeze\|^The freeze\|^Slip\|^Cluster\|^Using\|^Wrote,ECO_METAL_ONLY=1))
+
+# Timing through the spare gates of revision 3
+# A report for the record, on its sign-off's final netlist and extraction:
+# the worst setup path at the slow corner and hold path at the fast one.
+.PHONY: eco3-spare-paths
+eco3-spare-paths:
+	@for corner in slow fast; do \
+	  SIGNOFF_OUT=build/signoff-eco3-full LAYOUT_SDC=$(SDC_FUNC) CORNER=$$corner \
+	    $(VIEW) -threads $(THREADS) scripts/spare_paths.tcl > build/eco3/spare_paths_$$corner.log 2>&1 \
+	    || { tail -5 build/eco3/spare_paths_$$corner.log; exit 1; }; \
+	  grep -h "^Worst" build/eco3/spare_paths_$$corner.log; \
+	done
