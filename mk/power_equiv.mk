@@ -21,6 +21,12 @@ replace = grep -q "$(2)" $(1) || { echo "FAIL  power-equiv: nothing matches '$(2
 # three trajectory macros for each access and forms two partial products in
 # each multiplier, as release 1.1 does, and keeps the clock gates. The release's multiplier takes the two new clock ports and
 # leaves them unread.
+# The copy also passes the taps and residuals to the trajectory entries in
+# every cycle. Their gate changes an entry's data input only in cycles whose
+# clock that entry's gate holds off, and the proof did not pair the entries
+# across it: with the gate in, it ended undecided (exit 2, no relation
+# between the registers found). The differential run (make power-diff) and
+# the bench cover that gate; this proof does not.
 neutralize = $(call replace,$(1)/rtl/itt_bg_store.sv,assign read_wanted = .*;,assign read_wanted = 1'b1;); \
   $(call replace,$(1)/rtl/itt_bg_ram.sv,\.B_WEN(port_allowed),.B_WEN(write_active)); \
   $(call replace,$(1)/rtl/itt_datapath.sv,!(clearing_r0 && cleared_r0),1'b1); \
@@ -28,7 +34,9 @@ neutralize = $(call replace,$(1)/rtl/itt_bg_store.sv,assign read_wanted = .*;,as
   $(call replace,$(1)/rtl/itt_traj_store.sv,(ram_write \&\& ram_select\[m\]),(ram_write)); \
   $(call replace,$(1)/rtl/itt_traj_store.sv,(ram_read \&\& ram_select\[m\]),(ram_read)); \
   cp $(POWER_EQUIV)/release/rtl/itt_gain_mul.sv $(1)/rtl/itt_gain_mul.sv; \
-  $(call replace,$(1)/rtl/itt_gain_mul.sv,^\( *\)input  logic        clk_product$(comma),\1input  logic        clk$(comma)\n\1input  logic        rst_n$(comma)\n\1input  logic        scan_en$(comma)\n\1input  logic        clk_product$(comma))
+  $(call replace,$(1)/rtl/itt_gain_mul.sv,^\( *\)input  logic        clk_product$(comma),\1input  logic        clk$(comma)\n\1input  logic        rst_n$(comma)\n\1input  logic        scan_en$(comma)\n\1input  logic        clk_product$(comma)); \
+  $(call replace,$(1)/rtl/itt_tracker.sv,assign tap_taken = |match;,assign tap_taken = 1'b1;); \
+  $(call replace,$(1)/rtl/itt_tracker.sv,residual_taken = residual_taken || waiting\[i\]\[2\];,residual_taken = 1'b1;)
 
 # Give the turn delay's clock gate a wrong enable, the first stage alone
 spoil = $(call replace,$(1)/rtl/itt_tracker.sv,(turn_moving),(turn_delay[0] != turn_r0[7:0]))
