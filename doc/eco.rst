@@ -296,8 +296,11 @@ from the spare cells of the base (the specification, section Spare cells).
 In revision 2's netlist, ``FREEZE | not recording`` is one net that feeds
 both the status read and the write decision, and revision 2's slip
 decision enters the flag's next state as its complement, the OR of two
-nets (``!(marker_r0 & marker_seen)`` and ``!wrapped & wrap_r0``). Three
-spares of one cluster near the turn logic make the change:
+nets (``!(marker_r0 & marker_seen)`` and ``!wrapped & wrap_r0``).
+Synthesis may build that net as F or as its complement: run G's netlist
+holds F, run H's holds ``!F`` (a ``nor2b`` after ``u_regs.sw_freeze``).
+Spares of one cluster near the turn logic make the change, three where the
+net is F and four where it is ``!F``:
 
 .. list-table::
    :header-rows: 1
@@ -305,20 +308,27 @@ spares of one cluster near the turn logic make the change:
 
    * - Spare
      - Function
+   * - ``sg13g2_inv_2`` (only on ``!F``)
+     - restores F from the net
    * - ``sg13g2_nor2_1``
-     - ``!(F | slip_flag)``, where F is ``FREEZE | not recording``
-   * - ``sg13g2_inv_2``
-     - its complement, ``F | slip_flag``, which replaces F at the status
-       read
+     - ``!(F | slip_flag)``, where F is ``FREEZE | not recording``; on
+       ``!F`` it replaces the net at the status read, whose loads take the
+       complement
    * - ``sg13g2_o21ai_1``
-     - ``!((!turn_slip) & !(F | slip_flag))`` = ``F | slip_flag | turn_slip``,
-       which replaces F at the write decision
+     - ``!((!turn_slip) & !(F | slip_flag))`` = ``F | slip_flag | turn_slip``;
+       on F it replaces the net at the write decision
+   * - ``sg13g2_inv_2``
+     - on F, the NOR's complement ``F | slip_flag``, which replaces F at the
+       status read; on ``!F``, the or-and-invert's complement, which
+       replaces the net at the write decision
 
-The script (``eco/eco3_netlist.tcl``) finds the net F by structure (the
+The script (``eco/eco3_netlist.tcl``) finds the net by structure (the
 gate that takes ``u_regs.sw_freeze`` and whose output reaches both
-``u_datapath.write_r1`` and the status read), finds the two slip nets at
-the gate that drives the flag's ``D``, takes the three spares from the
-nearest cluster that has them free, and writes the edited netlist. The
+``u_datapath.write_r1`` and the status read), reads its sense by
+evaluating that gate's function with ``sw_freeze`` high (the freeze holds
+then, whatever the gate's other inputs are), finds the two slip nets at
+the gate that drives the flag's ``D``, takes the spares from the nearest
+cluster that has them free, and writes the edited netlist. The
 layout script then connects the pins, clears the wires of the changed nets
 and routes them again, with no cell added, removed, moved or resized, the
 fill kept and no antenna diode added; it fails if any of that would
@@ -328,6 +338,17 @@ placement, the clock tree, the pins and the outline, with goals of 0 cells
 added and 0 moved. Sign-off's equivalence check and the project's own
 check prove the netlist equal to the patched RTL, as for revisions 1
 and 2.
+
+The sense reading came with release 1.2. The script of release 1.1 took
+the net as F; on run H's revision 2 it wired the write decision to the
+inverse of the freeze, and the first release run of 1.2 (commit 20ebf22)
+failed sign-off's equivalence (5 of 6 items), rtl (5 of 6) and
+gate-level (12 of 18) checks of revision 3: residuals differed from the
+model and ``STATUS.FROZEN`` read low after a slip. With the sense read,
+the same three checks pass on run H's revision 3 (6 of 6, 7 of 7 and
+18 of 18), and its whole sign-off passes in the release run of commit
+8eca43e. The change itself, the patched RTL and the bench are as in
+release 1.1.
 
 In run G3 the script took ``spare_c10_06_nor2_1``, ``spare_c10_01_inv_2``
 and ``spare_c10_12_o21ai_1`` of cluster c10, whose nearest cell is 57 um
@@ -339,6 +360,15 @@ slack keeps far more than that costs: on run G3's extracted routes the
 worst paths through the spares have +4.46 ns of setup slack at the slow
 corner (into ``u_regs.ack_rdata[1]``) and +0.63 ns of hold slack at the
 fast corner (into ``u_datapath.write_r1``).
+
+In run H3 it found the net ``!F`` and took ``spare_c41_02_inv_2`` (the
+restoring inverter), ``spare_c41_06_nor2_1``, ``spare_c41_12_o21ai_1`` and
+``spare_c41_01_inv_2`` of cluster c41, 51 um from the middle of the
+changed cells, and routed 11 nets again. On the release run's sign-off
+netlist and extraction (``make eco3-spare-paths``) the worst paths
+through the spares have +3.749 ns of setup slack at the slow corner
+(into ``u_regs.ack_rdata[1]``) and +0.527 ns of hold slack at the fast corner
+(into ``u_datapath.write_r1``).
 
 Verification
 ~~~~~~~~~~~~

@@ -146,6 +146,16 @@ this pitch or finer. The chip's straps must also keep 5 um between
 neighbouring TopMetal2 lines wherever one is wider than 5 um and they run
 side by side for more than 50 um (the kit's rule TM2.bR).
 
+On the testbench's workload (a valid word in nearly every cycle, a marker
+every 432 cycles and eight selections) revision 3 draws 101.5 mW at the
+typical corner, 1.2 V and 25 C (release 1.2's release run). Of the base's
+101.2 mW, 58.6 mW are the background SRAMs' reads and writes, and the
+trajectory SRAMs take about 0.5 mW: 0.08 mW in sign-off's figures of the
+instances and 0.40 mW that the project's count of their accesses adds. The
+power falls with the share of live words, since the background store reads
+a slot only for a live word, and with frozen or invalid words, whose update
+registers stop.
+
 The static drop inside the block is at most 3% of the supply on each rail,
 measured from the crossings. The drops of the chip's grid down to the
 crossings and of the block's grid add, so the chip's budget for the supply

@@ -1230,7 +1230,11 @@ by the testbench, its coverage and its mutants, and by a differential run
 that compares every port with release 1.1's RTL in every cycle on four
 seeds of 400,000 cycles (``make power-diff``). The clock gates keep every
 register's next value and are proved equal to release 1.1's RTL with the
-other changes taken out of a copy (``make power-equiv``).
+other changes taken out of a copy (``make power-equiv``). The gate that
+holds the trajectory entries' data inputs at zero between captures keeps
+the registers too, but the proof did not decide it (exit 2), so the copy
+takes it out as well and that gate rests on the differential run, which
+reads the trajectory, and on the bench.
 
 Macro accesses
 ~~~~~~~~~~~~~~

@@ -59,6 +59,13 @@ run repeats them with every check.
      - 3,020
      - 3,021
 
+The H3 column is the layout that revision 3's change script built before it
+read the sense of the base's freeze net. On run H that net carries the
+complement, so that layout wrote the inverse of the freeze into the store;
+the checks named above do not see function, and the release run's
+equivalence and gate-level runs failed it (record 17). The corrected H3 is
+the release run's.
+
 Power by class, in mW:
 
 ::

@@ -197,8 +197,8 @@ cause and fix of each.
      - 0
      - 0 (router)
      - 2,130,679
-   * - H3
-     - as H
+   * - H3 (first)
+     - as H; freeze net taken in the wrong sense, dropped (record 17)
      - +0.672
      - 0
      - +0.085
@@ -222,6 +222,14 @@ cause and fix of each.
      - 0
      - 0
      - as G to G3
+   * - R3 (release 1.2)
+     - sign-off of H, H1, H2 and H3 from a fresh clone
+     - +0.837, +0.790, +0.673, +0.672
+     - 0
+     - +0.085, +0.086, +0.085, +0.085
+     - 0
+     - 0
+     - as H to H3
 
 Records
 -------
@@ -245,3 +253,4 @@ Records
    14_release_1_1
    15_power_recovery
    16_power_on_h
+   17_release_1_2
