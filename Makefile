@@ -13,11 +13,13 @@ REPORTS := $(BUILD)/reports
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC_FUNC := constraints/itt_func.sdc
 SDC_SHIFT := constraints/itt_shift.sdc
-FLOW_COMMON := flow/setup.tcl flow/settings/design.tcl
+# A level with an outline of its own adds its settings, read after the base's
+LEVEL_SETTINGS ?=
+FLOW_COMMON := flow/setup.tcl flow/settings/design.tcl $(LEVEL_SETTINGS)
 
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
-export PDK_ROOT FLOW_HOME THREADS SDC_FUNC SDC_SHIFT
+export PDK_ROOT FLOW_HOME THREADS SDC_FUNC SDC_SHIFT LEVEL_SETTINGS
 export BUILD_DIR := $(BUILD)
 export NETLIST := $(BUILD)/1_synth.v
 
@@ -42,7 +44,7 @@ route: $(BUILD)/11_route.odb
 final: $(BUILD)/12_final.odb
 gds: $(BUILD)/12_final.gds
 picture: $(BUILD)/7_detail.png $(BUILD)/12_final.png
-power: signoff/itt_power.toml
+power: $(POWER_TOML)
 
 # Sum the inputs of a stage
 # The sum file is rewritten only when the content of the inputs changes, so
@@ -166,8 +168,9 @@ $(BUILD)/12_final.gds: $(SUMS)/gds.sum
 	@grep -a -h "orphan\|ERROR" $(LOGS)/gds.log
 
 # Power sources at the crossings of the chip's straps
+POWER_TOML ?= signoff/itt_power.toml
 $(SUMS)/power.sum: $(BUILD)/4_pdn.odb flow/power_sources.tcl flow/settings/pdn.tcl $(FLOW_COMMON)
-signoff/itt_power.toml: $(SUMS)/power.sum
+$(POWER_TOML): $(SUMS)/power.sum
 	@$(call run,POWER_TOML=$@ $(PNR) flow/power_sources.tcl,power)
 	@grep -a -h "crossings" $(LOGS)/power.log
 
@@ -197,6 +200,8 @@ include mk/ci.mk
 include mk/checks.mk
 include mk/signoff.mk
 include mk/eco.mk
+include mk/derivative.mk
+include mk/floorplan_c.mk
 include mk/handoff.mk
 include mk/formal.mk
 include mk/power.mk

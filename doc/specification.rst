@@ -1263,3 +1263,198 @@ Room for the revisions
 Revision 3 read 0.21 mW above the base on run G, from the cells and wires
 of revisions 1 and 2. Run H leaves 2.79 mW of the limit, and its
 revisions read 101.43, 101.46 and 101.46 mW.
+
+Derivative outline
+------------------
+
+The compact derivative (level ``itt-c``) has revision 3's function, built
+from the base RTL with the three change patches, in a smaller outline. The
+chip's floorplan takes the area back from this block. Ports, clocks,
+macros, scan, spares, power grid and every limit other than the die area
+are those of the base.
+
+Core and die
+~~~~~~~~~~~~
+
+The base's cells with scan flops and spares (518,597 um2) and the ten
+SRAMs (1,504,858 um2) fill 55% of a core of 1.6:1. That gives 401 rows of
+5,054 sites, a core of 2,425.92 x 1,515.78 um, and with the base's margins
+(30.24 um west and east, 18.90 um south and north) a die of 2,486.40 x
+1,553.58 um, or 3,862,821 um2. The die may not exceed 3,870,000 um2, which
+is 16% less than the base's 4,608,563 um2. At the floorplan the cells and
+macros fill 55.1% of the core.
+
+Arrangement
+~~~~~~~~~~~
+
+The data flow is that of the base. The front end's buckets enter at the
+south span and pass through the three slices with their multipliers. The
+update lanes beside each background macro read the background, add the
+weighted sample and write it back, and the residuals leave at the span.
+The tracker takes taps and residuals from the slices and writes trajectory
+entries into the trajectory macros, which the register bus reads from the
+west edge. The base spends a 200 um west corridor on the buses of its
+north row. The derivative's first row has only 369 um of width to spare
+(2,425.92 - 3 x 685.49), so that corridor would leave two gaps of 85 um,
+which two 40 um halos close. Instead, all three trajectory macros move into
+the north row, and the tracker takes the middle of the second row, between
+them and the datapath. Nothing then needs to pass along the west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Row (lower edge in the core)
+     - West to east
+     - Pins face
+   * - South (0)
+     - background macros 0 and 4 in the corners (MX), slices between them
+     - north, onto the band
+   * - First (578.34 um)
+     - background macros 1, 2 and 3, two gaps of 184 um
+     - south, onto the band
+   * - Second (926.10 um)
+     - background macros 6 and 5 at the ends, the tracker in the 1,054 um
+       between them
+     - south, into channel 1
+   * - North (1,323.00 um)
+     - trajectory macros 1, 0 and 2, two gaps of 36 um
+     - south, onto the tracker
+
+From south to north the heights add up as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Region
+     - Base (um)
+     - Derivative (um)
+   * - Corner macros and the slices beside them
+     - 219.77
+     - 219.77
+   * - Band, lanes and read registers of macros 0 to 4
+     - 380
+     - 358.57
+   * - First row
+     - 219.77
+     - 219.77
+   * - Channel 1, lanes of macros 6 and 5
+     - 200
+     - 128.99
+   * - Second row
+     - 219.77
+     - 219.77
+   * - Channel 2, the trajectory macros' pins
+     - 229
+     - 177.13
+   * - North row
+     - 191.34
+     - 191.34
+
+The slices stand between the corner macros' halos, 974.5 um wide from the
+span up to the band, which holds about 0.26 mm2 of slice logic at 55%.
+
+Halos, channels and gaps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every macro keeps a 40 um halo, and every row of pins faces at least 100 um
+of logic room (channel 1 has the least, 129 um). The two gaps of the north
+row are narrower than two halos, so the halos overlap there. No pins face
+those gaps and no bus needs them. Soft blockages cover the two gaps of the
+first row over the row's height and 40 um below it, so that the buses
+coming down fan out before they meet the band's cell pins. The west pins keep their groups and
+their order at 1.68 um (four Metal3 tracks) in place of 2.52 um, so that
+they fit below background macro 1, from 250 um up the core.
+
+The SRAMs block Metal1 to Metal4, so every bus between the band and the
+rows above comes down the two gaps of the first row, on Metal2 and Metal4.
+Metal1, Metal3 and Metal5 run east and west, and Metal5 may cross the
+macros between the macro grid's straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Passage
+     - Demand (nets)
+     - Tracks offered
+   * - First row, two gaps of 184 um
+     - Background macros 6 and 5 (2 x about 90: 32 bits each of write and
+       read data, two 9-bit addresses, controls), taps and residuals into
+       the tracker (about 220), register bus to the tracker (about 70),
+       clocks, resets and scan (about 20): about 490
+     - 384 Metal2 and 384 Metal4 tracks in each gap; with the router's
+       reserve (65% of Metal2, 5% of Metal4) about 500 in each, 1,000 in
+       all
+   * - Channel 1, 129 um
+     - Macros 6 and 5 to the gaps, about 90 on each side
+     - 307 tracks on each of Metal1, Metal3 and Metal5
+   * - Channel 2, 177 um
+     - Three trajectory macros (64 bits in, 64 out, a 9-bit address and
+       controls, about 140 each) into the tracker
+     - 421 tracks on each of Metal1, Metal3 and Metal5
+   * - Band, 359 um
+     - Read and write buses of macros 0 to 4 (216 bits each way over all
+       seven macros), the slices' outputs to the span
+     - 854 tracks on each horizontal layer
+
+The derivative keeps 5% of Metal4 in hand at global route, where the base
+keeps 15%. The gaps hold no cells and no supply via stacks, so the buses
+may take nearly all of Metal4 there.
+
+Power grid and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the base's: Metal1 rails, VDD and VSS TopMetal1 straps at a
+100 um pitch (24 of each) and Metal5 macro straps at 20 um across every
+SRAM. The chip's TopMetal2 crosses the TopMetal1 straps at 100 um, which
+gives 360 source points a net. The drop limit, 3% of the supply, is judged
+from them.
+
+The spare tiles are 7 x 5 of 346.6 x 303.2 um, no larger than the 360 um
+reach. The tiles with logic and the eleven late-change groups each take a
+cluster of sixteen cells, 38 clusters in all. The farthest logic cell or
+flop lies 333 um from a cluster.
+
+Rules that change
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 18 40
+
+   * - Rule
+     - Base
+     - Derivative
+     - Reason
+   * - West corridor
+     - 200 um
+     - none
+     - The first row has 369 um to spare. The trajectory macros move north
+       and the tracker sits below them, so no bus runs along the west edge.
+   * - First row's lower edge
+     - 600 um
+     - 578.34 um
+     - The core is 144 um lower. The band keeps 359 um of its 380.
+   * - Channel below the second row
+     - 200 um
+     - 129 um
+     - It carries only macros 6 and 5's lanes and buses, and keeps more
+       than the 100 um channel rule.
+   * - West pin pitch
+     - 2.52 um
+     - 1.68 um
+     - The groups must fit below background macro 1.
+   * - Metal4 reserve at global route
+     - 15%
+     - 5%
+     - The gaps of the first row carry the buses and have no cell pins.
+   * - Soft blockage below the gaps
+     - none
+     - 40 um
+     - The buses fan out before the band's cells.
+
+The halo (40 um) and the channel rule (100 um) stay. The floorplan check
+takes the derivative's utilization, outline, halo and channel targets from
+the derivative's own settings (``flow/derivative/settings.tcl``).

@@ -125,13 +125,22 @@ place_in_core [lindex $background 2] $middle $first_row_y R0
 set second_row_y [expr {$first_row_y + $background_height + $second_row_channel}]
 place_in_core [lindex $background 6] $corridor_width $second_row_y R0
 place_in_core [lindex $background 5] $east $second_row_y R0
-set middle [expr {($corridor_width + $background_width + $east) / 2 - $trajectory_width / 2}]
-place_in_core [lindex $trajectory 0] $middle $second_row_y R0
-
-# Place the north row, pins south into the channel to the west corridor
 set north_row_y [expr {$core_height - $trajectory_height}]
-place_in_core [lindex $trajectory 1] $corridor_width $north_row_y R0
-place_in_core [lindex $trajectory 2] [expr {$corridor_width + $trajectory_width + $north_row_gap}] $north_row_y R0
+if {$north_row_layout eq "west"} {
+  set middle [expr {($corridor_width + $background_width + $east) / 2 - $trajectory_width / 2}]
+  place_in_core [lindex $trajectory 0] $middle $second_row_y R0
+
+  # Place the north row, pins south into the channel to the west corridor
+  place_in_core [lindex $trajectory 1] $corridor_width $north_row_y R0
+  place_in_core [lindex $trajectory 2] [expr {$corridor_width + $trajectory_width + $north_row_gap}] $north_row_y R0
+} else {
+  # Place all three trajectory macros in the north row, pins south onto the
+  # tracker, which then fills the middle of the second row
+  place_in_core [lindex $trajectory 1] 0 $north_row_y R0
+  place_in_core [lindex $trajectory 2] [expr {$core_width - $trajectory_width}] $north_row_y R0
+  set middle [expr {($core_width - $trajectory_width) / 2}]
+  place_in_core [lindex $trajectory 0] $middle $north_row_y R0
+}
 
 # Cut the rows around the macros and their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -154,18 +163,20 @@ proc soft_blockage {x1 y1 x2 y2} {
   $blockage setSoft
   puts [format "Soft blockage %.1f %.1f %.1f %.1f" $x1 $y1 $x2 $y2]
 }
-foreach {west_macro east_macro} [list \
-    [lindex $background 1] [lindex $background 2] \
-    [lindex $background 2] [lindex $background 3] \
-    [lindex $background 6] [lindex $trajectory 0] \
-    [lindex $trajectory 0] [lindex $background 5]] {
+set mouths [list [lindex $background 1] [lindex $background 2] [lindex $background 2] [lindex $background 3]]
+if {$north_row_layout eq "west"} {
+  lappend mouths [lindex $background 6] [lindex $trajectory 0] [lindex $trajectory 0] [lindex $background 5]
+}
+foreach {west_macro east_macro} $mouths {
   lassign [halo_box $west_macro] - y1 x1 y2
   lassign [halo_box $east_macro] x2
-  soft_blockage $x1 [expr {$y1 + $macro_halo}] $x2 [expr {$y2 - $macro_halo}]
+  soft_blockage $x1 [expr {$y1 + $macro_halo - $mouth_depth}] $x2 [expr {$y2 - $macro_halo}]
 }
-lassign [halo_box [lindex $background 1]] x2 y1
-lassign [halo_box [lindex $background 6]] - - - y2
-soft_blockage $core_margin_x [expr {$y1 + $macro_halo}] $x2 [expr {$y2 - $macro_halo}]
+if {$corridor_width > 0} {
+  lassign [halo_box [lindex $background 1]] x2 y1
+  lassign [halo_box [lindex $background 6]] - - - y2
+  soft_blockage $core_margin_x [expr {$y1 + $macro_halo}] $x2 [expr {$y2 - $macro_halo}]
+}
 
 # Place a list of pins along an edge
 # South pins go west to east from x, west pins south to north from y. Each

@@ -6,6 +6,12 @@ set build $::env(BUILD_DIR)
 foreach settings [lsort [glob [file dirname [info script]]/settings/*.tcl]] {
   source $settings
 }
+# A level with an outline of its own sets it in a file of its own, read last
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  foreach settings $::env(LEVEL_SETTINGS) {
+    source $settings
+  }
+}
 set_thread_count $::env(THREADS)
 
 # Find a view

@@ -8,21 +8,25 @@ SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 SIGNOFF_OUT ?= build/signoff-full
 PYTHON_EXE ?= python3
 OWN_CHECKS := check-floorplan-final check-scan-shift check-reset-unknown check-clock-tree check-topmetal2
-BAD_INPUTS := check-floorplan-bad check-placed-bad check-scan-shift-bad check-reset-unknown-bad \
+BAD_INPUTS := check-floorplan-bad check-floorplan-c-bad check-placed-bad check-scan-shift-bad check-reset-unknown-bad \
   check-clock-tree-bad check-topmetal2-bad check-handoff-bad mutant-proofs-bad macro-power-bad power-diff-bad \
   power-equiv-bad
 
 # The final netlist once it is built, else the placed one
 latest_netlist = $$(test -f $(FINAL_NETLIST) && echo $(FINAL_NETLIST) || echo $(PLACED_NETLIST))
 
-.PHONY: own-checks bad-inputs $(OWN_CHECKS) $(BAD_INPUTS)
+.PHONY: own-checks bad-inputs check-equivalence-final $(OWN_CHECKS) $(BAD_INPUTS)
 
 own-checks: $(OWN_CHECKS)
 bad-inputs: $(BAD_INPUTS)
 
 # Floorplan and scan targets on the final layout
 check-floorplan-final:
-	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan $(FLOORPLAN_DEF) --settings $(FLOW_SETTINGS)
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan $(FLOORPLAN_DEF) --settings $(FLOW_SETTINGS) $(LEVEL_OPTION)
+
+# Prove the final netlist equal to the RTL
+check-equivalence-final:
+	$(call equiv,$(FINAL_NETLIST),$(BUILD)/equivalence)
 
 # Shift a pattern through every scan chain
 check-scan-shift:

@@ -2,20 +2,26 @@
 
 # Flow outputs through global placement
 # Utilization is judged on the floorplan with its flops swapped for scan flops
-FLOORPLAN_DEF ?= build/itt/3_scan.def
-PLACED_DEF ?= build/itt/6_spares.def
-PLACED_NETLIST ?= build/itt/6_spares.v
-FLOW_SETTINGS ?= $(wildcard flow/settings/*.tcl) flow/setup.tcl
+FLOORPLAN_DEF ?= $(BUILD)/3_scan.def
+PLACED_DEF ?= $(BUILD)/6_spares.def
+PLACED_NETLIST ?= $(BUILD)/6_spares.v
+FLOW_SETTINGS ?= $(wildcard flow/settings/*.tcl) flow/setup.tcl $(LEVEL_SETTINGS)
+LEVEL_OPTION := $(if $(LEVEL_SETTINGS),--level $(LEVEL_SETTINGS))
 CI_BUILD := build/ci
 
-.PHONY: ci ci-function ci-flow ci-placed ci-equivalence ci-early ci-floorplan check-placed-bad check-floorplan-bad
+.PHONY: ci ci-function ci-function-c ci-flow ci-placed ci-equivalence ci-early ci-floorplan check-placed-bad check-floorplan-bad
 
-ci: ci-function ci-placed ci-equivalence ci-early ci-floorplan check-placed-bad check-floorplan-bad
+ci: ci-function ci-function-c ci-placed ci-equivalence ci-early ci-floorplan check-placed-bad check-floorplan-bad \
+  check-floorplan-c-bad
 	@echo "CI checks passed"
 
 # Check the lock, the design's description, the testbench, its coverage and its mutants on the RTL
 ci-function:
 	signoff run signoff/itt.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-function
+
+# The same for the compact derivative, on its patched copy of the sources
+ci-function-c: c-src
+	signoff run signoff/itt_c.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-function-c
 
 # Run the flow through global placement and the spare cells
 ci-flow: spares
@@ -53,7 +59,7 @@ ci-early: ci-flow
 
 # Hold the placed design and the flow's settings to the floorplan and scan targets
 ci-floorplan: ci-flow
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan $(FLOORPLAN_DEF) --settings $(FLOW_SETTINGS)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan $(FLOORPLAN_DEF) --settings $(FLOW_SETTINGS) $(LEVEL_OPTION)
 
 # Show the floorplan check failing on a bad floorplan
 # Every planted fault must be reported, and the check must exit with a failure.

@@ -4,6 +4,17 @@ ECO1 := build/eco1
 ECO2 := build/eco2
 ECO3 := build/eco3
 
+# Patch a copy of the RTL, testbench and model into FOLDER/src, and
+# regenerate the cases there: $(call patch_sources,FOLDER,PATCHES)
+define patch_sources
+@echo "Patching a copy of the sources with $(2)"
+@rm -rf $(1)/src; mkdir -p $(1)/src/tests/cases $(1)/logs
+@cp -r rtl tb model $(1)/src/
+@for patch in $(2); do patch -s -p1 -d $(1)/src < $$patch || exit 1; done
+@python3 $(1)/src/model/generate_cases.py $(1)/src/tests/cases > $(1)/logs/cases.log
+@touch $(1)/src/patched
+endef
+
 # Rules of one revision
 # $(1) name, $(2) patches in order, $(3) routed start, $(4) scan chains of
 # the start, $(5) inputs of the netlist edit, $(6) its settings, $(7) lines
@@ -27,12 +38,7 @@ build/$(1)/sums/%.sum: FORCE
 $(1)-src: build/$(1)/src/patched
 build/$(1)/sums/src.sum: $(2) $$(RTL) tb/itt_tb.sv $$(wildcard tb/*.rst) $$(wildcard model/*.py)
 build/$(1)/src/patched: build/$(1)/sums/src.sum
-	@echo "Patching a copy of the sources with $(2)"
-	@rm -rf build/$(1)/src; mkdir -p build/$(1)/src/tests/cases
-	@cp -r rtl tb model build/$(1)/src/
-	@for patch in $(2); do patch -s -p1 -d build/$(1)/src < $$$$patch || exit 1; done
-	@python3 build/$(1)/src/model/generate_cases.py build/$(1)/src/tests/cases > build/$(1)/logs/cases.log
-	@touch $$@
+	$$(call patch_sources,build/$(1),$(2))
 
 # Synthesis of the patched RTL with the base's script
 # The sum reads the patched files, since the stamp alone is always empty.

@@ -22,6 +22,7 @@ SPAN_UM = 900.0
 SOUTH_PITCHES_UM = (2.40, 2.88)
 SOUTH_MEAN_PITCH_UM = 2.66
 PIN_GRID_UM = 0.48
+SITE_UM = (0.48, 3.78)
 HALO_UM = 40.0
 CHANNEL_UM = 100.0
 CHAINS = 8
@@ -206,26 +207,7 @@ def overlap(a, b):
 
 # Outline and utilization
 
-def check_outline(design, masters, sites, floorplan):
-    x0, y0, x1, y1 = design["die"]
-    width = x1 - x0
-    height = y1 - y0
-    aspect = width / height
-    frozen = abs(width - DIE_FROZEN[0]) < 0.01 and abs(height - DIE_FROZEN[1]) < 0.01
-    report("outline", width > height and abs(aspect - ASPECT) <= 0.02 and frozen,
-           f"die {width:.2f} x {height:.2f} um, {aspect:.3f}:1, long edge {'south' if width > height else 'west'}, "
-           f"frozen at {DIE_FROZEN[0]:.2f} x {DIE_FROZEN[1]:.2f} um")
-
-    source = floorplan if floorplan else design
-    rows = source["rows"]
-    if not rows:
-        report("utilization", False, "the DEF has no rows, so the core area is unknown")
-        return
-    left = min(row[1] for row in rows)
-    bottom = min(row[2] for row in rows)
-    right = max(row[1] + row[3] * sites[row[0]][0] for row in rows)
-    top = max(row[2] + row[4] * sites[row[0]][1] for row in rows)
-    core = (right - left) * (top - bottom)
+def placed_area(source, masters):
     cells = 0.0
     macros = 0.0
     for component in source["components"].values():
@@ -237,16 +219,89 @@ def check_outline(design, masters, sites, floorplan):
             macros += area
         elif master["class"] == "CORE":
             cells += area
-    utilization = 100.0 * (cells + macros) / core
+    return cells, macros
+
+
+def check_outline(design, masters, sites, floorplan, level=None):
+    x0, y0, x1, y1 = design["die"]
+    width = x1 - x0
+    height = y1 - y0
+    aspect = width / height
+    source = floorplan if floorplan else design
     stage = "floorplan" if floorplan else "placed design"
+    if level is not None:
+        check_level_outline(width, height, level)
+        check_level_utilization(source, masters, stage, level)
+        return
+    frozen = abs(width - DIE_FROZEN[0]) < 0.01 and abs(height - DIE_FROZEN[1]) < 0.01
+    report("outline", width > height and abs(aspect - ASPECT) <= 0.02 and frozen,
+           f"die {width:.2f} x {height:.2f} um, {aspect:.3f}:1, long edge {'south' if width > height else 'west'}, "
+           f"frozen at {DIE_FROZEN[0]:.2f} x {DIE_FROZEN[1]:.2f} um")
+
+    rows = source["rows"]
+    if not rows:
+        report("utilization", False, "the DEF has no rows, so the core area is unknown")
+        return
+    left = min(row[1] for row in rows)
+    bottom = min(row[2] for row in rows)
+    right = max(row[1] + row[3] * sites[row[0]][0] for row in rows)
+    top = max(row[2] + row[4] * sites[row[0]][1] for row in rows)
+    core = (right - left) * (top - bottom)
+    cells, macros = placed_area(source, masters)
+    utilization = 100.0 * (cells + macros) / core
     report("utilization", abs(utilization - UTILIZATION_PCT) <= 2.0,
            f"{utilization:.1f}% at the {stage} ({cells:.0f} um2 of cells and {macros:.0f} um2 of macros "
            f"in a core of {right - left:.1f} x {top - bottom:.1f} um), target {UTILIZATION_PCT:.0f}%")
 
 
+# Outline and utilization of a level
+
+def check_level_outline(width, height, level):
+    aspect = width / height
+    area = width * height
+    limit = level["die_max_area"]
+    limit_text = f"at most {limit:.0f}" if limit is not None else "no outline_die_max_area in the level's settings"
+    shape = [level[name] for name in ("core_rows", "core_sites", "core_margin_x", "core_margin_y")]
+    if None in shape:
+        matched = False
+        wanted_text = "core_rows, core_sites or the core margins not set"
+    else:
+        rows, columns, margin_x, margin_y = shape
+        wanted = (columns * SITE_UM[0] + 2 * margin_x, rows * SITE_UM[1] + 2 * margin_y)
+        matched = abs(width - wanted[0]) < 0.01 and abs(height - wanted[1]) < 0.01
+        wanted_text = f"{wanted[0]:.2f} x {wanted[1]:.2f} um from {rows:.0f} rows of {columns:.0f} sites"
+    report("outline", width > height and abs(aspect - ASPECT) <= 0.02 and limit is not None and area <= limit
+           and matched,
+           f"die {width:.2f} x {height:.2f} um, {aspect:.3f}:1, long edge {'south' if width > height else 'west'}, "
+           f"{area:.0f} um2 ({limit_text}), wanted {wanted_text}")
+
+
+def check_level_utilization(source, masters, stage, level):
+    # Take the core inside the margins, because a full row of macros at the
+    # north edge cuts away the top rows and the rows' bounding box shrinks.
+    margin_x = level["core_margin_x"]
+    margin_y = level["core_margin_y"]
+    if source["die"] is None or margin_x is None or margin_y is None:
+        report("utilization", False, f"the {stage} has no die or the core margins are not set, so the core area is unknown")
+        return
+    x0, y0, x1, y1 = source["die"]
+    width = x1 - x0 - 2 * margin_x
+    height = y1 - y0 - 2 * margin_y
+    cells, macros = placed_area(source, masters)
+    utilization = 100.0 * (cells + macros) / (width * height)
+    target = level["utilization"]
+    text = (f"{utilization:.1f}% at the {stage} ({cells:.0f} um2 of cells and {macros:.0f} um2 of macros "
+            f"in a core of {width:.1f} x {height:.1f} um), ")
+    if target is None:
+        report("utilization", False, text + "no target, as the level's settings give no floorplan_utilization "
+               "between 0 and 1")
+        return
+    report("utilization", abs(utilization - 100.0 * target) <= 2.0, text + f"target {100.0 * target:.0f}%")
+
+
 # Macros, halos and channels
 
-def check_macros(design, masters):
+def check_macros(design, masters, halo=HALO_UM, channel=CHANNEL_UM):
     core_rows = design["rows"]
     placed = {name: component for name, component in design["components"].items()
               if masters.get(component["master"], {}).get("class", "").startswith("BLOCK")}
@@ -278,13 +333,16 @@ def check_macros(design, masters):
            f"{len(outside)} macros outside the die, {len(touching)} overlapping pairs"
            + (": " + ", ".join(outside + touching) if outside or touching else ""))
 
-    short_halos = []
-    for name, component in placed.items():
-        if component["halo"] is None or min(component["halo"]) < HALO_UM:
-            short_halos.append(f"{name} {component['halo']}")
-    report("macro_halo", not short_halos and bool(placed),
-           f"{len(short_halos)} macros lack a {HALO_UM:.0f} um halo on every side"
-           + (": " + ", ".join(short_halos) if short_halos else ""))
+    if halo is None:
+        report("macro_halo", False, "the level's macro_halo is not a number, so the halo target is unknown")
+    else:
+        short_halos = []
+        for name, component in placed.items():
+            if component["halo"] is None or min(component["halo"]) < halo:
+                short_halos.append(f"{name} {component['halo']}")
+        report("macro_halo", not short_halos and bool(placed),
+               f"{len(short_halos)} macros lack a {halo:.0f} um halo on every side"
+               + (": " + ", ".join(short_halos) if short_halos else ""))
 
     narrow = []
     for name, component in placed.items():
@@ -305,11 +363,14 @@ def check_macros(design, masters):
                 if other != name and face[0] < box[2] and box[0] < face[2] and face[1] >= box[3]:
                     limit = min(limit, face[1])
             room = limit - box[3]
-        if room < CHANNEL_UM:
+        if channel is not None and room < channel:
             narrow.append(f"{name} pins face {edge} onto {room:.1f} um")
-    report("macro_channels", not narrow and bool(placed),
-           f"{len(narrow)} macros have less than {CHANNEL_UM:.0f} um of logic room facing their pins"
-           + (": " + ", ".join(narrow) if narrow else ""))
+    if channel is None:
+        report("macro_channels", False, "no channel target, as the level's settings give no macro_channel_min")
+    else:
+        report("macro_channels", not narrow and bool(placed),
+               f"{len(narrow)} macros have less than {channel:.0f} um of logic room facing their pins"
+               + (": " + ", ".join(narrow) if narrow else ""))
 
     soft = [words for words in design["blockages"] if words and words[0] == "PLACEMENT"
             and ("SOFT" in words or "PARTIAL" in words)]
@@ -407,7 +468,7 @@ def check_pins(design):
 
 # Layers
 
-def check_layers(design, settings):
+def check_layers(design, settings, level=None):
     shapes = 0
     for part in ("special", "vias", "routed"):
         shapes += len(re.findall(r"\bTopMetal2\b|\bTopVia2\b", design[part]))
@@ -437,13 +498,37 @@ def check_layers(design, settings):
         ("scan_chain_count", lambda value: int(value) == CHAINS, f"{CHAINS}"),
         ("spare_reach", lambda value: float(value) == SPARE_REACH_UM, f"{SPARE_REACH_UM:.0f}"),
     ]
+    if level is None:
+        for name, test, wanted in targets:
+            found = re.findall(rf"^\s*set\s+{name}\s+(\S+)", text, re.M)
+            try:
+                passed = bool(found) and all(test(value) for value in found)
+            except ValueError:
+                passed = False
+            report(f"setting/{name}", passed, f"{', '.join(found) or 'not set'} (wanted {wanted})")
+        return
+
+    # Judge the value in effect, the last one set, against the level's own targets
+    utilization = level["utilization"]
+    halo = level["halo"]
+    own = {
+        "floorplan_utilization": (
+            lambda value: utilization is not None and abs(float(value) - utilization) < 1e-6,
+            f"the level's {utilization:.2f}" if utilization is not None
+            else "a fraction between 0 and 1 in the level's settings"),
+        "macro_halo": (
+            lambda value: halo is not None and float(value) >= halo,
+            f"at least {halo:.0f}" if halo is not None else "at least the level's, which is not a number"),
+    }
+    effective = {name: (value, path) for name, value, path in level["settings"]}
     for name, test, wanted in targets:
-        found = re.findall(rf"^\s*set\s+{name}\s+(\S+)", text, re.M)
+        test, wanted = own.get(name, (test, wanted))
+        value, path = effective.get(name, (None, None))
         try:
-            passed = bool(found) and all(test(value) for value in found)
+            passed = value is not None and test(value)
         except ValueError:
             passed = False
-        report(f"setting/{name}", passed, f"{', '.join(found) or 'not set'} (wanted {wanted})")
+        report(f"setting/{name}", passed, f"{value + ' in ' + path if value is not None else 'not set'} (wanted {wanted})")
 
 
 # Scan chains
@@ -645,25 +730,85 @@ def check_spares(design, masters):
            "is open" + (": " + ", ".join(sorted(bad)[:8]) if bad else ""))
 
 
+# Settings of a level
+
+def read_settings(paths):
+    found = []
+    for path in paths:
+        with open(path) as handle:
+            for line in handle.read().splitlines():
+                match = re.match(r"^\s*set\s+(\w+)\s+(\S+)", line.split("#")[0])
+                if match:
+                    found.append((match.group(1), match.group(2), path))
+    return found
+
+
+def number(value, whole=False):
+    try:
+        result = float(value)
+    except (TypeError, ValueError):
+        return None
+    if whole and not result.is_integer():
+        return None
+    return result
+
+
+def level_targets(level_path, settings):
+    # Read the base's files sorted and the level's last, as the flow does
+    own_path = os.path.realpath(level_path)
+    base = sorted(path for path in settings if os.path.realpath(path) != own_path)
+    files = base + [level_path]
+    found = read_settings(files)
+    own = {name: value for name, value, path in found if path == level_path}
+    effective = {name: value for name, value, _ in found}
+
+    utilization = number(own.get("floorplan_utilization"))
+    if utilization is not None and not 0.0 < utilization < 1.0:
+        utilization = None
+    return {
+        "files": files,
+        "settings": found,
+        "utilization": utilization,
+        "halo": number(own["macro_halo"]) if "macro_halo" in own else HALO_UM,
+        "channel": number(own.get("macro_channel_min")),
+        "die_max_area": number(own.get("outline_die_max_area")),
+        "core_rows": number(effective.get("core_rows"), whole=True),
+        "core_sites": number(effective.get("core_sites"), whole=True),
+        "core_margin_x": number(effective.get("core_margin_x")),
+        "core_margin_y": number(effective.get("core_margin_y")),
+    }
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF, scan chains stitched")
     parser.add_argument("--floorplan", help="DEF at the floorplan, for utilization")
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's cells and the two SRAMs)")
     parser.add_argument("--settings", action="extend", nargs="+", default=[], help="flow settings that set the routing layers")
+    parser.add_argument("--level", help="settings of a level with an outline of its own, read after the base's, "
+                        "whose targets replace the base's")
     arguments = parser.parse_args()
 
     print(f"Reading {arguments.def_path}", flush=True)
+    settings = arguments.settings
+    level = None
+    if arguments.level:
+        print(f"Taking the outline's targets from {arguments.level}", flush=True)
+        level = level_targets(arguments.level, arguments.settings)
+        settings = level["files"]
     masters, sites = read_lefs(arguments.lef or DEFAULT_LEFS)
     design = read_def(arguments.def_path)
     floorplan = read_def(arguments.floorplan) if arguments.floorplan else None
     if design["die"] is None:
         report("die", False, "the DEF has no DIEAREA rectangle")
     else:
-        check_outline(design, masters, sites, floorplan)
-        check_macros(design, masters)
+        check_outline(design, masters, sites, floorplan, level)
+        if level is None:
+            check_macros(design, masters)
+        else:
+            check_macros(design, masters, level["halo"], level["channel"])
         check_pins(design)
-    check_layers(design, arguments.settings)
+    check_layers(design, settings, level)
     check_chains(design)
     check_spares(design, masters)
 

@@ -19,6 +19,11 @@ set corridor_width 200
 set first_row_y 600
 set second_row_channel 200
 set north_row_gap 100
+# Two trajectory macros in the north row at its west end, the third in the
+# second row
+set north_row_layout west
+# Depth of the soft blockages below a gap, beyond the row itself
+set mouth_depth 0
 set background_macro_pattern {*u_bg.u_ram%d.*}
 set trajectory_macro_pattern {*u_tracker.*g_ram*\[%d*}
 

@@ -1,0 +1,46 @@
+# Settings of the compact derivative, read after the base's
+# The specification, section Derivative outline, gives the reasons.
+
+# Core
+# The base's cells with scan flops and spares (518,597 um2) and the ten
+# SRAMs (1,504,858 um2) fill 55% of a core of 1.6:1, long edge south. That
+# gives 401 rows of 5,054 sites, 2425.92 x 1515.78 um, with the base's
+# margins a die of 2486.40 x 1553.58 um (3,862,821 um2).
+set floorplan_utilization 0.55
+set core_rows 401
+set core_sites 5054
+
+# Macro rows
+# The three trajectory macros fill the north row, and the second row keeps
+# background macros 6 and 5 at its ends, with the tracker between them.
+# There is no west corridor, the band is 360 um and the second row's
+# channel 130 um.
+set north_row_layout full
+set corridor_width 0
+set first_row_y 580
+set second_row_channel 130
+
+# Keep the band's cells 40 um clear of the first row's gaps, so that the
+# buses coming down them fan out before they meet cell pins
+set mouth_depth 40
+
+# West pins
+# The groups fit in the band below background macro 1 at four Metal3
+# tracks a pin.
+set west_pin_pitch 1.68
+set west_pins_from_y 250
+
+# Targets of the floorplan check for this outline
+set outline_die_max_area 3870000
+set macro_channel_min 100
+
+# Global route
+# The first row's two gaps carry every bus between the band and the rows
+# above. They hold no cells and no supply vias, so the buses may take nearly
+# all of Metal4 there, where the base keeps 15% in hand.
+set layer_adjustments {
+  Metal2 0.65
+  Metal3 0.50
+  Metal4 0.05
+  Metal5 0.15
+}
