@@ -1268,10 +1268,13 @@ Derivative outline
 ------------------
 
 The compact derivative (level ``itt-c``) has revision 3's function, built
-from the base RTL with the three change patches, in a smaller outline. The
-chip's floorplan takes the area back from this block. Ports, clocks,
-macros, scan, spares, power grid and every limit other than the die area
-are those of the base.
+from the base RTL with the three change patches (rounding, turn slip and
+slip freeze), in a smaller outline. The chip's floorplan takes the area
+back from this block. The ports and their order, the clocks and their
+constraints, the SRAMs, scan, the spare mix and reach, the grid's pitches
+and every limit other than the die area are those of the base. The macro
+places, the clock tree, the spare tiles and the grid's straps are built
+again for the new outline.
 
 Core and die
 ~~~~~~~~~~~~
@@ -1282,7 +1285,9 @@ SRAMs (1,504,858 um2) fill 55% of a core of 1.6:1. That gives 401 rows of
 (30.24 um west and east, 18.90 um south and north) a die of 2,486.40 x
 1,553.58 um, or 3,862,821 um2. The die may not exceed 3,870,000 um2, which
 is 16% less than the base's 4,608,563 um2. At the floorplan the cells and
-macros fill 55.1% of the core.
+macros fill 55.1% of the core (520,771 um2 of cells with their scan flops).
+The base's 46% cannot hold in this die: at 46% a core of 1.6:1 is the
+base's own.
 
 Arrangement
 ~~~~~~~~~~~
@@ -1293,16 +1298,18 @@ update lanes beside each background macro read the background, add the
 weighted sample and write it back, and the residuals leave at the span.
 The tracker takes taps and residuals from the slices and writes trajectory
 entries into the trajectory macros, which the register bus reads from the
-west edge. The base spends a 200 um west corridor on the buses of its
-north row. The derivative's first row has only 369 um of width to spare
-(2,425.92 - 3 x 685.49), so that corridor would leave two gaps of 85 um,
-which two 40 um halos close. Instead, all three trajectory macros move into
-the north row, and the tracker takes the middle of the second row, between
-them and the datapath. Nothing then needs to pass along the west edge.
+west edge.
+
+The base spends a 200 um west corridor on the buses of its north row. The
+derivative's first row has only 369 um of width to spare (2,425.92 - 3 x
+685.49), so that corridor would leave two gaps of 85 um, which two 40 um
+halos close. Instead, all three trajectory macros move into the north row,
+and the tracker takes the middle of the second row, below them and above
+the datapath. Nothing then needs to pass along the west edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 44 28
+   :widths: 26 46 28
 
    * - Row (lower edge in the core)
      - West to east
@@ -1314,14 +1321,19 @@ them and the datapath. Nothing then needs to pass along the west edge.
      - background macros 1, 2 and 3, two gaps of 184 um
      - south, onto the band
    * - Second (926.10 um)
-     - background macros 6 and 5 at the ends, the tracker in the 1,054 um
+     - background macros 6 and 5 at the ends, the tracker in the 1,054.5 um
        between them
      - south, into channel 1
    * - North (1,323.00 um)
      - trajectory macros 1, 0 and 2, two gaps of 36 um
-     - south, onto the tracker
+     - south, into channel 2
 
-From south to north the heights add up as follows.
+Trajectory macro 0 faces the tracker. Macros 1 and 2 stand over background
+macros 6 and 5, so all but about 100 um of their pin rows face channel 2
+above those macros, and their buses run along channel 2 to the tracker.
+
+From south to north the heights add up as follows. Rows start on whole
+rows of 3.78 um, so 1.44 um is left above the north row.
 
 .. list-table::
    :header-rows: 1
@@ -1341,7 +1353,7 @@ From south to north the heights add up as follows.
      - 219.77
    * - Channel 1, lanes of macros 6 and 5
      - 200
-     - 128.99
+     - 127.99
    * - Second row
      - 219.77
      - 219.77
@@ -1352,25 +1364,29 @@ From south to north the heights add up as follows.
      - 191.34
      - 191.34
 
-The slices stand between the corner macros' halos, 974.5 um wide from the
-span up to the band, which holds about 0.26 mm2 of slice logic at 55%.
+The slices stand between the corner macros' halos, 974.5 um wide. Below
+the band that is 0.214 mm2, so the slices' 0.26 mm2 of cells reach up into
+the band, as in the base. Channel 1 leaves 48 um of rows between the halos
+for each of the lanes of macros 6 and 5, and channel 2 leaves 97 um over
+those macros. The rest of their logic takes the middle of the second row
+with the tracker.
 
 Halos, channels and gaps
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every macro keeps a 40 um halo, and every row of pins faces at least 100 um
-of logic room (channel 1 has the least, 129 um). The two gaps of the north
-row are narrower than two halos, so the halos overlap there. No pins face
-those gaps and no bus needs them. Soft blockages cover the two gaps of the
-first row over the row's height and 40 um below it, so that the buses
-coming down fan out before they meet the band's cell pins. The west pins keep their groups and
-their order at 1.68 um (four Metal3 tracks) in place of 2.52 um, so that
-they fit below background macro 1, from 250 um up the core.
+Every macro keeps at least a 40 um halo, and every row of pins faces at
+least 100 um between macros (channel 1 has the least, 128 um). The two gaps
+of the north row are narrower than two halos, so the halos overlap there.
+No pins face those gaps and no bus needs them.
 
 The SRAMs block Metal1 to Metal4, so every bus between the band and the
 rows above comes down the two gaps of the first row, on Metal2 and Metal4.
-Metal1, Metal3 and Metal5 run east and west, and Metal5 may cross the
-macros between the macro grid's straps.
+The first row's halos meet across each gap (92 um each side), so the gaps
+keep no rows, rails or supply vias. Soft blockages also keep the band's
+cells 40 um below each gap, so that the buses fan out before they meet cell
+pins. Metal1, Metal3 and Metal5 run east and west, and Metal5 may cross the
+macros between the macro grid's straps. Vertical tracks are 0.48 um apart
+and horizontal ones 0.42 um.
 
 .. list-table::
    :header-rows: 1
@@ -1384,38 +1400,42 @@ macros between the macro grid's straps.
        read data, two 9-bit addresses, controls), taps and residuals into
        the tracker (about 220), register bus to the tracker (about 70),
        clocks, resets and scan (about 20): about 490
-     - 384 Metal2 and 384 Metal4 tracks in each gap; with the router's
-       reserve (65% of Metal2, 5% of Metal4) about 500 in each, 1,000 in
-       all
-   * - Channel 1, 129 um
+     - 384 Metal2 and 384 Metal4 tracks in each gap. The global router
+       keeps 65% of Metal2 and 15% of Metal4 in hand, which leaves 460 in
+       each gap and 920 in all
+   * - Channel 1, 128 um
      - Macros 6 and 5 to the gaps, about 90 on each side
-     - 307 tracks on each of Metal1, Metal3 and Metal5
+     - 304 tracks on each of Metal1, Metal3 and Metal5
    * - Channel 2, 177 um
-     - Three trajectory macros (64 bits in, 64 out, a 9-bit address and
-       controls, about 140 each) into the tracker
+     - Trajectory macros 1 and 2 (64 bits in, 64 out, a 9-bit address and
+       controls, about 140 each) along the channel to the tracker
      - 421 tracks on each of Metal1, Metal3 and Metal5
    * - Band, 359 um
      - Read and write buses of macros 0 to 4 (216 bits each way over all
        seven macros), the slices' outputs to the span
-     - 854 tracks on each horizontal layer
+     - 853 tracks on each horizontal layer
 
-The derivative keeps 5% of Metal4 in hand at global route, where the base
-keeps 15%. The gaps hold no cells and no supply via stacks, so the buses
-may take nearly all of Metal4 there.
+West pins
+~~~~~~~~~
+
+The west pins keep their groups and their order at 1.68 um (four Metal3
+tracks of 0.42 um) in place of 2.52 um, so that the 138 pins fit below
+background macro 1, from 250 um up the core to about 511 um.
 
 Power grid and spares
 ~~~~~~~~~~~~~~~~~~~~~
 
-The grid is the base's: Metal1 rails, VDD and VSS TopMetal1 straps at a
-100 um pitch (24 of each) and Metal5 macro straps at 20 um across every
-SRAM. The chip's TopMetal2 crosses the TopMetal1 straps at 100 um, which
-gives 360 source points a net. The drop limit, 3% of the supply, is judged
-from them.
+The grid has the base's pitches: Metal1 rails, VDD and VSS TopMetal1
+straps of 2.2 um at a 100 um pitch and Metal5 macro straps of 2.0 um at 20
+um across every SRAM. The chip's TopMetal2 must cross the TopMetal1 straps
+at 100 um, as for the base, which gives about 360 source points a net. The
+drop limit, 3% of the supply on each rail, is the block's share from those
+points. The chip's own TopMetal2 drop adds to it.
 
 The spare tiles are 7 x 5 of 346.6 x 303.2 um, no larger than the 360 um
 reach. The tiles with logic and the eleven late-change groups each take a
-cluster of sixteen cells, 38 clusters in all. The farthest logic cell or
-flop lies 333 um from a cluster.
+cluster of sixteen cells. The stage then measures the reach of every logic
+cell and flop and adds clusters until all are within 360 um.
 
 Rules that change
 ~~~~~~~~~~~~~~~~~
@@ -1428,6 +1448,10 @@ Rules that change
      - Base
      - Derivative
      - Reason
+   * - Starting utilization
+     - 46%
+     - 55%
+     - The chip takes back 16% of the die, which the base's 46% cannot give.
    * - West corridor
      - 200 um
      - none
@@ -1439,22 +1463,29 @@ Rules that change
      - The core is 144 um lower. The band keeps 359 um of its 380.
    * - Channel below the second row
      - 200 um
-     - 129 um
-     - It carries only macros 6 and 5's lanes and buses, and keeps more
+     - 128 um
+     - It carries only the lanes and buses of macros 6 and 5, and keeps more
        than the 100 um channel rule.
+   * - Channel below the north row
+     - 229 um
+     - 177 um
+     - The north row is full, and its buses run along the channel to the
+       tracker.
+   * - Halos across the first row's gaps
+     - 40 um
+     - 92 um
+     - The gaps carry the buses and keep no rows.
+   * - Soft blockage below the first row's gaps
+     - none
+     - 40 um
+     - The buses fan out before the band's cells.
    * - West pin pitch
      - 2.52 um
      - 1.68 um
      - The groups must fit below background macro 1.
-   * - Metal4 reserve at global route
-     - 15%
-     - 5%
-     - The gaps of the first row carry the buses and have no cell pins.
-   * - Soft blockage below the gaps
-     - none
-     - 40 um
-     - The buses fan out before the band's cells.
 
-The halo (40 um) and the channel rule (100 um) stay. The floorplan check
-takes the derivative's utilization, outline, halo and channel targets from
-the derivative's own settings (``flow/derivative/settings.tcl``).
+The 40 um halo and the 100 um channel rule stay as the least values. The
+floorplan check takes the derivative's utilization, outline, halo and
+channel targets from the derivative's own settings
+(``flow/derivative/settings.tcl``), and the die area limit is also judged
+by sign-off.

@@ -84,14 +84,17 @@ proc find_macro {pattern} {
 }
 
 # Place a macro with its lower-left corner at x y of the core
-proc place_in_core {inst x y orientation} {
+# A side may take a wider halo than the usual one
+proc place_in_core {inst x y orientation {west_halo 0} {east_halo 0}} {
   set site_x [expr {floor($x / $::site_width) * $::site_width}]
   set row_y [expr {floor($y / $::row_height) * $::row_height}]
   place_macro -macro_name [$inst getName] -orientation $orientation -exact \
     -location [list [expr {$::core_margin_x + $site_x}] [expr {$::core_margin_y + $row_y}]]
   $inst setPlacementStatus FIRM
   set halo [expr {round($::macro_halo * $::dbu)}]
-  odb::dbBox_create $inst $halo $halo $halo $halo
+  set west [expr {max($halo, int(floor($west_halo * $::dbu)))}]
+  set east [expr {max($halo, int(floor($east_halo * $::dbu)))}]
+  odb::dbBox_create $inst $west $halo $east $halo
   set box [$inst getBBox]
   puts [format "Placed %s %s at %.2f %.2f" [$inst getName] $orientation \
     [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]]
@@ -116,10 +119,19 @@ place_in_core [lindex $background 0] 0 0 MX
 place_in_core [lindex $background 4] $east 0 MX
 
 # Place the first row, pins south onto the band
-place_in_core [lindex $background 1] $corridor_width $first_row_y R0
-place_in_core [lindex $background 3] $east $first_row_y R0
 set middle [expr {($corridor_width + $background_width + $east) / 2 - $background_width / 2}]
-place_in_core [lindex $background 2] $middle $first_row_y R0
+set west_gap_halo 0
+set east_gap_halo 0
+if {$cut_gap_rows} {
+  # Let the halos meet across each gap, so that the buses there find no
+  # rows, rails or supply vias
+  set snap {value {expr {floor($value / $::site_width) * $::site_width}}}
+  set west_gap_halo [expr {([apply $snap $middle] - [apply $snap $corridor_width] - $background_width) / 2}]
+  set east_gap_halo [expr {([apply $snap $east] - [apply $snap $middle] - $background_width) / 2}]
+}
+place_in_core [lindex $background 1] $corridor_width $first_row_y R0 0 $west_gap_halo
+place_in_core [lindex $background 3] $east $first_row_y R0 $east_gap_halo 0
+place_in_core [lindex $background 2] $middle $first_row_y R0 $west_gap_halo $east_gap_halo
 
 # Place the second row, pins south into its channel
 set second_row_y [expr {$first_row_y + $background_height + $second_row_channel}]

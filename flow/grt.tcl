@@ -11,6 +11,8 @@ set_propagated_clock [all_clocks]
 dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# Remove an earlier run's report, since the router writes none without congestion
+file delete -force $build/reports/10_grt_congestion.rpt
 global_route -congestion_report_file $build/reports/10_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 

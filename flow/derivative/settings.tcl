@@ -21,8 +21,10 @@ set first_row_y 580
 set second_row_channel 130
 
 # Keep the band's cells 40 um clear of the first row's gaps, so that the
-# buses coming down them fan out before they meet cell pins
+# buses coming down them fan out before they meet cell pins, and cut the
+# rows in the gaps
 set mouth_depth 40
+set cut_gap_rows 1
 
 # West pins
 # The groups fit in the band below background macro 1 at four Metal3
@@ -34,13 +36,3 @@ set west_pins_from_y 250
 set outline_die_max_area 3870000
 set macro_channel_min 100
 
-# Global route
-# The first row's two gaps carry every bus between the band and the rows
-# above. They hold no cells and no supply vias, so the buses may take nearly
-# all of Metal4 there, where the base keeps 15% in hand.
-set layer_adjustments {
-  Metal2 0.65
-  Metal3 0.50
-  Metal4 0.05
-  Metal5 0.15
-}

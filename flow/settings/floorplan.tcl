@@ -24,6 +24,8 @@ set north_row_gap 100
 set north_row_layout west
 # Depth of the soft blockages below a gap, beyond the row itself
 set mouth_depth 0
+# Halos of the first row that meet across its gaps
+set cut_gap_rows 0
 set background_macro_pattern {*u_bg.u_ram%d.*}
 set trajectory_macro_pattern {*u_tracker.*g_ram*\[%d*}
 
