@@ -22,11 +22,12 @@ replace = grep -q "$(2)" $(1) || { echo "FAIL  power-equiv: nothing matches '$(2
 # each multiplier, as release 1.1 does, and keeps the clock gates. The release's multiplier takes the two new clock ports and
 # leaves them unread.
 # The copy also passes the taps and residuals to the trajectory entries in
-# every cycle. Their gate changes an entry's data input only in cycles whose
-# clock that entry's gate holds off, and the proof did not pair the entries
-# across it: with the gate in, it ended undecided (exit 2, no relation
-# between the registers found). The differential run (make power-diff) and
-# the bench cover that gate; this proof does not.
+# every cycle (ungate). Their gate changes an entry's data input only in
+# cycles whose clock that entry's gate holds off, and the equivalence checker
+# did not pair the entries across it: with the gate in, it ended undecided
+# (exit 2, no relation between the registers found). The gate proof
+# (make gate-proof) shows instead that the tracker with the gate equals this
+# copy's tracker at every port from any common state.
 neutralize = $(call replace,$(1)/rtl/itt_bg_store.sv,assign read_wanted = .*;,assign read_wanted = 1'b1;); \
   $(call replace,$(1)/rtl/itt_bg_ram.sv,\.B_WEN(port_allowed),.B_WEN(write_active)); \
   $(call replace,$(1)/rtl/itt_datapath.sv,!(clearing_r0 && cleared_r0),1'b1); \
@@ -35,8 +36,11 @@ neutralize = $(call replace,$(1)/rtl/itt_bg_store.sv,assign read_wanted = .*;,as
   $(call replace,$(1)/rtl/itt_traj_store.sv,(ram_read \&\& ram_select\[m\]),(ram_read)); \
   cp $(POWER_EQUIV)/release/rtl/itt_gain_mul.sv $(1)/rtl/itt_gain_mul.sv; \
   $(call replace,$(1)/rtl/itt_gain_mul.sv,^\( *\)input  logic        clk_product$(comma),\1input  logic        clk$(comma)\n\1input  logic        rst_n$(comma)\n\1input  logic        scan_en$(comma)\n\1input  logic        clk_product$(comma)); \
-  $(call replace,$(1)/rtl/itt_tracker.sv,assign tap_taken = |match;,assign tap_taken = 1'b1;); \
-  $(call replace,$(1)/rtl/itt_tracker.sv,residual_taken = residual_taken || waiting\[i\]\[2\];,residual_taken = 1'b1;)
+  $(call ungate,$(1)/rtl/itt_tracker.sv)
+
+# Pass the taps and residuals to the entries in every cycle
+ungate = $(call replace,$(1),assign tap_taken = |match;,assign tap_taken = 1'b1;); \
+  $(call replace,$(1),residual_taken = residual_taken || waiting\[i\]\[2\];,residual_taken = 1'b1;)
 
 # Give the turn delay's clock gate a wrong enable, the first stage alone
 spoil = $(call replace,$(1)/rtl/itt_tracker.sv,(turn_moving),(turn_delay[0] != turn_r0[7:0]))
@@ -65,14 +69,17 @@ $(POWER_NETLISTS): $(POWER_EQUIV)/%/1_synth.v: $(POWER_EQUIV)/%/copied $(SYNTH_S
 	  || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -a -h "$(SYNTH_SUMMARY)" $(@D)/synth.log
 
-# Prove the power changes equal to release 1.1
+# Prove the power changes equal to release 1.1, and the entries' data gate
+# equal to the copy's tracker
 power-equiv: RTL := $(RELEASE_RTL)
-power-equiv: $(POWER_EQUIV)/good/1_synth.v $(POWER_EQUIV)/release/extracted
+power-equiv: GATE_PROOF = $(POWER_EQUIV)/gate
+power-equiv: $(POWER_EQUIV)/good/1_synth.v $(POWER_EQUIV)/release/extracted gate-proof
 	$(call equiv,$(POWER_EQUIV)/good/1_synth.v,$(POWER_EQUIV)/good/equiv)
 	@echo "PASS  power-equiv: the clock gates keep every register of release 1.1"
 
-# Show the proof failing on a wrong enable
+# Show both proofs failing, on a wrong enable and on a narrowed gate
 power-equiv-bad: RTL := $(RELEASE_RTL)
-power-equiv-bad: $(POWER_EQUIV)/bad/1_synth.v $(POWER_EQUIV)/release/extracted
+power-equiv-bad: GATE_PROOF = $(POWER_EQUIV)/gate
+power-equiv-bad: $(POWER_EQUIV)/bad/1_synth.v $(POWER_EQUIV)/release/extracted gate-proof-bad
 	$(call equiv,$(POWER_EQUIV)/bad/1_synth.v,$(POWER_EQUIV)/bad/equiv,u_tracker.turn_delay)
 	@echo "PASS  power-equiv-bad: the wrong enable of the turn delay was caught"
