@@ -185,12 +185,14 @@ $(BUILD)/12_final.png: $(SUMS)/picture_final.sum
 
 # Layout pictures and south pin order of the documents
 # All are committed under doc/ as generated files, made again on request.
+DOC_NAME ?= itt
+PIN_ORDER_CSV ?= doc/south_pin_order.csv
 .PHONY: docs
 docs: $(BUILD)/12_final.gds $(BUILD)/12_final.def
-	$(PIN) $(PYTHON_EXE) flow/layout_picture.py $(BUILD)/12_final.gds $(PLATFORM_DIR)/sg13g2.lyp doc/images/itt_layout.png
-	$(PIN) $(PYTHON_EXE) flow/spare_picture.py $(BUILD)/12_final.def doc/images/itt_spares.png \
+	$(PIN) $(PYTHON_EXE) flow/layout_picture.py $(BUILD)/12_final.gds $(PLATFORM_DIR)/sg13g2.lyp doc/images/$(DOC_NAME)_layout.png
+	$(PIN) $(PYTHON_EXE) flow/spare_picture.py $(BUILD)/12_final.def doc/images/$(DOC_NAME)_spares.png \
 	  $(KIT_SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-	python3 flow/pin_order.py $(BUILD)/12_final.def doc/south_pin_order.csv
+	python3 flow/pin_order.py $(BUILD)/12_final.def $(PIN_ORDER_CSV)
 
 clean:
 	rm -rf $(BUILD)
@@ -204,6 +206,7 @@ include mk/derivative.mk
 include mk/floorplan_c.mk
 include mk/handoff.mk
 include mk/formal.mk
+include mk/formal_c.mk
 include mk/power.mk
 include mk/power_equiv.mk
 include mk/power_diff.mk

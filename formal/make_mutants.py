@@ -9,7 +9,7 @@ import sys
 # Each mutant renames its module, so that both copies elaborate together
 MUTANTS = {
     "mutant5": {
-        "source": "rtl/itt_traj_store.sv",
+        "source": "itt_traj_store.sv",
         "module": "itt_traj_store",
         "edits": [
             ("      ram_read <= 1'b0;\n", ""),
@@ -23,7 +23,7 @@ MUTANTS = {
         ],
     },
     "mutant8": {
-        "source": "rtl/itt_axi_slave.sv",
+        "source": "itt_axi_slave.sv",
         "module": "itt_axi_slave",
         "edits": [
             ("      req_wdata <= s_axi_wdata;\n", ""),
@@ -42,9 +42,9 @@ MUTANTS = {
 }
 
 
-def make(name, root, out):
+def make(name, rtl, out):
     mutant = MUTANTS[name]
-    source = root / mutant["source"]
+    source = rtl / mutant["source"]
     text = source.read_text()
     mutated = text
 
@@ -73,6 +73,7 @@ def make(name, root, out):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", default=".", help="project root")
+    parser.add_argument("--rtl", default="rtl", help="RTL folder, relative to the root")
     parser.add_argument("--out", required=True, help="folder of the copies")
     parser.add_argument("mutants", nargs="*", default=sorted(MUTANTS))
     args = parser.parse_args()
@@ -80,7 +81,7 @@ def main():
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     for name in args.mutants:
-        make(name, pathlib.Path(args.root), out)
+        make(name, pathlib.Path(args.root) / args.rtl, out)
 
 
 if __name__ == "__main__":

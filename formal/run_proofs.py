@@ -19,19 +19,59 @@ SUMMARY = {
 }
 
 
+# The proof files name the base's RTL and the base's mutated copies
+BASE_RTL = pathlib.Path("rtl")
+BASE_MUTANTS = pathlib.Path("build/formal/mutants")
+FORMAL = pathlib.Path("formal")
+
+
+def copy_proof(proof, rtl, build, harness, used):
+    source = FORMAL / f"{proof}.sby"
+    target = build / f"{proof}.sby"
+    lines = []
+    section = None
+
+    # Point every file of the proof at the chosen RTL, copies and harness
+    # Each file keeps its own name in the run folder, so the script of the
+    # proof reads a replaced harness under the old name.
+    for line in source.read_text().splitlines():
+        entries = line.split()
+        if line.startswith("["):
+            section = line.strip()
+        elif section == "[files]" and entries:
+            if len(entries) != 1:
+                sys.exit(f"FAIL  {proof}: cannot read the file entry {line.strip()!r} in {source}")
+            name = pathlib.Path(entries[0]).name
+            path = FORMAL / entries[0]
+            if path.resolve().parent == BASE_RTL.resolve():
+                path = rtl / name
+            elif path.resolve().parent == BASE_MUTANTS.resolve():
+                path = build / "mutants" / name
+            elif name in harness:
+                path = FORMAL / harness[name]
+                used.add(name)
+            if not path.is_file():
+                sys.exit(f"FAIL  {proof}: {path} is missing")
+            line = f"{name} {path.resolve()}"
+        lines.append(line)
+
+    target.write_text("\n".join(lines) + "\n")
+    print(f"Wrote {target} from {source} for the RTL in {rtl}", flush=True)
+
+
 def run(proof, task, expected, build, timeout):
     folder = build / f"{proof}_{task}"
     log = build / f"{proof}_{task}.log"
     print(f"Running {proof} {task}, expecting {expected}", flush=True)
 
-    # Run the task from the folder of the proof files, which name their
-    # inputs relative to it, and count a crash or a time-out as a failure
+    # Run the task from the copy of the proof file, and count a crash or a
+    # time-out as a failure
     start = time.monotonic()
     try:
         with open(log, "w") as out:
-            code = subprocess.run(["sby", "-f", f"{proof}.sby", task, "-d", str(folder.resolve())],
-                                  cwd="formal", stdout=out, stderr=subprocess.STDOUT,
-                                  timeout=timeout).returncode
+            code = subprocess.run(["sby", "-f", str((build / f"{proof}.sby").resolve()), task,
+                                   "-d", str(folder.resolve())],
+                                  stdout=out, stderr=subprocess.STDOUT, timeout=timeout).returncode
     except subprocess.TimeoutExpired:
         print(f"FAIL  {proof} {task}: no answer within {timeout} s, see {log}")
         return False
@@ -65,6 +105,9 @@ def run(proof, task, expected, build, timeout):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/formal")
+    parser.add_argument("--rtl", default=str(BASE_RTL), help="RTL folder that the proofs read")
+    parser.add_argument("--harness", action="append", default=[], metavar="OLD=NEW",
+                        help="read formal/NEW in place of formal/OLD")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each task")
     parser.add_argument("--relaxed", action="store_true", help="run the relaxed tasks, which must fail")
     parser.add_argument("proofs", nargs="+")
@@ -72,6 +115,20 @@ def main():
 
     build = pathlib.Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
+
+    # Write the proof files for this RTL before any run
+    harness = {}
+    for pair in args.harness:
+        old, _, new = pair.partition("=")
+        if not old or not new:
+            sys.exit(f"FAIL  cannot read the harness pair {pair!r}")
+        harness[old] = new
+    used = set()
+    for proof in args.proofs:
+        copy_proof(proof, pathlib.Path(args.rtl), build, harness, used)
+    for old in sorted(set(harness) - used):
+        sys.exit(f"FAIL  no proof reads {old}, so {harness[old]} would go unused")
+
     tasks = RELAXED_TASKS if args.relaxed else PLAIN_TASKS
     results = [run(proof, task, expected, build, args.timeout)
                for proof in args.proofs for task, expected in tasks]

@@ -44,7 +44,7 @@ signoff: all eco1 eco2 eco3 eco3-synth itt-c
 	  $(C_MAKE) -k own-checks check-equivalence-final SIGNOFF_OUT=$(C_SIGNOFF) FINAL_DEF=$(C_SIGNOFF)/layout/final.def \
 	    CHECKS_BUILD=$(C_CHECKS) || status=1; \
 	  echo "Proving the surviving mutants equal to the design"; \
-	  $(MAKE) --no-print-directory -k mutant-proofs || status=1; \
+	  $(MAKE) --no-print-directory -k -j 2 mutant-proofs c-mutant-proofs || status=1; \
 	  echo "Comparing the power changes with release 1.1"; \
 	  $(MAKE) --no-print-directory -k power-diff power-diff-bad power-equiv power-equiv-bad || status=1; \
 	  echo "Reading back the hand-off views of every revision"; \

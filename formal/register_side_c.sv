@@ -1,0 +1,95 @@
+// Register side of the compact derivative
+
+module itt_formal_register_side #(
+  parameter bit MUTANT = 1'b0
+) (
+  input  logic         core_clk,
+  input  logic         axi_clk,
+  input  logic         scan_en,
+  input  logic         core_rst_sync_n,
+  input  logic         core_in_reset,
+  input  logic         axi_rst_sync_n,
+  input  logic         axi_in_reset,
+  input  logic         core_rst_axi_n,
+
+  input  logic [15:0]  s_axi_awaddr,
+  input  logic         s_axi_awvalid,
+  input  logic [31:0]  s_axi_wdata,
+  input  logic [3:0]   s_axi_wstrb,
+  input  logic         s_axi_wvalid,
+  input  logic         s_axi_bready,
+  input  logic [15:0]  s_axi_araddr,
+  input  logic         s_axi_arvalid,
+  input  logic         s_axi_rready,
+
+  input  logic         status_recording,
+  input  logic         status_frozen,
+  input  logic         status_triggered,
+  input  logic         init_active,
+  input  logic         overrun,
+  input  logic         turn_slip,
+  input  logic [31:0]  turn,
+  input  logic [31:0]  trigger_turn,
+  input  logic         bg_rd_ack,
+  input  logic [31:0]  bg_rd_data,
+  input  logic         bg_rd_error,
+  input  logic         trj_rd_ack,
+  input  logic [31:0]  trj_rd_data,
+
+  output logic [380:0] observed
+);
+
+  logic        s_axi_awready;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+
+  logic        req_toggle;
+  logic        req_write;
+  logic [15:2] req_addr;
+  logic [31:0] req_wdata;
+  logic [3:0]  req_wstrb;
+  logic        ack_toggle;
+  logic [31:0] ack_rdata;
+  logic [1:0]  ack_resp;
+
+  if (MUTANT) begin : g_slave
+    itt_axi_slave_mutant8 u_axi (.*, .clk(axi_clk), .rst_n(axi_rst_sync_n), .in_reset(axi_in_reset),
+                                 .core_rst_sync_n(core_rst_axi_n), .core_in_reset(core_in_reset));
+  end else begin : g_slave
+    itt_axi_slave u_axi (.*, .clk(axi_clk), .rst_n(axi_rst_sync_n), .in_reset(axi_in_reset),
+                         .core_rst_sync_n(core_rst_axi_n), .core_in_reset(core_in_reset));
+  end
+
+  logic         sw_freeze;
+  logic [3:0]   k;
+  logic [15:0]  post_turns;
+  logic [87:0]  select_bucket;
+  logic [7:0]   select_enable;
+  logic [191:0] gain;
+  logic         rearm;
+  logic         reload;
+  logic         bg_rd_req;
+  logic         bg_rd_issue;
+  logic [8:0]   bg_rd_slot;
+  logic [3:0]   bg_rd_lane;
+  logic         trj_rd_req;
+  logic [10:0]  trj_rd_entry;
+  logic         trj_rd_word;
+  logic         slip_flag;
+
+  itt_regs u_regs (.*, .clk(core_clk), .rst_n(core_rst_sync_n), .in_reset(core_in_reset),
+                   .axi_in_reset(axi_in_reset));
+
+  // Gather every output that leaves the two modules
+  assign observed = {s_axi_awready, s_axi_wready, s_axi_bresp, s_axi_bvalid, s_axi_arready,
+                     s_axi_rdata, s_axi_rresp, s_axi_rvalid,
+                     sw_freeze, k, post_turns, select_bucket, select_enable, gain, rearm, reload,
+                     bg_rd_req, bg_rd_issue, bg_rd_slot, bg_rd_lane, trj_rd_req, trj_rd_entry, trj_rd_word,
+                     slip_flag};
+
+endmodule
