@@ -18,7 +18,11 @@ mode and the three late changes through it, recomputed its budgets and
 savings, and showed eleven more (30 to 40). A fifth reading, of the later
 additions (the trajectory selects, the held data pins of the trajectory
 entries, the gain copies and the added macro power), showed seven more
-(41 to 47).
+(41 to 47). A sixth reading, of the compact derivative's outline (section
+Derivative outline), worked the longest wires of the data flow, the
+residual round trip, the demand of each gap and channel, the clock tree's
+reach to the SRAM clocks, the drop in the middle of the grid, the spare
+reach and the west pins through it, and showed fifteen more (48 to 62).
 
 The bench runs are named by the test that selects them (``test=NAME``).
 Layout runs are named by the report that shows the result.
@@ -444,6 +448,131 @@ Layout runs are named by the report that shows the result.
      - low
      - Corrected from the release run.
      - The floorplan check's ``chains_balanced`` row
+   * - 48
+     - The derivative starts at 55% utilization, where the statement of work
+       sets 46% for the block. At 46% a core of 1.6:1 is the base's own size,
+       so a die 16% smaller and 46% cannot both hold.
+     - high
+     - No change: the derivative's outline is the chip's later request,
+       with its own die area limit (at most 3,870,000 um2). The section
+       Derivative outline states 55% and why, the base keeps 46%, and the
+       README lists the departure.
+     - The derivative's floorplan check (``utilization``, 55.1%) and
+       sign-off's die area goal
+   * - 49
+     - The floorplan check took the derivative's targets from the flow's own
+       settings, so it judged the settings against themselves.
+     - medium
+     - The check now takes the die area limit from the derivative's locked
+       limits, and the utilization, halo and channel targets from the
+       derivative's settings, which the section Derivative outline derives.
+       Sign-off judges the die area goal again.
+     - ``make check-floorplan-c-bad``, which must fail, and the derivative's
+       ``outline`` row
+   * - 50
+     - Channel 1 leaves 48 um of rows between the halos for each of the lanes
+       of macros 6 and 5, and channel 2 leaves 97 um over those macros.
+       Trajectory macros 1 and 2 stand over macros 6 and 5, so nearly all
+       their pins face those strips and not the tracker.
+     - medium
+     - The plan now states the rows left and that the buses of trajectory
+       macros 1 and 2 run along channel 2. The lanes' logic may also take
+       the middle of the second row beside the tracker.
+     - The placement's density near the lanes (at most 70%), the
+       ``macro_channels`` row and sign-off's setup slack at the slow corner
+   * - 51
+     - The plan took the 3% drop as the block's alone and left the chip's
+       feed unstated. Fed only at the ends of the straps, the block would
+       drop 0.5% to 2.9%.
+     - medium
+     - The plan and the Integration notes state the chip's TopMetal2
+       crossings at 100 um, as for the base, and that the 3% is the
+       block's share from those points, to which the chip's drop adds.
+     - Sign-off's ``ir`` on the derivative, from the 360 crossings a net
+   * - 52
+     - The residual's way back from the lanes of macros 5 and 6 to the span
+       is about 4.8 mm, which leaves 0.2 to 0.45 ns on the last leg once
+       the clock latency counts.
+     - medium
+     - No change to the plan: the route is measured, not estimated.
+     - Sign-off's setup slack and port budgets at the slow corner, and the
+       bench's residual latency goal (7 cycles)
+   * - 53
+     - The SRAM clock pins lie 0.55 to 2.97 mm from the clock pin, so the
+       near SRAMs need up to 1.2 ns of padding to stand 0.75 to 1.25 ns
+       early, and a tree balanced at the slow corner may skew about 0.25 ns
+       at the fast corner.
+     - medium
+     - The tree is built again for the derivative, with the base's macro
+       branch and its delay cells.
+     - ``make check-clock-tree`` on the derivative at the slow and fast
+       corners (core skew, SRAM offset, insertion match)
+   * - 54
+     - A trajectory read that is first registered at the west edge has
+       only about 0.13 ns to spare over 3.2 to 3.5 mm.
+     - low
+     - No change to the plan: the path is measured on the routed layout.
+     - Sign-off's setup slack at the slow corner
+   * - 55
+     - The Metal4 reserve of 5% applied to the whole die, and the plan's own
+       figures did not need it.
+     - low
+     - Dropped. With the rows cut in the first row's gaps (56), the derivative
+       routes with no overflow at the base's 15% (run CD6).
+     - Global route of run CD6: no overflow, tightest gcell at 76%
+   * - 56
+     - The first row's gaps kept rows and rails between the soft blockages,
+       so each TopMetal1 strap dropped via stacks there and took about 7% of
+       a gap's tracks.
+     - medium
+     - The first row's halos meet across each gap (92 um a side), so the
+       gaps keep no rows.
+     - The derivative's floorplan (halos) and its global route
+   * - 57
+     - The plan's track counts used the technology's pitches, and the
+       platform's track script swaps them between the layers.
+     - low
+     - No fault: the flow makes its own tracks, 0.48 um apart on the
+       vertical layers and 0.42 um on the horizontal ones, which the plan's
+       counts use.
+     - The derivative's global route
+   * - 58
+     - The west pins fit below background macro 1 at 1.68 um. The reading
+       took 1.68 um for 3.5 Metal3 tracks, which the pin placer would round.
+     - low
+     - No fault: the flow's Metal3 tracks are 0.42 um apart, so 1.68 um is
+       four tracks.
+     - The derivative's ``pin_sides`` row
+   * - 59
+     - Channel 1 is 127.99 um, not 128.99, the heights did not add up to the
+       core, and the slices' region below the band is 0.214 mm2, not 0.26.
+     - low
+     - Corrected. The slices reach up into the band, as in the base.
+     - None needed
+   * - 60
+     - The plan said that macros, the clock tree and the grid were the
+       base's, and its table of changed rules left out channel 2.
+     - low
+     - Corrected: the macro places, the tree, the spare tiles and the straps
+       are built again, and channel 2 is listed.
+     - None needed
+   * - 61
+     - The spare reach came to 333 um with eight tiles that held logic but
+       no cluster of their own.
+     - low
+     - No fault: their neighbours' clusters reach them, and the stage adds
+       clusters until every logic cell and flop is within 360 um.
+     - The derivative's ``spare_reach`` row
+   * - 62
+     - Nine 24-bit states fill 216 bits of seven 32-bit macros, so one
+       quantity has bits on both sides of the first row, and so do its
+       update adder and rounding change.
+     - low
+     - No fault: the section Background store gives the map. As in the
+       base, lane 6 is split between macros 4 and 5 and crosses the east gap
+       of the first row, and its spare cluster stands at the middle of its
+       cells.
+     - The ``spare_groups`` row and sign-off's setup slack
 
 The same readings found these parts of the plan sound: the pin map and
 order (338 pins at about 2.66 um), the area and core size, the row widths,

@@ -6,7 +6,8 @@ FLOORPLAN_DEF ?= $(BUILD)/3_scan.def
 PLACED_DEF ?= $(BUILD)/6_spares.def
 PLACED_NETLIST ?= $(BUILD)/6_spares.v
 FLOW_SETTINGS ?= $(wildcard flow/settings/*.tcl) flow/setup.tcl $(LEVEL_SETTINGS)
-LEVEL_OPTION := $(if $(LEVEL_SETTINGS),--level $(LEVEL_SETTINGS))
+LEVEL_LIMITS ?=
+LEVEL_OPTION := $(if $(LEVEL_SETTINGS),--level $(LEVEL_SETTINGS)) $(if $(LEVEL_LIMITS),--limits $(LEVEL_LIMITS))
 CI_BUILD := build/ci
 
 .PHONY: ci ci-function ci-function-c ci-flow ci-placed ci-equivalence ci-early ci-floorplan check-placed-bad check-floorplan-bad

@@ -12,7 +12,8 @@ C_SIGNOFF := build/signoff-c-full
 C_CHECKS := $(CHECKS_BUILD)/c
 
 # The base's stages with the derivative's sources and settings
-C_MAKE = $(MAKE) --no-print-directory BUILD=$(C_DIR) RTL="$(C_RTL)" LEVEL_SETTINGS=$(C_SETTINGS) POWER_TOML=$(C_POWER)
+C_MAKE = $(MAKE) --no-print-directory BUILD=$(C_DIR) RTL="$(C_RTL)" LEVEL_SETTINGS=$(C_SETTINGS) \
+  LEVEL_LIMITS=signoff/itt_c.limits.toml POWER_TOML=$(C_POWER) DOC_NAME=itt_c PIN_ORDER_CSV=doc/south_pin_order_c.csv
 
 .PHONY: itt-c c-src c-%
 

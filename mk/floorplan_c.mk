@@ -10,7 +10,7 @@ C_BASE_SETTINGS ?= $(wildcard flow/settings/*.tcl) flow/setup.tcl
 # Hold the derivative's layout to the targets of its own outline
 check-floorplan-c:
 	python3 scripts/check_floorplan.py --def $(C_PLACED_DEF) --floorplan $(C_FLOORPLAN_DEF) \
-	  --settings $(C_BASE_SETTINGS) $(C_LEVEL_SETTINGS) --level $(C_LEVEL_SETTINGS)
+	  --settings $(C_BASE_SETTINGS) $(C_LEVEL_SETTINGS) --level $(C_LEVEL_SETTINGS) --limits signoff/itt_c.limits.toml
 
 # Show the check failing on a bad floorplan of the derivative
 # The bad settings leave out the derivative's utilization, so the base's
@@ -20,7 +20,8 @@ check-floorplan-c-bad:
 	@echo "Checking a bad floorplan of the derivative, which must fail"
 	@status=0; python3 scripts/check_floorplan.py --def tests/cases/floorplan_c_bad.def \
 	  --settings $(C_BASE_SETTINGS) tests/cases/floorplan_c_bad_settings.tcl \
-	  --level tests/cases/floorplan_c_bad_settings.tcl > $(CI_BUILD)/floorplan_c_bad.log || status=$$?; \
+	  --level tests/cases/floorplan_c_bad_settings.tcl --limits signoff/itt_c.limits.toml \
+	  > $(CI_BUILD)/floorplan_c_bad.log || status=$$?; \
 	  cat $(CI_BUILD)/floorplan_c_bad.log; test $$status -eq 1
 	@for check in outline utilization macro_halo macro_channels setting/floorplan_utilization; do \
 	  grep -q "^FAIL  $$check:" $(CI_BUILD)/floorplan_c_bad.log || { echo "the bad floorplan passed $$check"; exit 1; }; \

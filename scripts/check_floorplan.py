@@ -261,6 +261,10 @@ def check_level_outline(width, height, level):
     area = width * height
     limit = level["die_max_area"]
     limit_text = f"at most {limit:.0f}" if limit is not None else "no outline_die_max_area in the level's settings"
+    if level.get("limits"):
+        limit = level["limits_die_area"]
+        limit_text = (f"at most {limit:.0f} by {level['limits']}" if limit is not None
+                      else f"no die_area_um2 goal in {level['limits']}")
     shape = [level[name] for name in ("core_rows", "core_sites", "core_margin_x", "core_margin_y")]
     if None in shape:
         matched = False
@@ -779,6 +783,17 @@ def level_targets(level_path, settings):
     }
 
 
+def die_area_goal(path):
+    # Read the die area goal of a limits file, none if it is missing
+    import tomllib
+    with open(path, "rb") as handle:
+        limits = tomllib.load(handle)
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == "die_area_um2" and isinstance(goal.get("max"), (int, float)):
+            return float(goal["max"])
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF, scan chains stitched")
@@ -787,6 +802,8 @@ def main():
     parser.add_argument("--settings", action="extend", nargs="+", default=[], help="flow settings that set the routing layers")
     parser.add_argument("--level", help="settings of a level with an outline of its own, read after the base's, "
                         "whose targets replace the base's")
+    parser.add_argument("--limits", help="the level's limits, whose die_area_um2 goal bounds the die in place of "
+                        "the settings' outline_die_max_area")
     arguments = parser.parse_args()
 
     print(f"Reading {arguments.def_path}", flush=True)
@@ -795,6 +812,8 @@ def main():
     if arguments.level:
         print(f"Taking the outline's targets from {arguments.level}", flush=True)
         level = level_targets(arguments.level, arguments.settings)
+        level["limits"] = arguments.limits
+        level["limits_die_area"] = die_area_goal(arguments.limits) if arguments.limits else None
         settings = level["files"]
     masters, sites = read_lefs(arguments.lef or DEFAULT_LEFS)
     design = read_def(arguments.def_path)

@@ -32,7 +32,6 @@ set cut_gap_rows 1
 set west_pin_pitch 1.68
 set west_pins_from_y 250
 
-# Targets of the floorplan check for this outline
-set outline_die_max_area 3870000
+# Least channel facing macro pins, for the floorplan check
 set macro_channel_min 100
 
