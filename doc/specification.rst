@@ -1437,6 +1437,12 @@ reach. The tiles with logic and the eleven late-change groups each take a
 cluster of sixteen cells. The stage then measures the reach of every logic
 cell and flop and adds clusters until all are within 360 um.
 
+The spare flops' clock pins join the ``core_clk`` tree, where the base ties
+them low (section Spare cells). In the derivative's smaller core the tree
+takes them within the skew limit and the SRAM offset, so a change that
+takes a spare flop into use adds no pin to a leaf. Their other inputs stay
+tied.
+
 Rules that change
 ~~~~~~~~~~~~~~~~~
 
@@ -1483,6 +1489,10 @@ Rules that change
      - 2.52 um
      - 1.68 um
      - The groups must fit below background macro 1.
+   * - Spare flops' clock pins
+     - tied low
+     - on the ``core_clk`` tree
+     - The tree takes them within its limits (run CD7).
 
 The 40 um halo and the 100 um channel rule stay as the least values. The
 floorplan check takes the derivative's utilization, outline, halo and

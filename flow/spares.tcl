@@ -148,7 +148,8 @@ proc place_in_cluster {inst place} {
 # Create the clusters
 # Gates and ties may not be touched by any repair. Flops are left free,
 # since the clock tree tools stop on a register that they may not change,
-# and their clock pins are tied low with their other inputs.
+# and their clock pins are tied low with their other inputs unless a clock
+# is named for them.
 set index 0
 set table {}
 foreach cluster $clusters {
@@ -173,7 +174,9 @@ foreach cluster $clusters {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
           continue
         }
-        if {[$iterm isInputSignal] && $pin in $spare_high_pins} {
+        if {$pin eq "CLK" && $spare_flop_clock ne ""} {
+          $iterm connect [[$block findBTerm $spare_flop_clock] getNet]
+        } elseif {[$iterm isInputSignal] && $pin in $spare_high_pins} {
           if {$high_net eq ""} {
             set high_net [new_tie $index sg13g2_tiehi $place]
           }

@@ -618,7 +618,7 @@ def check_chains(design):
 
 # Spare cells
 
-def check_spares(design, masters):
+def check_spares(design, masters, flop_clock=None):
     components = design["components"]
 
     def centre(component):
@@ -728,10 +728,25 @@ def check_spares(design, masters):
                 if pin in OUTPUT_PINS:
                     if len(loads[net]) > 1:
                         bad.append(f"{name}/{pin} drives {net}")
+                elif pin == "CLK" and flop_clock:
+                    if not clock_net(net, loads.get(net, []), components, flop_clock):
+                        bad.append(f"{name}/{pin} on {net}, not on the tree of {flop_clock}")
                 elif net not in ties:
                     bad.append(f"{name}/{pin} on {net}")
-    report("spare_ties", not bad, "every spare input, clock pins included, is tied in its cluster, and every output "
+    clocks = f"clock pins on the tree of {flop_clock}" if flop_clock else "clock pins included"
+    report("spare_ties", not bad, f"every spare input, {clocks}, is tied in its cluster, and every output "
            "is open" + (": " + ", ".join(sorted(bad)[:8]) if bad else ""))
+
+
+def clock_net(net, connections, components, clock):
+    # Take a net for the clock's when its port or a buffer of its tree drives it
+    for instance, pin in connections:
+        if instance == "PIN" and pin == clock:
+            return True
+        master = components.get(instance, {}).get("master", "")
+        if pin in ("X", "Y", "GCLK") and re.match(r"sg13g2_(buf|inv|slgcp|lgcp)", master) and clock in net:
+            return True
+    return False
 
 
 # Settings of a level
@@ -829,7 +844,11 @@ def main():
         check_pins(design)
     check_layers(design, settings, level)
     check_chains(design)
-    check_spares(design, masters)
+    flop_clock = None
+    for name, value, _ in read_settings(settings):
+        if name == "spare_flop_clock":
+            flop_clock = value if value not in ("{}", '""') else None
+    check_spares(design, masters, flop_clock)
 
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")

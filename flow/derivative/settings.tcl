@@ -32,6 +32,11 @@ set cut_gap_rows 1
 set west_pin_pitch 1.68
 set west_pins_from_y 250
 
+# Spare flops
+# Their clock pins join the core_clk tree, which the derivative's tree takes
+# within the skew limit and the SRAM offset.
+set spare_flop_clock core_clk
+
 # Least channel facing macro pins, for the floorplan check
 set macro_channel_min 100
 

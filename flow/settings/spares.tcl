@@ -21,6 +21,9 @@ set spare_mix {
   sg13g2_sdfrbpq_1 2
 }
 
+# Clock port of the spare flops' clock pins, none to tie them low
+set spare_flop_clock {}
+
 # Pins held high, and pins tied per tie cell
 set spare_high_pins {RESET_B}
 set spare_tie_fanout 8
