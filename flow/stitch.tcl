@@ -87,6 +87,54 @@ proc has_reset {inst} {
   return 1
 }
 
+# Flop whose data input, once its reset ends, comes only from flops with a
+# working reset, ties and the held ports, so that it is known from reset on
+proc known_from_reset {inst} {
+  set nets [list [[$inst findITerm D] getNet]]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    if {[dict size $seen] > $::scan_end_cone_limit} {
+      return 0
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni $::scan_end_known_ports} {
+        return 0
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set master [$driver getMaster]
+      if {[$master isBlock]} {
+        return 0
+      }
+      if {[$master getName] in $::tie_cells} {
+        continue
+      }
+      if {[$master isSequential]} {
+        if {![has_reset $driver]} {
+          return 0
+        }
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return 1
+}
+
 # Distance between two flops
 proc distance {first second} {
   set box1 [$first getBBox]
@@ -94,37 +142,75 @@ proc distance {first second} {
   expr {abs([$box1 xMin] - [$box2 xMin]) + abs([$box1 yMin] - [$box2 yMin])}
 }
 
-# Cut the order into balanced chains and stitch each
-# Each chain ends on the flop nearest its last one that has a working reset
-# and is no synchronizer's first stage, so that scan_out is known from reset
-# on.
+# Cut the order into balanced chains
 set count [llength $ordered]
 set chains {}
 set first 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set length [expr {$count / $scan_chain_count + ($chain < $count % $scan_chain_count ? 1 : 0)}]
-  set members [lrange $ordered $first [expr {$first + $length - 1}]]
+  lappend chains [lrange $ordered $first [expr {$first + $length - 1}]]
   set first [expr {$first + $length}]
+}
+
+# Flop that may end a chain
+proc may_end {inst} {
+  expr {![string match $::scan_end_excluded [$inst getName]] && [has_reset $inst]}
+}
+set known {}
+if {$scan_end_known} {
+  foreach inst $ordered {
+    if {[may_end $inst] && [known_from_reset $inst]} {
+      lappend known $inst
+    }
+  }
+  puts "[llength $known] flops are known from reset on"
+}
+
+# Choose each chain's last flop
+# It is the flop nearest the chain's last one that has a working reset and
+# is no synchronizer's first stage, so that scan_out is known from reset on.
+# Where the ends must also be known from their inputs, the nearest such flop
+# of any chain is taken, and it trades places with this chain's last flop.
+set ends {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set members [lindex $chains $chain]
   set tail [lindex $members end]
-  set last -1
+  set best ""
   set nearest {}
-  for {set index 0} {$index < [llength $members]} {incr index} {
-    set inst [lindex $members $index]
-    if {[string match $scan_end_excluded [$inst getName]] || ![has_reset $inst]} {
+  foreach inst [expr {$scan_end_known ? $known : $members}] {
+    if {(!$scan_end_known && ![may_end $inst]) || $inst in $ends} {
       continue
     }
     set gap [distance $inst $tail]
-    if {$last < 0 || $gap < $nearest} {
-      set last $index
+    if {$best eq "" || $gap < $nearest} {
+      set best $inst
       set nearest $gap
     }
   }
-  if {$last < 0} {
+  if {$best eq ""} {
     error "Chain $chain has no flop with a reset to end on"
   }
-  set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
-  lappend chains $members
+  lappend ends $best
+  for {set other 0} {$other < $scan_chain_count} {incr other} {
+    set index [lsearch -exact [lindex $chains $other] $best]
+    if {$index < 0} {
+      continue
+    }
+    if {$other == $chain} {
+      set members [concat [lreplace $members $index $index] [list $best]]
+    } else {
+      lset chains $other [lreplace [lindex $chains $other] $index $index $tail]
+      set members [lreplace $members end end $best]
+      puts [format "Chain %d ends on %s of chain %d, %.0f um from its last flop" $chain [$best getName] $other \
+        [expr {$nearest / double($dbu)}]]
+    }
+  }
+  lset chains $chain $members
+}
 
+# Stitch each chain
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set members [lindex $chains $chain]
   set scan_input [$block findBTerm "scan_in\[$chain\]"]
   set net [$scan_input getNet]
   if {$net eq "NULL"} {

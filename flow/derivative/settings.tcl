@@ -37,6 +37,11 @@ set west_pins_from_y 250
 # within the skew limit and the SRAM offset.
 set spare_flop_clock core_clk
 
+# Scan chain ends
+# The chains are stitched by location, and one of the derivative's ended on
+# a datapath flop whose input stays unknown for four cycles after reset.
+set scan_end_known 1
+
 # Least channel facing macro pins, for the floorplan check
 set macro_channel_min 100
 

@@ -13,6 +13,11 @@ set scan_twins {
 # reset synchronizer.
 set scan_strip_height 30.24
 set scan_end_excluded {*_rst*.stage1*}
+# Where set, a chain also ends only on a flop whose data input comes from
+# flops with a working reset, ties and the ports held in functional mode
+set scan_end_known 0
+set scan_end_known_ports {core_rst_n axi_rst_n test_mode scan_en}
+set scan_end_cone_limit 2000
 
 # Cells that tie the reset of a flop that has none
 set tie_cells {sg13g2_tiehi sg13g2_tielo}
