@@ -271,3 +271,57 @@ A change that uses them rewires them in the metal layers, keeps every
 cell where it is and is handed over as a new set of views, as revision 3
 is. Keep them out of any chip-level repair that removes cells with open
 outputs.
+
+Compact derivative
+------------------
+
+The compact derivative, level ``itt-c``, is the same block with revision 3's
+function (rounding, turn slip and slip freeze) in a smaller outline, for a
+chip floorplan that takes area back from the block. Its ports, their order
+and groups, clocks, resets, constraints, register map, power supplies and
+layers are those of the base and revision 3, and everything above applies
+to it, except what this section gives. The specification, section
+Derivative outline, describes its floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Base and revisions
+     - Derivative
+   * - Die
+     - 2,715.36 x 1,697.22 um (4,608,563 um2)
+     - 2,486.40 x 1,553.58 um (3,862,821 um2)
+   * - Core margins
+     - 30.24 um west and east, 18.90 um south and north
+     - the same
+   * - South span, ``fe_valid`` to ``fe_residual_valid``
+     - 900 um centered on the south edge
+     - x = 794.40 to 1,692.00 um, 897.6 um centered on the south edge,
+       Metal2, the same order and pitches
+   * - West pins, ``core_clk`` to ``scan_out[7]``
+     - 2.52 um apart from about y = 249 um
+     - 1.68 um apart from y = 268.80 to 529.20 um, Metal3, the same
+       groups and order, 10.08 um between groups
+   * - Supply pins
+     - TopMetal1 straps at 100 um
+     - TopMetal1 straps at 100 um, 24 of VDD and 25 of VSS
+   * - Spare flops' clock pins
+     - tied low
+     - on the ``core_clk`` tree
+   * - Function
+     - base truncates; revisions 1 to 3 add rounding, turn slip and slip
+       freeze
+     - revision 3's
+
+The south pin list of the derivative is ``doc/south_pin_order_c.csv``,
+generated from its layout as the base's is. Feed the derivative as the
+base: TopMetal2 straps of VDD and VSS across the whole block at a pitch of
+100 um or finer, joined by TopVia2 to every TopMetal1 strap that they
+cross. The 3% static drop is the block's share from those crossings, and
+the chip's own drop down to them adds.
+
+The derivative's views have the base's file names and are built with
+``make c-handoff`` in its own folder. They are read back as the base's
+are (``make check-handoff-c``).

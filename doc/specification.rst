@@ -1493,6 +1493,12 @@ Rules that change
      - tied low
      - on the ``core_clk`` tree
      - The tree takes them within its limits (run CD7).
+   * - Scan chain ends
+     - the nearest flop with a working reset
+     - the nearest flop whose data input comes only from flops with a
+       working reset, ties and the held ports, from any chain
+     - A chain ended on a flop that loads an SRAM read, so ``scan_out`` was
+       unknown for four cycles after reset (run CD7).
 
 The 40 um halo and the 100 um channel rule stay as the least values. The
 floorplan check takes the derivative's utilization, outline, halo and
