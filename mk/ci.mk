@@ -10,9 +10,9 @@ LEVEL_LIMITS ?=
 LEVEL_OPTION := $(if $(LEVEL_SETTINGS),--level $(LEVEL_SETTINGS)) $(if $(LEVEL_LIMITS),--limits $(LEVEL_LIMITS))
 CI_BUILD := build/ci
 
-.PHONY: ci ci-function ci-function-c ci-flow ci-placed ci-equivalence ci-early ci-floorplan check-placed-bad check-floorplan-bad
+.PHONY: ci ci-function ci-function-c ci-early-c ci-flow ci-placed ci-equivalence ci-early ci-floorplan check-placed-bad check-floorplan-bad
 
-ci: ci-function ci-function-c ci-placed ci-equivalence ci-early ci-floorplan check-placed-bad check-floorplan-bad \
+ci: ci-function ci-function-c ci-early-c ci-placed ci-equivalence ci-early ci-floorplan check-placed-bad check-floorplan-bad \
   check-floorplan-c-bad
 	@echo "CI checks passed"
 
@@ -57,6 +57,12 @@ ci-equivalence: ci-flow
 # Hold the placed design's constraints to the specification's limits
 ci-early: ci-flow
 	signoff run signoff/itt.toml --early $(PLACED_DEF) --out build/signoff-early
+
+# The same for the compact derivative, placed in its own folder, with its
+# floorplan targets
+ci-early-c: c-spares
+	signoff run signoff/itt_c.toml --early $(C_DIR)/6_spares.def --out build/signoff-early-c
+	$(MAKE) --no-print-directory check-floorplan-c
 
 # Hold the placed design and the flow's settings to the floorplan and scan targets
 ci-floorplan: ci-flow

@@ -32,6 +32,11 @@ $(C_DIR)/sums/src.sum: $(C_PATCHES) $(RTL) tb/itt_tb.sv $(wildcard tb/*.rst) $(w
 	@mkdir -p $(@D) $(C_DIR)/logs
 	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of itt-c src changed"; fi
+# The patched testbench reads revision 3's copy of the cases, so it is
+# pointed at the derivative's own copy
 $(C_DIR)/src/patched: $(C_DIR)/sums/src.sum
 	$(call patch_sources,$(C_DIR),$(C_PATCHES))
+	@grep -q 'build/eco3/src/tests/cases' $(C_DIR)/src/tb/itt_tb.sv \
+	  || { echo "the patched testbench names no case folder of revision 3"; rm -f $@; exit 1; }
+	@sed -i 's#build/eco3/src/tests/cases#$(C_DIR)/src/tests/cases#' $(C_DIR)/src/tb/itt_tb.sv
 endif

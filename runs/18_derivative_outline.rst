@@ -205,5 +205,17 @@ Sign-off of CD6
 CD6's sign-off passed 29 checks and failed only ``record``, since
 ``runs/signoff.csv`` had no row for ``itt-c`` yet: setup +0.521 ns at the
 slow corner, hold +0.077 ns, 101.79 mW, die 3,862,800 um2 (sign-off's
-figure), wire 3.04 m. CD8 is the derivative's layout, signed off with
-``--record`` (``runs/signoff_c.txt``).
+figure), wire 3.04 m.
+
+CD8 is the derivative's layout. Its sign-off with ``--record`` ended in
+SIGNOFF PASS, 29 checks passed and 5 not applicable: setup +0.663 ns at
+the slow corner, hold +0.081 ns, 102.51 mW on the workload, die 3,862,820
+um2, wire 3.04 m (``runs/signoff_c.txt``). Its power is 0.72 mW above
+CD6's, with the spare flops on the tree and the new chain ends; which of
+the two takes how much was not measured. The own checks on its layout,
+extracted by the flow, passed: floorplan with the derivative's targets (32
+rows), the shift through all eight chains, no unknown control output after
+reset, no TopMetal2, equivalence of the final netlist with the patched RTL,
+and the clock trees: core skew 110 ps slow and 101 ps fast, SRAM clocks
+1.073 to 1.155 ns early, bus tree +140 ps slow and +33 ps fast against the
+core's.

@@ -205,6 +205,70 @@ cause and fix of each.
      - 0
      - 0 (router)
      - 2,130,679
+   * - CD1
+     - derivative, routed (flow's figures)
+     - +0.52
+     - 0
+     - +0.10
+     - 6,431
+     - 0 (router)
+     - not recorded
+   * - CD2
+     - derivative, routed (flow's figures)
+     - +0.84
+     - 0
+     - +0.10
+     - 1,061
+     - 0 (router)
+     - not recorded
+   * - CD3
+     - derivative, routed (flow's figures)
+     - +0.83
+     - 0
+     - +0.10
+     - 2,935
+     - 0 (router)
+     - not recorded
+   * - CD4
+     - derivative, routed (flow's figures)
+     - +0.83
+     - 0
+     - +0.10
+     - 50
+     - 0 (router)
+     - not recorded
+   * - CD5
+     - derivative, routed (flow's figures)
+     - +0.86
+     - 0
+     - +0.10
+     - 0
+     - 0 (router)
+     - not recorded
+   * - CD6
+     - derivative, sign-off (failed only ``record``)
+     - +0.521
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 2,128,308
+   * - CD7
+     - derivative, routed (flow's figures)
+     - +0.57
+     - 0
+     - +0.10
+     - 0
+     - 0 (router)
+     - not recorded
+   * - CD8
+     - derivative, sign-off (``runs/signoff_c.txt``)
+     - +0.663
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 2,130,316
 
    * - R1 (release 1.0)
      - sign-off of F, F1 and F2 from a fresh clone
@@ -254,3 +318,4 @@ Records
    15_power_recovery
    16_power_on_h
    17_release_1_2
+   18_derivative_outline

@@ -15,6 +15,22 @@ itt,setup_slack_ns,0.837326
 itt,synth_cells,28476
 itt,timed_endpoints,21530
 itt,wire_length_um,2.97866e+06
+itt-c,bench_buckets_per_cycle,3
+itt-c,bench_cycles,5101
+itt-c,bench_residual_latency_cycles,7
+itt-c,cell_area_um2,625458
+itt-c,core_area_um2,3.10862e+06
+itt-c,die_area_um2,3.86282e+06
+itt-c,excepted_endpoints,18
+itt-c,exceptions,6
+itt-c,hold_slack_ns,0.081181
+itt-c,max_delays_ns,4.2625
+itt-c,period_ns,8.525
+itt-c,power_mw,102.51
+itt-c,setup_slack_ns,0.662753
+itt-c,synth_cells,28476
+itt-c,timed_endpoints,21584
+itt-c,wire_length_um,3.04013e+06
 itt-eco1,bench_buckets_per_cycle,3
 itt-eco1,bench_cycles,5101
 itt-eco1,bench_residual_latency_cycles,7
