@@ -1233,8 +1233,12 @@ register's next value and are proved equal to release 1.1's RTL with the
 other changes taken out of a copy (``make power-equiv``). The gate that
 holds the trajectory entries' data inputs at zero between captures keeps
 the registers too, but the proof did not decide it (exit 2), so the copy
-takes it out as well and that gate rests on the differential run, which
-reads the trajectory, and on the bench.
+takes it out as well. A property proof of the tracker alone
+(``make gate-proof``) shows by induction that the tracker with the gate
+equals the tracker without it, as the copy has it, at every port, store
+input and register from any common state, with ``scan_en`` low and the
+trajectory store cut at its pins. The two proofs share the edit that takes
+the gate out, so together they cover it.
 
 Macro accesses
 ~~~~~~~~~~~~~~

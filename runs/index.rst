@@ -294,6 +294,14 @@ cause and fix of each.
      - 0
      - 0
      - as H to H3
+   * - R4 (release 1.3)
+     - sign-off of H, H1, H2, H3 and CD8 from a fresh clone
+     - +0.837, +0.790, +0.673, +0.672, +0.663
+     - 0
+     - +0.085, +0.086, +0.085, +0.085, +0.081
+     - 0
+     - 0
+     - as H to H3 and CD8
 
 Records
 -------
@@ -319,3 +327,4 @@ Records
    16_power_on_h
    17_release_1_2
    18_derivative_outline
+   19_release_1_3
