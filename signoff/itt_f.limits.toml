@@ -1,0 +1,107 @@
+# ITT fast grade of the compact derivative: limits from the specification
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 62000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# Functional clocks of the fast grade: core 140.0 MHz, AXI 70.0 MHz (core
+# divided by two), with the base's uncertainties
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 7.143
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "axi_clk"
+modes = ["func"]
+period_ns = 14.286
+uncertainty_ns = [0.05, 0.51]
+
+# Scan shift clock on both clock ports
+[[timing.clock]]
+name = "scan_*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+# Front end
+[[timing.port]]
+name = "fe_button*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "fe_valid"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "fe_residual*"
+modes = ["func"]
+output_ns = [0.0, 3.4]
+
+# Timing system
+[[timing.port]]
+name = "tim_*"
+modes = ["func"]
+input_ns = [0.0, 4.3]
+
+# Register bus
+[[timing.port]]
+name = "s_axi_*"
+modes = ["func"]
+input_ns = [0.0, 7.7]
+output_ns = [0.0, 7.7]
+
+# Scan ports, a quarter of the period of their clock in both modes
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# Functional ports during shift, a quarter of the shift period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# Every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Throughput and residual latency, printed by the testbench's workload run
+[[goal]]
+figure = "bench_buckets_per_cycle"
+min = 3.0
+
+[[goal]]
+figure = "bench_residual_latency_cycles"
+max = 7
+
+# Outline of the compact derivative: the cells of the base with scan flops and
+# spares (518,597 um2) and the ten SRAMs (1,504,858 um2) over a 1.6:1 core at
+# 55% utilization, with the base's core margins, give a die of about
+# 2486.7 x 1554.2 um, 16% less than the base's 2715.36 x 1697.22 um
+[[goal]]
+figure = "die_area_um2"
+max = 3870000
+
+# Power on the bench's whole workload run at the typical corner: the base's
+# 104.0 mW at 117.3 MHz is 124.1 mW at 140.0 MHz for the same energy per cycle
+[[goal]]
+figure = "power_mw"
+max = 124.0
+
+[power]
+workload = "test=workload"
