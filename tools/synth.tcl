@@ -37,6 +37,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Aim below the period at a level that keeps its setup margin from the start
+if {[info exists ::env(SYNTH_AIM)] && $::env(SYNTH_AIM) ne ""} {
+  set_layout_estimate -figures [list aim $::env(SYNTH_AIM)]
+}
+
 # Keep each lane's update adder as its own instance for the rounding change
 set_keep_hierarchy itt_lane_update
 
