@@ -51,7 +51,7 @@ power: $(POWER_TOML)
 # a stage reruns on a change of content and never on a date alone.
 $(SUMS)/%.sum: FORCE
 	@mkdir -p $(SUMS) $(LOGS) $(REPORTS)
-	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@{ echo '$(TOOL_VERSIONS)$(if $(SYNTH_AIM), aim $(SYNTH_AIM))'; sha256sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $* changed"; fi
 
 # Run one stage with its log
@@ -203,6 +203,7 @@ include mk/checks.mk
 include mk/signoff.mk
 include mk/eco.mk
 include mk/derivative.mk
+include mk/fast.mk
 include mk/floorplan_c.mk
 include mk/handoff.mk
 include mk/formal.mk

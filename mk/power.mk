@@ -6,7 +6,8 @@
 # placement and after the tree.
 
 ACTIVITY := $(BUILD)/activity
-WORKLOAD_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+DESIGN_JSON ?= design.json
+WORKLOAD_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['clocks'][0]['period_ns'])")
 ACTIVITY_FILES := scripts/power/clock_gate_model.sv scripts/power/activity_top.sv tb/itt_tb.sv $(RTL)
 
 .PHONY: activity
