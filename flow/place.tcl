@@ -4,16 +4,61 @@ source [file dirname [info script]]/setup.tcl
 open_stage 5_stitch
 read_mode func
 
+# Put the SRAMs' read registers at their data pins
+# Where a level asks for it, each register that captures a port A data pin
+# alone is moved just outside the macro's halo in front of that pin, so that
+# the read data reaches it without a long wire. It is held there through
+# global placement, and detailed placement then legalizes it.
+set block [ord::get_db_block]
+proc place_read_registers {} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set distance [expr {round(($::macro_halo + 2) * $dbu)}]
+  set count 0
+  foreach macro [$::block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL" || [llength [$net getITerms]] != 2} {
+        continue
+      }
+      set register [[lindex [lsearch -all -inline -not -exact [$net getITerms] $iterm] 0] getInst]
+      if {![[$register getMaster] isSequential]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - $distance - [[$register getMaster] getHeight]}]
+      } else {
+        set y [expr {[$box yMax] + $distance}]
+      }
+      $register setLocation [expr {$x - [[$register getMaster] getWidth] / 2}] $y
+      $register setPlacementStatus FIRM
+      lappend ::read_registers $register
+      incr count
+    }
+  }
+  puts "Placed $count read registers at their SRAM pins"
+}
+set read_registers {}
+if {$read_registers_at_pins} {
+  place_read_registers
+}
+
 # Place for timing and clock power from the rough placement
 source $::env(PNR_HOOKS)
 pad_late_change_cells
 price_clock_power $clock_power_weight
 global_placement -timing_driven -skip_initial_place -density $place_density
+foreach register $read_registers {
+  $register setPlacementStatus PLACED
+}
 
 # Buffer the ports that meet logic
 # Every port that switches sees one buffer between it and the logic, so that
 # its timing and load do not depend on the cells behind it.
-set block [ord::get_db_block]
 proc port_nets {} {
   set nets {}
   foreach bterm [$::block getBTerms] {

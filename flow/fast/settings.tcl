@@ -8,3 +8,14 @@
 # middle, and the routes trim pins that come out further ahead.
 set macro_clock_offset 1.45
 set macro_offset_trim 1.55
+
+# Spare reach
+# A detour through a spare and back may take 10% of the period, 0.714 ns,
+# of which the spare gate takes up to 0.16 ns, so the reach shrinks from 360
+# to 340 um.
+set spare_reach 340
+
+# Read registers
+# After the macros' clock-to-output of up to 6.86 ns the read data has
+# little time left, so each register that captures it goes to its pin.
+set read_registers_at_pins 1

@@ -16,3 +16,8 @@ set late_change_padding 3
 # registers up for their clock, which shortens the clock tree. Of the runs
 # with 1 and 2, 2 read the least power.
 set clock_power_weight 2
+
+# Registers that capture an SRAM's read data alone are left where global
+# placement puts them; a level with little time after the read places them
+# at the pins
+set read_registers_at_pins 0
