@@ -1509,3 +1509,261 @@ floorplan check takes the derivative's utilization, outline, halo and
 channel targets from the derivative's own settings
 (``flow/derivative/settings.tcl``), and the die area limit is also judged
 by sign-off.
+
+Fast grade
+----------
+
+The fast grade (level ``itt-f``) runs the derivative's function, revision
+3's, in the derivative's outline with ``core_clk`` at 140.0 MHz. The ports,
+the residual latency of seven cycles and the three buckets a cycle are the
+derivative's, and so are the SRAMs, scan, the grid, the pins and every
+limit other than the clock periods and the power goal. The speed comes from
+the logic's structure, from two registers moved to where their loads are
+and from the layout. No rank is added.
+
+Its RTL is the derivative's with one more patch (``eco/fast.patch``),
+applied after the three change patches in the same way.
+
+Clocks and margin
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 22 34
+
+   * - Clock
+     - Period (ns)
+     - Uncertainty, setup and hold (ns)
+     - Source
+   * - ``core_clk``
+     - 7.143 (140.0 MHz)
+     - 0.26 and 0.05
+     - the chip's clock
+   * - ``axi_clk``
+     - 14.286 (70.0 MHz)
+     - 0.51 and 0.05
+     - ``core_clk`` divided by two, rising edges aligned
+   * - shift, on both ports
+     - 40.0 (25 MHz)
+     - 0.26 and 0.05
+     - the tester
+
+Every setup path keeps at least 0.357 ns (5% of the period) at the slow
+corner, as the other levels keep 5% of theirs. The functional constraints
+are those of the other levels with the period line changed
+(``mk/fast.mk`` writes them into the build folder), so the port delays
+keep their values in nanoseconds.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 18 38
+
+   * - Ports
+     - Outside delay (ns)
+     - Left inside (ns)
+     - Derivative's layout at 7.143 ns (slack, ns)
+   * - ``fe_button``, ``fe_valid``
+     - 3.0 in
+     - 7.143 - 3.0 - 0.26 = 3.883
+     - +2.49 and +2.80
+   * - ``fe_residual``, ``fe_residual_valid``
+     - 3.4 out
+     - 7.143 - 3.4 - 0.26 = 3.483
+     - +2.20
+   * - ``tim_turn``, ``tim_trigger``
+     - 4.3 in
+     - 7.143 - 4.3 - 0.26 = 2.583
+     - +0.81 and +1.45
+   * - ``s_axi_*``
+     - 7.7 in and out
+     - 14.286 - 7.7 - 0.51 = 6.076
+     - +4.93 in, +5.18 out
+   * - scan ports in ``func``
+     - 1.786 (a quarter of 7.143)
+     - 5.097
+     - chain ends beside the pins
+
+Every port path keeps its register at the pin, so none needs a change.
+
+Rank budgets
+~~~~~~~~~~~~
+
+A rank of scan flops costs about 0.45 ns clock to output and 0.3 ns setup
+at the slow corner. With 0.26 ns of uncertainty, 150 ps of skew and the
+0.357 ns kept, 7.143 - 0.45 - 0.3 - 0.26 - 0.15 - 0.357 = 5.63 ns is left
+for logic and wire. The middle column times the derivative's routed layout
+(run CD8, built for 8.525 ns) at 7.143 ns with sign-off's derates, so it
+shows what the derivative's structure gives before any change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 14 38
+
+   * - Stage
+     - Longest logic
+     - CD8 at 7.143 ns
+     - Fast grade
+   * - R0 to R1
+     - wire from the span, up to 600 um
+     - +5.86
+     - unchanged
+   * - R1 to R2
+     - 16 x 14 product, add of the rounding constant, saturation
+     - -0.69
+     - product built for speed (see Structure)
+   * - R2 to R3
+     - 17-bit adds
+     - +1.71
+     - unchanged
+   * - R3 to R4
+     - 18-bit add or subtract
+     - +1.18
+     - unchanged
+   * - R4 to R5
+     - 25-bit subtract of the stored state
+     - +0.07
+     - built for speed
+   * - R5 to R6, state
+     - shift by k and 24-bit add
+     - -0.37
+     - each lane's own copy of k (see Structure)
+   * - R5 to R6, residual
+     - 19-bit add and saturation
+     - +0.61
+     - unchanged
+   * - R6 to R7
+     - wire from the slice to the span
+     - +2.89
+     - unchanged
+   * - SRAM read, background
+     - 6.86 ns clock to output and wire
+     - -0.15
+     - offset window, registers at the pins
+   * - SRAM read, trajectory
+     - 6.73 ns clock to output and wire
+     - -0.35
+     - offset window, registers at the pins
+   * - Port A address and enables
+     - slot and turn logic to seven macros
+     - +0.10
+     - bounds the window from above
+   * - Port B writes
+     - registers beside the pins
+     - +1.41
+     - unchanged
+   * - Register bus side
+     - channel logic at 70 MHz
+     - +2.71
+     - unchanged
+
+Structure
+~~~~~~~~~
+
+Three changes close the ranks that miss.
+
+Synthesis aims at 95% of the period, so that the 5% kept is planned from
+the start and not left to repair. The twelve products are then built as
+radix-4 digits with a wide carry network, and their outputs come at 5.48 ns
+instead of 6.35 ns in synthesis's estimate. The netlist grows from 29,074
+to 29,256 cells, and 385 um2. The same aim speeds up the 25-bit subtract of
+R4 to R5. Holding the gain as radix-4 digits in the gain's copy was also
+tried in synthesis: it moved the products' outputs 0.3 ns earlier again,
+but costs 120 registers and 24,000 um2, and the products no longer bind
+once the aim is set, so it is not used.
+
+The derivative copies k into one register beside the datapath, from which
+36 shifter inputs across the store are fed through a buffer tree of about
+1.2 ns. Each update lane now holds its own copy of k beside its adder,
+clocked only when it differs from k and in every cycle of the core reset,
+as the gain's copy is. That adds 32 registers and nine clock gates, and
+removes the central register and its tree. The copies take the value that
+the central register held, one edge behind k, so the lanes compute as
+before.
+
+The registers that capture the SRAMs' read data, one for each port A data
+pin (409 in all), are placed at their pins, outside the 40 um halo, before
+global placement and held there through it. Placed freely, some went to
+the logic that reads them, and a read in run FA3 lost 0.5 ns on the wire
+and the slow edge at the register.
+
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+The SRAM clock pins lead the registers' mean arrival by an offset that the
+read path wants large and the address path wants small. At the slow corner,
+with the 5% late derate on the macros:
+
+- Read capture: the data leaves up to 1.05 x 6.864 = 7.21 ns after the
+  macro's clock (background macros, 7.06 ns for the trajectory macros),
+  needs about 0.1 ns of wire and 0.38 ns of setup, and keeps 0.26 ns of
+  uncertainty and 0.357 ns of margin. The offset must be at least 7.21 +
+  0.1 + 0.38 + 0.26 + 0.357 - 7.143 = 1.16 ns.
+- Input hold: the macros' hold time is at most 1.20 ns on data and mask
+  pins at the slowest input edge, and a launch delay of about 0.29 ns
+  covers part of it, so an offset of 1.20 + 0.05 - 0.29 = 0.96 ns is
+  enough. At the fast corner the offset is about 0.42 of its slow value and
+  the hold time at most 0.48 ns on the enables, which any offset above 0.9
+  ns at the slow corner covers.
+- Address and enables: the longest path, from the turn marker to a
+  macro's port A enable, arrives 4.29 ns after its launching edge, and the
+  enable needs 0.49 ns of setup, so the offset may be at most 7.143 - 0.26
+  - 0.357 - 0.49 - 4.29 = 1.75 ns.
+- Read hold at the fast corner: the data leaves at least 0.95 x 2.35 ns
+  after the clock, so any offset below 2 ns holds.
+
+The window is therefore 1.16 to 1.75 ns. The tree is built to its middle,
+1.45 ns, and the routes put a delay cell in front of any macro clock pin
+more than 1.55 ns ahead. The own check judges the whole window at the slow
+corner and an early arrival at the fast one.
+
+Spare reach
+~~~~~~~~~~~
+
+The detour through a spare and back, with the spare gate, may take 10% of
+the period, 0.714 ns. The gate takes up to 0.16 ns, which leaves 2 x (0.75
+R + 0.00018 R^2) <= 554 ps, or R = 341 um. The reach is 340 um, so the
+derivative's core gives 8 x 5 tiles of 303.2 um, and each tile with logic,
+and each group of the late changes, gets a cluster.
+
+Power plan
+~~~~~~~~~~
+
+The derivative's 102.51 mW on the workload is almost all switching, so at
+140.0 MHz it becomes 8.525 / 7.143 times as much, 122.3 mW, before any
+measure. The goal of 124.0 mW leaves about 1.7 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Measure
+     - Predicted (mW)
+     - Reason
+   * - Derivative scaled to 140.0 MHz
+     - 122.3
+     - SRAMs 70.0, scan flops 27.7, clock tree 10.2, logic 8.0, buffers 5.2
+   * - Products built for speed
+     - +0.3
+     - larger and more cells in the twelve products
+   * - Own copies of k
+     - 0.0
+     - clocked only when k changes
+   * - SRAM offset of 1.45 ns
+     - +0.2
+     - a deeper trunk ahead of the register trees
+   * - Spare reach of 340 um
+     - +0.1
+     - more clusters, whose flops the tree clocks
+   * - Repair at the shorter period
+     - +0.5
+     - larger cells and buffers on late paths
+   * - Total
+     - 123.4
+     - inside the 124.0 mW goal
+
+Splitting each product into two partial products across R1, as release 1.1
+did, would cost about 3.4 mW at 117.3 MHz and miss the goal, so no rank
+boundary moves inside the multipliers.
