@@ -73,6 +73,7 @@ check-reset-unknown-bad:
 	@echo "The missing reset failed as expected"
 
 # Insertion delay, skew and the SRAM offset of both trees at each corner
+SRAM_OFFSET ?=
 # The figures are measured on sign-off's netlist and parasitics when its
 # folder holds this layout, and on an extraction of the layout otherwise.
 check-clock-tree:
@@ -81,7 +82,7 @@ check-clock-tree:
 	  source=$(SIGNOFF_OUT); echo "Measuring the clock trees on the netlist and parasitics in $$source"; \
 	else echo "Measuring the clock trees on an extraction of $(FINAL_DEF)"; fi; \
 	status=0; for corner in slow fast; do \
-	  { SIGNOFF_OUT=$$source LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=$(SDC_FUNC) CORNER=$$corner \
+	  { SIGNOFF_OUT=$$source LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=$(SDC_FUNC) CORNER=$$corner SRAM_OFFSET="$(SRAM_OFFSET)" \
 	    EXTRACTED_SPEF=$(CHECKS_BUILD)/clock_tree_extracted.spef \
 	    $(VIEW) -threads $(THREADS) scripts/clock_tree.tcl 2>&1 || echo $$? > $(CHECKS_BUILD)/clock_tree_$$corner.status; } \
 	    | tee $(CHECKS_BUILD)/clock_tree_$$corner.log | grep --line-buffered -E '^(PASS|FAIL|  )'; \

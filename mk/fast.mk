@@ -19,11 +19,13 @@ F_PERIOD_NS := 7.143
 # Synthesis aims at 95% of the period, so that the 5% kept as setup margin
 # is planned from the start
 F_SYNTH_AIM := 0.95
+# The SRAM clock window at the slow corner, derived in the specification
+F_SRAM_OFFSET := 1.16 1.75
 
 # The base's stages with the fast grade's sources, constraints and settings
 F_MAKE = $(MAKE) --no-print-directory BUILD=$(F_DIR) RTL="$(F_RTL)" LEVEL_SETTINGS="$(F_SETTINGS)" \
   SDC_FUNC=$(F_SDC) SYNTH_AIM=$(F_SYNTH_AIM) DESIGN_JSON=design_f.json LEVEL_LIMITS=signoff/itt_f.limits.toml POWER_TOML=$(F_POWER) \
-  DOC_NAME=itt_f PIN_ORDER_CSV=doc/south_pin_order_f.csv
+  DOC_NAME=itt_f PIN_ORDER_CSV=doc/south_pin_order_f.csv SRAM_OFFSET="$(F_SRAM_OFFSET)"
 
 .PHONY: itt-f f-src f-%
 

@@ -5,7 +5,11 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set skew_limit 0.150
 set match_limit 0.150
+# SRAM clock window at the slow corner, the base's unless a level gives its own
 set sram_offset {0.75 1.25}
+if {[info exists ::env(SRAM_OFFSET)] && $::env(SRAM_OFFSET) ne ""} {
+    set sram_offset $::env(SRAM_OFFSET)
+}
 set failures 0
 set checks 0
 
