@@ -8,18 +8,21 @@ C_PATCHES := eco/eco1.patch eco/eco2.patch eco/eco3.patch
 C_RTL := $(addprefix $(C_DIR)/src/rtl/,$(notdir $(RTL)))
 C_SETTINGS := flow/derivative/settings.tcl
 C_POWER := signoff/itt_c_power.toml
+C_MACRO_POWER := signoff/itt_c_macro_power.toml
 C_SIGNOFF := build/signoff-c-full
 C_CHECKS := $(CHECKS_BUILD)/c
 
 # The base's stages with the derivative's sources and settings
 C_MAKE = $(MAKE) --no-print-directory BUILD=$(C_DIR) RTL="$(C_RTL)" LEVEL_SETTINGS=$(C_SETTINGS) \
-  LEVEL_LIMITS=signoff/itt_c.limits.toml POWER_TOML=$(C_POWER) DOC_NAME=itt_c PIN_ORDER_CSV=doc/south_pin_order_c.csv
+  LEVEL_LIMITS=signoff/itt_c.limits.toml POWER_TOML=$(C_POWER) DOC_NAME=itt_c PIN_ORDER_CSV=doc/south_pin_order_c.csv \
+  DESIGN_JSON=design_c.json WORKLOAD_TESTBENCH=$(C_DIR)/src/tb/itt_tb.sv WORKLOAD_CASES=$(C_DIR)/src/tests/cases \
+  MACRO_POWER_TOML=$(C_MACRO_POWER)
 
 .PHONY: itt-c c-src c-%
 
-# Layout, GDS, pictures and power sources
+# Layout, GDS, pictures, power sources and SRAM access correction
 itt-c: c-src
-	+@$(C_MAKE) report gds picture power
+	+@$(C_MAKE) report gds picture power macro-power
 
 # Any stage of the base's flow on the derivative: make c-place, c-cts, ...
 c-%: c-src

@@ -11,6 +11,7 @@ F_PATCHES := $(C_PATCHES) $(wildcard eco/fast.patch)
 F_RTL := $(addprefix $(F_DIR)/src/rtl/,$(notdir $(RTL)))
 F_SETTINGS := flow/derivative/settings.tcl flow/fast/settings.tcl
 F_POWER := signoff/itt_f_power.toml
+F_MACRO_POWER := signoff/itt_f_macro_power.toml
 F_SDC := $(F_DIR)/constraints/itt_f_func.sdc
 F_SIGNOFF := build/signoff-f-full
 F_CHECKS := $(CHECKS_BUILD)/f
@@ -25,13 +26,14 @@ F_SRAM_OFFSET := 1.16 1.75
 # The base's stages with the fast grade's sources, constraints and settings
 F_MAKE = $(MAKE) --no-print-directory BUILD=$(F_DIR) RTL="$(F_RTL)" LEVEL_SETTINGS="$(F_SETTINGS)" \
   SDC_FUNC=$(F_SDC) SYNTH_AIM=$(F_SYNTH_AIM) DESIGN_JSON=design_f.json LEVEL_LIMITS=signoff/itt_f.limits.toml POWER_TOML=$(F_POWER) \
-  DOC_NAME=itt_f PIN_ORDER_CSV=doc/south_pin_order_f.csv SRAM_OFFSET="$(F_SRAM_OFFSET)"
+  DOC_NAME=itt_f PIN_ORDER_CSV=doc/south_pin_order_f.csv SRAM_OFFSET="$(F_SRAM_OFFSET)" \
+  WORKLOAD_TESTBENCH=$(F_DIR)/src/tb/itt_tb.sv WORKLOAD_CASES=$(F_DIR)/src/tests/cases MACRO_POWER_TOML=$(F_MACRO_POWER)
 
 .PHONY: itt-f f-src f-%
 
-# Layout, GDS, pictures and power sources
+# Layout, GDS, pictures, power sources and SRAM access correction
 itt-f: f-src
-	+@$(F_MAKE) report gds picture power
+	+@$(F_MAKE) report gds picture power macro-power
 
 # Any stage of the base's flow on the fast grade: make f-place, f-cts, ...
 f-%: f-src

@@ -8,12 +8,19 @@
 ACTIVITY := $(BUILD)/activity
 DESIGN_JSON ?= design.json
 WORKLOAD_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['clocks'][0]['period_ns'])")
-ACTIVITY_FILES := scripts/power/clock_gate_model.sv scripts/power/activity_top.sv tb/itt_tb.sv $(RTL)
+
+# A level with patched sources runs its own testbench and cases
+WORKLOAD_TESTBENCH ?= tb/itt_tb.sv
+WORKLOAD_CASES ?= tests/cases
+ACTIVITY_FILES := scripts/power/clock_gate_model.sv scripts/power/activity_top.sv $(WORKLOAD_TESTBENCH) $(RTL)
 
 .PHONY: activity
 activity: $(ACTIVITY)/activity.tsv
 
-$(SUMS)/activity.sum: $(ACTIVITY_FILES) $(wildcard tests/cases/*.hex) scripts/power/saif_table.py tools/sim.mk
+# A level's design file may set a period other than the bench's own, so it
+# is summed with the level's inputs
+$(SUMS)/activity.sum: $(ACTIVITY_FILES) $(wildcard $(WORKLOAD_CASES)/*.hex) scripts/power/saif_table.py tools/sim.mk \
+  $(filter-out design.json,$(DESIGN_JSON))
 $(ACTIVITY)/activity.tsv: $(SUMS)/activity.sum
 	@echo "Running activity"
 	@rm -rf $(ACTIVITY) && mkdir -p $(ACTIVITY)
@@ -36,18 +43,22 @@ MACRO_CORRECTION := --macro RM_IHPSG13_2P_512x32_c2_bm_bist \
     $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
     'u_tracker\.u_store\.g_ram\[\d\]\.u_ram\.u_macro'
 
-.PHONY: macro-power macro-power-bad
-macro-power: signoff/itt_macro_power.toml
+# The base and its revisions share the base's correction, and a level with
+# patched sources writes its own from its own run
+MACRO_POWER_TOML ?= signoff/itt_macro_power.toml
 
-signoff/itt_macro_power.toml: $(ACTIVITY)/activity.tsv scripts/power/macro_correction.py
-	@python3 scripts/power/macro_correction.py $< $@ $(MACRO_CORRECTION) | tail -2
+.PHONY: macro-power macro-power-bad
+macro-power: $(MACRO_POWER_TOML)
+
+$(MACRO_POWER_TOML): $(ACTIVITY)/activity.tsv scripts/power/macro_correction.py
+	@python3 scripts/power/macro_correction.py $< $@ --period $(WORKLOAD_PERIOD_NS) $(MACRO_CORRECTION) | tail -2
 
 # Show the correction failing where a port's enables overlap inside its select
 macro-power-bad:
 	@mkdir -p $(CI_BUILD)
 	@echo "Correcting a bad activity table, which must fail"
 	@status=0; python3 scripts/power/macro_correction.py tests/cases/macro_activity_bad.tsv $(CI_BUILD)/macro_bad.toml \
-	  $(MACRO_CORRECTION) > $(CI_BUILD)/macro_bad.log 2>&1 || status=$$?; \
+	  --period $(WORKLOAD_PERIOD_NS) $(MACRO_CORRECTION) > $(CI_BUILD)/macro_bad.log 2>&1 || status=$$?; \
 	  cat $(CI_BUILD)/macro_bad.log; test $$status -eq 1
 	@grep -q "do not share out its high time" $(CI_BUILD)/macro_bad.log
 	@echo "The bad activity table failed as expected"

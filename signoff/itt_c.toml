@@ -1,4 +1,4 @@
-include = ["signoff/itt_c.limits.toml", "signoff/itt_c_power.toml", "signoff/itt_macro_power.toml"]
+include = ["signoff/itt_c.limits.toml", "signoff/itt_c_power.toml", "signoff/itt_c_macro_power.toml"]
 name = "itt-c"
 design = "design_c.json"
 patience = 2

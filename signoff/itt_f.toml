@@ -1,4 +1,4 @@
-include = ["signoff/itt_f.limits.toml", "signoff/itt_f_power.toml", "signoff/itt_macro_power.toml"]
+include = ["signoff/itt_f.limits.toml", "signoff/itt_f_power.toml", "signoff/itt_f_macro_power.toml"]
 name = "itt-f"
 design = "design_f.json"
 patience = 2

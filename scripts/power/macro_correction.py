@@ -16,8 +16,6 @@ import itertools
 import re
 import sys
 
-PERIOD_NS = 8.525
-
 
 def clock_states(liberty, pin):
     """The energy in pJ of each state of a clock pin's rise, by its condition"""
@@ -77,6 +75,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the SRAM access power that the pin model leaves out")
     parser.add_argument("activity", help="activity table of the workload run")
     parser.add_argument("out", help="TOML file to write")
+    parser.add_argument("--period", type=float, required=True, metavar="NS",
+                        help="core clock period of the workload run, in ns")
     parser.add_argument("--macro", nargs=3, action="append", metavar=("MASTER", "LIBERTY", "INSTANCES"),
                         required=True, help="a macro, its typical Liberty and a pattern of its instances")
     arguments = parser.parse_args()
@@ -119,7 +119,7 @@ def main():
                     literals = tuple(sorted(("" if value else "!") + name.rsplit(".", 1)[1]
                                             for name, value in zip(names, values)))
                     energy = states.get(literals, 0.0)
-                    total += energy * (real[values] - product[values]) / PERIOD_NS
+                    total += energy * (real[values] - product[values]) / arguments.period
             missing.append(total)
             print(f"{instance}: {total:.4f} mW left out")
         if missing:
