@@ -22,7 +22,13 @@ entries, the gain copies and the added macro power), showed seven more
 Derivative outline), worked the longest wires of the data flow, the
 residual round trip, the demand of each gap and channel, the clock tree's
 reach to the SRAM clocks, the drop in the middle of the grid, the spare
-reach and the west pins through it, and showed fifteen more (48 to 62).
+reach and the west pins through it, and showed fifteen more (48 to 62). A
+seventh reading, of the fast grade's timing plan (section Fast grade),
+worked the multiplier and the ranks beside it, the SRAM read capture at the
+slow corner and the SRAM input hold at the fast corner with the new offset,
+the address to seven macros, each port path at 140 MHz, the power budget,
+the spare reach and scan shift through it, and showed sixteen more (63 to
+78). The fast grade's runs are named FA1 to FA4 in the run records.
 
 The bench runs are named by the test that selects them (``test=NAME``).
 Layout runs are named by the report that shows the result.
@@ -573,6 +579,138 @@ Layout runs are named by the report that shows the result.
        of the first row, and its spare cluster stands at the middle of its
        cells.
      - The ``spare_groups`` row and sign-off's setup slack
+   * - 63
+     - The turn marker's path to a port A enable arrives 4.29 ns after its
+       edge in the plan, but the read slacks of run CD8 imply a lead of at
+       most 0.55 ns, with which the address slack of +0.10 ns means an
+       arrival of 5.7 ns and an empty window.
+     - high
+     - No fault in the design: CD8's worst reads also carry up to 0.79 ns
+       of wire and 0.55 ns of setup, and its lead is 1.02 to 1.21 ns. Its
+       marker path arrives 5.02 ns after its edge, 4.29 ns once repaired at
+       7.143 ns (run FA1) and 3.53 ns in run FA4. The plan now gives each
+       arrival with its run.
+     - Sign-off's setup slack on the port A pins (+1.39 ns in run FA4)
+   * - 64
+     - The window left out the registers' skew, the variation on the lead's
+       unshared clock path and the enable's slow edge from seven loads.
+     - high
+     - Both bounds now carry 75 ps of skew and 70 ps of variation, and the
+       input bound 0.62 ns of setup. The read bound becomes 1.26 ns and the
+       input bound 2.23 ns on the repaired path, and the tree's 1.45 ns lies
+       between them. The own check keeps the window without these terms,
+       which sign-off judges on every path.
+     - The own ``sram_offset`` check and sign-off's slack at both corners
+   * - 65
+     - The input hold bound left out the address pins (1.38 ns slow, 0.64
+       ns fast) and the trajectory macros' 1.22 ns on data pins, and took a
+       fast-to-slow ratio of 0.42 where the kit's buffers give 0.35 to 0.39.
+     - medium
+     - The bound now covers every input: 1.28 ns at the slow corner, below
+       the tree's 1.45 ns. The fast ratio is taken from the built tree
+       (0.59 ns for 1.48 ns in run FA4), and address pins with an early
+       launch get hold buffers from the repair after the tree.
+     - Sign-off's hold slack at the fast corner
+   * - 66
+     - A delay cell in front of a macro clock pin more than 1.55 ns ahead
+       can take it below the read bound.
+     - medium
+     - The routes put in the smallest cell that brings the pin under 1.55
+       ns (a buffer of size 1, 0.15 ns, or a delay cell of 0.3 ns), so the
+       pin stays above 1.25 ns, and the own check judges the routed window.
+     - The own ``sram_offset`` check on the routed layout
+   * - 67
+     - R1 to R2 reaches only +0.18 ns on synthesis's gain alone, and the
+       5.63 ns budget has no term for the 5% late derate and uses 0.3 ns of
+       setup where a slow edge needs 0.38 ns.
+     - high
+     - The budget now holds 0.38 ns of setup and 0.3 ns of derate (5.25 ns
+       for logic and wire), and the plan gives R1 to R2 from the routed
+       layout: +0.73 ns in run FA4. The gain held as radix-4 digits stays
+       unused.
+     - Sign-off's setup slack
+   * - 68
+     - R4 to R5 needs 0.29 ns more with no figure, and the read registers
+       at the pins move the read wire into this stage.
+     - medium
+     - The stage keeps +0.88 ns in run FA4 with the registers at the pins.
+     - Sign-off's setup slack
+   * - 69
+     - Port B writes were marked unchanged although their clock leads by
+       more.
+     - medium
+     - The plan now times port B at the built lead: +1.94 ns in run FA4.
+     - Sign-off's setup slack
+   * - 70
+     - The trajectory macros' inputs and any register bus path into the
+       SRAMs were not weighed against the window.
+     - medium
+     - The trajectory inputs keep +2.36 ns in run FA4, and no
+       ``axi_clk`` register reaches an SRAM pin.
+     - Sign-off's setup slack
+   * - 71
+     - A detour of 10% of the period fits only paths with 1.07 ns of
+       slack, and the kit's size-1 spares at the slow corner reach 190 to
+       225 um in it.
+     - medium
+     - Kept as the base's rule: the reach stays 340 um by the base's
+       method, and the plan says that a change through the farthest spare
+       fits paths with about 1.1 ns of slack, and that on tighter ranks a
+       change takes a nearer spare or the cluster's ``sg13g2_buf_4``. Open
+       as a weakness: a shorter reach would need about twice the clusters
+       and exceed 2% of the cells.
+     - The spare stage's reach figure
+   * - 72
+     - The scaled breakdown summed to 121.1 mW, not 122.3 mW, and the
+       corner of the power figures was not named.
+     - medium
+     - The breakdown now holds the spares, the hold cells and the
+       trajectory access count, and the plan names the typical corner (1.20
+       V, 25 C) of the workload run.
+     - Sign-off's ``power`` check and the ``power_mw`` goal
+   * - 73
+     - The static drop was not rechecked with 20% more current.
+     - medium
+     - The plan predicts 0.17% from the derivative's 0.138%.
+     - Sign-off's ``ir`` check
+   * - 74
+     - The deeper trunk that makes the lead can part the core and
+       ``axi_clk`` trees, in function and in shift.
+     - medium
+     - The ``axi_clk`` tree is matched to the core tree's mean after the
+       trunk, within 50 ps in the flow, so crossings and shift see no added
+       skew.
+     - The own ``insertion_match`` check and sign-off's hold in both modes
+   * - 75
+     - The nine new clock gates must open in shift.
+     - low
+     - They are the wrapper's cell, with the test enable on ``scan_en``, as
+       the plan now says.
+     - The own scan shift check
+   * - 76
+     - The scan ports' budget scales with the period, against the plan's
+       statement that port delays keep their values.
+     - low
+     - Corrected: the budget is a quarter of the period, as the limits give
+       it for every level.
+     - Sign-off's ``sdc`` check
+   * - 77
+     - Wrong figures: 409 read registers against 416 pins, 2.35 ns for
+       2.316 ns, setup of 0.3 and 0.38 ns for the same flops, 24,000 um2
+       for 120 registers, and the timing inputs called registers at the
+       pins.
+     - low
+     - Corrected: 409 of the 416 pins reach one register alone, the
+       minimum is 2.316 ns, 0.38 ns throughout, the 24,000 um2 holds the
+       digits' compares and row selects, and the timing inputs pass the turn
+       logic before their register.
+     - None needed
+   * - 78
+     - The section did not name the request that a 140 MHz level answers.
+     - low
+     - Corrected: the chip's next product runs the derivative at 140.0 MHz
+       for RF up to 420 MHz.
+     - None needed
 
 The same readings found these parts of the plan sound: the pin map and
 order (338 pins at about 2.66 um), the area and core size, the row widths,
@@ -587,4 +725,8 @@ an extra condition on a write enable, a rounding-mode bit). The fourth
 reading found sound the clearing stop under reloads, markers and resets,
 the repeat window, test mode, the enables of the new gates, the port A
 address budget, the read capture and macro hold margins, the rounding and
-slip freeze changes on the new logic, and the predicted savings.
+slip freeze changes on the new logic, and the predicted savings. The seventh reading found sound the periods and
+margins, the port budgets, the rank budget's arithmetic, the ranks R0 to R1,
+R2 to R4, R5 to R6 residual and R6 to R7, the lanes' own copies of k and
+their timing, the SRAM clock-to-output and read hold figures, the scaling
+of the power, the spare reach arithmetic, and scan shift at 25 MHz.

@@ -1545,13 +1545,15 @@ by sign-off.
 Fast grade
 ----------
 
-The fast grade (level ``itt-f``) runs the derivative's function, revision
-3's, in the derivative's outline with ``core_clk`` at 140.0 MHz. The ports,
-the residual latency of seven cycles and the three buckets a cycle are the
-derivative's, and so are the SRAMs, scan, the grid, the pins and every
-limit other than the clock periods and the power goal. The speed comes from
-the logic's structure, from two registers moved to where their loads are
-and from the layout. No rank is added.
+The fast grade (level ``itt-f``) serves the chip's next product, which runs
+the compact derivative at ``core_clk`` = 140.0 MHz for front ends whose RF is
+up to 420 MHz (RF/3, as 117.3 MHz is of 351.9 MHz). It has the derivative's
+function, revision 3's, in the derivative's outline. The ports, the residual
+latency of seven cycles and the three buckets a cycle are the derivative's,
+and so are the SRAMs, scan, the grid, the pins and every limit other than the
+clock periods and the power goal. The speed comes from the logic's
+structure, from one register copied to where its loads are and from the
+layout. No rank is added.
 
 Its RTL is the derivative's with one more patch (``eco/fast.patch``),
 applied after the three change patches in the same way.
@@ -1583,8 +1585,10 @@ Clocks and margin
 Every setup path keeps at least 0.357 ns (5% of the period) at the slow
 corner, as the other levels keep 5% of theirs. The functional constraints
 are those of the other levels with the period line changed
-(``mk/fast.mk`` writes them into the build folder), so the port delays
-keep their values in nanoseconds.
+(``mk/fast.mk`` writes them into the build folder). The port delays of the
+front end, the timing system and the register bus keep their values in
+nanoseconds. The scan ports' budget is a quarter of the period, as in the
+other levels.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1596,174 +1600,229 @@ Port budgets
    * - Ports
      - Outside delay (ns)
      - Left inside (ns)
-     - Derivative's layout at 7.143 ns (slack, ns)
+     - Slack (ns), derivative at 7.143 ns / fast grade
    * - ``fe_button``, ``fe_valid``
      - 3.0 in
      - 7.143 - 3.0 - 0.26 = 3.883
-     - +2.49 and +2.80
+     - +2.49 and +2.80 / +2.28 and +2.42
    * - ``fe_residual``, ``fe_residual_valid``
      - 3.4 out
      - 7.143 - 3.4 - 0.26 = 3.483
-     - +2.20
+     - +2.20 / +1.95
    * - ``tim_turn``, ``tim_trigger``
      - 4.3 in
      - 7.143 - 4.3 - 0.26 = 2.583
-     - +0.81 and +1.45
+     - +0.81 and +1.45 / +1.28 and +1.12
    * - ``s_axi_*``
      - 7.7 in and out
      - 14.286 - 7.7 - 0.51 = 6.076
-     - +4.93 in, +5.18 out
+     - +4.93 in, +5.18 out / +4.70 in, +4.84 out
    * - scan ports in ``func``
      - 1.786 (a quarter of 7.143)
      - 5.097
      - chain ends beside the pins
 
-Every port path keeps its register at the pin, so none needs a change.
+The front-end ports have their registers at the pins. The timing inputs
+pass the turn and trigger logic at the west end of the band before their
+first register, and keep more than 1.1 ns.
 
 Rank budgets
 ~~~~~~~~~~~~
 
-A rank of scan flops costs about 0.45 ns clock to output and 0.3 ns setup
-at the slow corner. With 0.26 ns of uncertainty, 150 ps of skew and the
-0.357 ns kept, 7.143 - 0.45 - 0.3 - 0.26 - 0.15 - 0.357 = 5.63 ns is left
-for logic and wire. The middle column times the derivative's routed layout
-(run CD8, built for 8.525 ns) at 7.143 ns with sign-off's derates, so it
-shows what the derivative's structure gives before any change.
+A rank of scan flops costs 0.41 to 0.59 ns clock to output at the slow
+corner, by its load, and 0.31 to 0.45 ns setup, by the data's edge. With
+0.45 ns and 0.38 ns, 0.26 ns of uncertainty, 150 ps of skew, the 0.357 ns
+kept and the 5% late derate on the path (about 0.3 ns), 7.143 - 0.45 - 0.38
+- 0.26 - 0.15 - 0.357 - 0.3 = 5.25 ns is left for logic and wire. The middle
+column times the derivative's routed layout (run CD8, built for 8.525 ns)
+at 7.143 ns, with sign-off's derates, so it shows what the derivative's
+structure gives before any change. The last column is the fast grade's
+routed layout (run FA4).
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 14 38
+   :widths: 18 30 12 12 28
 
    * - Stage
      - Longest logic
      - CD8 at 7.143 ns
-     - Fast grade
+     - FA4
+     - Change
    * - R0 to R1
      - wire from the span, up to 600 um
      - +5.86
-     - unchanged
+     - +5.64
+     - none
    * - R1 to R2
      - 16 x 14 product, add of the rounding constant, saturation
      - -0.69
+     - +0.73
      - product built for speed (see Structure)
    * - R2 to R3
      - 17-bit adds
      - +1.71
-     - unchanged
+     - +1.56
+     - none
    * - R3 to R4
      - 18-bit add or subtract
      - +1.18
-     - unchanged
+     - +1.14
+     - none
    * - R4 to R5
      - 25-bit subtract of the stored state
      - +0.07
+     - +0.88
      - built for speed
    * - R5 to R6, state
      - shift by k and 24-bit add
      - -0.37
+     - +0.86
      - each lane's own copy of k (see Structure)
    * - R5 to R6, residual
      - 19-bit add and saturation
      - +0.61
-     - unchanged
+     - +1.53
+     - none
    * - R6 to R7
      - wire from the slice to the span
      - +2.89
-     - unchanged
+     - +3.88
+     - none
    * - SRAM read, background
      - 6.86 ns clock to output and wire
      - -0.15
+     - +0.84
      - offset window, registers at the pins
    * - SRAM read, trajectory
      - 6.73 ns clock to output and wire
      - -0.35
+     - +0.92
      - offset window, registers at the pins
    * - Port A address and enables
      - slot and turn logic to seven macros
      - +0.10
+     - +1.39
      - bounds the window from above
    * - Port B writes
      - registers beside the pins
      - +1.41
-     - unchanged
+     - +1.94
+     - none
+   * - Trajectory macro inputs
+     - tracker registers to three macros
+     - +2.83
+     - +2.36
+     - none
    * - Register bus side
      - channel logic at 70 MHz
      - +2.71
-     - unchanged
+     - +2.74
+     - none
+
+No path runs from an ``axi_clk`` register to an SRAM pin: the register
+interface reaches the stores through ``core_clk`` registers.
 
 Structure
 ~~~~~~~~~
-
-Three changes close the ranks that miss.
 
 Synthesis aims at 95% of the period, so that the 5% kept is planned from
 the start and not left to repair. The twelve products are then built as
 radix-4 digits with a wide carry network, and their outputs come at 5.48 ns
 instead of 6.35 ns in synthesis's estimate. The netlist grows from 29,074
-to 29,256 cells, and 385 um2. The same aim speeds up the 25-bit subtract of
-R4 to R5. Holding the gain as radix-4 digits in the gain's copy was also
-tried in synthesis: it moved the products' outputs 0.3 ns earlier again,
-but costs 120 registers and 24,000 um2, and the products no longer bind
-once the aim is set, so it is not used.
+to 29,256 cells and by 385 um2. The same aim speeds up the 25-bit subtract
+of R4 to R5.
+
+Holding the gain as radix-4 digits in the gain's copy was also tried in
+synthesis. With the aim set, it moved the products' outputs 0.31 ns earlier
+again, but the netlist grew by 1,200 cells and 24,000 um2 (120 registers,
+the digits' compare in front of each copy's gate and the row selects), and
+the products keep +0.73 ns without it, so it is not used.
 
 The derivative copies k into one register beside the datapath, from which
 36 shifter inputs across the store are fed through a buffer tree of about
 1.2 ns. Each update lane now holds its own copy of k beside its adder,
 clocked only when it differs from k and in every cycle of the core reset,
-as the gain's copy is. That adds 32 registers and nine clock gates, and
-removes the central register and its tree. The copies take the value that
-the central register held, one edge behind k, so the lanes compute as
-before.
+as the gain's copy is. Its clock gate is the wrapper's cell with its test
+enable on ``scan_en``, so the copies shift with their chains. That adds 32
+registers and nine clock gates, and removes the central register and its
+tree. The copies take the value that the central register held, one edge
+behind k, so the lanes compute as before.
 
-The registers that capture the SRAMs' read data, one for each port A data
-pin (409 in all), are placed at their pins, outside the 40 um halo, before
-global placement and held there through it. Placed freely, some went to
-the logic that reads them, and a read in run FA3 lost 0.5 ns on the wire
-and the slow edge at the register.
+The registers that capture the SRAMs' read data are placed at their pins,
+outside the 40 um halo, before global placement and held there through it:
+409 of the 416 port A data pins, whose net reaches one register alone. Placed
+freely, some went to the logic that reads them, and a read in run FA3 lost
+0.5 ns on the wire and the slow edge at the register. The wire then lies
+between those registers and the subtract of R4 to R5, which keeps +0.88 ns.
 
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~
 
-The SRAM clock pins lead the registers' mean arrival by an offset that the
-read path wants large and the address path wants small. At the slow corner,
-with the 5% late derate on the macros:
+The SRAM clock pins, of both ports, lead the registers' mean arrival by an
+offset that the read path wants large and the input paths want small. At the
+slow corner, with the 5% late derate on the macros, where the offset is the
+lead over the mean and the terms for skew and clock variation are 75 ps (half
+the skew limit) and 70 ps (5% of the lead's unshared clock path):
 
 - Read capture: the data leaves up to 1.05 x 6.864 = 7.21 ns after the
-  macro's clock (background macros, 7.06 ns for the trajectory macros),
-  needs about 0.1 ns of wire and 0.38 ns of setup, and keeps 0.26 ns of
-  uncertainty and 0.357 ns of margin. The offset must be at least 7.21 +
-  0.1 + 0.38 + 0.26 + 0.357 - 7.143 = 1.16 ns.
-- Input hold: the macros' hold time is at most 1.20 ns on data and mask
-  pins at the slowest input edge, and a launch delay of about 0.29 ns
-  covers part of it, so an offset of 1.20 + 0.05 - 0.29 = 0.96 ns is
-  enough. At the fast corner the offset is about 0.42 of its slow value and
-  the hold time at most 0.48 ns on the enables, which any offset above 0.9
-  ns at the slow corner covers.
-- Address and enables: the longest path, from the turn marker to a
-  macro's port A enable, arrives 4.29 ns after its launching edge, and the
-  enable needs 0.49 ns of setup, so the offset may be at most 7.143 - 0.26
-  - 0.357 - 0.49 - 4.29 = 1.75 ns.
-- Read hold at the fast corner: the data leaves at least 0.95 x 2.35 ns
+  macro's clock (background macros; 7.06 ns for the trajectory macros),
+  needs about 0.05 ns of wire to the register at the pin and 0.38 ns of
+  setup, and keeps 0.26 ns of uncertainty and 0.357 ns of margin. The offset
+  must be at least 7.21 + 0.05 + 0.38 + 0.26 + 0.357 - 7.143 + 0.075 +
+  0.07 = 1.26 ns.
+- Input hold: the macros' hold time at the slow corner is at most 1.38 ns
+  on address pins and 1.22 ns on data and mask pins, at the slowest input
+  edge of the tables, and a launch delay of about 0.29 ns covers part of it,
+  so an offset of 1.38 + 0.05 - 0.29 + 0.075 + 0.07 = 1.28 ns covers every
+  input with no hold buffer. At the fast corner the offset is 0.35 to 0.40 of
+  its slow value (0.59 ns for 1.48 ns in run FA4), and the hold time at most
+  0.64 ns on address pins, so address pins whose launch is early may need
+  hold buffers, which the repair after the tree adds.
+- Input setup: the longest path, from the turn marker to a background
+  macro's port A enable, arrived 4.29 ns after its launching edge before
+  repair at this period (run FA1), and the enable needs 0.49 ns of setup at
+  a sharp edge. The offset may then be at most 7.143 - 0.26 - 0.357 - 0.49 -
+  4.29 = 1.75 ns. Repaired, the path arrives after 3.53 ns (run FA4), which
+  leaves room for the 0.62 ns of setup at the edge that seven loads give and
+  for the skew and variation terms: 7.143 - 0.26 - 0.357 - 0.62 - 3.53 -
+  0.075 - 0.07 = 2.23 ns. Port B and the trajectory macros' inputs start
+  from registers beside their pins and keep more than 1.9 ns in run FA4.
+- Read hold at the fast corner: the data leaves at least 0.95 x 2.316 ns
   after the clock, so any offset below 2 ns holds.
 
-The window is therefore 1.16 to 1.75 ns. The tree is built to its middle,
-1.45 ns, and the routes put a delay cell in front of any macro clock pin
-more than 1.55 ns ahead. The own check judges the whole window at the slow
-corner and an early arrival at the fast one.
+The own check's window is 1.16 to 1.75 ns, the read and input bounds without
+the skew and variation terms, which sign-off's slack checks judge on every
+path at both corners. With the terms the read bound is 1.26 ns and the input
+bound 2.23 ns on the repaired path. The tree is built to 1.45 ns, and the
+routes put the smallest cell that brings a macro clock pin more than 1.55 ns
+ahead back under that (a buffer of size 1, 0.15 ns, or a delay cell of 0.3
+ns), which keeps it above 1.25 ns. The own check judges the window at the
+slow corner and an early arrival at the fast one, and sign-off's slack
+checks judge every macro pin at both corners.
+
+The offset is made by delaying the register trees behind a deeper trunk.
+The ``axi_clk`` tree is matched to the core tree's mean insertion after it
+(within 50 ps in the flow, 150 ps in the own check), so the crossings
+between the two clocks and the scan shift between their flops see no added
+skew.
 
 Spare reach
 ~~~~~~~~~~~
 
 The detour through a spare and back, with the spare gate, may take 10% of
-the period, 0.714 ns. The gate takes up to 0.16 ns, which leaves 2 x (0.75
-R + 0.00018 R^2) <= 554 ps, or R = 341 um. The reach is 340 um, so the
-derivative's core gives 8 x 5 tiles of 303.2 um, and each tile with logic,
-and each group of the late changes, gets a cluster.
+the period, 0.714 ns, as in the base. The gate takes up to 0.16 ns, which
+leaves 2 x (0.75 R + 0.00018 R^2) <= 554 ps, or R = 341 um. The reach is 340
+um, so the derivative's core gives 8 x 5 tiles of 303.2 um, and each tile
+with logic, and each group of the late changes, gets a cluster. A change
+through the farthest spare fits paths with about 1.1 ns of slack. On the
+ranks that keep less, a change takes a nearer spare or the cluster's
+``sg13g2_buf_4`` to drive the wire.
 
 Power plan
 ~~~~~~~~~~
 
-The derivative's 102.51 mW on the workload is almost all switching, so at
+Power is judged on the bench's whole workload at the typical corner (1.20
+V, 25 C). The derivative's 102.51 mW there is almost all switching, so at
 140.0 MHz it becomes 8.525 / 7.143 times as much, 122.3 mW, before any
 measure. The goal of 124.0 mW leaves about 1.7 mW.
 
@@ -1776,7 +1835,8 @@ measure. The goal of 124.0 mW leaves about 1.7 mW.
      - Reason
    * - Derivative scaled to 140.0 MHz
      - 122.3
-     - SRAMs 70.0, scan flops 27.7, clock tree 10.2, logic 8.0, buffers 5.2
+     - SRAMs 70.0, scan flops 27.7, clock tree 10.2, logic 8.0, buffers 5.2,
+       spares 0.5, hold cells 0.3, trajectory access count 0.5
    * - Products built for speed
      - +0.3
      - larger and more cells in the twelve products
@@ -1799,3 +1859,7 @@ measure. The goal of 124.0 mW leaves about 1.7 mW.
 Splitting each product into two partial products across R1, as release 1.1
 did, would cost about 3.4 mW at 117.3 MHz and miss the goal, so no rank
 boundary moves inside the multipliers.
+
+The static drop grows with the current. The derivative dropped 0.138% of
+the supply, so the fast grade should drop about 0.17%, far inside the 3%
+limit, on the same grid.
