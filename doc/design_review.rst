@@ -712,21 +712,22 @@ Layout runs are named by the report that shows the result.
        for RF up to 420 MHz.
      - None needed
 
-The same readings found these parts of the plan sound: the pin map and
-order (338 pins at about 2.66 um), the area and core size, the row widths,
-rank timing at the slow corner with scan flops, the port budgets, the
-synchronous crossings, the divider throughput (272 of 432 cycles), the
-trajectory packing, the static drop with Metal1 rails and TopMetal1 straps,
-and the first late change at about seven cells a lane. The third reading
-found sound the revision 3 logic and every slip case worked through it,
-the reach and pitch arithmetic, the count of 42 clusters, the tie fanout,
-and other metal-only changes with the given mix (a new sticky status bit,
-an extra condition on a write enable, a rounding-mode bit). The fourth
-reading found sound the clearing stop under reloads, markers and resets,
-the repeat window, test mode, the enables of the new gates, the port A
-address budget, the read capture and macro hold margins, the rounding and
-slip freeze changes on the new logic, and the predicted savings. The seventh reading found sound the periods and
-margins, the port budgets, the rank budget's arithmetic, the ranks R0 to R1,
-R2 to R4, R5 to R6 residual and R6 to R7, the lanes' own copies of k and
-their timing, the SRAM clock-to-output and read hold figures, the scaling
-of the power, the spare reach arithmetic, and scan shift at 25 MHz.
+The same readings found these parts of the plan sound: the pin map and order
+(338 pins at about 2.66 um), the area and core size, the row widths, rank
+timing at the slow corner with scan flops, the port budgets, the synchronous
+crossings, the divider throughput (272 of 432 cycles), the trajectory
+packing, the static drop with Metal1 rails and TopMetal1 straps, and the
+first late change at about seven cells a lane. The third reading found sound
+the revision 3 logic and every slip case worked through it, the reach and
+pitch arithmetic, the count of 42 clusters, the tie fanout, and other metal-
+only changes with the given mix (a new sticky status bit, an extra condition
+on a write enable, a rounding-mode bit). The fourth reading found sound the
+clearing stop under reloads, markers and resets, the repeat window, test
+mode, the enables of the new gates, the port A address budget, the read
+capture and macro hold margins, the rounding and slip freeze changes on the
+new logic, and the predicted savings. The seventh reading found sound the
+periods and margins, the port budgets, the rank budget's arithmetic, the
+ranks R0 to R1, R2 to R4, R5 to R6 residual and R6 to R7, the lanes' own
+copies of k and their timing, the SRAM clock-to-output and read hold
+figures, the scaling of the power, the spare reach arithmetic, and scan
+shift at 25 MHz.
