@@ -32,6 +32,16 @@ foreach inst [$block getInsts] {
 puts "Logic cells and flops: [llength $logic]"
 
 # Tiles no larger than the reach
+# A level may lay them over the rows alone, so that a strip of the core that
+# holds only macros adds no tile row.
+if {$spare_tiles_on_rows} {
+  set boxes [lmap row [$block getRows] { $row getBBox }]
+  set core [odb::Rect]
+  $core init [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] \
+    [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+}
 set reach [expr {round($spare_reach * $dbu)}]
 set columns [expr {int(ceil(double([$core dx]) / $reach))}]
 set rows [expr {int(ceil(double([$core dy]) / $reach))}]

@@ -27,3 +27,30 @@ check-floorplan-c-bad:
 	  grep -q "^FAIL  $$check:" $(CI_BUILD)/floorplan_c_bad.log || { echo "the bad floorplan passed $$check"; exit 1; }; \
 	done
 	@echo "The bad floorplan of the derivative failed as expected"
+
+# Hold the fast grade's layout to the derivative's outline and its own
+# spare reach
+F_FLOORPLAN_DEF ?= build/f/3_scan.def
+F_PLACED_DEF ?= build/f/6_spares.def
+F_LEVEL_SETTINGS ?= flow/derivative/settings.tcl flow/fast/settings.tcl
+
+.PHONY: check-floorplan-f check-floorplan-f-bad
+
+check-floorplan-f:
+	python3 scripts/check_floorplan.py --def $(F_PLACED_DEF) --floorplan $(F_FLOORPLAN_DEF) \
+	  --settings $(C_BASE_SETTINGS) $(F_LEVEL_SETTINGS) --level $(F_LEVEL_SETTINGS) --limits signoff/itt_f.limits.toml
+
+# Show the check failing on the fast grade's layout with a shorter reach
+# than its clusters give
+check-floorplan-f-bad:
+	@mkdir -p $(CI_BUILD)
+	@echo "Checking the fast grade's layout against a reach of 200 um, which must fail"
+	@status=0; python3 scripts/check_floorplan.py --def $(F_PLACED_DEF) --floorplan $(F_FLOORPLAN_DEF) \
+	  --settings $(C_BASE_SETTINGS) $(F_LEVEL_SETTINGS) tests/cases/floorplan_f_bad_settings.tcl \
+	  --level $(F_LEVEL_SETTINGS) tests/cases/floorplan_f_bad_settings.tcl --limits signoff/itt_f.limits.toml \
+	  > $(CI_BUILD)/floorplan_f_bad.log || status=$$?; \
+	  grep "^FAIL" $(CI_BUILD)/floorplan_f_bad.log; test $$status -eq 1
+	@for check in spare_count spare_reach; do \
+	  grep -q "^FAIL  $$check:" $(CI_BUILD)/floorplan_f_bad.log || { echo "the short reach passed $$check"; exit 1; }; \
+	done
+	@echo "The short reach failed as expected"

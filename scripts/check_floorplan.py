@@ -515,7 +515,11 @@ def check_layers(design, settings, level=None):
     # Judge the value in effect, the last one set, against the level's own targets
     utilization = level["utilization"]
     halo = level["halo"]
+    reach = level["reach"]
     own = {
+        "spare_reach": (
+            lambda value: reach is not None and float(value) == reach,
+            f"the level's {reach:.0f}" if reach is not None else "a number in the level's settings"),
         "floorplan_utilization": (
             lambda value: utilization is not None and abs(float(value) - utilization) < 1e-6,
             f"the level's {utilization:.2f}" if utilization is not None
@@ -618,7 +622,7 @@ def check_chains(design):
 
 # Spare cells
 
-def check_spares(design, masters, flop_clock=None):
+def check_spares(design, masters, flop_clock=None, reach_limit=SPARE_REACH_UM):
     components = design["components"]
 
     def centre(component):
@@ -656,8 +660,8 @@ def check_spares(design, masters, flop_clock=None):
     if core is None:
         report("spare_count", False, "the DEF has no rows, so the tiles are unknown")
     else:
-        columns = math.ceil((core[2] - core[0]) / SPARE_REACH_UM)
-        tile_rows = math.ceil((core[3] - core[1]) / SPARE_REACH_UM)
+        columns = math.ceil((core[2] - core[0]) / reach_limit)
+        tile_rows = math.ceil((core[3] - core[1]) / reach_limit)
         width = (core[2] - core[0]) / columns
         height = (core[3] - core[1]) / tile_rows
         tiles = {(min(columns - 1, int((x - core[0]) // width)), min(tile_rows - 1, int((y - core[1]) // height)))
@@ -682,9 +686,9 @@ def check_spares(design, masters, flop_clock=None):
         centres = [centre(components[name]) for name in names]
         points[cluster] = (sum(x for x, _ in centres) / len(centres), sum(y for _, y in centres) / len(centres))
     reach = max(min(abs(x - px) + abs(y - py) for px, py in points.values()) for x, y in logic)
-    report("spare_reach", reach <= SPARE_REACH_UM,
+    report("spare_reach", reach <= reach_limit,
            f"every one of {len(logic)} logic cells and flops lies within {reach:.0f} um of a cluster "
-           f"(at most {SPARE_REACH_UM:.0f})")
+           f"(at most {reach_limit:.0f})")
 
     # A cluster at each late-change group
     far = []
@@ -772,13 +776,13 @@ def number(value, whole=False):
     return result
 
 
-def level_targets(level_path, settings):
-    # Read the base's files sorted and the level's last, as the flow does
-    own_path = os.path.realpath(level_path)
-    base = sorted(path for path in settings if os.path.realpath(path) != own_path)
-    files = base + [level_path]
+def level_targets(level_paths, settings):
+    # Read the base's files sorted and the level's last, in order, as the flow does
+    own_paths = [os.path.realpath(path) for path in level_paths]
+    base = sorted(path for path in settings if os.path.realpath(path) not in own_paths)
+    files = base + list(level_paths)
     found = read_settings(files)
-    own = {name: value for name, value, path in found if path == level_path}
+    own = {name: value for name, value, path in found if path in level_paths}
     effective = {name: value for name, value, _ in found}
 
     utilization = number(own.get("floorplan_utilization"))
@@ -790,6 +794,7 @@ def level_targets(level_path, settings):
         "utilization": utilization,
         "halo": number(own["macro_halo"]) if "macro_halo" in own else HALO_UM,
         "channel": number(own.get("macro_channel_min")),
+        "reach": number(own["spare_reach"]) if "spare_reach" in own else SPARE_REACH_UM,
         "die_max_area": number(own.get("outline_die_max_area")),
         "core_rows": number(effective.get("core_rows"), whole=True),
         "core_sites": number(effective.get("core_sites"), whole=True),
@@ -815,7 +820,7 @@ def main():
     parser.add_argument("--floorplan", help="DEF at the floorplan, for utilization")
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's cells and the two SRAMs)")
     parser.add_argument("--settings", action="extend", nargs="+", default=[], help="flow settings that set the routing layers")
-    parser.add_argument("--level", help="settings of a level with an outline of its own, read after the base's, "
+    parser.add_argument("--level", nargs="+", help="settings of a level with an outline of its own, read after the base's, "
                         "whose targets replace the base's")
     parser.add_argument("--limits", help="the level's limits, whose die_area_um2 goal bounds the die in place of "
                         "the settings' outline_die_max_area")
@@ -825,7 +830,7 @@ def main():
     settings = arguments.settings
     level = None
     if arguments.level:
-        print(f"Taking the outline's targets from {arguments.level}", flush=True)
+        print(f"Taking the outline's targets from {' '.join(arguments.level)}", flush=True)
         level = level_targets(arguments.level, arguments.settings)
         level["limits"] = arguments.limits
         level["limits_die_area"] = die_area_goal(arguments.limits) if arguments.limits else None
@@ -848,7 +853,7 @@ def main():
     for name, value, _ in read_settings(settings):
         if name == "spare_flop_clock":
             flop_clock = value if value not in ("{}", '""') else None
-    check_spares(design, masters, flop_clock)
+    check_spares(design, masters, flop_clock, level["reach"] if level else SPARE_REACH_UM)
 
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")

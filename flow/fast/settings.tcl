@@ -12,8 +12,11 @@ set macro_offset_trim 1.55
 # Spare reach
 # A detour through a spare and back may take 10% of the period, 0.714 ns,
 # of which the spare gate takes up to 0.16 ns, so the reach shrinks from 360
-# to 340 um.
+# to 340 um. The tiles lie over the rows alone, since the strip of the
+# trajectory macros holds no rows, and the read registers at their pins
+# would otherwise give it a row of tiles.
 set spare_reach 340
+set spare_tiles_on_rows 1
 
 # Read registers
 # After the macros' clock-to-output of up to 6.86 ns the read data has

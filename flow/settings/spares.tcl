@@ -43,3 +43,6 @@ set spare_groups {
   turn {u_turn.*}
   registers {u_regs.* u_axi.*}
 }
+
+# Tiles over the whole core, or over the rows alone
+set spare_tiles_on_rows 0
