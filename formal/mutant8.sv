@@ -1,5 +1,8 @@
 // Register side against mutant 8
 
+// Read with TURN_SLIP defined for a register file with the turn slip flag,
+// as the register side is.
+
 module itt_formal_mutant8 #(
   parameter bit SAME_CLOCKS = 1'b0,
   parameter int CORE_RESET_EDGES = 8,
@@ -22,6 +25,9 @@ module itt_formal_mutant8 #(
   input logic        status_triggered,
   input logic        init_active,
   input logic        overrun,
+`ifdef TURN_SLIP
+  input logic        turn_slip,
+`endif
   input logic [31:0] turn,
   input logic [31:0] trigger_turn,
   input logic        bg_rd_ack,
@@ -81,8 +87,13 @@ module itt_formal_mutant8 #(
   );
 
   // Both copies, with shared inputs
+`ifdef TURN_SLIP
+  logic [380:0] observed_original;
+  logic [380:0] observed_mutant;
+`else
   logic [379:0] observed_original;
   logic [379:0] observed_mutant;
+`endif
 
   itt_formal_register_side #(.MUTANT(1'b0)) original (.*, .observed(observed_original));
   itt_formal_register_side #(.MUTANT(1'b1)) mutant (.*, .observed(observed_mutant));
@@ -124,6 +135,9 @@ module itt_formal_mutant8 #(
       assume (original.u_regs.rearm == mutant.u_regs.rearm);
       assume (original.u_regs.reload == mutant.u_regs.reload);
       assume (original.u_regs.overrun_flag == mutant.u_regs.overrun_flag);
+`ifdef TURN_SLIP
+      assume (original.u_regs.slip_flag == mutant.u_regs.slip_flag);
+`endif
       assume (original.u_regs.sw_freeze == mutant.u_regs.sw_freeze);
       assume (original.u_regs.k == mutant.u_regs.k);
       assume (original.u_regs.post_turns == mutant.u_regs.post_turns);

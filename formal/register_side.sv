@@ -1,5 +1,8 @@
 // Register bus slave and register file, wired as in the top
 
+// The register file has the turn slip input and flag from revision 2 on, and
+// the runner defines TURN_SLIP for those levels.
+
 module itt_formal_register_side #(
   parameter bit MUTANT = 1'b0
 ) (
@@ -27,6 +30,9 @@ module itt_formal_register_side #(
   input  logic         status_triggered,
   input  logic         init_active,
   input  logic         overrun,
+`ifdef TURN_SLIP
+  input  logic         turn_slip,
+`endif
   input  logic [31:0]  turn,
   input  logic [31:0]  trigger_turn,
   input  logic         bg_rd_ack,
@@ -35,7 +41,11 @@ module itt_formal_register_side #(
   input  logic         trj_rd_ack,
   input  logic [31:0]  trj_rd_data,
 
+`ifdef TURN_SLIP
+  output logic [380:0] observed
+`else
   output logic [379:0] observed
+`endif
 );
 
   logic        s_axi_awready;
@@ -79,14 +89,21 @@ module itt_formal_register_side #(
   logic         trj_rd_req;
   logic [10:0]  trj_rd_entry;
   logic         trj_rd_word;
+`ifdef TURN_SLIP
+  logic         slip_flag;
+`endif
 
   itt_regs u_regs (.*, .clk(core_clk), .rst_n(core_rst_sync_n), .in_reset(core_in_reset),
                    .axi_in_reset(axi_in_reset));
 
   // Gather every output that leaves the two modules
-  assign observed = {s_axi_awready, s_axi_wready, s_axi_bresp, s_axi_bvalid, s_axi_arready,
-                     s_axi_rdata, s_axi_rresp, s_axi_rvalid,
-                     sw_freeze, k, post_turns, select_bucket, select_enable, gain, rearm, reload,
-                     bg_rd_req, bg_rd_issue, bg_rd_slot, bg_rd_lane, trj_rd_req, trj_rd_entry, trj_rd_word};
+  assign observed[379:0] = {s_axi_awready, s_axi_wready, s_axi_bresp, s_axi_bvalid, s_axi_arready,
+                            s_axi_rdata, s_axi_rresp, s_axi_rvalid,
+                            sw_freeze, k, post_turns, select_bucket, select_enable, gain, rearm, reload,
+                            bg_rd_req, bg_rd_issue, bg_rd_slot, bg_rd_lane, trj_rd_req, trj_rd_entry,
+                            trj_rd_word};
+`ifdef TURN_SLIP
+  assign observed[380] = slip_flag;
+`endif
 
 endmodule

@@ -25,19 +25,22 @@ BASE_MUTANTS = pathlib.Path("build/formal/mutants")
 FORMAL = pathlib.Path("formal")
 
 
-def copy_proof(proof, rtl, build, harness, used):
+def copy_proof(proof, rtl, build, defines):
     source = FORMAL / f"{proof}.sby"
     target = build / f"{proof}.sby"
     lines = []
     section = None
+    reads = 0
 
-    # Point every file of the proof at the chosen RTL, copies and harness
-    # Each file keeps its own name in the run folder, so the script of the
-    # proof reads a replaced harness under the old name.
+    # Point every file of the proof at the chosen RTL and copies, and give
+    # every read of the harness the level's defines
     for line in source.read_text().splitlines():
         entries = line.split()
         if line.startswith("["):
             section = line.strip()
+        elif section == "[script]" and "read_slang" in entries:
+            line = line.replace("read_slang", " ".join(["read_slang"] + [f"-D {name}" for name in defines]), 1)
+            reads += 1
         elif section == "[files]" and entries:
             if len(entries) != 1:
                 sys.exit(f"FAIL  {proof}: cannot read the file entry {line.strip()!r} in {source}")
@@ -47,16 +50,16 @@ def copy_proof(proof, rtl, build, harness, used):
                 path = rtl / name
             elif path.resolve().parent == BASE_MUTANTS.resolve():
                 path = build / "mutants" / name
-            elif name in harness:
-                path = FORMAL / harness[name]
-                used.add(name)
             if not path.is_file():
                 sys.exit(f"FAIL  {proof}: {path} is missing")
             line = f"{name} {path.resolve()}"
         lines.append(line)
 
+    if defines and not reads:
+        sys.exit(f"FAIL  {proof}: no read_slang line in {source} takes the defines {' '.join(defines)}")
     target.write_text("\n".join(lines) + "\n")
-    print(f"Wrote {target} from {source} for the RTL in {rtl}", flush=True)
+    print(f"Wrote {target} from {source} for the RTL in {rtl}"
+          + (f" with {' '.join(defines)} defined" if defines else ""), flush=True)
 
 
 def run(proof, task, expected, build, timeout):
@@ -106,8 +109,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/formal")
     parser.add_argument("--rtl", default=str(BASE_RTL), help="RTL folder that the proofs read")
-    parser.add_argument("--harness", action="append", default=[], metavar="OLD=NEW",
-                        help="read formal/NEW in place of formal/OLD")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME",
+                        help="macro that the harness reads for this level's RTL")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each task")
     parser.add_argument("--relaxed", action="store_true", help="run the relaxed tasks, which must fail")
     parser.add_argument("proofs", nargs="+")
@@ -117,17 +120,8 @@ def main():
     build.mkdir(parents=True, exist_ok=True)
 
     # Write the proof files for this RTL before any run
-    harness = {}
-    for pair in args.harness:
-        old, _, new = pair.partition("=")
-        if not old or not new:
-            sys.exit(f"FAIL  cannot read the harness pair {pair!r}")
-        harness[old] = new
-    used = set()
     for proof in args.proofs:
-        copy_proof(proof, pathlib.Path(args.rtl), build, harness, used)
-    for old in sorted(set(harness) - used):
-        sys.exit(f"FAIL  no proof reads {old}, so {harness[old]} would go unused")
+        copy_proof(proof, pathlib.Path(args.rtl), build, args.define)
 
     tasks = RELAXED_TASKS if args.relaxed else PLAIN_TASKS
     results = [run(proof, task, expected, build, args.timeout)

@@ -1,24 +1,27 @@
-# Proofs of the surviving mutants on the compact derivative
+# Proofs of the surviving mutants on the compact derivative and the fast grade
 
-# The derivative's register file has ports of its own, so its harness
-# replaces the base's under the same name
-C_FORMAL_BUILD := build/formal-c
-C_FORMAL_RTL = $(C_DIR)/src/rtl
-C_FORMAL_PROOFS := mutant5 mutant8
-C_FORMAL_HARNESS := register_side.sv=register_side_c.sv mutant8.sv=mutant8_c.sv
-C_FORMAL_RUN = $(PIN) python3 formal/run_proofs.py --build $(C_FORMAL_BUILD) --rtl $(C_FORMAL_RTL) \
-	$(addprefix --harness ,$(C_FORMAL_HARNESS))
+# Both register files have the turn slip input and flag of revision 2, so
+# the harness is read with TURN_SLIP defined
+LEVEL_FORMAL_PROOFS := mutant5 mutant8
 
-.PHONY: c-formal-mutants c-mutant-proofs c-mutant-proofs-bad
+# Rules of one level: $(call level_proofs,LEVEL,RTL FOLDER)
+# The level's sources are patched by its target LEVEL-src.
+define level_proofs
+.PHONY: $(1)-formal-mutants $(1)-mutant-proofs $(1)-mutant-proofs-bad
 
 # Make the mutated copies from the patched RTL
-c-formal-mutants: c-src
-	@python3 formal/make_mutants.py --rtl $(C_FORMAL_RTL) --out $(C_FORMAL_BUILD)/mutants
+$(1)-formal-mutants: $(1)-src
+	@python3 formal/make_mutants.py --rtl $(2) --out build/formal-$(1)/mutants
 
 # Prove that neither mutant changes an output under the interface's rules
-c-mutant-proofs: c-formal-mutants
-	@$(C_FORMAL_RUN) $(C_FORMAL_PROOFS)
+$(1)-mutant-proofs: $(1)-formal-mutants
+	@$$(PIN) python3 formal/run_proofs.py --build build/formal-$(1) --rtl $(2) --define TURN_SLIP $$(LEVEL_FORMAL_PROOFS)
 
 # Show each proof failing once its rule is dropped
-c-mutant-proofs-bad: c-formal-mutants
-	@$(C_FORMAL_RUN) --relaxed $(C_FORMAL_PROOFS)
+$(1)-mutant-proofs-bad: $(1)-formal-mutants
+	@$$(PIN) python3 formal/run_proofs.py --build build/formal-$(1) --rtl $(2) --define TURN_SLIP --relaxed \
+	  $$(LEVEL_FORMAL_PROOFS)
+endef
+
+$(eval $(call level_proofs,c,$(C_DIR)/src/rtl))
+$(eval $(call level_proofs,f,$(F_DIR)/src/rtl))
