@@ -73,26 +73,47 @@ foreach key [lsort -index 1 -integer [lsort -index 0 -integer [dict keys $sums]]
 puts "Tiles with logic: [llength $clusters] of [expr {$columns * $rows}]"
 
 # One more cluster at the middle of each group that late changes touch
+# A group whose cells lie on both sides of a macro row can have its middle
+# over the macros, where no row is. Its cluster then stands at the middle of
+# its larger part, above or below that middle, where its logic is.
+proc over_rows {x y} {
+  foreach row [$::block getRows] {
+    if {[[$row getBBox] intersects [odb::Point $x $y]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc middle {points} {
+  set count [llength $points]
+  list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / $count}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / $count}]
+}
 foreach {group patterns} $spare_groups {
-  set count 0
-  set sum_x 0
-  set sum_y 0
+  set members {}
   foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
     foreach pattern $patterns {
       if {[string match $pattern $name] && [is_logic $inst]} {
-        lassign [centre $inst] x y
-        incr count
-        incr sum_x $x
-        incr sum_y $y
+        lappend members [centre $inst]
         break
       }
     }
   }
+  set count [llength $members]
   if {$count == 0} {
     error "Group $group matches no logic cell"
   }
-  lappend clusters [list "group $group" [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+  lassign [middle $members] middle_x middle_y
+  if {![over_rows $middle_x $middle_y]} {
+    set below [lmap point $members { if {[lindex $point 1] < $middle_y} { set point } else { continue } }]
+    set above [lmap point $members { if {[lindex $point 1] >= $middle_y} { set point } else { continue } }]
+    set part [expr {[llength $below] >= [llength $above] ? $below : $above}]
+    lassign [middle $part] middle_x middle_y
+    puts [format "Group %s: middle over no row, cluster at the middle of its %d cells %s it" $group \
+      [llength $part] [expr {[llength $below] >= [llength $above] ? "below" : "above"}]]
+  }
+  lappend clusters [list "group $group" $middle_x $middle_y $count]
 }
 
 # Add a cluster at the farthest logic cell until every one is within reach

@@ -702,6 +702,14 @@ def check_spares(design, masters, flop_clock=None, reach_limit=SPARE_REACH_UM):
             continue
         x = sum(point[0] for point in members) / len(members)
         y = sum(point[1] for point in members) / len(members)
+        # A middle over no row, as over a macro row, is judged at the middle of the group's larger part
+        if core is not None and not any(row[1] <= x <= row[1] + row[3] * site_width and row[2] <= y <= row[2] + site_height
+                                        for row in rows):
+            below = [point for point in members if point[1] < y]
+            above = [point for point in members if point[1] >= y]
+            part = below if len(below) >= len(above) else above
+            x = sum(point[0] for point in part) / len(part)
+            y = sum(point[1] for point in part) / len(part)
         distance = min(abs(x - px) + abs(y - py) for px, py in points.values())
         if distance > SPARE_GROUP_DISTANCE_UM:
             far.append(f"{prefixes[0]} {distance:.0f} um")

@@ -22,3 +22,10 @@ set spare_tiles_on_rows 1
 # After the macros' clock-to-output of up to 6.86 ns the read data has
 # little time left, so each register that captures it goes to its pin.
 set read_registers_at_pins 1
+
+# Clock leaves
+# At 140 MHz the leaf buffers draw a fifth more, and six sinks a leaf save
+# 0.84 mW of the clock tree against five (run FA7), so that the power goal
+# keeps about 1.6 mW. Each leaf still takes two more flops of a late change
+# under the fanout limit of 8.
+set cts_leaf_size 6
