@@ -13,6 +13,7 @@ HANDOFF_ECO1 ?= $(ECO1)
 HANDOFF_ECO2 ?= $(ECO2)
 HANDOFF_ECO3 ?= $(ECO3)
 HANDOFF_C ?= $(C_DIR)
+HANDOFF_F ?= $(F_DIR)
 HANDOFF_BAD ?= $(CHECKS_BUILD)/handoff_bad
 
 # Run one hand-off step with its log in the revision's folder
@@ -31,14 +32,15 @@ status=0; HANDOFF_DIR=$(1) $(VIEW) -threads $(THREADS) scripts/check_handoff.tcl
 endef
 
 # Rules of one revision
-# Arguments: the target, the revision's name, its folder, its layout's name
-# and the settings of its level
+# Arguments: the target, the revision's name, its folder, its layout's name,
+# the settings of its level and the functional constraints of a level with a
+# clock of its own
 define handoff_rules
 .PHONY: $(1) check-handoff-$(2)
 $(1): $(addprefix $(3)/handoff/,$(HANDOFF_VIEWS))
 
 # Sum the inputs of each corner
-$(HANDOFF_CORNERS:%=$(3)/sums/handoff_%.sum): $(3)/sums/handoff_%.sum: $(3)/$(4).odb $(HANDOFF_INPUTS) $(5) FORCE
+$(HANDOFF_CORNERS:%=$(3)/sums/handoff_%.sum): $(3)/sums/handoff_%.sum: $(3)/$(4).odb $(HANDOFF_INPUTS) $(5) $(6) FORCE
 	@mkdir -p $(3)/sums $(3)/logs
 	@{ echo '$$(TOOL_VERSIONS)'; sha256sum $$(filter-out FORCE,$$^); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Inputs of $(2) handoff $$* changed"; fi
@@ -46,7 +48,7 @@ $(HANDOFF_CORNERS:%=$(3)/sums/handoff_%.sum): $(3)/sums/handoff_%.sum: $(3)/$(4)
 # Extract and write each corner's timing view in a session of its own
 # The slow session also writes the abstract, netlist and constraints.
 $(HANDOFF_CORNERS:%=$(3)/handoff/itt_%.lib): $(3)/handoff/itt_%.lib: $(3)/sums/handoff_%.sum
-	@$$(call handoff_run,CORNER=$$* BUILD_DIR=$(3) LEVEL_SETTINGS=$(5) HANDOFF_LAYOUT=$(3)/$(4).odb $$(PNR) flow/handoff.tcl,handoff_$$*,$(3))
+	@$$(call handoff_run,$(if $(6),SDC_FUNC=$(6)) CORNER=$$* BUILD_DIR=$(3) LEVEL_SETTINGS="$(5)" HANDOFF_LAYOUT=$(3)/$(4).odb $$(PNR) flow/handoff.tcl,handoff_$$*,$(3))
 $(3)/handoff/itt_max.spef $(3)/handoff/itt.lef $(3)/handoff/itt.v $(3)/handoff/itt_func.sdc $(3)/handoff/itt_shift.sdc: $(3)/handoff/itt_slow.lib ;
 $(3)/handoff/itt_nom.spef: $(3)/handoff/itt_typ.lib ;
 $(3)/handoff/itt_min.spef: $(3)/handoff/itt_fast.lib ;
@@ -68,10 +70,13 @@ $(eval $(call handoff_rules,eco3-handoff,eco3,$(HANDOFF_ECO3),itt_eco3))
 ifneq ($(BUILD),$(C_DIR))
 $(eval $(call handoff_rules,c-handoff,c,$(HANDOFF_C),12_final,$(C_SETTINGS)))
 endif
+ifneq ($(BUILD),$(F_DIR))
+$(eval $(call handoff_rules,f-handoff,f,$(HANDOFF_F),12_final,$(F_SETTINGS),$(F_SDC)))
+endif
 
 .PHONY: check-handoff check-handoff-bad
 
-check-handoff: check-handoff-itt check-handoff-eco1 check-handoff-eco2 check-handoff-eco3 check-handoff-c
+check-handoff: check-handoff-itt check-handoff-eco1 check-handoff-eco2 check-handoff-eco3 check-handoff-c check-handoff-f
 
 # Show the read-back failing on a damaged copy of the base's views
 # A port is taken out of the netlist, the typical timing view is cut short
