@@ -10,10 +10,10 @@ LEVEL_LIMITS ?=
 LEVEL_OPTION := $(if $(LEVEL_SETTINGS),--level $(LEVEL_SETTINGS)) $(if $(LEVEL_LIMITS),--limits $(LEVEL_LIMITS))
 CI_BUILD := build/ci
 
-.PHONY: ci ci-function ci-function-c ci-early-c ci-flow ci-placed ci-equivalence ci-early ci-floorplan check-placed-bad check-floorplan-bad
+.PHONY: ci ci-function ci-function-c ci-function-f ci-early-c ci-early-f ci-flow ci-placed ci-equivalence ci-early ci-floorplan check-placed-bad check-floorplan-bad
 
-ci: ci-function ci-function-c ci-early-c ci-placed ci-equivalence ci-early ci-floorplan check-placed-bad check-floorplan-bad \
-  check-floorplan-c-bad
+ci: ci-function ci-function-c ci-function-f ci-early-c ci-early-f ci-placed ci-equivalence ci-early ci-floorplan \
+  check-placed-bad check-floorplan-bad check-floorplan-c-bad check-floorplan-f-bad
 	@echo "CI checks passed"
 
 # Check the lock, the design's description, the testbench, its coverage and its mutants on the RTL
@@ -23,6 +23,10 @@ ci-function:
 # The same for the compact derivative, on its patched copy of the sources
 ci-function-c: c-src
 	signoff run signoff/itt_c.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-function-c
+
+# The same for the fast grade, whose bench runs at its own period
+ci-function-f: f-src
+	signoff run signoff/itt_f.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-function-f
 
 # Run the flow through global placement and the spare cells
 ci-flow: spares
@@ -63,6 +67,11 @@ ci-early: ci-flow
 ci-early-c: c-spares
 	signoff run signoff/itt_c.toml --early $(C_DIR)/6_spares.def --out build/signoff-early-c
 	$(MAKE) --no-print-directory check-floorplan-c
+
+# The same for the fast grade, at its own period and reach
+ci-early-f: f-spares
+	signoff run signoff/itt_f.toml --early $(F_DIR)/6_spares.def --out build/signoff-early-f
+	$(MAKE) --no-print-directory check-floorplan-f
 
 # Hold the placed design and the flow's settings to the floorplan and scan targets
 ci-floorplan: ci-flow

@@ -42,7 +42,7 @@ check-floorplan-f:
 
 # Show the check failing on the fast grade's layout with a shorter reach
 # than its clusters give
-check-floorplan-f-bad:
+check-floorplan-f-bad: f-spares
 	@mkdir -p $(CI_BUILD)
 	@echo "Checking the fast grade's layout against a reach of 200 um, which must fail"
 	@status=0; python3 scripts/check_floorplan.py --def $(F_PLACED_DEF) --floorplan $(F_FLOORPLAN_DEF) \

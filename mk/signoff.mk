@@ -1,10 +1,11 @@
 # Sign-off of the whole design
 
 SIGNOFF_FULL := build/signoff-full
-REVISIONS := itt itt_eco1 itt_eco2 itt_eco3 itt_c
+REVISIONS := itt itt_eco1 itt_eco2 itt_eco3 itt_c itt_f
 JUDGED = $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(ECO1)/itt_eco1.def $(ECO1)/itt_eco1.gds $(ECO1)/itt_eco1.v \
   $(ECO2)/itt_eco2.def $(ECO2)/itt_eco2.gds $(ECO2)/itt_eco2.v $(ECO3)/itt_eco3.def $(ECO3)/itt_eco3.gds $(ECO3)/itt_eco3.v \
-  $(C_DIR)/1_synth.v $(C_DIR)/12_final.def $(C_DIR)/12_final.gds $(C_DIR)/12_final.v
+  $(C_DIR)/1_synth.v $(C_DIR)/12_final.def $(C_DIR)/12_final.gds $(C_DIR)/12_final.v \
+  $(F_DIR)/1_synth.v $(F_DIR)/12_final.def $(F_DIR)/12_final.gds $(F_DIR)/12_final.v
 
 .PHONY: signoff
 
@@ -12,15 +13,16 @@ JUDGED = $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(ECO1)/itt_eco1.def $(ECO1)
 # Each takes up to about 11 GB while its decks run, so three fit in memory.
 SIGNOFF_JOBS ?= 3
 
-# Rebuild the base, the three late changes and the compact derivative, sign
+# Rebuild the base, the three late changes, the compact derivative and its
+# fast grade, sign
 # them off side by side, then run every own check
 # The own checks run even after a failure, so that one run shows every miss.
 # They read the layouts that sign-off exported, and the sums show that the
 # flow's layouts, GDS and netlists stayed those that sign-off judged.
-signoff: all eco1 eco2 eco3 eco3-synth itt-c
+signoff: all eco1 eco2 eco3 eco3-synth itt-c itt-f
 	@mkdir -p $(CHECKS_BUILD)
 	@sha256sum $(JUDGED) > $(CHECKS_BUILD)/judged.sum
-	@echo "Running sign-off of the base, the three late changes and the derivative, $(SIGNOFF_JOBS) at a time"; \
+	@echo "Running sign-off of the base, the three late changes, the derivative and the fast grade, $(SIGNOFF_JOBS) at a time"; \
 	  printf '%s\n' $(REVISIONS) | xargs -P $(SIGNOFF_JOBS) -I REVISION sh -c \
 	    'case REVISION in itt) out=$(SIGNOFF_FULL);; *) out=build/signoff-$$(echo REVISION | sed s/itt_//)-full;; esac; \
 	     status=0; signoff run signoff/REVISION.toml --out $$out > $(CHECKS_BUILD)/signoff_REVISION.log 2>&1 || status=$$?; \
@@ -43,8 +45,11 @@ signoff: all eco1 eco2 eco3 eco3-synth itt-c
 	  echo "Own checks of itt-c"; \
 	  $(C_MAKE) -k own-checks check-equivalence-final SIGNOFF_OUT=$(C_SIGNOFF) FINAL_DEF=$(C_SIGNOFF)/layout/final.def \
 	    CHECKS_BUILD=$(C_CHECKS) || status=1; \
+	  echo "Own checks of itt-f"; \
+	  $(F_MAKE) -k own-checks check-equivalence-final SIGNOFF_OUT=$(F_SIGNOFF) FINAL_DEF=$(F_SIGNOFF)/layout/final.def \
+	    CHECKS_BUILD=$(F_CHECKS) || status=1; \
 	  echo "Proving the surviving mutants equal to the design"; \
-	  $(MAKE) --no-print-directory -k -j 2 mutant-proofs c-mutant-proofs || status=1; \
+	  $(MAKE) --no-print-directory -k -j 3 mutant-proofs c-mutant-proofs f-mutant-proofs || status=1; \
 	  echo "Comparing the power changes with release 1.1"; \
 	  $(MAKE) --no-print-directory -k power-diff power-diff-bad power-equiv power-equiv-bad || status=1; \
 	  echo "Reading back the hand-off views of every revision"; \
