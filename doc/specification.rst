@@ -1604,19 +1604,19 @@ Port budgets
    * - ``fe_button``, ``fe_valid``
      - 3.0 in
      - 7.143 - 3.0 - 0.26 = 3.883
-     - +2.49 and +2.80 / +2.28 and +2.42
+     - +2.49 and +2.80 / +2.35 and +2.45
    * - ``fe_residual``, ``fe_residual_valid``
      - 3.4 out
      - 7.143 - 3.4 - 0.26 = 3.483
-     - +2.20 / +1.95
+     - +2.20 / +1.90
    * - ``tim_turn``, ``tim_trigger``
      - 4.3 in
      - 7.143 - 4.3 - 0.26 = 2.583
-     - +0.81 and +1.45 / +1.28 and +1.12
+     - +0.81 and +1.45 / +1.35 and +1.09
    * - ``s_axi_*``
      - 7.7 in and out
      - 14.286 - 7.7 - 0.51 = 6.076
-     - +4.93 in, +5.18 out / +4.70 in, +4.84 out
+     - +4.93 in, +5.18 out / +4.70 in, +4.90 out
    * - scan ports in ``func``
      - 1.786 (a quarter of 7.143)
      - 5.097
@@ -1624,7 +1624,7 @@ Port budgets
 
 The front-end ports have their registers at the pins. The timing inputs
 pass the turn and trigger logic at the west end of the band before their
-first register, and keep more than 1.1 ns.
+first register, and keep more than 1.0 ns.
 
 Rank budgets
 ~~~~~~~~~~~~
@@ -1637,7 +1637,7 @@ kept and the 5% late derate on the path (about 0.3 ns), 7.143 - 0.45 - 0.38
 column times the derivative's routed layout (run CD8, built for 8.525 ns)
 at 7.143 ns, with sign-off's derates, so it shows what the derivative's
 structure gives before any change. The last column is the fast grade's
-routed layout (run FA4).
+routed layout (run FA7).
 
 .. list-table::
    :header-rows: 1
@@ -1646,77 +1646,77 @@ routed layout (run FA4).
    * - Stage
      - Longest logic
      - CD8 at 7.143 ns
-     - FA4
+     - FA7
      - Change
    * - R0 to R1
      - wire from the span, up to 600 um
      - +5.86
-     - +5.64
+     - +5.53
      - none
    * - R1 to R2
      - 16 x 14 product, add of the rounding constant, saturation
      - -0.69
-     - +0.73
+     - +0.70
      - product built for speed (see Structure)
    * - R2 to R3
      - 17-bit adds
      - +1.71
-     - +1.56
+     - +1.50
      - none
    * - R3 to R4
      - 18-bit add or subtract
      - +1.18
-     - +1.14
+     - +1.18
      - none
    * - R4 to R5
      - 25-bit subtract of the stored state
      - +0.07
-     - +0.88
+     - +0.94
      - built for speed
    * - R5 to R6, state
      - shift by k and 24-bit add
      - -0.37
-     - +0.86
+     - +0.74
      - each lane's own copy of k (see Structure)
    * - R5 to R6, residual
      - 19-bit add and saturation
      - +0.61
-     - +1.53
+     - +1.12
      - none
    * - R6 to R7
      - wire from the slice to the span
      - +2.89
-     - +3.88
+     - +3.67
      - none
    * - SRAM read, background
      - 6.86 ns clock to output and wire
      - -0.15
-     - +0.84
+     - +0.86
      - offset window, registers at the pins
    * - SRAM read, trajectory
      - 6.73 ns clock to output and wire
      - -0.35
-     - +0.92
+     - +0.97
      - offset window, registers at the pins
    * - Port A address and enables
      - slot and turn logic to seven macros
      - +0.10
-     - +1.39
+     - +1.11
      - bounds the window from above
    * - Port B writes
      - registers beside the pins
      - +1.41
-     - +1.94
+     - +2.20
      - none
    * - Trajectory macro inputs
      - tracker registers to three macros
      - +2.83
-     - +2.36
+     - +2.38
      - none
    * - Register bus side
      - channel logic at 70 MHz
      - +2.71
-     - +2.74
+     - +2.54
      - none
 
 No path runs from an ``axi_clk`` register to an SRAM pin: the register
@@ -1736,7 +1736,7 @@ Holding the gain as radix-4 digits in the gain's copy was also tried in
 synthesis. With the aim set, it moved the products' outputs 0.31 ns earlier
 again, but the netlist grew by 1,200 cells and 24,000 um2 (120 registers,
 the digits' compare in front of each copy's gate and the row selects), and
-the products keep +0.73 ns without it, so it is not used.
+the products keep +0.70 ns without it (run FA7), so it is not used.
 
 The derivative copies k into one register beside the datapath, from which
 36 shifter inputs across the store are fed through a buffer tree of about
@@ -1753,7 +1753,7 @@ outside the 40 um halo, before global placement and held there through it:
 409 of the 416 port A data pins, whose net reaches one register alone. Placed
 freely, some went to the logic that reads them, and a read in run FA3 lost
 0.5 ns on the wire and the slow edge at the register. The wire then lies
-between those registers and the subtract of R4 to R5, which keeps +0.88 ns.
+between those registers and the subtract of R4 to R5, which keeps +0.94 ns.
 
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~
@@ -1782,18 +1782,18 @@ the skew limit) and 70 ps (5% of the lead's unshared clock path):
   macro's port A enable, arrived 4.29 ns after its launching edge before
   repair at this period (run FA1), and the enable needs 0.49 ns of setup at
   a sharp edge. The offset may then be at most 7.143 - 0.26 - 0.357 - 0.49 -
-  4.29 = 1.75 ns. Repaired, the path arrives after 3.53 ns (run FA4), which
+  4.29 = 1.75 ns. Repaired, the path arrives after 3.71 ns (run FA7), which
   leaves room for the 0.62 ns of setup at the edge that seven loads give and
-  for the skew and variation terms: 7.143 - 0.26 - 0.357 - 0.62 - 3.53 -
-  0.075 - 0.07 = 2.23 ns. Port B and the trajectory macros' inputs start
-  from registers beside their pins and keep more than 1.9 ns in run FA4.
+  for the skew and variation terms: 7.143 - 0.26 - 0.357 - 0.62 - 3.71 -
+  0.075 - 0.07 = 2.05 ns. Port B and the trajectory macros' inputs start
+  from registers beside their pins and keep more than 2.2 ns in run FA7.
 - Read hold at the fast corner: the data leaves at least 0.95 x 2.316 ns
   after the clock, so any offset below 2 ns holds.
 
 The own check's window is 1.16 to 1.75 ns, the read and input bounds without
 the skew and variation terms, which sign-off's slack checks judge on every
 path at both corners. With the terms the read bound is 1.26 ns and the input
-bound 2.23 ns on the repaired path. The tree is built to 1.45 ns, and the
+bound 2.05 ns on the repaired path. The tree is built to 1.45 ns, and the
 routes put the smallest cell that brings a macro clock pin more than 1.55 ns
 ahead back under that (a buffer of size 1, 0.15 ns, or a delay cell of 0.3
 ns), which keeps it above 1.25 ns. The own check judges the window at the
@@ -1812,11 +1812,36 @@ Spare reach
 The detour through a spare and back, with the spare gate, may take 10% of
 the period, 0.714 ns, as in the base. The gate takes up to 0.16 ns, which
 leaves 2 x (0.75 R + 0.00018 R^2) <= 554 ps, or R = 341 um. The reach is 340
-um, so the derivative's core gives 8 x 5 tiles of 303.2 um, and each tile
-with logic, and each group of the late changes, gets a cluster. A change
-through the farthest spare fits paths with about 1.1 ns of slack. On the
-ranks that keep less, a change takes a nearer spare or the cluster's
-``sg13g2_buf_4`` to drive the wire.
+um. A change through the farthest spare fits paths with about 1.1 ns of
+slack. On the ranks that keep less, a change takes a nearer spare or the
+cluster's ``sg13g2_buf_4`` to drive the wire.
+
+The tiles lie over the rows alone, 2,425.92 x 1,281.42 um, which gives 8 x
+4 tiles of 303.2 x 320.4 um. Over the whole core the strip of the
+trajectory macros, which holds no rows, would add a row of tiles, and the
+read registers at the trajectory pins would give four of them a cluster of
+their own: 48 clusters, 2.04% of the cells (run FA3 and FA4). Over the rows
+each of the 32 tiles holds logic, the nine lanes, the turn logic and the
+register block add 11, and one more is added for the reach, so run FA7 has
+44 clusters, 704 spare gates and flops, 1.87% of its 37,630 cells, and its
+farthest logic cell lies 334 um from a cluster.
+
+A late-change group whose cells lie on both sides of a macro row can have
+its middle over the macros, where no row is. Lane 0_2 of the fast grade
+does: its cells lie in the band below background macro 1 and in the channel
+above it. Its cluster then stands at the middle of its larger part, above or
+below that middle, and the floorplan check judges it there. The base's and
+the derivative's groups all have their middles over rows.
+
+Clock leaves
+~~~~~~~~~~~~
+
+At 140 MHz the clock tree draws a fifth more than the derivative's, and
+its leaf buffers most of it. Each leaf of the fast grade drives six sinks
+at most instead of five, which takes 0.84 mW off the tree (run FA7 against
+FA6, 10.14 mW against 11.03 mW) and keeps about 1.6 mW under the power goal.
+Each leaf still takes two more flops of a late change under the fanout
+limit of 8.
 
 Power plan
 ~~~~~~~~~~
@@ -1852,8 +1877,11 @@ measure. The goal of 124.0 mW leaves about 1.7 mW.
    * - Repair at the shorter period
      - +0.5
      - larger cells and buffers on late paths
+   * - Six sinks a leaf
+     - -0.8
+     - fewer leaf buffers (see Clock leaves)
    * - Total
-     - 123.4
+     - 122.6
      - inside the 124.0 mW goal
 
 Splitting each product into two partial products across R1, as release 1.1
