@@ -1,10 +1,12 @@
-// Differential bench against release 1.1
+// Differential bench of two designs
 
 `timescale 1ns/100fs
 
+// The make rule names both tops, `DIFF_REFERENCE and `DIFF_DESIGN, whose
+// modules carry prefixes of their own so that both compile together.
+
 module diff_tb;
 
-  localparam realtime CORE_HALF = 4.2625;
   localparam int SLOTS = 432;
   localparam int HISTORY = 16;
   localparam int BUS_PATIENCE = 6000;
@@ -13,6 +15,10 @@ module diff_tb;
   int unsigned seed = 1;
   longint unsigned run_cycles = 60000;
   bit quiet_gains = 1'b0;
+  bit clear_slips = 1'b0;
+  real period_ns = 8.525;
+  string reference_name = "the reference";
+  string design_name = "the design";
 
   // Clocks with aligned rising edges
   logic core_clk = 1'b0;
@@ -37,98 +43,98 @@ module diff_tb;
   logic         s_axi_rready = 1'b0;
   logic [7:0]   scan_in = '0;
 
-  // Outputs of release 1.1
-  logic [143:0] release_fe_residual;
-  logic         release_fe_residual_valid;
-  logic         release_awready;
-  logic         release_wready;
-  logic [1:0]   release_bresp;
-  logic         release_bvalid;
-  logic         release_arready;
-  logic [31:0]  release_rdata;
-  logic [1:0]   release_rresp;
-  logic         release_rvalid;
-  logic [7:0]   release_scan_out;
+  // Outputs of the reference
+  logic [143:0] reference_fe_residual;
+  logic         reference_fe_residual_valid;
+  logic         reference_awready;
+  logic         reference_wready;
+  logic [1:0]   reference_bresp;
+  logic         reference_bvalid;
+  logic         reference_arready;
+  logic [31:0]  reference_rdata;
+  logic [1:0]   reference_rresp;
+  logic         reference_rvalid;
+  logic [7:0]   reference_scan_out;
 
-  // Outputs of the current RTL
-  logic [143:0] current_fe_residual;
-  logic         current_fe_residual_valid;
-  logic         current_awready;
-  logic         current_wready;
-  logic [1:0]   current_bresp;
-  logic         current_bvalid;
-  logic         current_arready;
-  logic [31:0]  current_rdata;
-  logic [1:0]   current_rresp;
-  logic         current_rvalid;
-  logic [7:0]   current_scan_out;
+  // Outputs of the design under test
+  logic [143:0] design_fe_residual;
+  logic         design_fe_residual_valid;
+  logic         design_awready;
+  logic         design_wready;
+  logic [1:0]   design_bresp;
+  logic         design_bvalid;
+  logic         design_arready;
+  logic [31:0]  design_rdata;
+  logic [1:0]   design_rresp;
+  logic         design_rvalid;
+  logic [7:0]   design_scan_out;
 
-  r11_itt u_release (
+  `DIFF_REFERENCE u_reference (
     .core_clk          (core_clk),
     .axi_clk           (axi_clk),
     .core_rst_n        (core_rst_n),
     .axi_rst_n         (axi_rst_n),
     .fe_button         (fe_button),
     .fe_valid          (fe_valid),
-    .fe_residual       (release_fe_residual),
-    .fe_residual_valid (release_fe_residual_valid),
+    .fe_residual       (reference_fe_residual),
+    .fe_residual_valid (reference_fe_residual_valid),
     .tim_turn          (tim_turn),
     .tim_trigger       (tim_trigger),
     .s_axi_awaddr      (s_axi_awaddr),
     .s_axi_awvalid     (s_axi_awvalid),
-    .s_axi_awready     (release_awready),
+    .s_axi_awready     (reference_awready),
     .s_axi_wdata       (s_axi_wdata),
     .s_axi_wstrb       (s_axi_wstrb),
     .s_axi_wvalid      (s_axi_wvalid),
-    .s_axi_wready      (release_wready),
-    .s_axi_bresp       (release_bresp),
-    .s_axi_bvalid      (release_bvalid),
+    .s_axi_wready      (reference_wready),
+    .s_axi_bresp       (reference_bresp),
+    .s_axi_bvalid      (reference_bvalid),
     .s_axi_bready      (s_axi_bready),
     .s_axi_araddr      (s_axi_araddr),
     .s_axi_arvalid     (s_axi_arvalid),
-    .s_axi_arready     (release_arready),
-    .s_axi_rdata       (release_rdata),
-    .s_axi_rresp       (release_rresp),
-    .s_axi_rvalid      (release_rvalid),
+    .s_axi_arready     (reference_arready),
+    .s_axi_rdata       (reference_rdata),
+    .s_axi_rresp       (reference_rresp),
+    .s_axi_rvalid      (reference_rvalid),
     .s_axi_rready      (s_axi_rready),
     .test_mode         (1'b0),
     .scan_en           (1'b0),
     .scan_in           (scan_in),
-    .scan_out          (release_scan_out)
+    .scan_out          (reference_scan_out)
   );
 
-  itt u_current (
+  `DIFF_DESIGN u_design (
     .core_clk          (core_clk),
     .axi_clk           (axi_clk),
     .core_rst_n        (core_rst_n),
     .axi_rst_n         (axi_rst_n),
     .fe_button         (fe_button),
     .fe_valid          (fe_valid),
-    .fe_residual       (current_fe_residual),
-    .fe_residual_valid (current_fe_residual_valid),
+    .fe_residual       (design_fe_residual),
+    .fe_residual_valid (design_fe_residual_valid),
     .tim_turn          (tim_turn),
     .tim_trigger       (tim_trigger),
     .s_axi_awaddr      (s_axi_awaddr),
     .s_axi_awvalid     (s_axi_awvalid),
-    .s_axi_awready     (current_awready),
+    .s_axi_awready     (design_awready),
     .s_axi_wdata       (s_axi_wdata),
     .s_axi_wstrb       (s_axi_wstrb),
     .s_axi_wvalid      (s_axi_wvalid),
-    .s_axi_wready      (current_wready),
-    .s_axi_bresp       (current_bresp),
-    .s_axi_bvalid      (current_bvalid),
+    .s_axi_wready      (design_wready),
+    .s_axi_bresp       (design_bresp),
+    .s_axi_bvalid      (design_bvalid),
     .s_axi_bready      (s_axi_bready),
     .s_axi_araddr      (s_axi_araddr),
     .s_axi_arvalid     (s_axi_arvalid),
-    .s_axi_arready     (current_arready),
-    .s_axi_rdata       (current_rdata),
-    .s_axi_rresp       (current_rresp),
-    .s_axi_rvalid      (current_rvalid),
+    .s_axi_arready     (design_arready),
+    .s_axi_rdata       (design_rdata),
+    .s_axi_rresp       (design_rresp),
+    .s_axi_rvalid      (design_rvalid),
     .s_axi_rready      (s_axi_rready),
     .test_mode         (1'b0),
     .scan_en           (1'b0),
     .scan_in           (scan_in),
-    .scan_out          (current_scan_out)
+    .scan_out          (design_scan_out)
   );
 
   // Recent events, printed with a difference
@@ -175,6 +181,11 @@ module diff_tb;
   int clearing_run = 0;
   int longest_clearing = 0;
   int skipped_clearing_writes = 0;
+  int updates = 0;
+  int k_changes = 0;
+  int k_changes_on_updates = 0;
+  bit [15:0] update_shifts = '0;
+  int slip_clears = 0;
   int bus_aborts = 0;
   int core_resets = 0;
   int bus_resets = 0;
@@ -194,11 +205,11 @@ module diff_tb;
   endfunction
 
   // Compare every output before each core edge
-  task automatic check(input string port, input logic [143:0] release_value, input logic [143:0] current_value);
-    if (release_value !== current_value) begin
-      $display("DIFF at %0.3f ns, before core edge %0d: %s is %0h in release 1.1 and %0h in the current RTL",
-               $realtime, cycle, port, release_value, current_value);
-      $error("the current RTL differs from release 1.1");
+  task automatic check(input string port, input logic [143:0] reference_value, input logic [143:0] design_value);
+    if (reference_value !== design_value) begin
+      $display("DIFF at %0.3f ns, before core edge %0d: %s is %0h in %s and %0h in %s",
+               $realtime, cycle, port, reference_value, reference_name, design_value, design_name);
+      $error("%s differs from %s", design_name, reference_name);
       $display("Last events before the difference:");
       for (int i = history_next - HISTORY; i < history_next; i++) begin
         if (i >= 0)
@@ -213,35 +224,36 @@ module diff_tb;
   // Watch the internals for the counts
   logic [191:0] gain_before;
   logic valid_before;
+  logic [3:0] shift_before;
 
   task automatic count_cases();
-    if (u_release.core_rst_sync_n !== 1'b1) begin
+    if (u_reference.core_rst_sync_n !== 1'b1) begin
       clearing_run = 0;
       return;
     end
-    if (u_release.u_datapath.word_r0 && u_release.u_datapath.repeat_r0)
+    if (u_reference.u_datapath.word_r0 && u_reference.u_datapath.repeat_r0)
       repeat_words++;
-    if (release_fe_residual_valid === 1'b1)
+    if (reference_fe_residual_valid === 1'b1)
       valid_residuals++;
-    if ($isunknown({release_fe_residual, release_fe_residual_valid}))
+    if ($isunknown({reference_fe_residual, reference_fe_residual_valid}))
       unknown_residuals++;
-    if (release_rvalid === 1'b1 && $isunknown(release_rdata))
+    if (reference_rvalid === 1'b1 && $isunknown(reference_rdata))
       unknown_read_data++;
-    if (u_release.u_turn.accept_trigger === 1'b1) begin
+    if (u_reference.u_turn.accept_trigger === 1'b1) begin
       triggers++;
       note("trigger accepted");
     end
-    if (u_release.u_tracker.divide_complete === 1'b1)
+    if (u_reference.u_tracker.divide_complete === 1'b1)
       entries_written++;
-    if (u_release.u_datapath.bg_rd_ack === 1'b1 && u_release.u_datapath.bg_rd_error === 1'b1) begin
+    if (u_reference.u_datapath.bg_rd_ack === 1'b1 && u_reference.u_datapath.bg_rd_error === 1'b1) begin
       background_errors++;
       note("background read timed out");
     end
-    if (u_current.u_datapath.word_r0 && u_current.u_datapath.clearing_r0 && u_current.u_datapath.cleared_r0)
+    if (u_design.u_datapath.word_r0 && u_design.u_datapath.clearing_r0 && u_design.u_datapath.cleared_r0)
       skipped_clearing_writes++;
 
     // Count clearing passes as runs of clearing words
-    if (u_release.u_datapath.word_r0 && u_release.u_datapath.clearing_r0) begin
+    if (u_reference.u_datapath.word_r0 && u_reference.u_datapath.clearing_r0) begin
       clearing_run++;
       if (clearing_run == SLOTS + 1)
         clearing_passes++;
@@ -253,8 +265,20 @@ module diff_tb;
       clearing_run = 0;
     end
 
+    // Count background updates, and those that use a k copied at the edge before
+    if (u_reference.u_datapath.shift !== shift_before) begin
+      k_changes++;
+      note($sformatf("k copied as %0d beside the lanes", u_reference.u_datapath.shift));
+    end
+    if (u_reference.u_datapath.write_r5 === 1'b1 && u_reference.u_datapath.direct_r5 === 1'b0) begin
+      updates++;
+      update_shifts[u_reference.u_datapath.shift] = 1'b1;
+      if (u_reference.u_datapath.shift !== shift_before)
+        k_changes_on_updates++;
+    end
+
     // Note a gain change at an edge that takes a word into the multipliers
-    if (u_release.gain !== gain_before && valid_before === 1'b1) begin
+    if (u_reference.gain !== gain_before && valid_before === 1'b1) begin
       gain_writes_on_words++;
       note($sformatf("a gain changed at edge %0d, which took a valid word into the multipliers", cycle - 1));
     end
@@ -262,20 +286,21 @@ module diff_tb;
 
   // Compare the values held before each core edge, then count
   always @(posedge core_clk) begin
-    check("fe_residual", release_fe_residual, current_fe_residual);
-    check("fe_residual_valid", release_fe_residual_valid, current_fe_residual_valid);
-    check("s_axi_awready", release_awready, current_awready);
-    check("s_axi_wready", release_wready, current_wready);
-    check("s_axi_bresp", release_bresp, current_bresp);
-    check("s_axi_bvalid", release_bvalid, current_bvalid);
-    check("s_axi_arready", release_arready, current_arready);
-    check("s_axi_rdata", release_rdata, current_rdata);
-    check("s_axi_rresp", release_rresp, current_rresp);
-    check("s_axi_rvalid", release_rvalid, current_rvalid);
-    check("scan_out", release_scan_out, current_scan_out);
+    check("fe_residual", reference_fe_residual, design_fe_residual);
+    check("fe_residual_valid", reference_fe_residual_valid, design_fe_residual_valid);
+    check("s_axi_awready", reference_awready, design_awready);
+    check("s_axi_wready", reference_wready, design_wready);
+    check("s_axi_bresp", reference_bresp, design_bresp);
+    check("s_axi_bvalid", reference_bvalid, design_bvalid);
+    check("s_axi_arready", reference_arready, design_arready);
+    check("s_axi_rdata", reference_rdata, design_rdata);
+    check("s_axi_rresp", reference_rresp, design_rresp);
+    check("s_axi_rvalid", reference_rvalid, design_rvalid);
+    check("scan_out", reference_scan_out, design_scan_out);
     count_cases();
-    gain_before = u_release.gain;
-    valid_before = u_release.u_datapath.valid_r0;
+    gain_before = u_reference.gain;
+    valid_before = u_reference.u_datapath.valid_r0;
+    shift_before = u_reference.u_datapath.shift;
     cycle++;
   end
 
@@ -504,7 +529,7 @@ module diff_tb;
         bus_give_up();
         return;
       end
-    end while (!(release_awready && release_wready));
+    end while (!(reference_awready && reference_wready));
     bus_step();
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
@@ -524,8 +549,8 @@ module diff_tb;
         return;
       end
       s_axi_bready = s_axi_bready || chance(50);
-      if (release_bvalid && s_axi_bready) begin
-        response = release_bresp;
+      if (reference_bvalid && s_axi_bready) begin
+        response = reference_bresp;
         bus_step();
         s_axi_bready = 1'b0;
         return;
@@ -553,7 +578,7 @@ module diff_tb;
         bus_give_up();
         return;
       end
-    end while (!release_arready);
+    end while (!reference_arready);
     bus_step();
     s_axi_arvalid = 1'b0;
     s_axi_araddr = 16'($urandom);
@@ -569,9 +594,9 @@ module diff_tb;
         return;
       end
       s_axi_rready = s_axi_rready || chance(50);
-      if (release_rvalid && s_axi_rready) begin
-        data = release_rdata;
-        response = release_rresp;
+      if (reference_rvalid && s_axi_rready) begin
+        data = reference_rdata;
+        response = reference_rresp;
         bus_step();
         s_axi_rready = 1'b0;
         return;
@@ -609,17 +634,17 @@ module diff_tb;
         bus_give_up();
         return;
       end
-      if (release_awready && release_wready) begin
+      if (reference_awready && reference_wready) begin
         bus_step();
         s_axi_awvalid = 1'b0;
         s_axi_wvalid = 1'b0;
-      end else if (release_arready) begin
+      end else if (reference_arready) begin
         bus_step();
         s_axi_arvalid = 1'b0;
-      end else if (release_bvalid) begin
+      end else if (reference_bvalid) begin
         bus_step();
         written = 1'b1;
-      end else if (release_rvalid) begin
+      end else if (reference_rvalid) begin
         bus_step();
         read = 1'b1;
       end
@@ -657,14 +682,14 @@ module diff_tb;
     // Ask for a slot that comes soon at times, so that reads follow closely
     case (pick(0, 19))
       0, 1, 2: slot = 9'(pick(SLOTS, 511));
-      3, 4, 5, 6, 7, 8, 9, 10: slot = 9'((u_release.u_datapath.next_slot + pick(8, 80)) % SLOTS);
+      3, 4, 5, 6, 7, 8, 9, 10: slot = 9'((u_reference.u_datapath.next_slot + pick(8, 80)) % SLOTS);
       default: slot = 9'(pick(0, SLOTS - 1));
     endcase
     lane = chance(85) ? 4'(pick(0, 8)) : 4'(pick(9, 15));
     background_reads++;
     if (slot >= SLOTS || lane > 8)
       background_unmapped++;
-    if (u_release.init_active === 1'b1)
+    if (u_reference.init_active === 1'b1)
       background_in_init++;
     if (!fe_valid)
       background_without_valid++;
@@ -792,7 +817,7 @@ module diff_tb;
     repeat (pick(0, 3)) bus_step();
     forever begin
       // Read the background more often while the store clears or loads
-      if (u_release.init_active === 1'b1 && chance(40)) begin
+      if (u_reference.init_active === 1'b1 && chance(40)) begin
         read_background();
         repeat (pick(0, 12)) bus_step();
         continue;
@@ -839,7 +864,7 @@ module diff_tb;
         end
         [83:84]: begin
           other_writes++;
-          write_register(STATUS_ADDRESS, 32'h0000_0100, 4'hf, "STATUS");
+          write_register(STATUS_ADDRESS, clear_slips ? 32'h0000_0300 : 32'h0000_0100, 4'hf, "STATUS");
         end
         [85:86]: begin
           other_writes++;
@@ -848,7 +873,7 @@ module diff_tb;
         [87:88]: begin
           background_reads++;
           other_writes++;
-          if (u_release.init_active === 1'b1)
+          if (u_reference.init_active === 1'b1)
             background_in_init++;
           gain_writes++;
           quiet_begin();
@@ -858,7 +883,15 @@ module diff_tb;
           note("wrote a gain and read the background together");
         end
         [89:91]: access_unmapped();
-        default: repeat (pick(5, 60)) bus_step();
+        default: begin
+          // Clear the slip flag, which freezes the background from revision 3 on
+          if (clear_slips) begin
+            slip_clears++;
+            write_register(STATUS_ADDRESS, 32'h0000_0200, 4'h2, "STATUS");
+          end else begin
+            repeat (pick(5, 60)) bus_step();
+          end
+        end
       endcase
       repeat (pick(0, 12)) bus_step();
     end
@@ -884,6 +917,8 @@ module diff_tb;
     aim(core_resets >= 2 && bus_resets >= 2, "no reset in mid-run");
     aim(triggers >= 1 && entries_written >= 1, "no trigger or trajectory entry");
     aim(valid_residuals > 0, "no valid residual");
+    aim(update_shifts[4] && update_shifts[10], "no background update with k at 4 or at 10");
+    aim(k_changes_on_updates >= 5, "fewer than five updates with k copied at the edge before");
     aim(unknown_residuals == 0, "residuals unknown after reset");
   endtask
 
@@ -905,23 +940,30 @@ module diff_tb;
              gain_writes, gain_writes_on_words, reloads, rearms, freezes, other_writes);
     $display("  triggers accepted %0d, trajectory entries written %0d, valid residual words %0d",
              triggers, entries_written, valid_residuals);
+    $display("  background updates %0d, with k %b (bit per value); k copied %0d times, %0d met by an update at once%s",
+             updates, update_shifts, k_changes, k_changes_on_updates,
+             clear_slips ? $sformatf("; slip flag cleared %0d times", slip_clears) : "");
     $display("  resets: core %0d, bus %0d, transactions dropped by a bus reset %0d", core_resets, bus_resets, bus_aborts);
-    $display("  unknown values in release 1.1: residual cycles %0d, read data %0d", unknown_residuals, unknown_read_data);
+    $display("  unknown values in %s: residual cycles %0d, read data %0d", reference_name, unknown_residuals, unknown_read_data);
   endfunction
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", run_cycles));
     quiet_gains = $test$plusargs("quiet_gains");
+    clear_slips = $test$plusargs("clear_slips");
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("reference=%s", reference_name));
+    void'($value$plusargs("design=%s", design_name));
     process::self().srandom(seed);
-    $display("Differential run of seed %0d for %0d core cycles%s", seed, run_cycles,
-             quiet_gains ? ", gains written between words" : "");
+    $display("Differential run of %s against %s, seed %0d for %0d core cycles at %0.3f ns%s", design_name,
+             reference_name, seed, run_cycles, period_ns, quiet_gains ? ", gains written between words" : "");
 
     fork
       forever begin
-        #(CORE_HALF) core_clk = 1'b1;
+        #(period_ns / 2) core_clk = 1'b1;
         axi_clk = !axi_clk;
-        #(CORE_HALF) core_clk = 1'b0;
+        #(period_ns / 2) core_clk = 1'b0;
       end
       drive_resets();
       drive_markers();
@@ -932,8 +974,8 @@ module diff_tb;
     // Report progress, then sum up
     for (longint unsigned mark = 10000; mark < run_cycles; mark += 10000) begin
       wait (cycle >= mark);
-      $display("cycle %0d: markers %0d, background reads %0d, reloads %0d, clearing passes %0d, valid residual words %0d",
-               cycle, markers, background_reads, reloads, clearing_passes, valid_residuals);
+      $display("cycle %0d: markers %0d, background reads %0d, reloads %0d, clearing passes %0d, valid residual words %0d, updates %0d",
+               cycle, markers, background_reads, reloads, clearing_passes, valid_residuals, updates);
     end
     wait (cycle >= run_cycles);
     report();
