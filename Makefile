@@ -211,3 +211,4 @@ include mk/formal_c.mk
 include mk/power.mk
 include mk/power_equiv.mk
 include mk/power_diff.mk
+include mk/fast_diff.mk
