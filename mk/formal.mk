@@ -26,19 +26,23 @@ GATE_PROOF = $(BUILD)/formal/gate
 
 .PHONY: gate-proof gate-proof-bad
 
-# Run one task of the gate proof: $(call gate_task,FOLDER,TASK,EXPECTED)
+# Run one task of a proof: $(call proof_task,PROOF,FILES,FOLDER,TASK,EXPECTED)
 # The proof file names its own inputs relative to formal/, so it is read
-# from there, and the two copies of the tracker are added to its files.
-define gate_task
-echo "Running the gate proof's $(2) task, expecting $(3)"; \
+# from there, and the files given by absolute path are added to its files.
+define proof_task
+echo "Running the $(1) proof's $(4) task, expecting $(5)"; \
 start=$$(date +%s); \
-( cd formal && { cat tracker_gate.sby; echo $(1)/itt_tracker.sv; echo $(1)/itt_tracker_ungated.sv; } \
-  | $(PIN) sby -f -d $(1)/$(2) -T $(2) ) > $(1)/$(2).log 2>&1 || true; \
-verdict=$$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' $(1)/$(2).log | tail -1); \
-grep -a "summary: *\(failed assertion\|successful proof\|reached cover\)" $(1)/$(2).log | sed 's/.*summary: */      /'; \
-[ "$$verdict" = "$(3)" ] || { echo "FAIL  gate-proof: $(2) gave $${verdict:-no verdict} where $(3) was expected, see $(1)/$(2).log"; exit 1; }; \
-echo "      $(2): $$verdict in $$(( $$(date +%s) - start )) s"
+( cd formal && { cat $(1).sby; for file in $(2); do echo $$file; done; } \
+  | $(PIN) sby -f -d $(3)/$(4) -T $(4) ) > $(3)/$(4).log 2>&1 || true; \
+verdict=$$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' $(3)/$(4).log | tail -1); \
+grep -a "summary: *\(failed assertion\|successful proof\|reached cover\)" $(3)/$(4).log | sed 's/.*summary: */      /'; \
+[ "$$verdict" = "$(5)" ] || { echo "FAIL  $@: $(4) gave $${verdict:-no verdict} where $(5) was expected, see $(3)/$(4).log"; exit 1; }; \
+echo "      $(4): $$verdict in $$(( $$(date +%s) - start )) s"
 endef
+
+# Run one task of the gate proof, with both copies of the tracker:
+# $(call gate_task,FOLDER,TASK,EXPECTED)
+gate_task = $(call proof_task,tracker_gate,$(1)/itt_tracker.sv $(1)/itt_tracker_ungated.sv,$(1),$(2),$(3))
 
 # Copy the tracker twice, take the gate out of one copy and spoil the other
 # in the bad run: $(call gate_copies,FOLDER,good|bad)

@@ -12,7 +12,7 @@ POWER_NETLISTS := $(POWER_EQUIV)/good/1_synth.v $(POWER_EQUIV)/bad/1_synth.v
 # Replace a pattern in a copied file: $(call replace,FILE,PATTERN,TEXT)
 # A pattern that matches nothing stops the build, since the copy would then
 # keep a change that the proof must not see.
-replace = grep -q "$(2)" $(1) || { echo "FAIL  power-equiv: nothing matches '$(2)' in $(1)"; exit 1; }; \
+replace = grep -q "$(2)" $(1) || { echo "FAIL  $@: nothing matches '$(2)' in $(1)"; exit 1; }; \
   sed -i "s/$(2)/$(3)/" $(1)
 
 # Take out the changes whose registers differ from release 1.1
