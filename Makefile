@@ -212,3 +212,4 @@ include mk/power.mk
 include mk/power_equiv.mk
 include mk/power_diff.mk
 include mk/fast_diff.mk
+include mk/fast_equiv.mk
