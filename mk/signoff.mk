@@ -52,6 +52,8 @@ signoff: all eco1 eco2 eco3 eco3-synth itt-c itt-f
 	  $(MAKE) --no-print-directory -k -j 3 mutant-proofs c-mutant-proofs f-mutant-proofs || status=1; \
 	  echo "Comparing the power changes with release 1.1"; \
 	  $(MAKE) --no-print-directory -k power-diff power-diff-bad power-equiv power-equiv-bad || status=1; \
+	  echo "Comparing the fast grade with the derivative"; \
+	  $(MAKE) --no-print-directory -k fast-diff fast-diff-bad fast-equiv fast-equiv-bad || status=1; \
 	  echo "Reading back the hand-off views of every revision"; \
 	  $(MAKE) --no-print-directory -k check-handoff || status=1; \
 	  if [ $$status -eq 0 ]; then echo "Sign-off and own checks passed"; else echo "Sign-off or an own check failed"; fi; \
