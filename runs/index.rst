@@ -269,6 +269,62 @@ cause and fix of each.
      - 0
      - 0
      - 2,130,316
+   * - FA1
+     - fast grade, routed (flow's figures)
+     - -0.02
+     - -0.03
+     - +0.10
+     - 0
+     - 0 (router)
+     - not recorded
+   * - FA2
+     - fast grade, sign-off (all checks but the record)
+     - +0.344
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - not recorded
+   * - FA3
+     - fast grade, routed (flow's figures)
+     - +0.25
+     - 0
+     - +0.10
+     - 0
+     - 0 (router)
+     - not recorded
+   * - FA4
+     - fast grade, routed (flow's figures)
+     - +0.72
+     - 0
+     - +0.10
+     - 0
+     - 0 (router)
+     - not recorded
+   * - FA5
+     - fast grade, routed (flow's figures)
+     - +0.63
+     - 0
+     - +0.10
+     - 0
+     - 0 (router)
+     - not recorded
+   * - FA6
+     - fast grade, sign-off of slack and power
+     - +0.582
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - not recorded
+   * - FA7
+     - fast grade, sign-off (``runs/signoff_f.txt``)
+     - +0.662
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 2,138,918
 
    * - R1 (release 1.0)
      - sign-off of F, F1 and F2 from a fresh clone
@@ -328,3 +384,4 @@ Records
    17_release_1_2
    18_derivative_outline
    19_release_1_3
+   20_fast_grade

@@ -79,3 +79,19 @@ itt-eco3,setup_slack_ns,0.671972
 itt-eco3,synth_cells,28476
 itt-eco3,timed_endpoints,21584
 itt-eco3,wire_length_um,3.02121e+06
+itt-f,bench_buckets_per_cycle,3
+itt-f,bench_cycles,5101
+itt-f,bench_residual_latency_cycles,7
+itt-f,cell_area_um2,634060
+itt-f,core_area_um2,3.10862e+06
+itt-f,die_area_um2,3.86282e+06
+itt-f,excepted_endpoints,18
+itt-f,exceptions,6
+itt-f,hold_slack_ns,0.067133
+itt-f,max_delays_ns,3.5715
+itt-f,period_ns,7.143
+itt-f,power_mw,122.349
+itt-f,setup_slack_ns,0.661625
+itt-f,synth_cells,29232
+itt-f,timed_endpoints,21728
+itt-f,wire_length_um,3.06104e+06
