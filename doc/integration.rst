@@ -325,3 +325,67 @@ the chip's own drop down to them adds.
 The derivative's views have the base's file names and are built with
 ``make c-handoff`` in its own folder. They are read back as the base's
 are (``make check-handoff-c``).
+
+Fast grade
+----------
+
+The fast grade, level ``itt-f``, is the compact derivative run at 140.0 MHz,
+for front ends whose RF is up to 420 MHz. Its function, ports, pin
+positions, outline, supplies and layers are the derivative's, and
+everything in the section Compact derivative applies to it, except what
+this section gives. The specification, section Fast grade, gives its
+timing plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Derivative
+     - Fast grade
+   * - ``core_clk``
+     - 117.3 MHz (8.525 ns)
+     - 140.0 MHz (7.143 ns), 0.26 ns setup and 0.05 ns hold uncertainty
+   * - ``axi_clk``
+     - 58.65 MHz (17.05 ns)
+     - 70.0 MHz (14.286 ns), ``core_clk`` divided by two, rising edges
+       aligned
+   * - Scan shift
+     - 25 MHz on both clock ports
+     - the same
+   * - Port budgets outside the block
+     - ``fe_button`` and ``fe_valid`` 3.0 ns in, ``fe_residual`` 3.4 ns
+       out, ``tim_turn`` and ``tim_trigger`` 4.3 ns in, ``s_axi_*`` 7.7
+       ns in and out, scan ports a quarter of the period
+     - the same in nanoseconds; scan ports 1.786 ns in functional mode
+   * - Core tree insertion at the slow corner, registers' mean
+     - about 2.30 ns
+     - about 2.89 ns
+   * - SRAM clock pins ahead of the registers, slow
+     - 1.107 to 1.195 ns
+     - 1.537 to 1.629 ns
+   * - Power on the workload, typical corner
+     - 102.51 mW
+     - 122.35 mW
+   * - Spare clusters
+     - 40
+     - 44, at most 340 um from every logic cell and flop
+   * - South pin list
+     - ``doc/south_pin_order_c.csv``
+     - ``doc/south_pin_order_f.csv``, the same positions
+
+The port delays of the front end, the timing system and the register bus
+keep their values in nanoseconds, so the neighbours' budgets do not change
+with the clock. They count from the registers' mean clock arrival, which the
+timing views carry, so time the block from its views and not from a fixed
+insertion. The block's own margin at the ports is at least +1.09 ns
+(``tim_trigger``) in run FA7.
+
+Feed the fast grade as the derivative. At 122 mW the static drop from the
+TopMetal1 straps is 0.15% in run FA7, and the chip's own drop down to the
+crossings adds.
+
+The fast grade's views have the base's file names and are built with
+``make f-handoff`` in its own folder, with its own functional constraints,
+so that ``itt_func.sdc`` and the timing views carry 7.143 ns. They are read
+back as the others are (``make check-handoff-f``).
