@@ -358,6 +358,14 @@ cause and fix of each.
      - 0
      - 0
      - as H to H3 and CD8
+   * - R5 (release 1.4)
+     - sign-off of H, H1, H2, H3, CD8 and FA7 from a fresh clone
+     - +0.837, +0.790, +0.673, +0.672, +0.663, +0.662
+     - 0
+     - +0.085, +0.086, +0.085, +0.085, +0.081, +0.067
+     - 0
+     - 0
+     - as H to H3, CD8 and FA7
 
 Records
 -------
@@ -385,3 +393,4 @@ Records
    18_derivative_outline
    19_release_1_3
    20_fast_grade
+   21_release_1_4
