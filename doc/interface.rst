@@ -475,3 +475,69 @@ In functional operation ``test_mode`` and ``scan_en`` are low. With
 ``test_mode`` high the reset synchronizers pass the reset ports straight
 through and every SRAM is disabled. With ``scan_en`` high every register
 shifts along its scan chain, at 40 ns on both clock ports.
+
+Long-record derivative
+----------------------
+
+The long-record derivative (level ``itt-t``) keeps revision 3's function at
+every port and register, cycle for cycle, except for the trajectory buffer
+and the address ports. Its buffer holds 8,192 entries, 1,024 turns of eight
+selections, and the register bus address grows to 18 bits. Revision 3 is
+the base with the changes of the Late changes document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Revision 3
+     - Long-record derivative
+   * - Address ports
+     - ``s_axi_awaddr[15:0]``, ``s_axi_araddr[15:0]``
+     - ``s_axi_awaddr[17:0]``, ``s_axi_araddr[17:0]``
+   * - ``ID``
+     - 0x49545401
+     - 0x49545454
+   * - Entry index
+     - ``8 * (turn mod 256) + selection``
+     - ``8 * (turn mod 1024) + selection``
+   * - Trajectory window
+     - 0x4000 + 8e, e from 0 to 2047
+     - 0x10000 + 8e, e from 0 to 8191
+
+The trajectory window keeps its two words an entry: ``{YN, XN}`` of entry
+e at 0x10000 + 8e and ``RSUM`` at 0x10004 + 8e, read only. Every other
+register keeps its address, so ``BACKGROUND[s][l]`` stays at 0x8000 + 64s +
+4l. Bits 17:16 of the address take part in every decode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Addresses
+     - Answer
+   * - 0x00000 to 0x03FFF
+     - The registers, as in revision 3. Unlisted addresses answer SLVERR.
+   * - 0x04000 to 0x07FFF
+     - Not mapped (revision 3's trajectory window). A read or a write answers
+       SLVERR at once with read data 0, and has no effect.
+   * - 0x08000 to 0x0FFFF
+     - The background window, as in revision 3.
+   * - 0x10000 to 0x1FFFF
+     - The trajectory window. A read returns the word of entry e. A write
+       answers SLVERR and has no effect.
+   * - 0x20000 to 0x3FFFF
+     - Not mapped. A read or a write answers SLVERR at once with read data 0,
+       and has no effect.
+
+A trajectory read takes as many cycles as in revision 3, and it waits in
+the same way for a cycle in which the tracker does not write.
+
+``POST_TURNS`` keeps its 16 bits. After a trigger in turn T the tracker
+records turns T to T + ``POST_TURNS``, and each entry replaces the one that
+its selection wrote 1,024 turns earlier. With ``POST_TURNS`` up to 1,023
+every recorded turn stays in the buffer. With a larger value the buffer
+holds, once recording has stopped, the last 1,024 turns, T + ``POST_TURNS``
+- 1,023 to T + ``POST_TURNS``, and the earlier ones are overwritten.
+``TRIGGER_TURN`` still reads T, and the entry of turn t of selection i
+lies at index ``8 * (t mod 1024) + i``.

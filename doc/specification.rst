@@ -1891,3 +1891,260 @@ boundary moves inside the multipliers.
 The static drop grows with the current. The derivative dropped 0.138% of
 the supply, so the fast grade should drop about 0.17%, far inside the 3%
 limit, on the same grid.
+
+Long-record derivative
+----------------------
+
+The long-record derivative (level ``itt-t``) serves the chip's next product,
+whose injected bunches damp over about 4 ms. Its trajectory buffer holds
+8,192 entries, 1,024 turns of eight selections (3.77 ms at 271.5 kHz), in
+three single-port ``RM_IHPSG13_1P_2048x64_c2_bm_bist`` in place of the three
+512x64. Everything else is revision 3's, at every port and register and in
+every cycle. The register bus address grows to 18 bits, and the Interface
+document, section Long-record derivative, gives the changed map, the ``ID``
+value and what a ``POST_TURNS`` above 1,023 records. The clocks, the port
+budgets, the uncertainties, the kept setup margin of +0.43 ns, the power
+goal of 104.0 mW and every other limit are the base's.
+
+Its RTL is the derivative's with one more patch (``eco/long.patch``),
+applied after the three change patches in the same way. The patch widens
+the address, the entry index and the macro address, moves the window and
+changes how a trajectory read is captured (below). The store keeps four
+48-bit entries in a 192-bit row across the three macros, so each macro
+holds 2,048 rows.
+
+Core and die
+~~~~~~~~~~~~
+
+The base's cells with scan flops and spares (518,597 um2), the seven
+512x32 (1,054,551 um2) and the three 2048x64 (1,474,901 um2) fill 46% of a
+core of 1.6:1, the statement of work's starting utilization. That gives 538
+rows of 6,784 sites, a core of 3,256.32 x 2,033.64 um (46.03%), and with the
+base's margins a die of 3,316.80 x 2,071.44 um, or 6,870,553 um2, under the
+limit of 6,880,000 um2. A 539th row would give 6,883,089 um2.
+
+Arrangement
+~~~~~~~~~~~
+
+The data flow is the derivative's. The buckets enter at the south span,
+the slices and lanes fill the band, and the tracker writes the trajectory
+macros from below while the register side reads them. Each 2048x64 is
+784.48 x 626.7 um, more than three times a 512x64's height, with its pins
+on the lower edge. Three of them side by side take 2,353 um of the core's
+3,256 um, and in a column they would take 1,880 um of its 2,034 um height
+and face their pins away from most of the logic. They therefore take the
+north row, as in the derivative, with their pins facing south into channel
+2, and the tracker takes the middle of the second row below them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - Row
+     - West to east
+     - Pins face
+   * - South
+     - background macros 0 and 4 in the corners (MX), slices between them
+     - north, onto the band
+   * - First
+     - background macros 1, 2 and 3, two gaps of about 600 um
+     - south, onto the band
+   * - Second
+     - background macros 6 and 5 at the ends, the tracker in the 1,885 um
+       between them
+     - south, into channel 1
+   * - North
+     - trajectory macros 1, 0 and 2, macro 0 over the tracker
+     - south, into channel 2
+
+The macro rows take 3 x 219.77 + 626.7 = 1,286.0 um of the core's height,
+which leaves 747.6 um for the band and the two channels, against 809 um in
+the base and 664 um in the derivative. The row's width grows by 23% over
+the base's, so the band keeps the base's 380 um, channel 1 takes about 170
+um and channel 2 about 198 um, each on whole rows of 3.78 um. The runs
+record the exact heights.
+
+Channel 2 carries the trajectory buses: 64 data, 64 mask and 64 read bits,
+an 11-bit address and three controls for each macro, about 200 nets a
+macro. Macros 1 and 2 stand over background macros 6 and 5 and reach about
+100 um past them towards the tracker. Their buses run along channel 2 to
+the tracker, as in the derivative.
+
+The halos, the channel rule, the soft blockages below the first row's gaps,
+the west pin groups and the grid follow the section Derivative outline,
+with the base's pitches. The four new address pins join their groups on the
+west edge, in order.
+
+Trajectory read
+~~~~~~~~~~~~~~~
+
+The 2048x64's clock to output in the kit's Liberty is 8.99 to 9.29 ns at
+the slow corner, by load and input edge, and 3.29 to 3.45 ns at the fast
+corner. With the 5% late derate the slow figure reaches 9.76 ns, more than
+the 8.525 ns period, so the read data cannot be captured at the next edge.
+Clocking the trajectory macros 2.8 ns ahead, as a single cycle would need,
+takes a clock branch of their own far outside the other macros' window and
+leaves their input paths 1.8 ns less.
+
+The read is captured two cycles after the macros sample it. In revision 3
+the macros sample a read at one edge, a 192-bit row register takes their
+outputs at the next, and the 32-bit read data register takes the entry's
+word from that row one edge later. The long-record derivative drops the row
+register, and the read data register takes the word straight from the
+macros' outputs, through the entry and word select, at the same edge as in
+revision 3. The acknowledge to the register block, and with it the bus
+response, keeps revision 3's cycle, and 192 flops leave the design.
+
+The functional constraints of this level carry one exception: a multicycle
+path of 2 for setup, and 1 for hold, from the trajectory macros' clock pins
+through ``A_DOUT`` to the read data register. The hold check stays at the
+launch edge, as for a single-cycle path. At the slow corner, with the
+macros 1.0 ns ahead of the registers (SRAM clock offset below), the word
+arrives about 9.76 + 0.6 (select) + 0.2 (wire) - 1.0 = 9.56 ns after the
+registers' edge and is needed by 17.05 - 0.26 - 0.1 = 16.69 ns, about +7.1
+ns. A single cycle would leave about -1.4 ns. At the fast corner the data
+leaves at least 0.95 x 3.29 = 3.13 ns after the macros' clock, which is
+0.35 to 0.40 ns ahead there, so hold keeps about +2.6 ns.
+
+The exception is true because the macros' outputs change only on a read.
+The kit's model loads ``A_DOUT`` only at an edge that samples ``A_MEN`` and
+``A_REN`` together, and a tracker write leaves ``A_REN`` low. The register
+block opens one trajectory read at a time and requests the next only after
+the bus response of the last, and the store issues each request once. So a
+read sampled at edge E is followed by no read at E + 1 or E + 2, the
+outputs hold from E plus the clock to output until after E + 2, and the
+read data register loads at E + 2 alone. An assertion in every run of the level's
+testbench checks both, at the macros' pins and at the register's clock
+gate. In scan shift the macros are disabled, and the 40 ns period needs no
+exception.
+
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+Both macro types take the base's window of 0.75 to 1.25 ns at the slow
+corner, and the tree is built to the base's 1.0 ns. The window's lower
+bound comes from the input hold times, up to 1.38 ns on address pins and
+1.22 ns on data and mask pins at the slowest input edge, which the 2048x64
+shares with the 512x64 and the 512x32 (section Clocks). Its upper bound
+comes from the input setup of the enables, as in the base. The background
+macros' read data, at most 1.05 x 6.86 = 7.21 ns after their clock, needs
+an offset of only 7.21 + 0.05 + 0.38 + 0.26 + 0.43 - 8.525 = -0.20 ns at
+this period. The 2048x64's read, under its exception, keeps about 7 ns for
+any offset in the window, and its read hold at the fast corner holds for
+any offset below about 2.9 ns. The own clock tree check reports each
+macro type's offset against the window.
+
+Spare reach
+~~~~~~~~~~~
+
+The period is the base's, so the base's reach rule gives its 360 um
+(section Spare cells). The tiles lie over the rows alone, no larger than
+the reach, and the clusters follow the base's mix and the share of 1% to
+2% of the cells. The larger core needs more tiles than the derivative's 35,
+and the runs record their count and the share.
+
+Power plan
+~~~~~~~~~~
+
+Power is judged on the bench's whole workload at the typical corner. The
+workload writes eight entries a turn and reads 48 entries, as in the
+derivative, so the accesses are the same and each costs what the 2048x64's
+Liberty gives. A write takes 155.4 pJ at the clock pin against 80.0 pJ in
+the 512x64, and a read 122.4 pJ against 68.9 pJ. Leakage is 1.6 uW a macro.
+The project's figure adds the macros' access energy that sign-off's
+activity model leaves out (section Macro accesses), counted on this
+level's own workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Change from the derivative
+     - Predicted (mW)
+     - Reason
+   * - Derivative, run CD8
+     - 102.51
+     - measured
+   * - Access energy of the 2048x64
+     - +0.36
+     - the trajectory access count grows from 0.40 to 0.75 mW
+   * - Row register removed
+     - -0.03
+     - 192 gated flops and their clock buffers
+   * - Wider address and entry registers
+     - +0.02
+     - about ten flops
+   * - Longer clock trunk
+     - +0.8 (+0.3 to +1.4)
+     - the trunk's wire grows with the die, 0.19 mW a pF
+   * - Signal wire
+     - +0.3 (-0.4 to +2.5)
+     - most active nets stay near the span and the band
+   * - More spare clusters
+     - +0.1
+     - the larger core's tiles
+   * - Before any measure
+     - 104.1 (102.7 to 107.0)
+     - at the goal of 104.0 mW
+   * - Spare flops' clocks tied low
+     - -0.4
+     - as in the base, since the tree must reach a larger core
+   * - Six sinks a leaf
+     - -0.8
+     - fewer leaf buffers, as in the fast grade (section Clock leaves)
+   * - Planned
+     - 102.9
+     - about 1.1 mW inside the goal
+
+A change that takes a spare flop into use then adds its clock pin to the
+nearest leaf, as in the base, and each leaf of six still takes two more
+flops under the fanout limit of 8. The static drop follows the current over
+a larger grid of the same pitches, about the derivative's 0.14%.
+
+Rules that change
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 22 32
+
+   * - Rule
+     - Derivative
+     - Long-record derivative
+     - Reason
+   * - Trajectory SRAMs
+     - three 512x64
+     - three 2048x64
+     - 1,024 turns of eight entries
+   * - Address ports
+     - 16 bits
+     - 18 bits
+     - the window of 8,192 entries at 0x10000
+   * - Trajectory read capture
+     - row register, then read data register
+     - read data register from the macros, two cycles after the read
+     - the macros' clock to output exceeds the period
+   * - Starting utilization
+     - 55%
+     - 46%, as the base
+     - the statement of work's
+   * - Core
+     - 401 rows of 5,054 sites
+     - 538 rows of 6,784 sites
+     - 46% at 1.6:1
+   * - North row
+     - 191.34 um
+     - 626.7 um
+     - the 2048x64's height
+   * - West pins
+     - 138
+     - 142
+     - four more address pins
+   * - Spare flops' clocks
+     - on the ``core_clk`` tree
+     - tied low, as the base
+     - 0.4 mW of the power goal
+   * - Sinks a clock leaf
+     - 5
+     - 6, as the fast grade
+     - 0.8 mW of the power goal
