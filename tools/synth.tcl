@@ -18,9 +18,15 @@ proc find_view {kind name} {
 }
 
 # Read the slow corner, cells first and macros last
+# A level with other SRAMs names its macros in SYNTH_MACROS.
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+if {[info exists ::env(SYNTH_MACROS)] && $::env(SYNTH_MACROS) ne ""} {
+  set macros $::env(SYNTH_MACROS)
+}
 read_liberty [find_view lib sg13g2_stdcell_slow_1p08V_125C.lib]
-read_liberty [find_view lib RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
-read_liberty [find_view lib RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib]
+foreach macro $macros {
+  read_liberty [find_view lib ${macro}_slow_1p08V_125C.lib]
+}
 read_lef -tech [find_view lef sg13g2_tech.lef]
 read_lef -library [find_view lef sg13g2_stdcell.lef]
 

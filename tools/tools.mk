@@ -10,7 +10,9 @@ PIN := taskset -c $(CPUS)
 # Synthesis
 SYNTH_TOOL := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH = $(PIN) $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+# A level with other SRAMs names its macros, read in this order after the cells
+SYNTH_MACROS ?=
+SYNTH = $(if $(SYNTH_MACROS),SYNTH_MACROS="$(SYNTH_MACROS)" )$(PIN) $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
 # Place and route
 # The hooks hold the steps that use the tool's own repair commands.
