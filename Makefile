@@ -204,6 +204,7 @@ include mk/signoff.mk
 include mk/eco.mk
 include mk/derivative.mk
 include mk/fast.mk
+include mk/long.mk
 include mk/floorplan_c.mk
 include mk/handoff.mk
 include mk/formal.mk
