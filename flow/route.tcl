@@ -145,6 +145,159 @@ if {$trimmed_spread >= $spread && [llength $inserted] > 0} {
 }
 detailed_placement
 
+# Speed up the late branches of the register tree
+# The evening shrinks some trunk and leaf buffers, and the registers under
+# them then stay late, since the leaf trim above only delays early ones.
+# Each buffer whose registers all come the late threshold or more after the
+# mean is tried one size up, or at its size at global route, latest first.
+# A size is kept where it brings its branch earlier without moving the
+# latest or the earliest register out, since a larger buffer also loads its
+# driver, a clock gate of size 1 under many branches. The early and the
+# late trims repeat while the spread falls, and a pass that does not lower
+# it is undone.
+if {$late_leaf_trim} {
+  # Read the clock buffer sizes of the tree before the evening
+  set tree_masters [dict create]
+  set stage_def [open $build/10_grt.def]
+  while {[gets $stage_def line] >= 0} {
+    if {[regexp {^\s+- (clkbuf_\S+) (sg13g2_buf_\d+) } $line -> name master]} {
+      dict set tree_masters $name $master
+    }
+  }
+  close $stage_def
+  set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+  # Find the cell that drives a clock cell's input
+  proc clock_parent {inst} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          return [$driver getInst]
+        }
+      }
+    }
+    return ""
+  }
+
+  # Collect the earliest register time and the leaves of every clock cell
+  proc branch_times {leaves} {
+    set earliest [dict create]
+    set branch_leaves [dict create]
+    dict for {leaf leaf_times} $leaves {
+      set time [tcl::mathfunc::min {*}$leaf_times]
+      set inst [$::block findInst $leaf]
+      while {$inst ne ""} {
+        set name [$inst getName]
+        if {![dict exists $earliest $name] || [dict get $earliest $name] > $time} {
+          dict set earliest $name $time
+        }
+        dict lappend branch_leaves $name $leaf
+        set inst [clock_parent $inst]
+      }
+    }
+    list $earliest $branch_leaves
+  }
+
+  # Give the latest and earliest register time, over all or some leaves
+  proc leaf_bounds {leaves {names {}}} {
+    set times {}
+    dict for {leaf leaf_times} $leaves {
+      if {![llength $names] || $leaf in $names} {
+        lappend times {*}$leaf_times
+      }
+    }
+    list [tcl::mathfunc::max {*}$times] [tcl::mathfunc::min {*}$times]
+  }
+
+  set late_spread [register_spread]
+  for {set pass 1} {$pass <= $leaf_trim_passes} {incr pass} {
+    set leaves [leaf_arrivals]
+    set mean [register_mean]
+    lassign [branch_times $leaves] earliest branch_leaves
+    set late [dict filter $earliest script {name time} {
+      expr {$time >= $mean + $leaf_trim_late && [string match sg13g2_buf_* [get_property [get_cells $name] ref_name]]}
+    }]
+    set late [lsort -real -decreasing -stride 2 -index 1 $late]
+
+    # Try the late buffers one size up, latest first
+    global_route -start_incremental
+    lassign [leaf_bounds $leaves] latest first
+    set resized [dict create]
+    foreach {name time} $late {
+      set master [get_property [get_cells $name] ref_name]
+      set size [expr {min([lsearch $buffer_sizes $master] + 1, [llength $buffer_sizes] - 1)}]
+      if {[dict exists $tree_masters $name]} {
+        set size [expr {max($size, [lsearch $buffer_sizes [dict get $tree_masters $name]])}]
+      }
+      set target [lindex $buffer_sizes $size]
+      if {$target eq $master} {
+        continue
+      }
+      set own [dict get $branch_leaves $name]
+      set own_latest [lindex [leaf_bounds $leaves $own] 0]
+      replace_cell [get_cells $name] $target
+      set trial [leaf_arrivals]
+      lassign [leaf_bounds $trial] trial_latest trial_first
+      set trial_own [lindex [leaf_bounds $trial $own] 0]
+      if {$trial_latest > $latest || $trial_first < $first || $trial_own > $own_latest - 0.002} {
+        replace_cell [get_cells $name] $master
+        continue
+      }
+      dict set resized $name $master
+      set leaves $trial
+      set latest $trial_latest
+      set first $trial_first
+      puts [format "Late trim pass %d: %s %.0f ps late, %s to %s, its branch %.0f ps earlier" $pass $name \
+        [expr {1000 * ($time - $mean)}] $master $target [expr {1000 * ($own_latest - $trial_own)}]]
+    }
+
+    # Delay the leaves that are early again
+    set mean [register_mean]
+    set inserted {}
+    dict for {leaf leaf_times} $leaves {
+      set master [get_property [get_cells $leaf] ref_name]
+      if {[tcl::mathfunc::max {*}$leaf_times] > $mean - $leaf_trim_early || ![string match sg13g2_buf_* $master]} {
+        continue
+      }
+      set name clock_leaf_trim_${pass}_[llength $inserted]
+      set inst [$block findInst [get_full_name [insert_buffer -buffer_cell $master -load_pins [list $leaf/A] \
+        -buffer_name $name -net_name ${name}_net]]]
+      $inst setLocation {*}[[$block findInst $leaf] getLocation]
+      $inst setPlacementStatus PLACED
+      lappend inserted $inst
+    }
+    if {[dict size $resized] == 0 && [llength $inserted] == 0} {
+      global_route -end_incremental
+      puts "Late trim pass $pass: nothing left to change"
+      break
+    }
+    place_and_route_new [concat [lmap name [dict keys $resized] { $block findInst $name }] $inserted]
+    set pass_spread [register_spread]
+    puts [format "Late trim pass %d: %d buffers sized up, %d leaves delayed, registers %.0f ps apart, %.0f before" \
+      $pass [dict size $resized] [llength $inserted] [expr {1000 * $pass_spread}] [expr {1000 * $late_spread}]]
+
+    # Undo a pass that did not help, and stop
+    if {$pass_spread >= $late_spread} {
+      global_route -start_incremental
+      dict for {name master} $resized {
+        replace_cell [get_cells $name] $master
+      }
+      if {[llength $inserted] > 0} {
+        remove_buffers [get_cells [lmap inst $inserted { $inst getName }]]
+      }
+      place_and_route_new [lmap name [dict keys $resized] { $block findInst $name }]
+      puts "Late trim pass $pass undone"
+      break
+    }
+    set late_spread $pass_spread
+  }
+  detailed_placement
+}
+
 foreach object $held {
   $object setDoNotTouch 0
 }

@@ -15,6 +15,14 @@ set routed_max_skew 0.06
 # corner gets a buffer of its own size in front.
 set leaf_trim_early 0.055
 
+# Late trim on the routes
+# When set, each clock buffer whose registers all come this far after the
+# mean at the slow corner is tried one size up, and the early and late trims
+# repeat for a few passes while the spread falls.
+set late_leaf_trim 0
+set leaf_trim_late 0.05
+set leaf_trim_passes 3
+
 # Layers of the long clock nets, for wire estimates before routing
 set clock_wire_layers {Metal4 Metal5}
 
