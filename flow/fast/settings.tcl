@@ -29,3 +29,11 @@ set read_registers_at_pins 1
 # keeps about 1.6 mW. Each leaf still takes two more flops of a late change
 # under the fanout limit of 8.
 set cts_leaf_size 6
+
+# Late trim on the routes
+# The evening shrinks buffers over some branches (clkbuf_3_0_0 from size 4
+# to 2, leaves from 16 to 8), and their registers stayed late, since the
+# leaf trim only delays early leaves (run FA7, 146 ps of core skew at the
+# slow corner). Sizing up the buffers over late branches brings it to 128 ps
+# for 0.19 mW (run FA8).
+set late_leaf_trim 1
