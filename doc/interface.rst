@@ -530,8 +530,14 @@ register keeps its address, so ``BACKGROUND[s][l]`` stays at 0x8000 + 64s +
      - Not mapped. A read or a write answers SLVERR at once with read data 0,
        and has no effect.
 
-A trajectory read takes as many cycles as in revision 3, and it waits in
-the same way for a cycle in which the tracker does not write.
+Bits 1:0 of the address are ignored here too, so 0x1FFFF reads word 1 of
+entry 8191. A write anywhere in the trajectory window, and any access to
+the two unmapped ranges, answers SLVERR as soon as an unlisted register
+address does, in the same cycle as in revision 3. A trajectory read takes
+as many cycles as in revision 3, and it waits in the same way for a cycle
+in which the tracker does not write. As in revision 3, the buffer is not
+cleared by reset, and an entry that was never written since power-up reads
+as undefined data.
 
 ``POST_TURNS`` keeps its 16 bits. After a trigger in turn T the tracker
 records turns T to T + ``POST_TURNS``, and each entry replaces the one that

@@ -1897,14 +1897,17 @@ Long-record derivative
 
 The long-record derivative (level ``itt-t``) serves the chip's next product,
 whose injected bunches damp over about 4 ms. Its trajectory buffer holds
-8,192 entries, 1,024 turns of eight selections (3.77 ms at 271.5 kHz), in
+8,192 entries, 1,024 turns of eight selections, in
 three single-port ``RM_IHPSG13_1P_2048x64_c2_bm_bist`` in place of the three
 512x64. Everything else is revision 3's, at every port and register and in
 every cycle. The register bus address grows to 18 bits, and the Interface
 document, section Long-record derivative, gives the changed map, the ``ID``
 value and what a ``POST_TURNS`` above 1,023 records. The clocks, the port
 budgets, the uncertainties, the kept setup margin of +0.43 ns, the power
-goal of 104.0 mW and every other limit are the base's.
+goal of 104.0 mW and every other limit are the base's. The 1,024 turns last
+3.77 ms at 271.5 kHz, 94% of the 4 ms damping time. A fourth macro would
+need 491,634 um2 more and break the die limit, so a longer trigger window
+than 1,024 turns keeps only its last 1,024 turns.
 
 Its RTL is the derivative's with one more patch (``eco/long.patch``),
 applied after the three change patches in the same way. The patch widens
@@ -1960,8 +1963,9 @@ north row, as in the derivative, with their pins facing south into channel
 The macro rows take 3 x 219.77 + 626.7 = 1,286.0 um of the core's height,
 which leaves 747.6 um for the band and the two channels, against 809 um in
 the base and 664 um in the derivative. The row's width grows by 23% over
-the base's, so the band keeps the base's 380 um, channel 1 takes about 170
-um and channel 2 about 198 um, each on whole rows of 3.78 um. The runs
+the base's, so the band keeps about the base's 380 um, channel 1 takes
+about 165 um and channel 2 about 190 um, each on whole rows of 3.78 um
+(about 100, 44 and 50 rows), with the macro rows on the same grid. The runs
 record the exact heights.
 
 Channel 2 carries the trajectory buses: 64 data, 64 mask and 64 read bits,
@@ -1978,9 +1982,9 @@ west edge, in order.
 Trajectory read
 ~~~~~~~~~~~~~~~
 
-The 2048x64's clock to output in the kit's Liberty is 8.99 to 9.29 ns at
-the slow corner, by load and input edge, and 3.29 to 3.45 ns at the fast
-corner. With the 5% late derate the slow figure reaches 9.76 ns, more than
+The 2048x64's clock to output in the kit's Liberty is 8.88 to 9.29 ns at
+the slow corner, by load, clock edge and output edge, and 3.29 to 3.45 ns
+at the fast corner. With the 5% late derate the slow figure reaches 9.76 ns, more than
 the 8.525 ns period, so the read data cannot be captured at the next edge.
 Clocking the trajectory macros 2.8 ns ahead, as a single cycle would need,
 takes a clock branch of their own far outside the other macros' window and
@@ -1997,26 +2001,48 @@ response, keeps revision 3's cycle, and 192 flops leave the design.
 
 The functional constraints of this level carry one exception: a multicycle
 path of 2 for setup, and 1 for hold, from the trajectory macros' clock pins
-through ``A_DOUT`` to the read data register. The hold check stays at the
-launch edge, as for a single-cycle path. At the slow corner, with the
+through ``A_DOUT`` to the data pins of the read data register. Both ends are
+on ``core_clk``, so the multipliers count in its cycles, and the hold check
+stays at the launch edge, as for a single-cycle path. ``A_CLK`` has no arc
+but those to ``A_DOUT``, and no other register loads ``A_DOUT``. At the slow corner, with the
 macros 1.0 ns ahead of the registers (SRAM clock offset below), the word
-arrives about 9.76 + 0.6 (select) + 0.2 (wire) - 1.0 = 9.56 ns after the
-registers' edge and is needed by 17.05 - 0.26 - 0.1 = 16.69 ns, about +7.1
-ns. A single cycle would leave about -1.4 ns. At the fast corner the data
+arrives about 9.76 + 0.6 (select) + 1.0 (wire) - 1.0 = 10.36 ns after the
+registers' edge and is needed by 17.05 - 0.26 - 0.1 = 16.69 ns, about +6.3
+ns. The wire term is large because each word bit selects among all three
+macros, whose pins span about 3.2 mm, and each ``A_DOUT`` drives at most
+64 fF, so the select needs repeaters. A single cycle would leave about -2.2
+ns. At the fast corner the data
 leaves at least 0.95 x 3.29 = 3.13 ns after the macros' clock, which is
 0.35 to 0.40 ns ahead there, so hold keeps about +2.6 ns.
 
-The exception is true because the macros' outputs change only on a read.
-The kit's model loads ``A_DOUT`` only at an edge that samples ``A_MEN`` and
-``A_REN`` together, and a tracker write leaves ``A_REN`` low. The register
-block opens one trajectory read at a time and requests the next only after
-the bus response of the last, and the store issues each request once. So a
-read sampled at edge E is followed by no read at E + 1 or E + 2, the
-outputs hold from E plus the clock to output until after E + 2, and the
-read data register loads at E + 2 alone. An assertion in every run of the level's
-testbench checks both, at the macros' pins and at the register's clock
-gate. In scan shift the macros are disabled, and the 40 ns period needs no
-exception.
+The exception holds only if the macros' outputs stay as they are between
+the read at edge E and the capture at E + 2. The kit's model loads
+``A_DOUT`` only at an edge that samples ``A_MEN`` and ``A_REN`` together,
+but its Liberty arc and its datasheet do not say what a write does to the
+outputs. The store therefore accesses no trajectory macro at E + 1:
+
+- The register block opens one trajectory read at a time and requests the
+  next only after the bus response of the last, and the store issues each
+  request once, so no read follows at E + 1 or E + 2.
+- A tracker write that falls in the cycle after a read is issued, and would
+  reach the macros at E + 1, is held for one cycle and reaches them at E +
+  2, after the capture's hold. The tracker never writes in two cycles in a
+  row (each entry takes a division of many cycles), so a held write never
+  meets the next one. Its entry is in the macros long before any later read,
+  so the hold is not seen at the ports, and ``STATUS.RECORDING`` keeps
+  revision 3's timing.
+- The BIST port is unused: ``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+  ``A_BIST_REN`` and ``A_BIST_CLK`` are tied low and ``A_DLY`` high, and
+  ``A_MEN`` is low in test mode.
+
+A property proof of the store and the register block, with free bus inputs
+and both resets, and an assertion in every run of the level's testbench
+check that no trajectory macro is enabled at E + 1 and that the read data
+register loads at E + 2 alone. In scan shift the macros are disabled, and
+the 40 ns period needs no exception. Since the disabled macros feed the
+entry and word select in capture, that select is observed only through the
+read data register, where revision 3's row register also observed the
+macros' side of it.
 
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~
@@ -2024,8 +2050,8 @@ SRAM clock offset
 Both macro types take the base's window of 0.75 to 1.25 ns at the slow
 corner, and the tree is built to the base's 1.0 ns. The window's lower
 bound comes from the input hold times, up to 1.38 ns on address pins and
-1.22 ns on data and mask pins at the slowest input edge, which the 2048x64
-shares with the 512x64 and the 512x32 (section Clocks). Its upper bound
+1.21 ns on data and mask pins, at the slowest clock edge of the tables,
+which the 2048x64 shares with the 512x64 and the 512x32 (section Clocks). Its upper bound
 comes from the input setup of the enables, as in the base. The background
 macros' read data, at most 1.05 x 6.86 = 7.21 ns after their clock, needs
 an offset of only 7.21 + 0.05 + 0.38 + 0.26 + 0.43 - 8.525 = -0.20 ns at
@@ -2097,8 +2123,12 @@ level's own workload run.
      - about 1.1 mW inside the goal
 
 A change that takes a spare flop into use then adds its clock pin to the
-nearest leaf, as in the base, and each leaf of six still takes two more
-flops under the fanout limit of 8. The static drop follows the current over
+nearest leaf with room, as in the base. Each leaf of six takes two more
+flops under the fanout limit of 8, so a change of three flops spreads over
+two leaves. The prediction's range reaches 105.7 mW after both measures,
+so the first placed power estimate is compared with it before routing. If
+it reads over 103 mW, the arrangement's bus buffers and the clock trunk,
+the two terms that grow with the die, are revisited at placement. The static drop follows the current over
 a larger grid of the same pitches, about the derivative's 0.14%.
 
 Rules that change
