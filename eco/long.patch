@@ -325,3 +325,19 @@ diff -ruN a/rtl/itt_traj_store.sv b/rtl/itt_traj_store.sv
  
    itt_clock_gate u_gate_data (
      .clk     (clk),
+@@ -174,4 +165,15 @@
+     read_data <= read_word_q ? {16'd0, entry_q[47:32]} : entry_q[31:0];
+   end
+ 
++  // Check the capture from the macro outputs
++  // In functional operation no macro samples a read within two edges of a
++  // read, and the read data register's clock gate is open exactly two edges
++  // after each one, as the functional mode's exception for these paths needs.
++  read_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0)
++    !(ram_enable && ram_read && |ram_select
++      && ($past(ram_enable && ram_read && |ram_select) || $past(ram_enable && ram_read && |ram_select, 2))));
++
++  capture_two_after: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0)
++    (u_gate_data.enable || u_gate_data.scan_en) == $past(ram_enable && ram_read && |ram_select, 2));
++
+ endmodule
