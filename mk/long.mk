@@ -14,12 +14,10 @@ T_POWER := signoff/itt_t_power.toml
 T_MACRO_POWER := signoff/itt_t_macro_power.toml
 T_SDC_OWN := constraints/itt_t_func.sdc
 T_SDC := $(T_DIR)/constraints/itt_t_func.sdc
-T_SIGNOFF := build/signoff-t-full
-T_CHECKS := $(CHECKS_BUILD)/t
 # The SRAM clock window at the slow corner, the base's
 T_SRAM_OFFSET := 0.75 1.25
 
-# SRAMs of the level, for synthesis and the GDS merge
+# SRAMs of the level, for synthesis, the layout scripts and the GDS merge
 T_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_2048x64_c2_bm_bist
 T_MACRO_LEFS := $(KIT_SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(KIT_SRAM)/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef
 T_MACRO_GDS := $(KIT_SRAM)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds $(KIT_SRAM)/gds/RM_IHPSG13_1P_2048x64_c2_bm_bist.gds
@@ -28,7 +26,7 @@ T_GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(T_MACRO_GDS)
 
 # The base's stages with the level's sources, constraints and settings
 T_MAKE = $(MAKE) --no-print-directory BUILD=$(T_DIR) RTL="$(T_RTL)" LEVEL_SETTINGS="$(T_SETTINGS)" \
-  SDC_FUNC=$(T_SDC) SYNTH_MACROS="$(T_MACROS)" DESIGN_JSON=design_t.json LEVEL_LIMITS=signoff/itt_t.limits.toml \
+  SDC_FUNC=$(T_SDC) SYNTH_MACROS="$(T_MACROS)" SRAM_MACROS="$(T_MACROS)" DESIGN_JSON=design_t.json LEVEL_LIMITS=signoff/itt_t.limits.toml \
   POWER_TOML=$(T_POWER) DOC_NAME=itt_t PIN_ORDER_CSV=doc/south_pin_order_t.csv SRAM_OFFSET="$(T_SRAM_OFFSET)" \
   GDS_LEFS="$(T_GDS_LEFS)" GDS_CELLS="$(T_GDS_CELLS)" \
   WORKLOAD_TESTBENCH=$(T_DIR)/src/tb/itt_tb.sv WORKLOAD_CASES=$(T_DIR)/src/tests/cases MACRO_POWER_TOML=$(T_MACRO_POWER)
@@ -77,3 +75,38 @@ $(T_SDC): $(SDC_FUNC) $(T_SDC_OWN)
 	  || { echo "$(T_SDC_OWN) adds more than the trajectory read's two multicycle lines"; exit 1; }
 	@mv $@.new $@
 endif
+
+# Proofs of the trajectory read capture
+# The store task assumes that a read is requested only while none is open,
+# and the register task proves that of the register block wired to the
+# store. Both prove, in functional operation from a reset, that no macro
+# samples a read within two edges of another and that the read data
+# register's clock gate is open exactly two edges after each macro read.
+T_READ_PROOF = $(CURDIR)/$(T_DIR)/formal/read
+T_READ_FILES := itt_reset_sync.sv itt_clock_gate.sv itt_traj_ram.sv itt_traj_store.sv itt_regs.sv
+T_READ_TASKS := store_reach store regs_reach regs
+comma := ,
+
+.PHONY: t-read-proof t-read-proof-bad
+
+t-read-proof: t-src
+	@rm -rf $(T_READ_PROOF) && mkdir -p $(T_READ_PROOF)
+	@for task in $(T_READ_TASKS); do \
+	  $(call proof_task,traj_read,$(addprefix $(CURDIR)/$(T_DIR)/src/rtl/,$(T_READ_FILES)),$(T_READ_PROOF),$$task,PASS); \
+	done
+
+# Show each proof failing on a copy that breaks its rule: a store that keeps
+# issuing its read, a store that loads the read data one edge early, and a
+# register block that requests a read while the last is open
+t-read-proof-bad: t-src
+	@rm -rf $(T_READ_PROOF)-bad && mkdir -p $(T_READ_PROOF)-bad
+	@for copy in repeat early open; do \
+	  mkdir -p $(T_READ_PROOF)-bad/$$copy && cp $(addprefix $(T_DIR)/src/rtl/,$(T_READ_FILES)) $(T_READ_PROOF)-bad/$$copy/ || exit 1; \
+	done
+	@$(call replace,$(T_READ_PROOF)-bad/repeat/itt_traj_store.sv,end else if (issue) begin,end else if (1'b0) begin)
+	@$(call replace,$(T_READ_PROOF)-bad/early/itt_traj_store.sv,.enable  (read_select)$(comma),.enable  (read_fetch)$(comma))
+	@$(call replace,$(T_READ_PROOF)-bad/open/itt_regs.sv,!trj_pending;,1'b1;)
+	@for run in repeat:store early:store open:regs; do \
+	  copy=$${run%%:*}; task=$${run##*:}; \
+	  $(call proof_task,traj_read,$(addprefix $(T_READ_PROOF)-bad/$$copy/,$(T_READ_FILES)),$(T_READ_PROOF)-bad/$$copy,$$task,FAIL); \
+	done
