@@ -26,8 +26,10 @@ if not die:
     sys.exit(f"No die size in {log_path}")
 die = (0.0, 0.0, float(die.group(1)), float(die.group(2)))
 macros = []
+# The trajectory macros are the single-port macro among the LEFs given
+single = next((macro for macro in sizes if macro.startswith("RM_IHPSG13_1P_")), "RM_IHPSG13_1P_512x64_c2_bm_bist")
 for name, orient, x, y in re.findall(r"^Placed (\S+) (\S+) at ([\d.]+) ([\d.]+)", text, re.M):
-    master = ("RM_IHPSG13_1P_512x64_c2_bm_bist" if "u_tracker" in name else "RM_IHPSG13_2P_512x32_c2_bm_bist")
+    master = (single if "u_tracker" in name else "RM_IHPSG13_2P_512x32_c2_bm_bist")
     width, height = sizes[master]
     macros.append((float(x), float(y), float(x) + width, float(y) + height))
 if len(macros) != 10:

@@ -145,6 +145,14 @@ if {$north_row_layout eq "west"} {
   # Place the north row, pins south into the channel to the west corridor
   place_in_core [lindex $trajectory 1] $corridor_width $north_row_y R0
   place_in_core [lindex $trajectory 2] [expr {$corridor_width + $trajectory_width + $north_row_gap}] $north_row_y R0
+} elseif {$north_row_layout eq "packed"} {
+  # Place the three trajectory macros side by side in the middle of the north
+  # row, so that most of their pins face the tracker below
+  set middle [expr {($core_width - $trajectory_width) / 2}]
+  set step [expr {$trajectory_width + $north_row_gap}]
+  place_in_core [lindex $trajectory 0] $middle $north_row_y R0
+  place_in_core [lindex $trajectory 1] [expr {$middle - $step}] $north_row_y R0
+  place_in_core [lindex $trajectory 2] [expr {$middle + $step}] $north_row_y R0
 } else {
   # Place all three trajectory macros in the north row, pins south onto the
   # tracker, which then fills the middle of the second row
@@ -156,6 +164,20 @@ if {$north_row_layout eq "west"} {
 
 # Cut the rows around the macros and their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Remove the rows beside the north row where a level leaves that strip empty
+# Nothing connects there, so logic placed in it would only lengthen wires.
+if {[info exists cut_north_strip] && $cut_north_strip} {
+  set strip_y [expr {round(($core_margin_y + $north_row_y - $macro_halo) * $dbu)}]
+  set removed 0
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] > $strip_y} {
+      odb::dbRow_destroy $row
+      incr removed
+    }
+  }
+  puts "Removed $removed rows beside the north row"
+}
 
 # Box of a macro with its halo, in um
 proc halo_box {inst} {
@@ -231,13 +253,15 @@ place_pin_row $south_pins south $south_start $south_pitch $south_pin_layer
 puts [format "Placed %d south pins at %.3f um from %.2f um" [llength $south_pins] $south_pitch $south_start]
 
 # Order the west edge by group, south to north
+# The address buses take as many bits as the netlist's ports have.
+set address_bits [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] {s_axi_awaddr*}]]
 set west_groups [list \
   {core_clk axi_clk core_rst_n axi_rst_n} \
   {tim_turn tim_trigger} \
-  [concat [bus_bits s_axi_awaddr 0 15] s_axi_awvalid s_axi_awready \
+  [concat [bus_bits s_axi_awaddr 0 [expr {$address_bits - 1}]] s_axi_awvalid s_axi_awready \
      [bus_bits s_axi_wdata 0 31] [bus_bits s_axi_wstrb 0 3] s_axi_wvalid s_axi_wready \
      [bus_bits s_axi_bresp 0 1] s_axi_bvalid s_axi_bready \
-     [bus_bits s_axi_araddr 0 15] s_axi_arvalid s_axi_arready \
+     [bus_bits s_axi_araddr 0 [expr {$address_bits - 1}]] s_axi_arvalid s_axi_arready \
      [bus_bits s_axi_rdata 0 31] [bus_bits s_axi_rresp 0 1] s_axi_rvalid s_axi_rready] \
   [concat test_mode scan_en [bus_bits scan_in 0 7] [bus_bits scan_out 0 7]]]
 set position [expr {$core_margin_y + $west_pins_from_y}]

@@ -2,12 +2,20 @@
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-foreach {kind name} {
+set views {
   lef sg13g2_tech.lef
   lef sg13g2_stdcell.lef
   lef RM_IHPSG13_2P_512x32_c2_bm_bist.lef
   lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-} {
+}
+# A level with SRAM types of its own names them
+if {[info exists ::env(SRAM_MACROS)] && $::env(SRAM_MACROS) ne ""} {
+  set views [lrange $views 0 3]
+  foreach macro $::env(SRAM_MACROS) {
+    lappend views lef $macro.lef
+  }
+}
+foreach {kind name} $views {
   foreach folder [list $platform/$kind $kit/sg13g2_stdcell/$kind $kit/sg13g2_sram/$kind] {
     if {[file exists $folder/$name]} {
       read_lef $folder/$name

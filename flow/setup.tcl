@@ -26,7 +26,11 @@ proc find_view {kind name} {
   error "No view $name"
 }
 
-set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+# A level may hold its trajectory entries in another single-port macro
+if {![info exists trajectory_macro_master]} {
+  set trajectory_macro_master RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+set macro_masters [list RM_IHPSG13_2P_512x32_c2_bm_bist $trajectory_macro_master]
 set tech_lef [find_view lef sg13g2_tech.lef]
 set cell_lef [find_view lef sg13g2_stdcell.lef]
 set macro_lefs [lmap master $macro_masters { find_view lef $master.lef }]

@@ -305,14 +305,14 @@ def check_level_utilization(source, masters, stage, level):
 
 # Macros, halos and channels
 
-def check_macros(design, masters, halo=HALO_UM, channel=CHANNEL_UM):
+def check_macros(design, masters, halo=HALO_UM, channel=CHANNEL_UM, wanted=MACROS):
     core_rows = design["rows"]
     placed = {name: component for name, component in design["components"].items()
               if masters.get(component["master"], {}).get("class", "").startswith("BLOCK")}
     counts = {}
     for component in placed.values():
         counts[component["master"]] = counts.get(component["master"], 0) + 1
-    report("macro_count", counts == MACROS,
+    report("macro_count", counts == wanted,
            ", ".join(f"{count} of {master}" for master, count in sorted(counts.items())) or "no macros")
     unplaced = sorted(name for name, component in placed.items() if component["place"] is None)
     report("macro_placed", not unplaced, f"{len(unplaced)} macros unplaced" + (": " + ", ".join(unplaced) if unplaced else ""))
@@ -808,6 +808,7 @@ def level_targets(level_paths, settings):
         "core_sites": number(effective.get("core_sites"), whole=True),
         "core_margin_x": number(effective.get("core_margin_x")),
         "core_margin_y": number(effective.get("core_margin_y")),
+        "trajectory_macro": effective.get("trajectory_macro_master"),
     }
 
 
@@ -843,7 +844,14 @@ def main():
         level["limits"] = arguments.limits
         level["limits_die_area"] = die_area_goal(arguments.limits) if arguments.limits else None
         settings = level["files"]
-    masters, sites = read_lefs(arguments.lef or DEFAULT_LEFS)
+    # A level whose trajectory entries lie in another macro counts that one
+    wanted = MACROS
+    lefs = DEFAULT_LEFS
+    if level and level["trajectory_macro"]:
+        trajectory = level["trajectory_macro"]
+        wanted = {"RM_IHPSG13_2P_512x32_c2_bm_bist": 7, trajectory: 3}
+        lefs = DEFAULT_LEFS[:3] + [f"{PDK}/sg13g2_sram/lef/{trajectory}.lef"]
+    masters, sites = read_lefs(arguments.lef or lefs)
     design = read_def(arguments.def_path)
     floorplan = read_def(arguments.floorplan) if arguments.floorplan else None
     if design["die"] is None:
@@ -853,7 +861,7 @@ def main():
         if level is None:
             check_macros(design, masters)
         else:
-            check_macros(design, masters, level["halo"], level["channel"])
+            check_macros(design, masters, level["halo"], level["channel"], wanted)
         check_pins(design)
     check_layers(design, settings, level)
     check_chains(design)

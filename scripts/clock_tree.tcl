@@ -6,6 +6,8 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set skew_limit 0.150
 set match_limit 0.150
 # SRAM clock window at the slow corner, the base's unless a level gives its own
+# A level that names its SRAM types may give a window for each, as pairs of
+# a type and its window.
 set sram_offset {0.75 1.25}
 if {[info exists ::env(SRAM_OFFSET)] && $::env(SRAM_OFFSET) ne ""} {
     set sram_offset $::env(SRAM_OFFSET)
@@ -46,6 +48,12 @@ proc find_view {kind name} {
     give_up "no view $name"
 }
 set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+# A level with SRAM types of its own names them, and each type's clock
+# offset is then judged on its own
+set by_type [expr {[info exists ::env(SRAM_MACROS)] && $::env(SRAM_MACROS) ne ""}]
+if {$by_type} {
+    set macros $::env(SRAM_MACROS)
+}
 read_lef [find_view lef sg13g2_tech.lef]
 read_lef [find_view lef sg13g2_stdcell.lef]
 read_liberty [find_view lib sg13g2_stdcell_$cell_corner.lib]
@@ -185,7 +193,7 @@ foreach pin [all_registers -clock_pins] {
     }
     dict for {clock latency} [latencies $pin $edge] {
         if {$is_sram} {
-            lappend sram_values [list $latency [get_full_name $pin]]
+            lappend sram_values [list $latency [get_full_name $pin] [get_property $instance ref_name]]
         } else {
             dict lappend registers $clock [list $latency [get_full_name $pin]]
         }
@@ -220,22 +228,33 @@ if {[dict exists $figures core_clk] && [dict exists $figures axi_clk]} {
 }
 
 # SRAM clock pins ahead of the core registers
-set values [lsort -real -index 0 $sram_values]
-if {![llength $values] || ![dict exists $figures core_clk]} {
-    verdict sram_offset 0 "[llength $values] SRAM clock pins with an arrival"
-} else {
+proc judge_sram_offset {name label values window} {
+    global figures corner
+    set values [lsort -real -index 0 $values]
+    if {![llength $values] || ![dict exists $figures core_clk]} {
+        verdict $name 0 "[llength $values] $label clock pins with an arrival"
+        return
+    }
     set early [expr {[dict get $figures core_clk] - [lindex $values end 0]}]
     set latest_early [expr {[dict get $figures core_clk] - [lindex $values 0 0]}]
-    puts [format "  SRAM clocks: %d pins, insertion %.3f to %.3f ns" [llength $values] [lindex $values 0 0] [lindex $values end 0]]
+    puts [format "  %s clocks: %d pins, insertion %.3f to %.3f ns" $label [llength $values] [lindex $values 0 0] [lindex $values end 0]]
     if {$corner eq "slow"} {
-        set passed [expr {$early >= [lindex $sram_offset 0] && $latest_early <= [lindex $sram_offset 1]}]
-        set wanted [format "%.2f to %.2f ns" {*}$sram_offset]
+        set passed [expr {$early >= [lindex $window 0] && $latest_early <= [lindex $window 1]}]
+        set wanted [format "%.2f to %.2f ns" {*}$window]
     } else {
         set passed [expr {$early > 0}]
         set wanted "early"
     }
-    verdict sram_offset $passed [format "SRAM clocks %.3f to %.3f ns ahead of the core registers' mean (wanted %s)" \
-        $early $latest_early $wanted]
+    verdict $name $passed [format "%s clocks %.3f to %.3f ns ahead of the core registers' mean (wanted %s)" \
+        $label $early $latest_early $wanted]
+}
+if {!$by_type} {
+    judge_sram_offset sram_offset SRAM $sram_values $sram_offset
+} else {
+    foreach macro $macros {
+        set window [expr {[dict exists $sram_offset $macro] ? [dict get $sram_offset $macro] : $sram_offset}]
+        judge_sram_offset sram_offset/$macro $macro [lsearch -all -inline -exact -index 2 $sram_values $macro] $window
+    }
 }
 
 puts "[expr {$checks - $failures}] passed, $failures failed"

@@ -29,7 +29,12 @@ proc find_view {kind name} {
 read_lef [find_view lef sg13g2_tech.lef]
 read_lef [find_view lef sg13g2_stdcell.lef]
 read_liberty [find_view lib sg13g2_stdcell_$cell_corner.lib]
-foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+# A level with SRAM types of its own names them
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+if {[info exists ::env(SRAM_MACROS)] && $::env(SRAM_MACROS) ne ""} {
+    set macros $::env(SRAM_MACROS)
+}
+foreach macro $macros {
     read_lef [find_view lef $macro.lef]
     read_liberty [find_view lib ${macro}_$macro_corner.lib]
 }
