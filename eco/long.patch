@@ -250,7 +250,7 @@ diff -ruN a/rtl/itt_traj_store.sv b/rtl/itt_traj_store.sv
    input  logic        read_word,
    output logic        read_ack,
    output logic [31:0] read_data,
-@@ -17,7 +17,7 @@
+@@ -17,9 +17,11 @@
  );
  
    logic         read_pending;
@@ -258,8 +258,12 @@ diff -ruN a/rtl/itt_traj_store.sv b/rtl/itt_traj_store.sv
 +  logic [12:0]  read_entry_q;
    logic         read_word_q;
    logic         issue;
++  logic         write_now;
++  logic         write_held;
    logic         port_clk;
-@@ -28,7 +28,7 @@
+   logic         ram_enable;
+   logic         ram_write;
+@@ -28,7 +30,7 @@
    logic [2:0]   select_next;
    logic [7:0]   bit_low;
    logic [7:0]   bit_high;
@@ -268,7 +272,7 @@ diff -ruN a/rtl/itt_traj_store.sv b/rtl/itt_traj_store.sv
    logic [3:0]   quarter_q;
    logic [47:0]  data_q;
    logic [191:0] row_data;
-@@ -36,8 +36,6 @@
+@@ -36,8 +38,6 @@
    logic [191:0] row_dout;
    logic         read_fetch;
    logic         read_select;
@@ -277,7 +281,42 @@ diff -ruN a/rtl/itt_traj_store.sv b/rtl/itt_traj_store.sv
    logic         data_clk;
    logic [47:0]  entry_q;
  
-@@ -101,10 +99,10 @@
+@@ -77,18 +77,31 @@
+     end
+   end
+ 
++  // Hold a write that comes in the cycle after an issue
++  // Its access would reach the macros at the edge between the read and its
++  // capture, so it reaches them one edge later, after the capture. The port
++  // registers keep its address and data meanwhile, since the tracker never
++  // writes in two cycles in a row.
++  assign write_now = write && !ram_read;
++
+   // Register the macro inputs, write first
++  // Busy follows each write by one cycle, as in revision 3, also when the
++  // write is held.
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
++      write_held <= 1'b0;
+       ram_enable <= 1'b0;
+       ram_write <= 1'b0;
+       ram_read <= 1'b0;
+       ram_select <= 3'b000;
++      busy <= 1'b0;
+     end else begin
+-      ram_enable <= write || issue;
+-      ram_write <= write;
++      write_held <= write && ram_read;
++      ram_enable <= write_now || write_held || issue;
++      ram_write <= write_now || write_held;
+       ram_read <= issue;
+-      ram_select <= select_next;
++      ram_select <= write_held ? ram_select : select_next;
++      busy <= write;
+     end
+   end
+ 
+@@ -101,17 +114,15 @@
  
    always_ff @(posedge port_clk) begin
      if (write) begin
@@ -290,7 +329,14 @@ diff -ruN a/rtl/itt_traj_store.sv b/rtl/itt_traj_store.sv
        quarter_q <= 4'b0000;
      end
      data_q <= write_data;
-@@ -136,7 +134,7 @@
+   end
+ 
+-  assign busy = ram_write;
+-
+   // Spread the entry over the row, four entries a row
+   assign row_data = {4{data_q}};
+ 
+@@ -136,7 +147,7 @@
      );
    end
  
@@ -299,7 +345,7 @@ diff -ruN a/rtl/itt_traj_store.sv b/rtl/itt_traj_store.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        read_fetch <= 1'b0;
-@@ -149,19 +147,12 @@
+@@ -149,19 +160,12 @@
      end
    end
  
@@ -325,17 +371,21 @@ diff -ruN a/rtl/itt_traj_store.sv b/rtl/itt_traj_store.sv
  
    itt_clock_gate u_gate_data (
      .clk     (clk),
-@@ -174,4 +165,15 @@
+@@ -174,4 +178,19 @@
      read_data <= read_word_q ? {16'd0, entry_q[47:32]} : entry_q[31:0];
    end
  
 +  // Check the capture from the macro outputs
-+  // In functional operation no macro samples a read within two edges of a
-+  // read, and the read data register's clock gate is open exactly two edges
-+  // after each one, as the functional mode's exception for these paths needs.
++  // In functional operation no macro is enabled at the edge after a read
++  // and none reads at the edge after that, a held write meets no other, and
++  // the read data register's clock gate is open exactly two edges after
++  // each read, as the functional mode's exception for these paths needs.
 +  read_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0)
-+    !(ram_enable && ram_read && |ram_select
-+      && ($past(ram_enable && ram_read && |ram_select) || $past(ram_enable && ram_read && |ram_select, 2))));
++    !(ram_enable && |ram_select && $past(ram_enable && ram_read && |ram_select))
++    && !(ram_enable && ram_read && |ram_select && $past(ram_enable && ram_read && |ram_select, 2)));
++
++  write_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++    !(write && write_held));
 +
 +  capture_two_after: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0)
 +    (u_gate_data.enable || u_gate_data.scan_en) == $past(ram_enable && ram_read && |ram_select, 2));
