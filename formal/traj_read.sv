@@ -74,25 +74,37 @@ module itt_formal_traj_store_read (
     end
   end
 
+  // Write in no two cycles in a row, as the tracker's divisions do
+  logic write_past;
+
+  always_ff @(posedge core_clk) begin
+    write_past <= write;
+  end
+
   // Request a read only while none is open, in functional operation
   always_comb begin
     assume (!test_mode);
     assume (!(read_req && read_open));
+    assume (!(write && write_past));
   end
 
   itt_traj_read_check u_check (
-    .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
-    .test_mode   (test_mode),
-    .macro_read  ({u_store.g_ram[2].u_ram.u_macro.A_MEN && u_store.g_ram[2].u_ram.u_macro.A_REN,
-                   u_store.g_ram[1].u_ram.u_macro.A_MEN && u_store.g_ram[1].u_ram.u_macro.A_REN,
-                   u_store.g_ram[0].u_ram.u_macro.A_MEN && u_store.g_ram[0].u_ram.u_macro.A_REN}),
-    .data_enable (u_store.u_gate_data.enable || u_store.u_gate_data.scan_en)
+    .clk          (core_clk),
+    .rst_n        (core_rst_sync_n),
+    .test_mode    (test_mode),
+    .macro_enable ({u_store.g_ram[2].u_ram.u_macro.A_MEN, u_store.g_ram[1].u_ram.u_macro.A_MEN,
+                    u_store.g_ram[0].u_ram.u_macro.A_MEN}),
+    .macro_read   ({u_store.g_ram[2].u_ram.u_macro.A_MEN && u_store.g_ram[2].u_ram.u_macro.A_REN,
+                    u_store.g_ram[1].u_ram.u_macro.A_MEN && u_store.g_ram[1].u_ram.u_macro.A_REN,
+                    u_store.g_ram[0].u_ram.u_macro.A_MEN && u_store.g_ram[0].u_ram.u_macro.A_REN}),
+    .data_enable  (u_store.u_gate_data.enable || u_store.u_gate_data.scan_en)
   );
 
-  // Reach a read and its capture, to show that the assumptions allow one
+  // Reach a read and its capture, and a held write, to show that the
+  // assumptions allow both
   always_comb begin
     cover (u_check.armed && read_ack);
+    cover (u_check.armed && u_store.write_held);
   end
 
 endmodule
@@ -261,10 +273,18 @@ module itt_formal_traj_regs_read (
     end
   end
 
+  // Write in no two cycles in a row, as the tracker's divisions do
+  logic write_past;
+
+  always_ff @(posedge core_clk) begin
+    write_past <= write;
+  end
+
   // Hold functional operation, and check that no read is requested while
   // one is open
   always_comb begin
     assume (!test_mode);
+    assume (!(write && write_past));
   end
 
   always @(posedge core_clk) begin
@@ -274,18 +294,22 @@ module itt_formal_traj_regs_read (
   end
 
   itt_traj_read_check u_check (
-    .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
-    .test_mode   (test_mode),
-    .macro_read  ({u_store.g_ram[2].u_ram.u_macro.A_MEN && u_store.g_ram[2].u_ram.u_macro.A_REN,
-                   u_store.g_ram[1].u_ram.u_macro.A_MEN && u_store.g_ram[1].u_ram.u_macro.A_REN,
-                   u_store.g_ram[0].u_ram.u_macro.A_MEN && u_store.g_ram[0].u_ram.u_macro.A_REN}),
-    .data_enable (u_store.u_gate_data.enable || u_store.u_gate_data.scan_en)
+    .clk          (core_clk),
+    .rst_n        (core_rst_sync_n),
+    .test_mode    (test_mode),
+    .macro_enable ({u_store.g_ram[2].u_ram.u_macro.A_MEN, u_store.g_ram[1].u_ram.u_macro.A_MEN,
+                    u_store.g_ram[0].u_ram.u_macro.A_MEN}),
+    .macro_read   ({u_store.g_ram[2].u_ram.u_macro.A_MEN && u_store.g_ram[2].u_ram.u_macro.A_REN,
+                    u_store.g_ram[1].u_ram.u_macro.A_MEN && u_store.g_ram[1].u_ram.u_macro.A_REN,
+                    u_store.g_ram[0].u_ram.u_macro.A_MEN && u_store.g_ram[0].u_ram.u_macro.A_REN}),
+    .data_enable  (u_store.u_gate_data.enable || u_store.u_gate_data.scan_en)
   );
 
-  // Reach a trajectory read's answer, to show that the assumptions allow one
+  // Reach a trajectory read's answer, and a held write, to show that the
+  // assumptions allow both
   always_comb begin
     cover (u_check.armed && trj_rd_ack);
+    cover (u_check.armed && u_store.write_held);
   end
 
 endmodule

@@ -4,6 +4,7 @@ module itt_traj_read_check (
   input logic       clk,
   input logic       rst_n,
   input logic       test_mode,
+  input logic [2:0] macro_enable,
   input logic [2:0] macro_read,
   input logic       data_enable
 );
@@ -35,12 +36,15 @@ module itt_traj_read_check (
 
   // Check every edge in functional operation against the two before it
   // The read data register takes the macros' outputs two edges after they
-  // sample a read, which holds only while no read follows within two edges
-  // and the register loads at no other edge.
+  // sample a read, which holds only while no macro is enabled at the edge
+  // in between, none reads at the capture and the register loads at no
+  // other edge.
   always @(posedge clk) begin
     if (armed && rst_n && !test_mode && functional == 2'b11) begin
-      assert (!(read_now && read_seen != 2'b00))
-        else $error("a trajectory macro samples a read within two edges of the last read");
+      assert (!(|macro_enable && read_seen[0]))
+        else $error("a trajectory macro is enabled at the edge after a read");
+      assert (!(read_now && read_seen[1]))
+        else $error("a trajectory macro samples a read two edges after the last read");
       assert (!(read_seen[1] && !data_enable))
         else $error("the read data register's clock gate is closed two edges after a macro read");
       assert (!(data_enable && !read_seen[1]))

@@ -79,9 +79,10 @@ endif
 # Proofs of the trajectory read capture
 # The store task assumes that a read is requested only while none is open,
 # and the register task proves that of the register block wired to the
-# store. Both prove, in functional operation from a reset, that no macro
-# samples a read within two edges of another and that the read data
-# register's clock gate is open exactly two edges after each macro read.
+# store. Both assume that the tracker writes in no two cycles in a row, and
+# prove, in functional operation from a reset, that no macro is enabled at
+# the edge after a read, none reads at the edge after that, and the read
+# data register's clock gate is open exactly two edges after each read.
 T_READ_PROOF = $(CURDIR)/$(T_DIR)/formal/read
 T_READ_FILES := itt_reset_sync.sv itt_clock_gate.sv itt_traj_ram.sv itt_traj_store.sv itt_regs.sv
 T_READ_TASKS := store_reach store regs_reach regs
@@ -96,17 +97,20 @@ t-read-proof: t-src
 	done
 
 # Show each proof failing on a copy that breaks its rule: a store that keeps
-# issuing its read, a store that loads the read data one edge early, and a
-# register block that requests a read while the last is open
+# issuing its read, one that loads the read data an edge early, one that
+# does not hold a write after a read, and a register block that requests a
+# read while the last is open
 t-read-proof-bad: t-src
 	@rm -rf $(T_READ_PROOF)-bad && mkdir -p $(T_READ_PROOF)-bad
-	@for copy in repeat early open; do \
+	@for copy in repeat early nohold open; do \
 	  mkdir -p $(T_READ_PROOF)-bad/$$copy && cp $(addprefix $(T_DIR)/src/rtl/,$(T_READ_FILES)) $(T_READ_PROOF)-bad/$$copy/ || exit 1; \
 	done
 	@$(call replace,$(T_READ_PROOF)-bad/repeat/itt_traj_store.sv,end else if (issue) begin,end else if (1'b0) begin)
 	@$(call replace,$(T_READ_PROOF)-bad/early/itt_traj_store.sv,.enable  (read_select)$(comma),.enable  (read_fetch)$(comma))
+	@$(call replace,$(T_READ_PROOF)-bad/nohold/itt_traj_store.sv,assign write_now = write [^;]*;,assign write_now = write;)
+	@$(call replace,$(T_READ_PROOF)-bad/nohold/itt_traj_store.sv,write_held <= write [^;]*;,write_held <= 1'b0;)
 	@$(call replace,$(T_READ_PROOF)-bad/open/itt_regs.sv,!trj_pending;,1'b1;)
-	@for run in repeat:store early:store open:regs; do \
+	@for run in repeat:store early:store nohold:store open:regs; do \
 	  copy=$${run%%:*}; task=$${run##*:}; \
 	  $(call proof_task,traj_read,$(addprefix $(T_READ_PROOF)-bad/$$copy/,$(T_READ_FILES)),$(T_READ_PROOF)-bad/$$copy,$$task,FAIL); \
 	done
