@@ -114,3 +114,17 @@ t-read-proof-bad: t-src
 	  copy=$${run%%:*}; task=$${run##*:}; \
 	  $(call proof_task,traj_read,$(addprefix $(T_READ_PROOF)-bad/$$copy/,$(T_READ_FILES)),$(T_READ_PROOF)-bad/$$copy,$$task,FAIL); \
 	done
+
+# Show the store's check of the tracker's writes failing once the proof lets
+# the tracker write in two cycles in a row
+	@mkdir -p $(T_READ_PROOF)-bad/twice
+	@cp formal/traj_read.sby formal/environment.v formal/cells.v formal/traj_read_cells.v formal/traj_read_check.sv \
+	  formal/traj_read.sv $(T_READ_PROOF)-bad/twice/
+	@$(call replace,$(T_READ_PROOF)-bad/twice/traj_read.sv,assume [^;]*write_past[^;]*;,assume (1'b1);)
+	@echo "Running the traj_read proof's store task with any tracker writes, expecting FAIL"
+	@cd $(T_READ_PROOF)-bad/twice && { cat traj_read.sby; for file in $(T_READ_FILES); do echo $(CURDIR)/$(T_DIR)/src/rtl/$$file; done; } \
+	  | $(PIN) sby -f -d store -T store > store.log 2>&1 || true
+	@grep -a "failed assertion" $(T_READ_PROOF)-bad/twice/store.log | sed 's/.*summary: */      /'
+	@grep -q "DONE (FAIL" $(T_READ_PROOF)-bad/twice/store.log && grep -q "failed assertion.*write_alone" $(T_READ_PROOF)-bad/twice/store.log \
+	  || { echo "FAIL  $@: the store's write check did not fail with writes in two cycles in a row, see $(T_READ_PROOF)-bad/twice/store.log"; exit 1; }
+	@echo "      twice: FAIL as expected"
