@@ -4,9 +4,10 @@
 set trajectory_clocks [get_pins {u_tracker.u_store.g_ram*.u_ram.u_macro/A_CLK}]
 set trajectory_outputs [get_pins {u_tracker.u_store.g_ram*.u_ram.u_macro/A_DOUT*}]
 set read_data_inputs [get_pins {u_tracker.u_store.read_data*/D}]
-# Give the trajectory macros' read data two core cycles, with hold at the launch edge. The read data register takes
-# the word straight from the macros at the second edge after the one at which they sample the read, because their
-# clock to output exceeds the period. They sample no read at the edge in between and change their outputs only on a
-# read, which an assertion in every run of the level's testbench checks.
+# Check the setup of the trajectory macros' read data at the second core edge. The read data register takes the
+# word straight from the macros two edges after they sample the read, because their clock to output exceeds the
+# period, and the store accesses no trajectory macro at the edge in between, which an assertion in every run of
+# the level's testbench and a property proof check.
 set_multicycle_path 2 -setup -from $trajectory_clocks -through $trajectory_outputs -to $read_data_inputs
+# Keep the hold check of the same paths at the launch edge, as for a single-cycle path.
 set_multicycle_path 1 -hold -from $trajectory_clocks -through $trajectory_outputs -to $read_data_inputs
