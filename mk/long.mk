@@ -29,7 +29,9 @@ T_MAKE = $(MAKE) --no-print-directory BUILD=$(T_DIR) RTL="$(T_RTL)" LEVEL_SETTIN
   SDC_FUNC=$(T_SDC) SYNTH_MACROS="$(T_MACROS)" SRAM_MACROS="$(T_MACROS)" DESIGN_JSON=design_t.json LEVEL_LIMITS=signoff/itt_t.limits.toml \
   POWER_TOML=$(T_POWER) DOC_NAME=itt_t PIN_ORDER_CSV=doc/south_pin_order_t.csv SRAM_OFFSET="$(T_SRAM_OFFSET)" \
   GDS_LEFS="$(T_GDS_LEFS)" GDS_CELLS="$(T_GDS_CELLS)" \
-  WORKLOAD_TESTBENCH=$(T_DIR)/src/tb/itt_tb.sv WORKLOAD_CASES=$(T_DIR)/src/tests/cases MACRO_POWER_TOML=$(T_MACRO_POWER)
+  WORKLOAD_TESTBENCH=$(T_DIR)/src/tb/itt_tb.sv WORKLOAD_CASES=$(T_DIR)/src/tests/cases MACRO_POWER_TOML=$(T_MACRO_POWER) \
+  SIM_MACROS="$(T_MACROS)" TRAJECTORY_MACRO=RM_IHPSG13_1P_2048x64_c2_bm_bist \
+  TRAJECTORY_MACRO_LIB=$(MACRO_LIBS)/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib
 
 # The level's bench is derived from revision 3's in the patched copy, by its
 # own include, once that exists

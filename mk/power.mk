@@ -37,10 +37,12 @@ estimate-%: $(BUILD)/%.odb $(ACTIVITY)/activity.tsv flow/power_estimate.tcl
 # Sign-off adds it to each macro instance (macro_mw), so that its figure
 # counts every access of the trajectory macros at its real share.
 MACRO_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+# A level with other trajectory SRAMs names them and their typical view
+TRAJECTORY_MACRO ?= RM_IHPSG13_1P_512x64_c2_bm_bist
+TRAJECTORY_MACRO_LIB ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 MACRO_CORRECTION := --macro RM_IHPSG13_2P_512x32_c2_bm_bist \
     $(MACRO_LIBS)/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib 'u_datapath\.u_bg\.u_ram\d\.u_macro' \
-  --macro RM_IHPSG13_1P_512x64_c2_bm_bist \
-    $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+  --macro $(TRAJECTORY_MACRO) $(TRAJECTORY_MACRO_LIB) \
     'u_tracker\.u_store\.g_ram\[\d\]\.u_ram\.u_macro'
 
 # The base and its revisions share the base's correction, and a level with
