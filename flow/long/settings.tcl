@@ -38,12 +38,6 @@ set mouth_depth 40
 # reach a larger core and the power goal leaves little room.
 set spare_tiles_on_rows 1
 
-# Macro clock trim on the routes
-# On this die the evening of the routed register trees can make them later
-# by up to 0.5 ns, which the smaller delay cell does not take back (run T2).
-# A pin still too far ahead then gets the larger one.
-set macro_trim_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
-
 # Clock leaves
 # Six sinks a leaf take about 0.8 mW off the clock tree against five, and
 # each leaf still takes two more flops of a late change under the fanout
