@@ -3,9 +3,17 @@
 SLOTS = 432
 LANES = 9
 ENTRIES = 2048
+TRAJECTORY_BASE = 0x4000
+ADDRESS_MASK = 0xFFFC
 REPEAT_WINDOW = 6
 INVALID_SAMPLE = 0x8000
 ID_VALUE = 0x49545401
+
+# Buffer and map of the long-record derivative
+LONG_ENTRIES = 8192
+LONG_TRAJECTORY_BASE = 0x10000
+LONG_ADDRESS_MASK = 0x3FFFC
+LONG_ID_VALUE = 0x49545454
 
 CLEARING, LOADING, RUNNING = 0, 1, 2
 RECORDING, COUNTING, STOPPING, STOPPED = 0, 1, 2, 3
@@ -59,8 +67,12 @@ def background_word(lane, state):
 class Itt:
     """Core domain of the block, one call of step() per core cycle."""
 
-    def __init__(self, gain_width=14):
+    def __init__(self, gain_width=14, long_record=False):
         self.gain_width = gain_width
+        self.entry_count = LONG_ENTRIES if long_record else ENTRIES
+        self.trajectory_base = LONG_TRAJECTORY_BASE if long_record else TRAJECTORY_BASE
+        self.address_mask = LONG_ADDRESS_MASK if long_record else ADDRESS_MASK
+        self.id_value = LONG_ID_VALUE if long_record else ID_VALUE
         self.state = [[0] * LANES for _ in range(SLOTS)]
         self.flag = [False] * SLOTS
         self.entries = {}
@@ -90,7 +102,7 @@ class Itt:
         for byte in range(4):
             if strobe >> byte & 1:
                 mask |= 0xFF << (8 * byte)
-        address &= 0xFFFC
+        address &= self.address_mask
         if address == 0x0004:
             old = self.read(0x0004)[1]
             value = (old & ~mask) | (data & mask)
@@ -127,9 +139,9 @@ class Itt:
 
     # register reads
     def read(self, address):
-        address &= 0xFFFC
+        address &= self.address_mask
         if address == 0x0000:
-            return "OKAY", ID_VALUE
+            return "OKAY", self.id_value
         if address == 0x0004:
             return "OKAY", int(self.freeze) | self.k << 8
         if address == 0x0008:
@@ -150,14 +162,14 @@ class Itt:
             return "OKAY", bucket | int(enable) << 31
         if 0x0100 <= address < 0x0130:
             return "OKAY", self.gains[(address - 0x100) >> 2]
-        if 0x4000 <= address < 0x8000:
-            entry = self.entries.get((address - 0x4000) >> 3)
+        if self.trajectory_base <= address < self.trajectory_base + 8 * self.entry_count:
+            entry = self.entries.get((address - self.trajectory_base) >> 3)
             if entry is None:
                 return "OKAY", None
             if address & 4:
                 return "OKAY", entry >> 32 & 0xFFFF
             return "OKAY", entry & 0xFFFFFFFF
-        if address >= 0x8000:
+        if 0x8000 <= address < 0x10000:
             slot = (address - 0x8000) >> 6
             lane = (address >> 2) & 0xF
             if slot < SLOTS and lane < LANES:
@@ -232,7 +244,7 @@ class Itt:
             for index, (bucket, enable) in enumerate(self.select):
                 if enable and bucket < 3 * SLOTS and bucket // 3 == slot:
                     b = bucket % 3
-                    entry_index = 8 * (self.turn % 256) + index
+                    entry_index = 8 * (self.turn % (self.entry_count // 8)) + index
                     if residual_valid:
                         s, x, y = values[3 * b:3 * b + 3]
                         entry = quotient(x, s) | quotient(y, s) << 16 | (residuals[3 * b] & 0xFFFF) << 32
