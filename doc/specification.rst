@@ -1937,47 +1937,98 @@ on the lower edge. Three of them side by side take 2,353 um of the core's
 3,256 um, and in a column they would take 1,880 um of its 2,034 um height
 and face their pins away from most of the logic. They therefore take the
 north row, as in the derivative, with their pins facing south into channel
-2, and the tracker takes the middle of the second row below them.
+2. The placer puts the tracker's logic in the band beside the slices, and
+the middle of the second row holds few cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 46 28
+   :widths: 22 50 28
 
-   * - Row
+   * - Row (lower edge in the core)
      - West to east
      - Pins face
-   * - South
+   * - South (0)
      - background macros 0 and 4 in the corners (MX), slices between them
      - north, onto the band
-   * - First
+   * - First (657.72 um)
      - background macros 1, 2 and 3, two gaps of about 600 um
      - south, onto the band
-   * - Second
-     - background macros 6 and 5 at the ends, the tracker in the 1,885 um
-       between them
+   * - Second (1,005.48 um)
+     - background macros 6 and 5 at the ends, few cells between them
      - south, into channel 1
-   * - North
-     - trajectory macros 1, 0 and 2, macro 0 over the tracker
+   * - North (1,406.16 um)
+     - trajectory macros 1, 0 and 2 side by side in the middle, 40 um
+       apart, from 411.36 to 2,844.64 um
      - south, into channel 2
 
 The macro rows take 3 x 219.77 + 626.7 = 1,286.0 um of the core's height,
 which leaves 747.6 um for the band and the two channels, against 809 um in
-the base and 664 um in the derivative. The row's width grows by 23% over
-the base's, so the band keeps about the base's 380 um, channel 1 takes
-about 165 um and channel 2 about 190 um, each on whole rows of 3.78 um
-(about 100, 44 and 50 rows), with the macro rows on the same grid. The runs
-record the exact heights.
+the base and 664 um in the derivative. Each height is a whole number of
+rows of 3.78 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Region
+     - Base (um)
+     - Derivative (um)
+     - Long record (um)
+   * - Corner macros and the slices beside them
+     - 219.77
+     - 219.77
+     - 219.77
+   * - Band, lanes and read registers of macros 0 to 4
+     - 380
+     - 358.57
+     - 437.95
+   * - First row
+     - 219.77
+     - 219.77
+     - 219.77
+   * - Channel 1, lanes of macros 6 and 5
+     - 200
+     - 127.99
+     - 127.99
+   * - Second row
+     - 219.77
+     - 219.77
+     - 219.77
+   * - Channel 2, the trajectory macros' pins
+     - 229
+     - 177.13
+     - 180.91
+   * - North row
+     - 191.34
+     - 191.34
+     - 626.7
+
+The band keeps more than the base's height because the 142 west pins, at
+the base's pitch of 2.52 um in their groups, must end below background
+macro 1's halo. Channels 1 and 2 keep the derivative's heights, which
+route with room. The trajectory macros stand together over the middle of
+channel 2, where the tracker's buses arrive, and the strip of the north row
+beside them keeps no rows, so no cell is placed behind the macros and the
+spare tiles lie over the rows.
 
 Channel 2 carries the trajectory buses: 64 data, 64 mask and 64 read bits,
 an 11-bit address and three controls for each macro, about 200 nets a
-macro. Macros 1 and 2 stand over background macros 6 and 5 and reach about
-100 um past them towards the tracker. Their buses run along channel 2 to
-the tracker, as in the derivative.
+macro. With the macros packed in the middle their pins face 2,433 um of
+channel 2 and no bus runs past a macro's end.
 
-The halos, the channel rule, the soft blockages below the first row's gaps,
-the west pin groups and the grid follow the section Derivative outline,
-with the base's pitches. The four new address pins join their groups on the
-west edge, in order.
+The plan first placed macros 1 and 2 at the row's ends over background
+macros 6 and 5, with a band of 380 um and the west pins at 1.68 um (run
+T2). Its timing came out within 0.03 ns of the packed row's and its
+busiest global route cell at 78% against 88%, but after the routes' evening
+of the clock tree the register tree came 0.4 ns later, and the SRAM clock
+pins stood 1.22 to 1.31 ns ahead, outside the window. The packed row kept
+them inside (run T6).
+
+The halos, the channel rule, the soft blockages below the first row's gaps
+and the grid follow the section Derivative outline, with the base's
+pitches. The four new address pins join their groups on the west edge, in
+order. The Metal5 macro straps cross each 2048x64's ``VDD!`` pins, which
+cover only the lowest 38.8 um of the macro.
 
 Trajectory read
 ~~~~~~~~~~~~~~~
@@ -2064,10 +2115,12 @@ Spare reach
 ~~~~~~~~~~~
 
 The period is the base's, so the base's reach rule gives its 360 um
-(section Spare cells). The tiles lie over the rows alone, no larger than
-the reach, and the clusters follow the base's mix and the share of 1% to
-2% of the cells. The larger core needs more tiles than the derivative's 35,
-and the runs record their count and the share.
+(section Spare cells). The tiles lie over the rows alone, 10 x 4 tiles of
+325.6 x 341.1 um, no larger than the reach, and the clusters follow the
+base's mix. The 32 tiles that hold logic and the eleven late-change groups
+take 43 clusters of sixteen cells, 688 spare gates and flops, 1.75% of the
+39,311 cells of run T6, and the farthest logic cell lies 310 um from a
+cluster.
 
 Power plan
 ~~~~~~~~~~
@@ -2163,13 +2216,13 @@ Rules that change
      - 538 rows of 6,784 sites
      - 46% at 1.6:1
    * - North row
-     - 191.34 um
-     - 626.7 um
-     - the 2048x64's height
+     - 191.34 um, three macros across the row
+     - 626.7 um, three macros packed in the middle
+     - the 2048x64's height, and the clock offsets (run T6)
    * - West pins
-     - 138
-     - 142
-     - four more address pins
+     - 138 at 1.68 um
+     - 142 at 2.52 um, the base's pitch
+     - four more address pins, below a higher first row
    * - Spare flops' clocks
      - on the ``core_clk`` tree
      - tied low, as the base
