@@ -14,6 +14,7 @@ HANDOFF_ECO2 ?= $(ECO2)
 HANDOFF_ECO3 ?= $(ECO3)
 HANDOFF_C ?= $(C_DIR)
 HANDOFF_F ?= $(F_DIR)
+HANDOFF_T ?= $(T_DIR)
 HANDOFF_BAD ?= $(CHECKS_BUILD)/handoff_bad
 
 # Run one hand-off step with its log in the revision's folder
@@ -73,10 +74,16 @@ endif
 ifneq ($(BUILD),$(F_DIR))
 $(eval $(call handoff_rules,f-handoff,f,$(HANDOFF_F),12_final,$(F_SETTINGS),$(F_SDC)))
 endif
+ifneq ($(BUILD),$(T_DIR))
+$(eval $(call handoff_rules,t-handoff,t,$(HANDOFF_T),12_final,$(T_SETTINGS),$(T_SDC)))
+# The level's views are read back on its own SRAMs
+check-handoff-t: export SRAM_MACROS = $(T_MACROS)
+endif
 
 .PHONY: check-handoff check-handoff-bad
 
-check-handoff: check-handoff-itt check-handoff-eco1 check-handoff-eco2 check-handoff-eco3 check-handoff-c check-handoff-f
+check-handoff: check-handoff-itt check-handoff-eco1 check-handoff-eco2 check-handoff-eco3 check-handoff-c check-handoff-f \
+  check-handoff-t
 
 # Show the read-back failing on a damaged copy of the base's views
 # A port is taken out of the netlist, the typical timing view is cut short

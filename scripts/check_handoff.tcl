@@ -105,8 +105,11 @@ if {[present lef $handoff/itt.lef]} {
     }
 }
 
-# Netlist on the kit's cells and SRAMs
+# Netlist on the kit's cells and SRAMs, those of the level where it names them
 set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+if {[info exists ::env(SRAM_MACROS)] && $::env(SRAM_MACROS) ne ""} {
+    set macros $::env(SRAM_MACROS)
+}
 read_lef [find_view lef sg13g2_stdcell.lef]
 read_liberty [find_view lib sg13g2_stdcell_typ_1p20V_25C.lib]
 foreach macro $macros {
