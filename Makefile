@@ -186,12 +186,12 @@ $(BUILD)/12_final.png: $(SUMS)/picture_final.sum
 # Layout pictures and south pin order of the documents
 # All are committed under doc/ as generated files, made again on request.
 DOC_NAME ?= itt
+DOC_MACRO_LEFS ?= $(KIT_SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 PIN_ORDER_CSV ?= doc/south_pin_order.csv
 .PHONY: docs
 docs: $(BUILD)/12_final.gds $(BUILD)/12_final.def
 	$(PIN) $(PYTHON_EXE) flow/layout_picture.py $(BUILD)/12_final.gds $(PLATFORM_DIR)/sg13g2.lyp doc/images/$(DOC_NAME)_layout.png
-	$(PIN) $(PYTHON_EXE) flow/spare_picture.py $(BUILD)/12_final.def doc/images/$(DOC_NAME)_spares.png \
-	  $(KIT_SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+	$(PIN) $(PYTHON_EXE) flow/spare_picture.py $(BUILD)/12_final.def doc/images/$(DOC_NAME)_spares.png $(DOC_MACRO_LEFS)
 	python3 flow/pin_order.py $(BUILD)/12_final.def $(PIN_ORDER_CSV)
 
 clean:
