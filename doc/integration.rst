@@ -389,3 +389,72 @@ The fast grade's views have the base's file names and are built with
 ``make f-handoff`` in its own folder, with its own functional constraints,
 so that ``itt_func.sdc`` and the timing views carry 7.143 ns. They are read
 back as the others are (``make check-handoff-f``).
+
+Long-record derivative
+----------------------
+
+The long-record derivative, level ``itt-t``, is revision 3 with a
+trajectory buffer of 8,192 entries (1,024 turns) in three 2048x64 SRAMs and
+an 18-bit register bus address. Its clocks, resets, port budgets, supplies
+and layers are the base's, and everything in the section Compact derivative
+applies to it, except what this section gives. The Interface document,
+section Long-record derivative, gives the changed map, and the
+specification, section Long-record derivative, its floorplan and timing
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Derivative
+     - Long-record derivative
+   * - Die
+     - 2,486.40 x 1,553.58 um (3,862,821 um2)
+     - 3,316.80 x 2,071.44 um (6,870,553 um2), the base's core margins
+   * - Address ports
+     - ``s_axi_awaddr[15:0]``, ``s_axi_araddr[15:0]``
+     - ``s_axi_awaddr[17:0]``, ``s_axi_araddr[17:0]``, 480 signal pins
+   * - ``ID``
+     - 0x49545401
+     - 0x49545454
+   * - Trajectory window
+     - 0x4000 + 8e, 2,048 entries
+     - 0x10000 + 8e, 8,192 entries; 0x4000 to 0x7FFF and 0x20000 up answer
+       SLVERR
+   * - South span, ``fe_valid`` to ``fe_residual_valid``
+     - x = 794.40 to 1,692.00 um
+     - x = 1,209.60 to 2,107.20 um, 897.6 um centered on the south edge,
+       Metal2, the same order and pitches
+   * - West pins, ``core_clk`` to ``scan_out[7]``
+     - 1.68 um apart from y = 268.80 to 529.20 um
+     - 2.52 um apart from y = 249.06 to 634.62 um, Metal3, the same groups
+       and order with ``s_axi_awaddr[17:16]`` and ``s_axi_araddr[17:16]``
+       at the ends of their groups, 10.08 um between groups
+   * - Spare flops' clock pins
+     - on the ``core_clk`` tree
+     - tied low, as the base
+   * - Core tree insertion at the slow corner, registers' mean
+     - about 2.30 ns
+     - about 2.30 ns
+   * - SRAM clock pins ahead of the registers, slow
+     - 1.107 to 1.195 ns
+     - 0.904 to 1.156 ns (512x32), 1.041 to 1.047 ns (2048x64)
+   * - South pin list
+     - ``doc/south_pin_order_c.csv``
+     - ``doc/south_pin_order_t.csv``
+
+The four new address pins take the register bus's budget of 7.7 ns in and
+out, as the other ``s_axi_*`` pins. A trajectory read answers in the same
+cycles as in revision 3. Software that reads the record must use the new
+window and check ``ID`` to tell the levels apart.
+
+The functional constraints carry one exception that the other levels lack:
+the trajectory macros' read data is captured two cycles after the read
+(specification, section Long-record derivative). The exception lies inside
+the block and changes nothing at its ports, and ``itt_func.sdc`` among the
+views carries it.
+
+The level's views have the base's file names and are built with ``make
+t-handoff`` in its own folder, from its own functional constraints. They are
+read back as the others are (``make check-handoff-t``).
