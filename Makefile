@@ -215,3 +215,4 @@ include mk/power_equiv.mk
 include mk/power_diff.mk
 include mk/fast_diff.mk
 include mk/fast_equiv.mk
+include mk/long_diff.mk
