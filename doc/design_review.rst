@@ -28,7 +28,15 @@ worked the multiplier and the ranks beside it, the SRAM read capture at the
 slow corner and the SRAM input hold at the fast corner with the new offset,
 the address to seven macros, each port path at 140 MHz, the power budget,
 the spare reach and scan shift through it, and showed sixteen more (63 to
-78). The fast grade's runs are named FA1 to FA4 in the run records.
+78). The fast grade's runs are named FA1 to FA4 in the run records. An
+eighth reading, of the long-record derivative's plan (section Long-record
+derivative and the Interface document's section of the same name), worked
+the trajectory read at the slow corner with its exception, its hold at the
+fast corner, address and data to three tall macros, the window edges and
+the 18-bit decode, the ``POST_TURNS`` wrap, the power budget, the spare
+reach in the larger die and scan shift through the new paths, and showed
+thirteen more (79 to 91). The long-record derivative's runs are named T1
+to T6.
 
 The bench runs are named by the test that selects them (``test=NAME``).
 Layout runs are named by the report that shows the result.
@@ -711,6 +719,110 @@ Layout runs are named by the report that shows the result.
      - Corrected: the chip's next product runs the derivative at 140.0 MHz
        for RF up to 420 MHz.
      - None needed
+   * - 79
+     - A tracker write may reach the trajectory macros at the edge between a
+       read and its capture. The Liberty arc from ``A_CLK`` to ``A_DOUT``
+       has no condition and the datasheet does not say what a write does to
+       the outputs, so a write there could change the word before the
+       capture under the two-cycle exception.
+     - medium
+     - Fixed: a tracker write that follows a read issue by one cycle is held
+       one cycle, so no trajectory macro is accessed between a read and its
+       capture (specification, section Long-record derivative, Trajectory
+       read).
+     - ``make t-read-proof`` (no macro enabled at E + 1) and the store's
+       ``read_apart`` and ``write_alone`` assertions in every run of the
+       level's bench; ``make t-read-proof-bad``
+   * - 80
+     - The bench assertion alone does not prove the exception: it never
+       meets a reset inside a read, and the BIST port, which also loads
+       ``A_DOUT``, was not stated as tied.
+     - medium
+     - Fixed: a property proof of the store and the register block with free
+       bus requests and both resets through their synchronizers; the plan
+       states the BIST ties. The tracker's writes in no two cycles in a row
+       are assumed there and asserted in every bench run.
+     - ``make t-read-proof``, ``make t-read-proof-bad``
+   * - 81
+     - The plan did not say which clock captures the read data, so the
+       multipliers of the exception could count in ``axi_clk`` cycles.
+     - medium
+     - Corrected: both ends are on ``core_clk``, and the plan says so.
+     - Sign-off's ``exceptions`` and ``slack`` checks (two-cycle setup at
+       17.05 ns, hold at the launch edge)
+   * - 82
+     - The power goal lies inside the prediction's range after both measures
+       (101.7 to 105.7 mW).
+     - medium
+     - The first placed power estimate is compared with the prediction
+       before routing. Run T6's estimate was 0.7 mW under the derivative's
+       by the same method.
+     - Sign-off's ``power`` check on the level (``power_mw``)
+   * - 83
+     - A change of three flops that takes one cluster's spares would put 6 +
+       3 = 9 pins on its nearest leaf of six, over the fanout limit of 8.
+     - medium
+     - Corrected: a spare flop joins the nearest leaf with room, so three
+       flops spread over two leaves.
+     - None needed until a change is made
+   * - 84
+     - Tiles no larger than the reach over the whole core would give up to
+       60 tiles and a share over 2%.
+     - low
+     - The tiles lie over the rows alone, 10 x 4, and 43 clusters hold 1.75%
+       of the cells (run T6).
+     - The floorplan check's spare share and reach (``check-floorplan-t``)
+   * - 85
+     - The band and channels of the plan (380, 170 and 198 um) add to 748
+       um, more than the 747.63 um left, and 380 um is not a whole number of
+       rows.
+     - low
+     - Corrected: every height is a whole number of rows; the layout's are
+       437.95, 127.99 and 180.91 um.
+     - The floorplan check (``check-floorplan-t``)
+   * - 86
+     - 1,024 turns last 3.77 ms, less than the 4 ms damping time.
+     - low
+     - Stated in the plan: the record covers 94% of it, and a fourth macro
+       would break the die limit.
+     - None needed
+   * - 87
+     - The Interface document did not say which word a byte offset inside
+       the window reads, how soon a write to the window answers, or what an
+       entry never written reads.
+     - low
+     - Corrected: bits 1:0 are ignored as elsewhere, the answer comes as for
+       any unlisted address, and such an entry reads as undefined data.
+     - ``+test=long_map``
+   * - 88
+     - Each read data bit selects among all three macros, whose pins span
+       about 3.2 mm, and ``A_DOUT`` drives at most 64 fF, so the wire term
+       is nearer 1 ns than 0.2 ns.
+     - low
+     - Corrected in the plan; the path keeps about +6 ns.
+     - Sign-off's ``slack`` check (+5.40 ns on the flow's extraction in run
+       T6)
+   * - 89
+     - With the row register gone, scan capture no longer observes the
+       select logic from the disabled macros.
+     - low
+     - Stated in the plan as a loss of observability; the chains are
+       stitched again for the level.
+     - ``check-scan-shift`` on the level
+   * - 90
+     - The 2048x64's ``VDD!`` pins cover only its lowest 38.8 um, which the
+       macro grid must cross.
+     - low
+     - The Metal5 macro straps cross that band with two straps and 136 vias
+       a net on each macro (run T6).
+     - Sign-off's ``grid`` and ``ir`` checks
+   * - 91
+     - Liberty figures were quoted loosely: the slow clock-to-output starts
+       at 8.88 ns, and the data hold reaches 1.214 ns at the slowest clock
+       edge.
+     - low
+     - Corrected in the plan.
+     - None needed
 
 The same readings found these parts of the plan sound: the pin map and order
 (338 pins at about 2.66 um), the area and core size, the row widths, rank
@@ -730,4 +842,9 @@ periods and margins, the port budgets, the rank budget's arithmetic, the
 ranks R0 to R1, R2 to R4, R5 to R6 residual and R6 to R7, the lanes' own
 copies of k and their timing, the SRAM clock-to-output and read hold
 figures, the scaling of the power, the spare reach arithmetic, and scan
-shift at 25 MHz.
+shift at 25 MHz. The eighth reading found sound the two-cycle setup and
+the fast hold at the launch edge, that ``A_CLK`` has no other arc, the
+spacing of reads, the macro inputs' setup and hold within the window, the
+decode with no hole or alias, the ``POST_TURNS`` cases 1,023, 1,024, 1,030
+and 65,535, the outline's arithmetic, the macros' energies and the
+background SRAMs' power, and the static drop.

@@ -1843,6 +1843,15 @@ FA6, 10.14 mW against 11.03 mW) and keeps about 1.6 mW under the power goal.
 Each leaf still takes two more flops of a late change under the fanout
 limit of 8.
 
+The routes' evening shrinks some trunk and leaf buffers, and the early trim
+of section Clocks brings only early leaves back, so run FA7 kept a late
+tail under one trunk buffer and 146 ps of skew. The fast grade therefore
+also takes the late trim: after the early trim, each buffer whose registers
+all come 50 ps or more late is tried one size up, kept only where its
+branch gets earlier without moving either end of the spread, and the
+passes repeat while the spread falls. Run FA8 has 128 ps of skew for 0.18
+mW more, with the same setup, hold and SRAM offsets.
+
 Power plan
 ~~~~~~~~~~
 
