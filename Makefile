@@ -216,3 +216,4 @@ include mk/power_diff.mk
 include mk/fast_diff.mk
 include mk/fast_equiv.mk
 include mk/long_diff.mk
+include mk/formal_t.mk

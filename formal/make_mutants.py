@@ -39,6 +39,20 @@ MUTANTS = {
              "  // Ready pulses."),
         ],
     },
+    # The long-record derivative's store alone has its busy output on a flop
+    # of its own, so only its RTL takes this copy, and only when named
+    "mutant106": {
+        "source": "itt_traj_store.sv",
+        "module": "itt_traj_store",
+        "named_only": True,
+        "edits": [
+            ("      ram_write <= 1'b0;\n", ""),
+            ("      ram_write <= write_now || write_held;\n", ""),
+            ("  assign write_now = write && !ram_read;\n",
+             "  assign write_now = write && !ram_read;\n"
+             "  assign ram_write = 1'b1;\n"),
+        ],
+    },
 }
 
 
@@ -75,12 +89,13 @@ def main():
     parser.add_argument("--root", default=".", help="project root")
     parser.add_argument("--rtl", default="rtl", help="RTL folder, relative to the root")
     parser.add_argument("--out", required=True, help="folder of the copies")
-    parser.add_argument("mutants", nargs="*", default=sorted(MUTANTS))
+    parser.add_argument("mutants", nargs="*")
     args = parser.parse_args()
+    names = args.mutants or [name for name in sorted(MUTANTS) if not MUTANTS[name].get("named_only")]
 
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    for name in args.mutants:
+    for name in names:
         make(name, pathlib.Path(args.root) / args.rtl, out)
 
 

@@ -1,5 +1,9 @@
 // Trajectory store against mutant 5
 
+// Read with LONG_RECORD defined for the long-record derivative's store, which
+// has wider entry indices, no row register, and a held write and busy flop
+// of its own.
+
 module itt_formal_mutant5 #(
   parameter bit SAME_CLOCKS = 1'b0,
   parameter int CORE_RESET_EDGES = 8,
@@ -9,10 +13,18 @@ module itt_formal_mutant5 #(
   input logic        axi_rst_n,
   input logic        test_mode,
   input logic        write,
+`ifdef LONG_RECORD
+  input logic [12:0] write_entry,
+`else
   input logic [10:0] write_entry,
+`endif
   input logic [47:0] write_data,
   input logic        read_req,
+`ifdef LONG_RECORD
+  input logic [12:0] read_entry,
+`else
   input logic [10:0] read_entry,
+`endif
   input logic        read_word
 );
 
@@ -99,7 +111,12 @@ module itt_formal_mutant5 #(
       assume (original.read_fetch == mutant.read_fetch);
       assume (original.read_select == mutant.read_select);
       assume (original.read_ack == mutant.read_ack);
+`ifdef LONG_RECORD
+      assume (original.write_held == mutant.write_held);
+      assume (original.busy == mutant.busy);
+`else
       assume (original.row_q == mutant.row_q);
+`endif
       assume (original.read_data == mutant.read_data);
     end
   end

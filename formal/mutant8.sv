@@ -1,7 +1,8 @@
 // Register side against mutant 8
 
 // Read with TURN_SLIP defined for a register file with the turn slip flag,
-// as the register side is.
+// as the register side is, and with LONG_RECORD as well for the long-record
+// derivative's wider address.
 
 module itt_formal_mutant8 #(
   parameter bit SAME_CLOCKS = 1'b0,
@@ -11,13 +12,21 @@ module itt_formal_mutant8 #(
   input logic        core_rst_n,
   input logic        axi_rst_n,
   input logic        test_mode,
+`ifdef LONG_RECORD
+  input logic [17:0] s_axi_awaddr,
+`else
   input logic [15:0] s_axi_awaddr,
+`endif
   input logic        s_axi_awvalid,
   input logic [31:0] s_axi_wdata,
   input logic [3:0]  s_axi_wstrb,
   input logic        s_axi_wvalid,
   input logic        s_axi_bready,
+`ifdef LONG_RECORD
+  input logic [17:0] s_axi_araddr,
+`else
   input logic [15:0] s_axi_araddr,
+`endif
   input logic        s_axi_arvalid,
   input logic        s_axi_rready,
   input logic        status_recording,
@@ -87,7 +96,10 @@ module itt_formal_mutant8 #(
   );
 
   // Both copies, with shared inputs
-`ifdef TURN_SLIP
+`ifdef LONG_RECORD
+  logic [382:0] observed_original;
+  logic [382:0] observed_mutant;
+`elsif TURN_SLIP
   logic [380:0] observed_original;
   logic [380:0] observed_mutant;
 `else

@@ -1,7 +1,8 @@
 // Register bus slave and register file, wired as in the top
 
 // The register file has the turn slip input and flag from revision 2 on, and
-// the runner defines TURN_SLIP for those levels.
+// the runner defines TURN_SLIP for those levels. The long-record derivative
+// also defines LONG_RECORD for its 18-bit bus address and 13-bit entry index.
 
 module itt_formal_register_side #(
   parameter bit MUTANT = 1'b0
@@ -15,13 +16,21 @@ module itt_formal_register_side #(
   input  logic         axi_in_reset,
   input  logic         core_rst_axi_n,
 
+`ifdef LONG_RECORD
+  input  logic [17:0]  s_axi_awaddr,
+`else
   input  logic [15:0]  s_axi_awaddr,
+`endif
   input  logic         s_axi_awvalid,
   input  logic [31:0]  s_axi_wdata,
   input  logic [3:0]   s_axi_wstrb,
   input  logic         s_axi_wvalid,
   input  logic         s_axi_bready,
+`ifdef LONG_RECORD
+  input  logic [17:0]  s_axi_araddr,
+`else
   input  logic [15:0]  s_axi_araddr,
+`endif
   input  logic         s_axi_arvalid,
   input  logic         s_axi_rready,
 
@@ -41,7 +50,9 @@ module itt_formal_register_side #(
   input  logic         trj_rd_ack,
   input  logic [31:0]  trj_rd_data,
 
-`ifdef TURN_SLIP
+`ifdef LONG_RECORD
+  output logic [382:0] observed
+`elsif TURN_SLIP
   output logic [380:0] observed
 `else
   output logic [379:0] observed
@@ -59,7 +70,11 @@ module itt_formal_register_side #(
 
   logic        req_toggle;
   logic        req_write;
+`ifdef LONG_RECORD
+  logic [17:2] req_addr;
+`else
   logic [15:2] req_addr;
+`endif
   logic [31:0] req_wdata;
   logic [3:0]  req_wstrb;
   logic        ack_toggle;
@@ -87,7 +102,11 @@ module itt_formal_register_side #(
   logic [8:0]   bg_rd_slot;
   logic [3:0]   bg_rd_lane;
   logic         trj_rd_req;
+`ifdef LONG_RECORD
+  logic [12:0]  trj_rd_entry;
+`else
   logic [10:0]  trj_rd_entry;
+`endif
   logic         trj_rd_word;
 `ifdef TURN_SLIP
   logic         slip_flag;
@@ -97,6 +116,14 @@ module itt_formal_register_side #(
                    .axi_in_reset(axi_in_reset));
 
   // Gather every output that leaves the two modules
+`ifdef LONG_RECORD
+  assign observed[381:0] = {s_axi_awready, s_axi_wready, s_axi_bresp, s_axi_bvalid, s_axi_arready,
+                            s_axi_rdata, s_axi_rresp, s_axi_rvalid,
+                            sw_freeze, k, post_turns, select_bucket, select_enable, gain, rearm, reload,
+                            bg_rd_req, bg_rd_issue, bg_rd_slot, bg_rd_lane, trj_rd_req, trj_rd_entry,
+                            trj_rd_word};
+  assign observed[382] = slip_flag;
+`else
   assign observed[379:0] = {s_axi_awready, s_axi_wready, s_axi_bresp, s_axi_bvalid, s_axi_arready,
                             s_axi_rdata, s_axi_rresp, s_axi_rvalid,
                             sw_freeze, k, post_turns, select_bucket, select_enable, gain, rearm, reload,
@@ -104,6 +131,7 @@ module itt_formal_register_side #(
                             trj_rd_word};
 `ifdef TURN_SLIP
   assign observed[380] = slip_flag;
+`endif
 `endif
 
 endmodule

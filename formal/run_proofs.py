@@ -25,12 +25,21 @@ BASE_MUTANTS = pathlib.Path("build/formal/mutants")
 FORMAL = pathlib.Path("formal")
 
 
-def copy_proof(proof, rtl, build, defines):
+def copy_proof(proof, rtl, build, defines, extra_reads=(), drop_rtl_checks=False):
     source = FORMAL / f"{proof}.sby"
     target = build / f"{proof}.sby"
     lines = []
     section = None
     reads = 0
+    cells_read = False
+
+    # Find the extra reads under formal/
+    extra_files = []
+    for name in extra_reads:
+        path = FORMAL / name
+        if not path.is_file():
+            sys.exit(f"FAIL  {proof}: {path} is missing")
+        extra_files.append(f"{path.name} {path.resolve()}")
 
     # Point every file of the proof at the chosen RTL and copies, and give
     # every read of the harness the level's defines
@@ -38,9 +47,23 @@ def copy_proof(proof, rtl, build, defines):
         entries = line.split()
         if line.startswith("["):
             section = line.strip()
+            if section == "[files]":
+                lines.append(line)
+                lines.extend(extra_files)
+                continue
         elif section == "[script]" and "read_slang" in entries:
             line = line.replace("read_slang", " ".join(["read_slang"] + [f"-D {name}" for name in defines]), 1)
             reads += 1
+        elif section == "[script]" and "read_verilog" in entries and extra_reads and not cells_read:
+            line = " ".join([line] + [pathlib.Path(name).name for name in extra_reads])
+            cells_read = True
+        elif section == "[script]" and "prep" in entries and drop_rtl_checks:
+            # Take out the RTL's own assertions, which the level proves
+            # elsewhere under its rules, and keep those of the harness. The
+            # reader flattens the design, so they are found by their source
+            # file, and only the RTL's file names begin with itt_.
+            prefix = line[:line.index("prep")]
+            lines.append(f"{prefix}chformal -remove a:src=itt_*")
         elif section == "[files]" and entries:
             if len(entries) != 1:
                 sys.exit(f"FAIL  {proof}: cannot read the file entry {line.strip()!r} in {source}")
@@ -55,11 +78,16 @@ def copy_proof(proof, rtl, build, defines):
             line = f"{name} {path.resolve()}"
         lines.append(line)
 
+    if extra_reads and not cells_read:
+        sys.exit(f"FAIL  {proof}: no read_verilog line in {source} takes {' '.join(extra_reads)}")
+
     if defines and not reads:
         sys.exit(f"FAIL  {proof}: no read_slang line in {source} takes the defines {' '.join(defines)}")
     target.write_text("\n".join(lines) + "\n")
     print(f"Wrote {target} from {source} for the RTL in {rtl}"
-          + (f" with {' '.join(defines)} defined" if defines else ""), flush=True)
+          + (f" with {' '.join(defines)} defined" if defines else "")
+          + (f", reading {' '.join(extra_reads)}" if extra_reads else "")
+          + (", without the RTL's own assertions" if drop_rtl_checks else ""), flush=True)
 
 
 def run(proof, task, expected, build, timeout):
@@ -111,6 +139,10 @@ def main():
     parser.add_argument("--rtl", default=str(BASE_RTL), help="RTL folder that the proofs read")
     parser.add_argument("--define", action="append", default=[], metavar="NAME",
                         help="macro that the harness reads for this level's RTL")
+    parser.add_argument("--read", action="append", default=[], metavar="FILE",
+                        help="model under formal/ read with the kit cells, such as a level's own macro")
+    parser.add_argument("--drop-rtl-checks", action="store_true",
+                        help="leave out the assertions written in the RTL")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each task")
     parser.add_argument("--relaxed", action="store_true", help="run the relaxed tasks, which must fail")
     parser.add_argument("proofs", nargs="+")
@@ -121,7 +153,7 @@ def main():
 
     # Write the proof files for this RTL before any run
     for proof in args.proofs:
-        copy_proof(proof, pathlib.Path(args.rtl), build, args.define)
+        copy_proof(proof, pathlib.Path(args.rtl), build, args.define, args.read, args.drop_rtl_checks)
 
     tasks = RELAXED_TASKS if args.relaxed else PLAIN_TASKS
     results = [run(proof, task, expected, build, args.timeout)
