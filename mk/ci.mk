@@ -10,10 +10,10 @@ LEVEL_LIMITS ?=
 LEVEL_OPTION := $(if $(LEVEL_SETTINGS),--level $(LEVEL_SETTINGS)) $(if $(LEVEL_LIMITS),--limits $(LEVEL_LIMITS))
 CI_BUILD := build/ci
 
-.PHONY: ci ci-function ci-function-c ci-function-f ci-early-c ci-early-f ci-flow ci-placed ci-equivalence ci-early ci-floorplan check-placed-bad check-floorplan-bad
+.PHONY: ci ci-function ci-function-c ci-function-f ci-early-c ci-early-f ci-early-t ci-flow ci-placed ci-equivalence ci-early ci-floorplan check-placed-bad check-floorplan-bad
 
-ci: ci-function ci-function-c ci-function-f ci-early-c ci-early-f ci-placed ci-equivalence ci-early ci-floorplan \
-  check-placed-bad check-floorplan-bad check-floorplan-c-bad check-floorplan-f-bad
+ci: ci-function ci-function-c ci-function-f ci-function-t ci-early-c ci-early-f ci-early-t ci-placed ci-equivalence \
+  ci-early ci-floorplan check-placed-bad check-floorplan-bad check-floorplan-c-bad check-floorplan-f-bad check-floorplan-t-bad
 	@echo "CI checks passed"
 
 # Check the lock, the design's description, the testbench, its coverage and its mutants on the RTL
@@ -72,6 +72,11 @@ ci-early-c: c-spares
 ci-early-f: f-spares
 	signoff run signoff/itt_f.toml --early $(F_DIR)/6_spares.def --out build/signoff-early-f
 	$(MAKE) --no-print-directory check-floorplan-f
+
+# The same for the long-record derivative, with its own outline and SRAMs
+ci-early-t: t-spares
+	signoff run signoff/itt_t.toml --early $(T_DIR)/6_spares.def --out build/signoff-early-t
+	$(MAKE) --no-print-directory check-floorplan-t
 
 # Hold the placed design and the flow's settings to the floorplan and scan targets
 ci-floorplan: ci-flow
