@@ -49,14 +49,16 @@ check-scan-shift-bad:
 	@echo "The cut chain failed as expected"
 
 # Control outputs known after reset, on the RTL and on the latest netlist
+# A level with another register bus names its defines for the testbench
+RESET_DEFINES ?=
 check-reset-unknown:
 	@mkdir -p $(CHECKS_BUILD)/reset_unknown
 	@echo "Simulating the RTL from an unknown state"
-	@$(call four_state_sim,$(RTL) scripts/reset/reset_unknown_tb.sv,reset_unknown_tb,$(CHECKS_BUILD)/reset_unknown/rtl.log) \
+	@$(call four_state_sim,$(RTL) $(RESET_DEFINES) scripts/reset/reset_unknown_tb.sv,reset_unknown_tb,$(CHECKS_BUILD)/reset_unknown/rtl.log) \
 	  || { tail -12 $(CHECKS_BUILD)/reset_unknown/rtl.log; echo "FAIL  reset_unknown: RTL"; exit 1; }
 	@tail -2 $(CHECKS_BUILD)/reset_unknown/rtl.log
 	@netlist=$(latest_netlist); echo "Simulating $$netlist from an unknown state"; \
-	$(call four_state_sim,$$netlist scripts/reset/reset_unknown_tb.sv,reset_unknown_tb,$(CHECKS_BUILD)/reset_unknown/netlist.log) \
+	$(call four_state_sim,$$netlist $(RESET_DEFINES) scripts/reset/reset_unknown_tb.sv,reset_unknown_tb,$(CHECKS_BUILD)/reset_unknown/netlist.log) \
 	  || { tail -12 $(CHECKS_BUILD)/reset_unknown/netlist.log; echo "FAIL  reset_unknown: $$netlist"; exit 1; }
 	@tail -2 $(CHECKS_BUILD)/reset_unknown/netlist.log
 	@echo "PASS  reset_unknown: no control output is unknown after reset"

@@ -30,7 +30,7 @@ T_MAKE = $(MAKE) --no-print-directory BUILD=$(T_DIR) RTL="$(T_RTL)" LEVEL_SETTIN
   POWER_TOML=$(T_POWER) DOC_NAME=itt_t PIN_ORDER_CSV=doc/south_pin_order_t.csv SRAM_OFFSET="$(T_SRAM_OFFSET)" \
   GDS_LEFS="$(T_GDS_LEFS)" GDS_CELLS="$(T_GDS_CELLS)" DOC_MACRO_LEFS="$(T_MACRO_LEFS)" \
   WORKLOAD_TESTBENCH=$(T_DIR)/src/tb/itt_tb.sv WORKLOAD_CASES=$(T_DIR)/src/tests/cases MACRO_POWER_TOML=$(T_MACRO_POWER) \
-  SIM_MACROS="$(T_MACROS)" TRAJECTORY_MACRO=RM_IHPSG13_1P_2048x64_c2_bm_bist \
+  SIM_MACROS="$(T_MACROS)" RESET_DEFINES=scripts/reset/long_record.svh TRAJECTORY_MACRO=RM_IHPSG13_1P_2048x64_c2_bm_bist \
   TRAJECTORY_MACRO_LIB=$(MACRO_LIBS)/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib
 
 # The level's bench is derived from revision 3's in the patched copy, by its

@@ -2,6 +2,14 @@
 
 `timescale 1ns/100fs
 
+// A level with a wider register bus or another ID defines them ahead of this file
+`ifndef RESET_ADDRESS_WIDTH
+`define RESET_ADDRESS_WIDTH 16
+`endif
+`ifndef RESET_ID_VALUE
+`define RESET_ID_VALUE 32'h4954_5401
+`endif
+
 module reset_unknown_tb;
 
   localparam int CHECKED_CYCLES = 200;
@@ -14,7 +22,7 @@ module reset_unknown_tb;
   logic fe_valid = 1'b0;
   logic [143:0] fe_residual;
   logic fe_residual_valid;
-  logic [15:0] s_axi_awaddr = 'x;
+  logic [`RESET_ADDRESS_WIDTH-1:0] s_axi_awaddr = 'x;
   logic s_axi_awvalid = 1'b0;
   logic s_axi_awready;
   logic [31:0] s_axi_wdata = 'x;
@@ -24,7 +32,7 @@ module reset_unknown_tb;
   logic [1:0] s_axi_bresp;
   logic s_axi_bvalid;
   logic s_axi_bready = 1'b0;
-  logic [15:0] s_axi_araddr = 'x;
+  logic [`RESET_ADDRESS_WIDTH-1:0] s_axi_araddr = 'x;
   logic s_axi_arvalid = 1'b0;
   logic s_axi_arready;
   logic [31:0] s_axi_rdata;
@@ -67,7 +75,7 @@ module reset_unknown_tb;
   end
 
   // Write one register and read another
-  task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data);
+  task automatic access(input bit write, input logic [`RESET_ADDRESS_WIDTH-1:0] address, input logic [31:0] data);
     @(posedge axi_clk);
     if (write) begin
       s_axi_awaddr <= address;
@@ -112,7 +120,7 @@ module reset_unknown_tb;
     repeat (20) @(posedge core_clk);
     access(1'b1, 16'h0004, 32'h0000_0800);
     access(1'b0, 16'h0000, 'x);
-    if (read_data !== 32'h4954_5401) $error("ID reads %h", read_data);
+    if (read_data !== `RESET_ID_VALUE) $error("ID reads %h", read_data);
 
     // Words from the front end
     @(posedge core_clk);
