@@ -326,6 +326,62 @@ cause and fix of each.
      - 0
      - 2,138,918
 
+   * - FA8
+     - fast grade with the late trim, sign-off of slack, clocks and power
+     - +0.662
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 2,139,403
+   * - T1
+     - long-record derivative, packed north row, routed
+     - +0.80 (flow)
+     - 0
+     - +0.10 (flow)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - T2
+     - the plan's north row, routed; SRAM clocks outside the window
+     - +0.83 (flow)
+     - 0
+     - +0.10 (flow)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - T3
+     - T2's north row with T1's heights, routed
+     - +0.82 (flow)
+     - 0
+     - +0.10 (flow)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - T4
+     - T1 with the late trim, routed
+     - +0.80 (flow)
+     - 0
+     - +0.10 (flow)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - T5
+     - held tracker write, larger trim cell; SRAM clock out of the window
+     - +0.92 (flow)
+     - 0
+     - +0.10 (flow)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - T6
+     - long-record derivative, sign-off (``runs/signoff_t.txt``)
+     - +0.877
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 3,146,656
    * - R1 (release 1.0)
      - sign-off of F, F1 and F2 from a fresh clone
      - +0.677, +0.490, +0.490
@@ -394,3 +450,5 @@ Records
    19_release_1_3
    20_fast_grade
    21_release_1_4
+   22_fast_grade_skew
+   23_long_record

@@ -82,16 +82,33 @@ itt-eco3,wire_length_um,3.02121e+06
 itt-f,bench_buckets_per_cycle,3
 itt-f,bench_cycles,5101
 itt-f,bench_residual_latency_cycles,7
-itt-f,cell_area_um2,634060
+itt-f,cell_area_um2,634545
 itt-f,core_area_um2,3.10862e+06
 itt-f,die_area_um2,3.86282e+06
 itt-f,excepted_endpoints,18
 itt-f,exceptions,6
-itt-f,hold_slack_ns,0.067133
+itt-f,hold_slack_ns,0.067127
 itt-f,max_delays_ns,3.5715
 itt-f,period_ns,7.143
-itt-f,power_mw,122.349
-itt-f,setup_slack_ns,0.661625
+itt-f,power_mw,122.535
+itt-f,setup_slack_ns,0.661933
 itt-f,synth_cells,29232
 itt-f,timed_endpoints,21728
-itt-f,wire_length_um,3.06104e+06
+itt-f,wire_length_um,3.06128e+06
+itt-t,bench_buckets_per_cycle,3
+itt-t,bench_cycles,5101
+itt-t,bench_residual_latency_cycles,7
+itt-t,cell_area_um2,617204
+itt-t,core_area_um2,4.44351e+06
+itt-t,die_area_um2,6.87055e+06
+itt-t,excepted_endpoints,82
+itt-t,exceptions,8
+itt-t,hold_slack_ns,0.076324
+itt-t,max_delays_ns,4.2625
+itt-t,multicycles,3
+itt-t,period_ns,8.525
+itt-t,power_mw,101.663
+itt-t,setup_slack_ns,0.877065
+itt-t,synth_cells,29257
+itt-t,timed_endpoints,20964
+itt-t,wire_length_um,3.05227e+06
