@@ -440,12 +440,24 @@ plan.
    * - SRAM clock pins ahead of the registers, slow
      - 1.107 to 1.195 ns
      - 0.904 to 1.156 ns (512x32), 1.041 to 1.047 ns (2048x64)
+   * - Power on the workload, typical corner
+     - 102.51 mW
+     - 101.66 mW
+   * - Static drop from the TopMetal1 straps
+     - 0.138%
+     - 0.112% (VDD), 0.158% (VSS)
+   * - Spare clusters
+     - 40
+     - 43, at most 310 um from every logic cell and flop
    * - South pin list
      - ``doc/south_pin_order_c.csv``
      - ``doc/south_pin_order_t.csv``
 
 The four new address pins take the register bus's budget of 7.7 ns in and
-out, as the other ``s_axi_*`` pins. A trajectory read answers in the same
+out, as the other ``s_axi_*`` pins. Feed the block as the base: its
+TopMetal1 straps keep the base's 100 um pitch over the larger die, 32 of
+VDD and 33 of VSS, and the chip's TopMetal2 crosses them at 672 and 660
+points. The figures above are run T6's. A trajectory read answers in the same
 cycles as in revision 3. Software that reads the record must use the new
 window and check ``ID`` to tell the levels apart.
 
