@@ -50,8 +50,8 @@ signoff: all eco1 eco2 eco3 eco3-synth itt-c itt-f itt-t
 	  $(F_MAKE) -k own-checks check-equivalence-final SIGNOFF_OUT=$(F_SIGNOFF) FINAL_DEF=$(F_SIGNOFF)/layout/final.def \
 	    CHECKS_BUILD=$(F_CHECKS) || status=1; \
 	  echo "Own checks of itt-t"; \
-	  $(T_MAKE) -k own-checks check-equivalence-final SRAM_MACROS="$(T_SRAM_MACROS)" SIGNOFF_OUT=$(T_SIGNOFF) \
-	    FINAL_DEF=$(T_SIGNOFF)/layout/final.def CHECKS_BUILD=$(T_CHECKS) || status=1; \
+	  $(T_MAKE) -k own-checks check-equivalence-final SRAM_MACROS="$(T_SRAM_MACROS)" SIGNOFF_OUT=$(T_SIGNOFF_OUT) \
+	    FINAL_DEF=$(T_SIGNOFF_OUT)/layout/final.def CHECKS_BUILD=$(CHECKS_BUILD)/t || status=1; \
 	  $(MAKE) --no-print-directory -k t-read-proof t-read-proof-bad || status=1; \
 	  echo "Proving the surviving mutants equal to the design"; \
 	  $(MAKE) --no-print-directory -k -j 3 mutant-proofs c-mutant-proofs f-mutant-proofs t-mutant-proofs || status=1; \
