@@ -422,6 +422,14 @@ cause and fix of each.
      - 0
      - 0
      - as H to H3, CD8 and FA7
+   * - R6 (release 1.5)
+     - sign-off of H, H1, H2, H3, CD8, FA8 and T6 from a fresh clone
+     - +0.837, +0.790, +0.673, +0.672, +0.663, +0.662, +0.877
+     - 0
+     - +0.085, +0.086, +0.085, +0.085, +0.081, +0.067, +0.076
+     - 0
+     - 0
+     - as H to H3, CD8, FA8 and T6
 
 Records
 -------
@@ -452,3 +460,4 @@ Records
    21_release_1_4
    22_fast_grade_skew
    23_long_record
+   24_release_1_5
