@@ -106,3 +106,21 @@ max = 104.0
 
 [power]
 workload = "test=workload"
+
+# Corners of the specification: slow (1.08 V, 125 C) for setup and hold, fast
+# for hold, typical for power, each timed with the kit's current release of
+# the standard-cell Liberty (0.1.4); each level names its SRAMs' views
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
