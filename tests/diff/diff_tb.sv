@@ -16,6 +16,7 @@ module diff_tb;
   longint unsigned run_cycles = 60000;
   bit quiet_gains = 1'b0;
   bit clear_slips = 1'b0;
+  string reset_on_ready = "";
   real period_ns = 8.525;
   string reference_name = "the reference";
   string design_name = "the design";
@@ -187,6 +188,7 @@ module diff_tb;
   bit [15:0] update_shifts = '0;
   int slip_clears = 0;
   int bus_aborts = 0;
+  int readies_withdrawn = 0;
   int core_resets = 0;
   int bus_resets = 0;
   bit failed = 1'b0;
@@ -204,17 +206,22 @@ module diff_tb;
     return ($urandom % one_in) == 0;
   endfunction
 
+  // Print the recent events under a title
+  function automatic void show_history(input string title);
+    $display("%s", title);
+    for (int i = history_next - HISTORY; i < history_next; i++) begin
+      if (i >= 0)
+        $display("%s", history[i % HISTORY]);
+    end
+  endfunction
+
   // Compare every output before each core edge
   task automatic check(input string port, input logic [143:0] reference_value, input logic [143:0] design_value);
     if (reference_value !== design_value) begin
       $display("DIFF at %0.3f ns, before core edge %0d: %s is %0h in %s and %0h in %s",
                $realtime, cycle, port, reference_value, reference_name, design_value, design_name);
       $error("%s differs from %s", design_name, reference_name);
-      $display("Last events before the difference:");
-      for (int i = history_next - HISTORY; i < history_next; i++) begin
-        if (i >= 0)
-          $display("%s", history[i % HISTORY]);
-      end
+      show_history("Last events before the difference:");
       report();
       $display("DIFF FAIL");
       $finish;
@@ -345,6 +352,16 @@ module diff_tb;
     note("bus reset released");
   endtask
 
+  // Wait for a bus step that shows the ready of one channel, write or read
+  task automatic wait_for_ready();
+    do bus_step();
+    while (reset_on_ready == "write" ? !(s_axi_awvalid && s_axi_wvalid && reference_awready && reference_wready)
+                                     : !(s_axi_arvalid && reference_arready));
+    note($sformatf("%s ready seen, core reset at the next falling edge", reset_on_ready));
+    $display("Core reset directed at a %s ready: seen before core edge %0d, the reset falls before edge %0d",
+             reset_on_ready, cycle, cycle + 1);
+  endtask
+
   task automatic drive_resets();
     longint unsigned core_at;
     longint unsigned bus_at;
@@ -373,9 +390,17 @@ module diff_tb;
     // Reset the core mid-run, and the bus with it or later
     core_at = run_cycles * pick(35, 50) / 100;
     bus_at = chance(50) ? core_at + pick(0, 6) : run_cycles * pick(55, 65) / 100;
+
+    // Keep the bus reset clear of the transfer that a directed core reset
+    // meets, since it would drop that transfer and hide how it ends
+    if (reset_on_ready != "" && bus_at < core_at + 4 * BUS_PATIENCE)
+      bus_at = core_at + 4 * BUS_PATIENCE;
+
     fork
       begin
         wait (cycle >= core_at);
+        if (reset_on_ready != "")
+          wait_for_ready();
         pulse_core_reset(8 + (chance(50) ? 0 : pick(1, 4)));
         if (chance(70))
           pause_markers(SLOTS + 20, 2 * SLOTS);
@@ -496,10 +521,36 @@ module diff_tb;
     repeat (2) bus_step();
   endtask
 
+  // Take the handshakes at the rising edges of axi_clk, where the designs take them
+  bit write_taken = 1'b0;
+  bit read_taken = 1'b0;
+
+  always @(posedge axi_clk) begin
+    write_taken = s_axi_awvalid && s_axi_wvalid && reference_awready && reference_wready;
+    read_taken = s_axi_arvalid && reference_arready;
+  end
+
+  // A ready seen at a step is withdrawn when the core reset falls before the
+  // next rising edge of axi_clk. The offer then stays up until the slave
+  // takes it again after the reset.
+  function automatic void ready_withdrawn(input string transfer);
+    readies_withdrawn++;
+    note($sformatf("ready of the %s withdrawn by the core reset", transfer));
+    $display("Ready of the %s withdrawn by the core reset before core edge %0d", transfer, cycle - 1);
+  endfunction
+
+  // Fail the run on a transfer that did not finish
+  task automatic bus_error(input string text);
+    $error("%s", text);
+    show_history("Events before the error:");
+    failed = 1'b1;
+  endtask
+
   task automatic bus_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobes,
                            output logic [1:0] response, output bit dropped);
     int resets = bus_resets;
     int patience = 0;
+    bit offered;
 
     // Offer the address, sometimes ahead of its data
     s_axi_awaddr = address;
@@ -517,20 +568,20 @@ module diff_tb;
     s_axi_wvalid = 1'b1;
     s_axi_bready = chance(50);
 
-    // Hold until the readies, then wait for the answer
+    // Hold until the handshake, then wait for the answer
     do begin
+      offered = reference_awready && reference_wready;
       bus_step();
       dropped = bus_lost(resets);
       if (dropped || ++patience > BUS_PATIENCE) begin
-        if (!dropped) begin
-          $error("bus write of %h found no ready", address);
-          failed = 1'b1;
-        end
+        if (!dropped)
+          bus_error($sformatf("bus write of %h found no ready", address));
         bus_give_up();
         return;
       end
-    end while (!(reference_awready && reference_wready));
-    bus_step();
+      if (offered && !write_taken)
+        ready_withdrawn($sformatf("write of %h", address));
+    end while (!write_taken);
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     s_axi_awaddr = 16'($urandom);
@@ -541,10 +592,8 @@ module diff_tb;
     forever begin
       dropped = bus_lost(resets);
       if (dropped || ++patience > BUS_PATIENCE) begin
-        if (!dropped) begin
-          $error("bus write of %h got no answer", address);
-          failed = 1'b1;
-        end
+        if (!dropped)
+          bus_error($sformatf("bus write of %h got no answer", address));
         bus_give_up();
         return;
       end
@@ -563,33 +612,32 @@ module diff_tb;
                           output bit dropped);
     int resets = bus_resets;
     int patience = 0;
+    bit offered;
 
     s_axi_araddr = address;
     s_axi_arvalid = 1'b1;
     s_axi_rready = chance(50);
     do begin
+      offered = reference_arready;
       bus_step();
       dropped = bus_lost(resets);
       if (dropped || ++patience > BUS_PATIENCE) begin
-        if (!dropped) begin
-          $error("bus read of %h found no ready", address);
-          failed = 1'b1;
-        end
+        if (!dropped)
+          bus_error($sformatf("bus read of %h found no ready", address));
         bus_give_up();
         return;
       end
-    end while (!reference_arready);
-    bus_step();
+      if (offered && !read_taken)
+        ready_withdrawn($sformatf("read of %h", address));
+    end while (!read_taken);
     s_axi_arvalid = 1'b0;
     s_axi_araddr = 16'($urandom);
 
     forever begin
       dropped = bus_lost(resets);
       if (dropped || ++patience > BUS_PATIENCE) begin
-        if (!dropped) begin
-          $error("bus read of %h got no answer", address);
-          failed = 1'b1;
-        end
+        if (!dropped)
+          bus_error($sformatf("bus read of %h got no answer", address));
         bus_give_up();
         return;
       end
@@ -613,6 +661,8 @@ module diff_tb;
     bit dropped;
     bit written = 1'b0;
     bit read = 1'b0;
+    bit write_offered;
+    bit read_offered;
 
     s_axi_awaddr = write_address;
     s_axi_wdata = data;
@@ -624,22 +674,24 @@ module diff_tb;
     s_axi_bready = 1'b1;
     s_axi_rready = 1'b1;
     while (!(written && read)) begin
+      write_offered = s_axi_awvalid && reference_awready && reference_wready;
+      read_offered = s_axi_arvalid && reference_arready;
       bus_step();
       dropped = bus_lost(resets);
       if (dropped || ++patience > BUS_PATIENCE) begin
-        if (!dropped) begin
-          $error("bus write of %h and read of %h did not finish", write_address, read_address);
-          failed = 1'b1;
-        end
+        if (!dropped)
+          bus_error($sformatf("bus write of %h and read of %h did not finish", write_address, read_address));
         bus_give_up();
         return;
       end
-      if (reference_awready && reference_wready) begin
-        bus_step();
+      if (write_offered && !write_taken)
+        ready_withdrawn($sformatf("write of %h", write_address));
+      if (read_offered && !read_taken)
+        ready_withdrawn($sformatf("read of %h", read_address));
+      if (write_taken) begin
         s_axi_awvalid = 1'b0;
         s_axi_wvalid = 1'b0;
-      end else if (reference_arready) begin
-        bus_step();
+      end else if (read_taken) begin
         s_axi_arvalid = 1'b0;
       end else if (reference_bvalid) begin
         bus_step();
@@ -920,6 +972,8 @@ module diff_tb;
     aim(update_shifts[4] && update_shifts[10], "no background update with k at 4 or at 10");
     aim(k_changes_on_updates >= 5, "fewer than five updates with k copied at the edge before");
     aim(unknown_residuals == 0, "residuals unknown after reset");
+    if (reset_on_ready != "")
+      aim(readies_withdrawn >= 1, {"no ", reset_on_ready, " ready withdrawn by the core reset"});
   endtask
 
   // Sum up the run
@@ -943,7 +997,8 @@ module diff_tb;
     $display("  background updates %0d, with k %b (bit per value); k copied %0d times, %0d met by an update at once%s",
              updates, update_shifts, k_changes, k_changes_on_updates,
              clear_slips ? $sformatf("; slip flag cleared %0d times", slip_clears) : "");
-    $display("  resets: core %0d, bus %0d, transactions dropped by a bus reset %0d", core_resets, bus_resets, bus_aborts);
+    $display("  resets: core %0d, bus %0d, transactions dropped by a bus reset %0d, readies withdrawn by a core reset %0d",
+             core_resets, bus_resets, bus_aborts, readies_withdrawn);
     $display("  unknown values in %s: residual cycles %0d, read data %0d", reference_name, unknown_residuals, unknown_read_data);
   endfunction
 
@@ -953,11 +1008,18 @@ module diff_tb;
     quiet_gains = $test$plusargs("quiet_gains");
     clear_slips = $test$plusargs("clear_slips");
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("reset_on_ready=%s", reset_on_ready));
+    if (reset_on_ready != "" && reset_on_ready != "write" && reset_on_ready != "read") begin
+      $error("+reset_on_ready takes write or read, not %s", reset_on_ready);
+      $display("DIFF FAIL");
+      $finish;
+    end
     void'($value$plusargs("reference=%s", reference_name));
     void'($value$plusargs("design=%s", design_name));
     process::self().srandom(seed);
-    $display("Differential run of %s against %s, seed %0d for %0d core cycles at %0.3f ns%s", design_name,
-             reference_name, seed, run_cycles, period_ns, quiet_gains ? ", gains written between words" : "");
+    $display("Differential run of %s against %s, seed %0d for %0d core cycles at %0.3f ns%s%s", design_name,
+             reference_name, seed, run_cycles, period_ns, quiet_gains ? ", gains written between words" : "",
+             reset_on_ready != "" ? {", core reset on a ", reset_on_ready, " ready"} : "");
 
     fork
       forever begin
