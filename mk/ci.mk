@@ -13,7 +13,8 @@ CI_BUILD := build/ci
 .PHONY: ci ci-function ci-function-c ci-function-f ci-early-c ci-early-f ci-early-t ci-flow ci-placed ci-equivalence ci-early ci-floorplan check-placed-bad check-floorplan-bad
 
 ci: ci-function ci-function-c ci-function-f ci-function-t ci-early-c ci-early-f ci-early-t ci-placed ci-equivalence \
-  ci-early ci-floorplan check-placed-bad check-floorplan-bad check-floorplan-c-bad check-floorplan-f-bad check-floorplan-t-bad
+  ci-early ci-floorplan check-placed-bad check-floorplan-bad check-floorplan-c-bad check-floorplan-f-bad check-floorplan-t-bad \
+  diff-reset-race diff-reset-race-bad
 	@echo "CI checks passed"
 
 # Check the lock, the design's description, the testbench, its coverage and its mutants on the RTL
