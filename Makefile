@@ -212,6 +212,7 @@ include mk/formal.mk
 include mk/formal_c.mk
 include mk/power.mk
 include mk/power_equiv.mk
+include mk/ranks.mk
 include mk/power_diff.mk
 include mk/fast_diff.mk
 include mk/fast_equiv.mk
