@@ -218,3 +218,4 @@ include mk/fast_diff.mk
 include mk/fast_equiv.mk
 include mk/long_diff.mk
 include mk/formal_t.mk
+include mk/views.mk
