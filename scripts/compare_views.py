@@ -437,6 +437,14 @@ def compare_cell(old, new, templates):
             new_value = number(pin.attrs.get(attr))
             if old_value is not None and new_value is not None:
                 stats["pin capacitance"].add([old_value], [new_value])
+        # The timer loads a late path with a range's top end and an early
+        # path with its bottom end
+        for attr in ("rise_capacitance_range", "fall_capacitance_range"):
+            old_range = [number(value) for value in (before.complex.get(attr) or [[]])[0]]
+            new_range = [number(value) for value in (pin.complex.get(attr) or [[]])[0]]
+            if len(old_range) == 2 and len(new_range) == 2 and None not in old_range + new_range:
+                stats["capacitance range bottom"].add([old_range[0]], [new_range[0]])
+                stats["capacitance range top"].add([old_range[1]], [new_range[1]])
         for attr in ("max_capacitance", "min_capacitance", "max_transition", "max_fanout", "min_pulse_width_high",
                      "min_pulse_width_low"):
             if before.attrs.get(attr) != pin.attrs.get(attr):
@@ -1161,7 +1169,8 @@ class Comparison:
         rows = []
         measures = (("mean_rel", "mean change"), ("mean_abs_rel", "mean |change|"), ("worst_rel", "worst point"),
                     ("mean_delta", "mean change"), ("worst_delta", "worst point"))
-        for category in ("delay", "transition", "constraint", "internal power", "pin capacitance", "leakage states"):
+        for category in ("delay", "transition", "constraint", "internal power", "pin capacitance",
+                         "capacitance range bottom", "capacitance range top", "leakage states"):
             for measure, label in measures:
                 timing = category in ("delay", "transition", "constraint")
                 if not timing and measure in ("mean_delta", "worst_delta"):
@@ -1530,6 +1539,12 @@ class Comparison:
             f"({summary[(worst, 'internal power', 'worst_rel_cell')]}, {worst}).")
         facts.append("Input pin capacitance, weighted: " + ", ".join(
             f"{percent(summary[(corner, 'pin capacitance', 'mean_rel')])} at {corner}" for corner in CELL_CORNERS) + ".")
+        facts.append("Input pin capacitance ranges, weighted, which the timer reads for late paths (top) and early "
+                     "paths (bottom): top " + ", ".join(
+                         f"{percent(summary[(corner, 'capacitance range top', 'mean_rel')])} at {corner}"
+                         for corner in CELL_CORNERS) + "; bottom " + ", ".join(
+                         f"{percent(summary[(corner, 'capacitance range bottom', 'mean_rel')])} at {corner}"
+                         for corner in CELL_CORNERS) + ".")
         attrs = self.corners[slow]["new_attrs"]
         facts.append(f"Library units and default limits: {summary['library changes']} changes "
                      f"(at {slow} default_max_capacitance {attrs.get('default_max_capacitance')}, default_max_transition "
@@ -1640,6 +1655,8 @@ class Comparison:
                 elif kind in ("LEF", "CDL", "Verilog"):
                     parts.append(f"its {kind} differs")
             facts.append(f"{macro} ({uses} instances): " + ("; ".join(parts) if parts else "no difference") + ".")
+        # Lead with the capacitance ranges, which move every late and early path
+        facts.sort(key=lambda fact: not fact.startswith("Input pin capacitance ranges"))
         return heading("Differences that bear on a block like this one", "=") + [f"- {fact}" for fact in facts]
 
 
