@@ -65,9 +65,13 @@ proc worst {side label args} {
     flush $table
     puts "$side $label: $slack $start -> $finish ($clocks)"
     puts $paths "==== $side $label"
-    puts $paths [with_output_to_variable text {
-        report_checks -path_delay $side -group_path_count 1 {*}$args -format full_clock_expanded -fields {slew cap fanout} -digits 3
-    }]
+    # The report runs at the global level, so its arguments go there
+    set ::rank_side $side
+    set ::rank_args $args
+    with_output_to_variable text {
+        report_checks -path_delay $::rank_side -group_path_count 1 {*}$::rank_args -format full_clock_expanded -fields {slew cap fanout} -digits 3
+    }
+    puts $paths $text
     flush $paths
 }
 proc cells {args} { get_cells $args }
