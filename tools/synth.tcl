@@ -3,13 +3,12 @@
 lassign $argv netlist reports sdc
 set rtl [lrange $argv 3 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set_thread_count $threads
 
-# Find a view, the flow platform's copy first as in the layout
+# Find a view of the kit's current release, as the layout and sign-off read it
 proc find_view {kind name} {
-  foreach folder [list $::platform/$kind $::kit/sg13g2_stdcell/$kind $::kit/sg13g2_sram/$kind] {
+  foreach folder [list $::kit/sg13g2_stdcell/$kind $::kit/sg13g2_sram/$kind] {
     if {[file exists $folder/$name]} {
       return $folder/$name
     }
