@@ -15,9 +15,20 @@ SDC_FUNC := constraints/itt_func.sdc
 SDC_SHIFT := constraints/itt_shift.sdc
 # A level with an outline of its own adds its settings, read after the base's
 LEVEL_SETTINGS ?=
-FLOW_COMMON := flow/setup.tcl flow/settings/design.tcl $(LEVEL_SETTINGS)
 
+# The kit's current views, which every stage reads
+# Their content is summed with each stage's inputs, so that a new release of
+# the kit's cells or SRAMs makes every stage again.
 PDK_ROOT ?= /opt/pdk
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_2048x64_c2_bm_bist
+KIT_VIEWS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(KIT_CELLS)/lib/sg13g2_stdcell_$(corner).lib) \
+  $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(KIT_MACROS),$(KIT_SRAM)/lef/$(macro).lef \
+    $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(KIT_SRAM)/lib/$(macro)_$(corner).lib))
+FLOW_COMMON := flow/setup.tcl flow/settings/design.tcl $(LEVEL_SETTINGS) $(KIT_VIEWS)
+
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME THREADS SDC_FUNC SDC_SHIFT LEVEL_SETTINGS
 export BUILD_DIR := $(BUILD)
@@ -58,7 +69,7 @@ $(SUMS)/%.sum: FORCE
 run = echo "Running $(2)"; $(1) > $(LOGS)/$(2).log 2>&1 || { tail -30 $(LOGS)/$(2).log; exit 1; }
 
 # Synthesis
-$(SUMS)/synth.sum: $(RTL) $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk
+$(SUMS)/synth.sum: $(RTL) $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk $(KIT_VIEWS)
 $(BUILD)/1_synth.v: $(SUMS)/synth.sum
 	@$(call run,$(SYNTH) $@ $(REPORTS) $(SDC_FUNC) $(RTL),synth)
 	@grep -a -h "$(SYNTH_SUMMARY)" $(LOGS)/synth.log
@@ -148,14 +159,14 @@ $(BUILD)/12_final.def $(BUILD)/12_final.v $(BUILD)/12_final.spef: $(BUILD)/12_fi
 # The technology's LEF paths are written relative to the DEF's folder, as
 # the stream writer expects. The macro LEFs also describe the bit cells of
 # the arrays, which no instance uses and whose layout lies only inside the
-# macros' own GDS cells.
+# macros' own GDS cells. Every view is the kit's current release; the flow
+# platform gives only the stream writer's layer map and technology template.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-  $(KIT_SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
-  $(KIT_SRAM)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
-$(SUMS)/gds.sum: $(BUILD)/12_final.def
+GDS_LEFS := $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef \
+  $(KIT_SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(KIT_SRAM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+GDS_CELLS := $(KIT_CELLS)/gds/sg13g2_stdcell.gds \
+  $(KIT_SRAM)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds $(KIT_SRAM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+$(SUMS)/gds.sum: $(BUILD)/12_final.def $(GDS_LEFS) $(GDS_CELLS)
 $(BUILD)/12_final.gds: $(SUMS)/gds.sum
 	@echo "Running gds"
 	@$(PIN) python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
@@ -186,7 +197,7 @@ $(BUILD)/12_final.png: $(SUMS)/picture_final.sum
 # Layout pictures and south pin order of the documents
 # All are committed under doc/ as generated files, made again on request.
 DOC_NAME ?= itt
-DOC_MACRO_LEFS ?= $(KIT_SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+DOC_MACRO_LEFS ?= $(KIT_SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(KIT_SRAM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 PIN_ORDER_CSV ?= doc/south_pin_order.csv
 .PHONY: docs
 docs: $(BUILD)/12_final.gds $(BUILD)/12_final.def

@@ -341,7 +341,7 @@ write_verilog $out/$name.v
 puts "Saved $name"
 
 # Time the extracted layout at each corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $rcx_rules -for_timing
 write_spef $out/$name.spef
 puts "Routed timing"
 report_worst_slack -max

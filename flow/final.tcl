@@ -15,7 +15,7 @@ save_stage 12_final
 write_verilog $build/12_final.v
 
 # Time the extracted layout at each corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $rcx_rules -for_timing
 write_spef $build/12_final.spef
 puts "Routed timing"
 report_worst_slack -max

@@ -1,7 +1,6 @@
 # Layout picture
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set views {
   lef sg13g2_tech.lef
   lef sg13g2_stdcell.lef
@@ -16,7 +15,7 @@ if {[info exists ::env(SRAM_MACROS)] && $::env(SRAM_MACROS) ne ""} {
   }
 }
 foreach {kind name} $views {
-  foreach folder [list $platform/$kind $kit/sg13g2_stdcell/$kind $kit/sg13g2_sram/$kind] {
+  foreach folder [list $kit/sg13g2_stdcell/$kind $kit/sg13g2_sram/$kind] {
     if {[file exists $folder/$name]} {
       read_lef $folder/$name
       break

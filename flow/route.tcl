@@ -22,7 +22,7 @@ check_antennas
 # Repair timing on the extracted routes
 # Hold keeps its margin here, since routing takes most of what the repair on
 # estimated wires left.
-repair_on_routes $platform/rcx_patterns.rules $build/reports/11_route_drc.rpt
+repair_on_routes $rcx_rules $build/reports/11_route_drc.rpt
 check_antennas
 
 # Even out the routed register trees, then repair again
@@ -372,6 +372,6 @@ while {$bus_delays < 4} {
 puts [format "Bus tree %.0f ps from the core tree's mean at the slow corner" \
   [expr {1000 * ([mean_clock_arrival axi_clk slow] - [register_mean])}]]
 detailed_route -output_drc $build/reports/11_route_drc.rpt -verbose 1
-repair_on_routes $platform/rcx_patterns.rules $build/reports/11_route_drc.rpt
+repair_on_routes $rcx_rules $build/reports/11_route_drc.rpt
 check_antennas
 save_stage 11_route_func

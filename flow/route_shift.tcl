@@ -12,10 +12,10 @@ set_propagated_clock [all_clocks]
 # The chains and the reset ports are timed only in this mode, and the routed
 # wires and the tree take part of the margin that the repair on estimated
 # wires left.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $rcx_rules -for_timing
 puts "Before repair"
 report_worst_slack -min
-repair_on_routes $platform/rcx_patterns.rules $build/reports/11_route_shift_drc.rpt
+repair_on_routes $rcx_rules $build/reports/11_route_shift_drc.rpt
 check_antennas
 
 # Fill the rows
@@ -24,7 +24,7 @@ global_connect
 check_placement
 
 # Report shift timing
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $rcx_rules -for_timing
 puts "After repair"
 report_worst_slack -max
 report_worst_slack -min

@@ -7,7 +7,7 @@
 # resistance, and the resistance tables carry no capacitance.
 proc corner_rules {corner} {
   set scale [dict get $::corner_capacitance $corner]
-  set source $::platform/rcx_patterns.rules
+  set source $::rcx_rules
   set target $::build/rules/rcx_$corner.rules
   file mkdir [file dirname $target]
   set input [open $source]

@@ -3,6 +3,8 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build $::env(BUILD_DIR)
+# The kit's extraction rules, which sign-off reads as well
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 foreach settings [lsort [glob [file dirname [info script]]/settings/*.tcl]] {
   source $settings
 }
@@ -15,10 +17,11 @@ if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
 set_thread_count $::env(THREADS)
 
 # Find a view
-# The flow platform's copy comes first, as in sign-off, and the kit's
-# otherwise.
+# Every view is the kit's current release, as sign-off reads it: the cells'
+# Liberty at each corner, the technology and cell LEF, and each SRAM's views.
+# The flow platform's copies are older and are not read.
 proc find_view {kind name} {
-  foreach folder [list $::platform/$kind $::kit/sg13g2_stdcell/$kind $::kit/sg13g2_sram/$kind] {
+  foreach folder [list $::kit/sg13g2_stdcell/$kind $::kit/sg13g2_sram/$kind] {
     if {[file exists $folder/$name]} {
       return $folder/$name
     }

@@ -43,7 +43,7 @@ build/$(1)/src/patched: build/$(1)/sums/src.sum
 # Synthesis of the patched RTL with the base's script
 # The sum reads the patched files, since the stamp alone is always empty.
 $(1)-synth: build/$(1)/1_synth.v
-build/$(1)/sums/synth.sum: build/$(1)/src/patched $$($(1)_RTL) $$(SYNTH_SCRIPT) $$(SDC_FUNC) tools/tools.mk
+build/$(1)/sums/synth.sum: build/$(1)/src/patched $$($(1)_RTL) $$(SYNTH_SCRIPT) $$(SDC_FUNC) tools/tools.mk $$(KIT_VIEWS)
 $$($(1)_RTL): build/$(1)/src/patched ;
 build/$(1)/1_synth.v: build/$(1)/sums/synth.sum
 	@$$(call run_revision,$(1),$$(SYNTH) $$@ build/$(1)/reports $$(SDC_FUNC) $$($(1)_RTL),synth)

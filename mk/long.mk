@@ -21,8 +21,8 @@ T_SRAM_OFFSET := 0.75 1.25
 T_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_2048x64_c2_bm_bist
 T_MACRO_LEFS := $(KIT_SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(KIT_SRAM)/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef
 T_MACRO_GDS := $(KIT_SRAM)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds $(KIT_SRAM)/gds/RM_IHPSG13_1P_2048x64_c2_bm_bist.gds
-T_GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(T_MACRO_LEFS)
-T_GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(T_MACRO_GDS)
+T_GDS_LEFS := $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(T_MACRO_LEFS)
+T_GDS_CELLS := $(KIT_CELLS)/gds/sg13g2_stdcell.gds $(T_MACRO_GDS)
 
 # The base's stages with the level's sources, constraints and settings
 T_MAKE = $(MAKE) --no-print-directory BUILD=$(T_DIR) RTL="$(T_RTL)" LEVEL_SETTINGS="$(T_SETTINGS)" \

@@ -39,7 +39,7 @@ estimate-%: $(BUILD)/%.odb $(ACTIVITY)/activity.tsv flow/power_estimate.tcl
 MACRO_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 # A level with other trajectory SRAMs names them and their typical view
 TRAJECTORY_MACRO ?= RM_IHPSG13_1P_512x64_c2_bm_bist
-TRAJECTORY_MACRO_LIB ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+TRAJECTORY_MACRO_LIB ?= $(MACRO_LIBS)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 MACRO_CORRECTION := --macro RM_IHPSG13_2P_512x32_c2_bm_bist \
     $(MACRO_LIBS)/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib 'u_datapath\.u_bg\.u_ram\d\.u_macro' \
   --macro $(TRAJECTORY_MACRO) $(TRAJECTORY_MACRO_LIB) \

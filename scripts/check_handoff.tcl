@@ -2,7 +2,6 @@
 
 set handoff $::env(HANDOFF_DIR)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corners {slow typ fast}
 set extractions {max nom min}
 set modes {func shift}
@@ -20,9 +19,9 @@ proc verdict {view passed text} {
     flush stdout
 }
 
-# Find a view of the kit, the flow platform's copy first as in sign-off
+# Find a view of the kit's current release, as the flow and sign-off read it
 proc find_view {kind name} {
-    foreach folder [list $::platform/$kind $::kit/sg13g2_stdcell/$kind $::kit/sg13g2_sram/$kind] {
+    foreach folder [list $::kit/sg13g2_stdcell/$kind $::kit/sg13g2_sram/$kind] {
         if {[file exists $folder/$name]} { return $folder/$name }
     }
     error "no view $name"

@@ -37,12 +37,12 @@ proc give_up {text} {
 # Read one corner alone
 # A session with several corners mixes their latencies on generated and
 # divided clocks, so each corner runs in its own. The SRAMs' fast view is at
-# -55 C, the cells' at -40 C. The views are those of the flow and sign-off,
-# the platform's copy ahead of the kit's.
+# -55 C, the cells' at -40 C. The views are the kit's current release, as
+# the flow and sign-off read them.
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set macro_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 proc find_view {kind name} {
-    foreach folder [list $::platform/$kind $::kit/sg13g2_stdcell/$kind $::kit/sg13g2_sram/$kind] {
+    foreach folder [list $::kit/sg13g2_stdcell/$kind $::kit/sg13g2_sram/$kind] {
         if {[file exists $folder/$name]} { return $folder/$name }
     }
     give_up "no view $name"

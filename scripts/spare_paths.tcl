@@ -10,18 +10,17 @@
 set corner $::env(CORNER)
 set signoff_out $::env(SIGNOFF_OUT)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 proc give_up {text} {
     puts "ERROR spare_paths: $text"
     exit 1
 }
 
-# The views of the corner, the platform's copy ahead of the kit's
+# The views of the corner, the kit's current release as the flow reads it
 set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 proc find_view {kind name} {
-    foreach folder [list $::platform/$kind $::kit/sg13g2_stdcell/$kind $::kit/sg13g2_sram/$kind] {
+    foreach folder [list $::kit/sg13g2_stdcell/$kind $::kit/sg13g2_sram/$kind] {
         if {[file exists $folder/$name]} { return $folder/$name }
     }
     give_up "no view $name"

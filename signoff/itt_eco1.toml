@@ -11,6 +11,12 @@ synth = "build/eco1/1_synth.v"
 def = "build/eco1/itt_eco1.def"
 gds = "build/eco1/itt_eco1.gds"
 
+# The kit's current release of the cells' views, which the flow reads too
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"]
+netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl"]
+
 # Routed base that the change starts from
 [frozen]
 start = "build/itt/12_final.def"

@@ -11,6 +11,12 @@ synth = "build/eco2/1_synth.v"
 def = "build/eco2/itt_eco2.def"
 gds = "build/eco2/itt_eco2.gds"
 
+# The kit's current release of the cells' views, which the flow reads too
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"]
+netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl"]
+
 # Routed revision 1 that the change starts from
 [frozen]
 start = "build/eco1/itt_eco1.def"

@@ -11,6 +11,12 @@ synth = "build/eco3/1_synth.v"
 def = "build/eco3/itt_eco3.def"
 gds = "build/eco3/itt_eco3.gds"
 
+# The kit's current release of the cells' views, which the flow reads too
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"]
+netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl"]
+
 # Routed revision 2 that the change starts from
 # A metal-only change: every cell, the fill included, stays where it is.
 [frozen]

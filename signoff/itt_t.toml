@@ -11,6 +11,12 @@ synth = "build/t/1_synth.v"
 def = "build/t/12_final.def"
 gds = "build/t/12_final.gds"
 
+# The kit's current release of the cells' views, which the flow reads too
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"]
+netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl"]
+
 # Modes
 [[mode]]
 name = "func"
