@@ -316,7 +316,93 @@ proc gate_value {master values} {
     sg13g2_nand2b { return [expr {!(!$A_N & $B)}] }
     sg13g2_nor2b { return [expr {!($A | !$B_N)}] }
   }
-  error "no function for [$master getName]"
+  return [liberty_value $master $values]
+}
+
+# Evaluate a cell's Liberty function for the input values given
+proc liberty_value {master values} {
+  set cell [$master getName]
+  set function ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL"} {
+      set function [get_property [lindex [get_lib_pins */$cell/[$mterm getName]] 0] function]
+    }
+  }
+  if {$function eq ""} {
+    error "no function for $cell"
+  }
+  set expression [string map {* && + || & && | ||} $function]
+  foreach pin [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function] {
+    if {![dict exists $values $pin]} {
+      error "$cell: no value for $pin"
+    }
+  }
+  set expression [regsub -all {([A-Za-z_][A-Za-z0-9_]*)} $expression {[dict get $values \1]}]
+  return [expr [subst $expression]]
+}
+
+# Follow a net up through buffers to the net that they copy
+proc root_net {net} {
+  while 1 {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [iterm_net $driver A]
+  }
+}
+
+# Inputs of a cell: pin name and net
+proc input_nets {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  return $inputs
+}
+
+# Tell whether a cell sees base[0] and step[0] only through their and
+# Every value of its other inputs is tried. step_inverted says that the net
+# carries the inverse of step[0].
+proc takes_generate {inst a_net x_net step_inverted} {
+  set x_root [root_net $x_net]
+  set others {}
+  foreach {pin net} [input_nets $inst] {
+    if {$net ne $a_net && [root_net $net] ne $x_root} {
+      lappend others $pin
+    }
+  }
+  for {set word 0} {$word < (1 << [llength $others])} {incr word} {
+    set by_generate [dict create]
+    foreach a {0 1} {
+      foreach x {0 1} {
+        set values [dict create]
+        foreach {pin net} [input_nets $inst] {
+          if {$net eq $a_net} {
+            dict set values $pin $a
+          } elseif {[root_net $net] eq $x_root} {
+            dict set values $pin $x
+          } else {
+            dict set values $pin [expr {($word >> [lsearch $others $pin]) & 1}]
+          }
+        }
+        set generate [expr {$a & ($x ^ $step_inverted)}]
+        set value [gate_value [$inst getMaster] $values]
+        if {[dict exists $by_generate $generate] && [dict get $by_generate $generate] != $value} {
+          return 0
+        }
+        dict set by_generate $generate $value
+      }
+    }
+  }
+  return 1
 }
 
 proc truth_table {inst a_net x_net} {
@@ -482,24 +568,51 @@ foreach lane [lsort $lanes] {
       lappend bit_cells $inst
     }
   }
-  if {[llength $bit_cells] != 2} {
-    error "$lane: base\[0\] feeds [llength $bit_cells] cells of the adder"
-  }
+  # The sum and the carry of bit 0 are the two-input cells of base[0] and
+  # step[0]. Synthesis may also fold the carry into a wider cell of bit 1,
+  # which then takes base[0] and step[0] as a pair, and repair may give
+  # each its own buffered copy of step[0].
   set x_net {}
-  foreach iterm [[lindex $bit_cells 0] getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne $a_net} {
-      set x_net [$iterm getNet]
+  foreach inst $bit_cells {
+    set inputs [input_nets $inst]
+    if {[llength $inputs] == 4} {
+      foreach {pin net} $inputs {
+        if {$net ne $a_net} {
+          if {$x_net ne {} && [root_net $net] ne [root_net $x_net]} {
+            error "$lane: the two-input cells of base\[0\] take different nets"
+          }
+          set x_net $net
+        }
+      }
     }
   }
+  set x_root [root_net $x_net]
   set sum_cell {}
   set carry_cell {}
+  set generate_users {}
   foreach inst $bit_cells {
+    set inputs [input_nets $inst]
+    if {[llength $inputs] != 4} {
+      set has_step 0
+      foreach {pin net} $inputs {
+        if {[root_net $net] eq $x_root} {
+          set has_step 1
+        }
+      }
+      if {!$has_step} {
+        error "$lane: [$inst getName] takes base\[0\] without step\[0\]"
+      }
+      lappend generate_users $inst
+      continue
+    }
     set table [truth_table $inst $a_net $x_net]
     if {$table eq {0 1 1 0} || $table eq {1 0 0 1}} {
       set sum_cell $inst
-    } else {
+    } elseif {$carry_cell eq {}} {
       set carry_cell $inst
       set carry_table $table
+    } else {
+      error "$lane: two carries of bit 0"
     }
   }
   if {$sum_cell eq {} || $carry_cell eq {}} {
@@ -622,6 +735,31 @@ foreach lane [lsort $lanes] {
     connect $carry_gate B $round_base_net
     connect $carry_gate C $round_step_net
     connect $carry_gate X $carry_net
+  }
+
+  # Give the wider cells the new carry in place of base[0] and step[0]
+  # Each takes the pair only through its and, so both pins take the carry.
+  if {[llength $generate_users] > 0} {
+    if {$carry_inverted} {
+      set true_carry [new_inst sg13g2_inv_2]
+      set true_carry_net [new_net]
+      connect $true_carry A $carry_net
+      connect $true_carry Y $true_carry_net
+    } else {
+      set true_carry_net $carry_net
+    }
+  }
+  foreach inst $generate_users {
+    if {![takes_generate $inst $a_net $x_net $step_inverted]} {
+      error "$lane: [$inst getName] takes base\[0\] and step\[0\] other than through their and"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && ([$iterm getNet] eq $a_net || [root_net [$iterm getNet]] eq $x_root)} {
+        $iterm disconnect
+        $iterm connect $true_carry_net
+      }
+    }
+    puts "  [$inst getName] ([[$inst getMaster] getName]) now takes the carry of bit 0"
   }
   puts "Rounded $lane: sum [[$sum_cell getMaster] getName], carry [[$carry_cell getMaster] getName], k copies [lmap s $select {[lindex $s 0] getName}]"
 }
