@@ -94,9 +94,11 @@ Ranks
 
 The worst path of each rank, setup at the slow corner and hold at the fast
 corner (``make rank-paths``, functional constraints, 5% derates, propagated
-clocks). The whole-design rows equal sign-off's setup and functional hold.
-The fast grade's shift register has another name, so its state rank shows
-no path.
+clocks). The whole-design rows equal sign-off's setup at the slow corner
+and its functional hold at the fast corner; the worst hold of the fast
+grade and the long record lies in the shift mode (+0.039 and +0.054 ns),
+which this table does not time. The fast grade's shift register has
+another name, so its state rank shows no path.
 
 ::
 
@@ -113,6 +115,7 @@ no path.
    port A inputs                    +1.309  +1.288  +0.470  +0.470  +0.979  +0.734  +1.346
    port B inputs                    +2.863  +2.863  +2.862  +2.862  +2.116  +1.805  +3.303
    trajectory macro inputs          +3.691  +3.690  +3.692  +3.692  +3.931  +2.023  +3.519
+   register read data               +1.269  +1.264  +0.416  +0.416  +1.252  +1.005  +1.114
    fe_button in                     +3.769  +3.771  +3.772  +3.771  +3.821  +2.321  +3.837
    fe_valid in                      +3.870  +3.873  +3.873  +3.873  +4.145  +2.411  +4.135
    tim_turn in                      +2.726  +2.728  +2.728  +2.728  +2.100  +1.282  +2.755
@@ -138,10 +141,13 @@ no path.
    s_axi in                         +0.091  +0.091  +0.091  +0.091  +0.083  +0.075  +0.083
    whole design                     +0.032  +0.032  +0.032  +0.032  +0.042  +0.039  +0.054
 
-The products rank (R1 to R2) binds every level, as in release 1.5, and lost
-0.27 to 0.33 ns. On the revisions the rounding's select path (R4 to R5 and
-R5 to R6, state) and, on revisions 2 and 3, the port A address lost as
-much. Hold at the fast corner binds on the SRAM data pins: the
+The products rank (R1 to R2) binds the base and the three derivatives, as
+in release 1.5, and lost 0.27 to 0.33 ns. Revision 1 is bound by the
+rounding's select (R4 to R5 and R5 to R6, state, +0.514 ns). Revisions 2
+and 3 are bound by the turn counter's read into the register read data,
+which the turn slip change lengthened: from the turn marker register to
+``ack_rdata`` at +0.416 ns. Their port A address lost 0.82 ns to the same
+change. Hold at the fast corner binds on the SRAM data pins: the
 trajectory macros' A_DIN (+0.032 ns) and the background macros' B_DIN
 (+0.053 ns) on the base.
 

@@ -109,6 +109,7 @@ foreach side {max min} {
     worst $side "port A inputs" -to [inputs u_datapath.u_bg.u_ram*.u_macro/A_*]
     worst $side "port B inputs" -to [inputs u_datapath.u_bg.u_ram*.u_macro/B_*]
     worst $side "trajectory macro inputs" -to [inputs u_tracker.u_store.g_ram*.u_ram.u_macro/A_*]
+    worst $side "register read data" -to [cells u_regs.ack_rdata*]
     worst $side "fe_button in" -from [get_ports fe_button*]
     worst $side "fe_valid in" -from [get_ports fe_valid]
     worst $side "tim_turn in" -from [get_ports tim_turn]
