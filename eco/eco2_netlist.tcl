@@ -369,7 +369,9 @@ proc or_nets {first second} {
 # Find a copy of a register's output with room for one more load
 # Buffers are followed from the register, and the copy with the fewest loads
 # is taken.
+set register_taps [dict create]
 proc register_copy {net} {
+  set start $net
   set queue [list $net]
   set best {}
   set best_loads 1000000
@@ -386,6 +388,26 @@ proc register_copy {net} {
         lappend queue [[output_iterm [$iterm getInst]] getNet]
       }
     }
+  }
+  # Keep new loads off the register's own output
+  # A register of the layout often drives a timed path from its output
+  # alone, and a new cone may stand hundreds of um away, so the new loads
+  # hang on a buffer of their own beside the register.
+  if {$best eq $start} {
+    if {![dict exists $::register_taps [$start getName]]} {
+      set tap [new_inst sg13g2_buf_4]
+      set tap_net [new_net]
+      connect $tap A $start
+      connect $tap X $tap_net
+      foreach iterm [$start getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set ::places [$tap getName] [[$iterm getInst] getLocation]
+        }
+      }
+      dict set ::register_taps [$start getName] $tap_net
+      puts "Tapped [$start getName] with [$tap getName] for the new loads"
+    }
+    return [dict get $::register_taps [$start getName]]
   }
   if {$best_loads + 1 <= $::fanout_limit} {
     return $best
