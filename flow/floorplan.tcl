@@ -64,10 +64,15 @@ puts [format "Core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
 
 # Make the routing tracks
 # Vertical tracks follow the site width and horizontal ones a ninth of the row.
+# TopMetal1 carries only the supply straps and takes the technology LEF's
+# pitch and offset.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+set top_metal [[[ord::get_db] getTech] findLayer TopMetal1]
+set top_pitch [expr {double([$top_metal getPitch]) / [$block getDbUnitsPerMicron]}]
+set top_offset [expr {double([$top_metal getOffset]) / [$block getDbUnitsPerMicron]}]
+make_tracks TopMetal1 -x_offset $top_offset -x_pitch $top_pitch -y_offset $top_offset -y_pitch $top_pitch
 
 # Find a macro by its instance name
 proc find_macro {pattern} {
