@@ -35,6 +35,11 @@ max = 200
 figure = "cells_moved"
 max = 383
 
+# Setup margin that the specification keeps, 5% of the 8.525 ns period
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.43
+
 # Modes
 [[mode]]
 name = "func"

@@ -33,6 +33,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# Setup margin that the specification keeps, 5% of the 8.525 ns period
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.43
+
 # Modes
 [[mode]]
 name = "func"

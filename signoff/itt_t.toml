@@ -17,6 +17,11 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"]
 netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl"]
 
+# Setup margin that the specification keeps, 5% of the 8.525 ns period
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.43
+
 # Modes
 [[mode]]
 name = "func"
