@@ -55,6 +55,35 @@ foreach net [$block getNets] {
     }
   }
 }
+
+# Hold the common trunk of each register tree
+# The evening judges the skew within each tree alone, so it may resize the
+# buffers that every register of a tree passes through. That moves the whole
+# tree at no change of skew, while the held macro branch and the other tree
+# stay. Halving the core tree's top buffers made it 0.36 ns later in run T2
+# and 0.21 ns in run T3, whose layouts differ little.
+set trunk_buffers 0
+if {$hold_tree_trunks} {
+  foreach port {core_clk axi_clk} {
+    set net [[$block findBTerm $port] getNet]
+    while 1 {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ni $held} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
+        break
+      }
+      set inst [lindex $loads 0]
+      lappend held $inst
+      incr trunk_buffers
+      set net [[$inst findITerm X] getNet]
+    }
+  }
+  puts "Held $trunk_buffers trunk buffers of the register trees"
+}
 foreach object $held {
   $object setDoNotTouch 1
 }
@@ -116,6 +145,7 @@ proc place_and_route_new {insts} {
 
 set spread [register_spread]
 set mean [register_mean]
+puts [format "Evened register tree: mean %.3f ns at the slow corner, %.0f ps apart" $mean [expr {1000 * $spread}]]
 global_route -start_incremental
 set inserted {}
 dict for {leaf leaf_times} [leaf_arrivals] {

@@ -9,6 +9,10 @@ set clock_buffer sg13g2_buf_4
 
 # Skew aim when the routed register trees are evened out
 set routed_max_skew 0.06
+# When set, the buffers that every register of a tree passes through are
+# held while the routed trees are evened, so that the evening cannot move a
+# whole tree against the macro branch and the other tree
+set hold_tree_trunks 1
 
 # Leaf trim on the routes
 # A leaf whose registers all come this far ahead of the mean at the slow
