@@ -37,6 +37,13 @@ set west_pins_from_y 250
 # within the skew limit and the SRAM offset.
 set spare_flop_clock core_clk
 
+# Clock leaves
+# On the kit's current views the tree builder made a deeper tree with five
+# sinks a leaf (1,758 buffers, 9.94 mW, 104.93 mW in all). Six sinks a leaf
+# took it to 1,316 buffers and 8.39 mW, and each leaf still takes two more
+# flops of a late change under the fanout limit of 8.
+set cts_leaf_size 6
+
 # Scan chain ends
 # The chains are stitched by location, and one of the derivative's ended on
 # a datapath flop whose input stays unknown for four cycles after reset.
