@@ -2,113 +2,113 @@ name,figure,value
 itt,bench_buckets_per_cycle,3
 itt,bench_cycles,5101
 itt,bench_residual_latency_cycles,7
-itt,cell_area_um2,622731
+itt,cell_area_um2,630023
 itt,core_area_um2,4.40556e+06
 itt,die_area_um2,4.60856e+06
 itt,excepted_endpoints,18
 itt,exceptions,6
-itt,hold_slack_ns,0.085155
+itt,hold_slack_ns,0.078019
 itt,max_delays_ns,4.2625
 itt,period_ns,8.525
-itt,power_mw,101.208
-itt,setup_slack_ns,0.837326
-itt,synth_cells,28476
+itt,power_mw,102.116
+itt,setup_slack_ns,0.873282
+itt,synth_cells,28521
 itt,timed_endpoints,21530
-itt,wire_length_um,2.97866e+06
+itt,wire_length_um,3.03621e+06
 itt-c,bench_buckets_per_cycle,3
 itt-c,bench_cycles,5101
 itt-c,bench_residual_latency_cycles,7
-itt-c,cell_area_um2,625458
+itt-c,cell_area_um2,624776
 itt-c,core_area_um2,3.10862e+06
 itt-c,die_area_um2,3.86282e+06
 itt-c,excepted_endpoints,18
 itt-c,exceptions,6
-itt-c,hold_slack_ns,0.081181
+itt-c,hold_slack_ns,0.07361
 itt-c,max_delays_ns,4.2625
 itt-c,period_ns,8.525
-itt-c,power_mw,102.51
-itt-c,setup_slack_ns,0.662753
-itt-c,synth_cells,28476
+itt-c,power_mw,103.231
+itt-c,setup_slack_ns,0.690571
+itt-c,synth_cells,28677
 itt-c,timed_endpoints,21584
-itt-c,wire_length_um,3.04013e+06
+itt-c,wire_length_um,3.03746e+06
 itt-eco1,bench_buckets_per_cycle,3
 itt-eco1,bench_cycles,5101
 itt-eco1,bench_residual_latency_cycles,7
-itt-eco1,cell_area_um2,625364
+itt-eco1,cell_area_um2,632623
 itt-eco1,core_area_um2,4.40556e+06
 itt-eco1,die_area_um2,4.60856e+06
 itt-eco1,excepted_endpoints,18
 itt-eco1,exceptions,6
-itt-eco1,hold_slack_ns,0.08553
+itt-eco1,hold_slack_ns,0.077687
 itt-eco1,max_delays_ns,4.2625
 itt-eco1,period_ns,8.525
-itt-eco1,power_mw,101.425
-itt-eco1,setup_slack_ns,0.790049
-itt-eco1,synth_cells,28756
+itt-eco1,power_mw,102.335
+itt-eco1,setup_slack_ns,0.701142
+itt-eco1,synth_cells,28712
 itt-eco1,timed_endpoints,21566
-itt-eco1,wire_length_um,3.00715e+06
+itt-eco1,wire_length_um,3.0649e+06
 itt-eco2,bench_buckets_per_cycle,3
 itt-eco2,bench_cycles,5101
 itt-eco2,bench_residual_latency_cycles,7
-itt-eco2,cell_area_um2,625821
+itt-eco2,cell_area_um2,633356
 itt-eco2,core_area_um2,4.40556e+06
 itt-eco2,die_area_um2,4.60856e+06
 itt-eco2,excepted_endpoints,18
 itt-eco2,exceptions,6
-itt-eco2,hold_slack_ns,0.084908
+itt-eco2,hold_slack_ns,0.076847
 itt-eco2,max_delays_ns,4.2625
 itt-eco2,period_ns,8.525
-itt-eco2,power_mw,101.463
-itt-eco2,setup_slack_ns,0.672845
-itt-eco2,synth_cells,28594
+itt-eco2,power_mw,102.376
+itt-eco2,setup_slack_ns,0.701149
+itt-eco2,synth_cells,28733
 itt-eco2,timed_endpoints,21584
-itt-eco2,wire_length_um,3.02042e+06
+itt-eco2,wire_length_um,3.07653e+06
 itt-eco3,bench_buckets_per_cycle,3
 itt-eco3,bench_cycles,5101
 itt-eco3,bench_residual_latency_cycles,7
-itt-eco3,cell_area_um2,625821
+itt-eco3,cell_area_um2,633356
 itt-eco3,core_area_um2,4.40556e+06
 itt-eco3,die_area_um2,4.60856e+06
 itt-eco3,excepted_endpoints,18
 itt-eco3,exceptions,6
-itt-eco3,hold_slack_ns,0.084905
+itt-eco3,hold_slack_ns,0.076191
 itt-eco3,max_delays_ns,4.2625
 itt-eco3,period_ns,8.525
-itt-eco3,power_mw,101.464
-itt-eco3,setup_slack_ns,0.671972
-itt-eco3,synth_cells,28476
+itt-eco3,power_mw,102.377
+itt-eco3,setup_slack_ns,0.701148
+itt-eco3,synth_cells,28677
 itt-eco3,timed_endpoints,21584
-itt-eco3,wire_length_um,3.02121e+06
+itt-eco3,wire_length_um,3.07728e+06
 itt-f,bench_buckets_per_cycle,3
 itt-f,bench_cycles,5101
 itt-f,bench_residual_latency_cycles,7
-itt-f,cell_area_um2,634545
+itt-f,cell_area_um2,631179
 itt-f,core_area_um2,3.10862e+06
 itt-f,die_area_um2,3.86282e+06
 itt-f,excepted_endpoints,18
 itt-f,exceptions,6
-itt-f,hold_slack_ns,0.067127
+itt-f,hold_slack_ns,0.095511
 itt-f,max_delays_ns,3.5715
 itt-f,period_ns,7.143
-itt-f,power_mw,122.535
-itt-f,setup_slack_ns,0.661933
-itt-f,synth_cells,29232
+itt-f,power_mw,123.09
+itt-f,setup_slack_ns,0.466124
+itt-f,synth_cells,28967
 itt-f,timed_endpoints,21728
-itt-f,wire_length_um,3.06128e+06
+itt-f,wire_length_um,3.00328e+06
 itt-t,bench_buckets_per_cycle,3
 itt-t,bench_cycles,5101
 itt-t,bench_residual_latency_cycles,7
-itt-t,cell_area_um2,617204
+itt-t,cell_area_um2,621984
 itt-t,core_area_um2,4.44351e+06
 itt-t,die_area_um2,6.87055e+06
 itt-t,excepted_endpoints,82
 itt-t,exceptions,8
-itt-t,hold_slack_ns,0.076324
+itt-t,hold_slack_ns,0.094577
 itt-t,max_delays_ns,4.2625
 itt-t,multicycles,3
 itt-t,period_ns,8.525
-itt-t,power_mw,101.663
-itt-t,setup_slack_ns,0.877065
-itt-t,synth_cells,29257
+itt-t,power_mw,103
+itt-t,setup_slack_ns,0.785451
+itt-t,synth_cells,28713
 itt-t,timed_endpoints,20964
-itt-t,wire_length_um,3.05227e+06
+itt-t,wire_length_um,3.03363e+06
