@@ -36,7 +36,14 @@ fast corner, address and data to three tall macros, the window edges and
 the 18-bit decode, the ``POST_TURNS`` wrap, the power budget, the spare
 reach in the larger die and scan shift through the new paths, and showed
 thirteen more (79 to 91). The long-record derivative's runs are named T1
-to T6.
+to T6. A ninth reading, of the move to the kit's current views (section
+Views and corners, the record of release 1.5 on those views and the view
+comparison), worked hold at the fast corner on the SRAM data pins with the
+SRAMs' -55 C view, the SRAM outputs against their corrected 64 fF limit,
+the revisions' budgets and revision 3's frozen layers on a rebuilt base,
+the power at the typical corner against each level's limit and the fast
+grade's margin at 7.143 ns, and showed thirteen more (92 to 104). The
+release 1.6 layouts are named K (base), K1 to K3, CK, FK and TK.
 
 The bench runs are named by the test that selects them (``test=NAME``).
 Layout runs are named by the report that shows the result.
@@ -823,6 +830,117 @@ Layout runs are named by the report that shows the result.
      - low
      - Corrected in the plan.
      - None needed
+   * - 92
+     - No check held the setup margin that the plan keeps (5% of the
+       period). Sign-off's ``slack`` check asks only for positive slack, so
+       release 1.5's derivative passed every slack item on the kit's views
+       at +0.333 ns.
+     - high
+     - Each level's configuration has a goal on ``setup_slack_ns`` of at
+       least 0.43 ns (0.357 ns for the fast grade).
+     - Sign-off's ``goals`` check, seen failing on release 1.5's derivative
+       timed on the kit's views (+0.333 ns against 0.43)
+   * - 93
+     - Revision 3 is a metal-only change, yet the plan rebuilds the base and
+       the revisions beneath it.
+     - high
+     - Stated in the plan: no masks of an earlier release exist, so release
+       1.6 rebuilds all three revisions on the new base, and revision 3
+       stays metal only against the new revision 2, whose layers its frozen
+       check compares.
+     - Sign-off's ``frozen`` check on revision 3 (layers below Metal1 and
+       every cell against run K2)
+   * - 94
+     - The SRAMs' fast view is characterized at -55 C and stands in for -40
+       C. Data-pin hold falls by 0.23 ns from typical to fast, so the real
+       requirement at -40 C may be 0.02 to 0.04 ns higher than the one
+       timed, close to the SRAM input hold slack on the kit's views.
+     - medium
+     - Measured on the release 1.6 layouts and listed as a weakness; the kit
+       has no -40 C view of the SRAMs to time against.
+     - ``make rank-paths`` (SRAM input rows at the fast corner)
+   * - 95
+     - The plan's repair aim of 0.6 ns came from the rounding change's cost
+       on the worst slack, while the revisions take up to 0.82 ns from a
+       single group (port A address, turn counter read).
+     - medium
+     - The revisions are judged on the rebuilt base by the setup goal
+       (item 92), and revision 2's change hangs the new loads of existing
+       registers on a buffer of their own, which took the turn counter's
+       read from +0.353 to +0.70 ns on the first rebuilt base.
+     - Sign-off's ``goals`` check on each revision; ``make rank-paths``
+   * - 96
+     - The flow's final repairs and its routed report extract at nominal
+       RC, while sign-off times the slow corner at maximum RC and the fast
+       at minimum.
+     - medium
+     - Not changed. The flow's routed setup read 0.01 to 0.05 ns above
+       sign-off's on the rebuilt base and derivatives and 0.08 ns above on
+       the revisions, and hold keeps its 0.1 ns margin in the flow; listed
+       as a known difference.
+     - Sign-off's ``slack`` check and the setup goal
+   * - 97
+     - The fast grade kept only +0.387 ns against +0.357 ns on release
+       1.5's layout with the kit's views, and a miss would have passed.
+     - medium
+     - Rebuilt on the kit's views and held by the goal of item 92.
+     - Sign-off's ``goals`` check on the fast grade
+   * - 98
+     - The plan gave no power budget for the rebuild, with 0.77 mW left on
+       the derivative and 0.60 mW on the fast grade.
+     - medium
+     - Measured on the rebuilt layouts: 102.12 to 102.38 mW on the base
+       and revisions, 103.00 mW on the long record and 123.09 mW on the
+       fast grade. The derivative's first rebuild drew 104.93 mW from a
+       deeper clock tree and now takes six sinks a leaf (103.23 mW, run
+       CK).
+     - Sign-off's ``power`` check and power goal
+   * - 99
+     - The impact record named the products rank as binding on every level
+       and the functional hold as the worst hold. Revisions 2 and 3 are
+       bound by the turn counter's read and revision 1 by the rounding's
+       select, and the fast grade's and long record's worst hold lies in
+       the shift mode.
+     - medium
+     - Corrected in the record; the rank report times the register read
+       data as a group of its own.
+     - ``make rank-paths``
+   * - 100
+     - Holding the single-load trunk does not stop the evening from
+       resizing every buffer of the next level alike.
+     - low
+     - Measured: with the trunk held the evening moved the long record's
+       register tree by +33 and +41 ps (runs T7 and T8, record 26), and on
+       every release 1.6 level the skew is 107 to 131 ps and the SRAM
+       clocks lie inside their window.
+     - The own clock tree check on every level
+   * - 101
+     - The revisions' move limits (383 and 384) are 1% of an older base's
+       placed cells.
+     - low
+     - Stated: the frozen placement lets no starting cell move, and the
+       limits stay below 1% of the rebuilt base.
+     - Sign-off's ``frozen`` check and the move goal
+   * - 102
+     - Revision 3's script expects the slip flag's gate to be an
+       ``o21ai_1``, which synthesis picks.
+     - low
+     - Revision 3 was made on the rebuilt revision 2 with no new cell, so
+       the gate stood; a different gate stops the script with an error.
+     - ``make eco3``
+   * - 103
+     - The floorplan made TopMetal1 tracks at the platform's 2.28 um pitch,
+       not the kit's 3.28 um.
+     - low
+     - The floorplan takes the pitch and offset from the technology LEF.
+     - The DEF's ``TRACKS`` of TopMetal1 (3.28 um from 1.64 um)
+   * - 104
+     - The long-record derivative's trajectory pins span about 2.4 mm, not
+       3.2 mm, and the own clock tree check's fallback extraction was
+       described as sign-off's.
+     - low
+     - Corrected in the plan and in the script's comment.
+     - None needed
 
 The same readings found these parts of the plan sound: the pin map and order
 (338 pins at about 2.66 um), the area and core size, the row widths, rank
@@ -847,4 +965,9 @@ the fast hold at the launch edge, that ``A_CLK`` has no other arc, the
 spacing of reads, the macro inputs' setup and hold within the window, the
 decode with no hole or alias, the ``POST_TURNS`` cases 1,023, 1,024, 1,030
 and 65,535, the outline's arithmetic, the macros' energies and the
-background SRAMs' power, and the static drop.
+background SRAMs' power, and the static drop. The ninth reading found
+sound the SRAM outputs against 64 fF (32 to 42 fF on the layouts, with read
+registers at the pins), the kit's extraction rules, which equal the
+platform's, the new via rules between Metal5 and TopMetal1 against the
+deck, the dropped Metal2 wire extension, the cell views other than the
+Liberty, and the power arithmetic of the record.

@@ -224,6 +224,29 @@ revision 2's.
      - Constraints of the ``func`` and ``shift`` modes as signed off, with
        the clocks propagated
 
+Every level from release 1.6 on was synthesized, laid out, signed off and
+written out on the kit's current views: the standard cells' Liberty release
+0.1.4 at each corner, the kit's technology and cell LEF, cell GDS and cell
+netlist, and each SRAM's Liberty, LEF, GDS, netlist and model from the
+kit's SRAM library (release 1.0.4 of the single-port types and 1.0.0 of the
+two-port 512x32, by their Liberty). The SRAMs' fast view is characterized
+at -55 C and stands in for the fast corner. Time the block with the same
+library release. Releases 1.0 to 1.5 were signed off on the flow
+platform's copies, standard-cell Liberty release 0.1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Level
+     - SRAM views, from the kit's SRAM library
+   * - Base and revisions 1 to 3, derivative, fast grade
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (seven, background store),
+       ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (three, trajectory store)
+   * - Long-record derivative
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (seven),
+       ``RM_IHPSG13_1P_2048x64_c2_bm_bist`` (three)
+
 The three extractions use the kit's rules with the capacitance scaled and
 the resistance unchanged, as in sign-off. Each timing model was written with
 only its own corner loaded and annotated with the matching extraction, so

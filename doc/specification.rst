@@ -18,7 +18,7 @@ Everything that you can observe at the ports and registers, including the
 outcome wherever requests meet on one resource, is given in the Interface
 document. The block is built in IHP SG13G2 and is timed at the slow corner
 (1.08 V, 125 C) for setup and hold, with hold also checked at the fast
-corner.
+corner, on the kit's current views (see Views and corners).
 
 Data path
 ---------
@@ -333,6 +333,91 @@ The resets are asynchronous inputs. Each path from a reset port to its
 synchronizer is bounded by a maximum delay of one ``core_clk`` period, and
 the reset's release is timed within the domain.
 
+Views and corners
+-----------------
+
+Every level is synthesized, laid out, checked and signed off on one set of
+views: the kit's current release. The standard cells' Liberty is release
+0.1.4 at each corner, and the technology LEF, cell LEF, cell GDS and cell
+netlist are the kit's. Each SRAM's Liberty, LEF, GDS, netlist and model
+come from the kit's SRAM library. The flow platform's older copies are not
+read. The platform gives only what the kit lacks: the stream writer's layer
+map and technology template, and the wire values that the flow estimates
+with before extraction. The extraction rules are the kit's, which the
+platform's copy equals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Supply and temperature
+     - Judges
+     - Extraction
+   * - ``slow_1p08V_125C``
+     - 1.08 V, 125 C
+     - setup, hold, slew, capacitance
+     - maximum RC
+   * - ``typ_1p20V_25C``
+     - 1.20 V, 25 C
+     - power, clock slew
+     - nominal RC
+   * - ``fast_1p32V_m40C``
+     - 1.32 V, -40 C
+     - hold, slew, capacitance
+     - minimum RC
+
+The kit characterizes its SRAMs' fast view at -55 C, and that view stands
+in for the fast corner.
+
+Against the platform's copies, three differences of the current release
+bear on this block (the view comparison in the runs records gives every
+figure):
+
+- Each cell input now has a capacitance range in place of one value. Its
+  top end is about 10% higher and its bottom end about 10% lower, and the
+  timer loads late paths with the top and early paths with the bottom. The
+  tables are otherwise the same, so a late path of 40 cells arrives about
+  4% later and an early path comes sooner. Release 1.5's layouts lost 0.26
+  to 0.33 ns of setup at the slow corner and 0.03 to 0.05 ns of hold at
+  the fast corner from it.
+- The single-port SRAMs' Liberty states the output limit as 64 fF, which
+  the platform's copy gave as a string that read as nothing, so repair now
+  keeps each read data net under it.
+- The technology LEF sets the TopMetal1 pitch to 3.28 um, adds a spacing
+  table to TopMetal2, drops Metal2's wire extension and generates the vias
+  from Metal5 to TopMetal1 with 0.1 um of Metal5 and 0.42 um of TopMetal1
+  around the cut. The power grid's straps keep their own pitch, and the
+  kit's DRC deck judges the vias.
+
+Closure on these views
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's layouts, timed on these views without change, kept every
+limit but the setup margin of revisions 2 and 3 (+0.416 ns) and of the
+derivative (+0.333 ns), against the 0.43 ns that this specification keeps
+(the record of release 1.5 on the kit's current views). Every level is
+therefore built again from synthesis with the same floorplans, settings and
+margins: repair after the tree aims at 0.6 ns of setup, hold keeps 0.1 ns
+in the flow, and the SRAM clock windows, skew bound and spare plan stand.
+Synthesis maps to the slower cells, so the products rank keeps its margin
+without a change of RTL. The revisions are made again as late changes on
+the new base's routed database by their own scripts, with the same budgets
+(200 cells, 1% of instances moved, revision 3 in metal only). The rounding
+change finds bit 0 of each lane's update adder by function, and synthesis
+may fold that bit's carry into a wider cell of bit 1, so each such cell
+takes the new carry on both pins of the pair that formed it. The turn slip
+change hangs the new loads of an existing register on a buffer of its own
+beside that register: on the new base its first run loaded the turn
+marker's output with three cells far away and left +0.353 ns on the read
+of the turn counter. Every clock tree is built again, and the route stage
+now holds each register tree's common trunk while it evens the trees (see
+Clocks). On these views the tree builder made the derivative's tree deeper
+with five sinks a leaf, so its leaves take six, as the fast grade's and
+the long record's do. The floorplan takes TopMetal1's track pitch from the
+technology LEF. No masks of an earlier release exist, so revision 3 stays
+a metal-only change against the rebuilt revision 2, whose layers its
+frozen check compares.
+
 Clocks
 ------
 
@@ -371,6 +456,14 @@ size in front. Evening can make the core tree later as a whole, so after
 it the ``axi_clk`` tree gets a buffer beside its port until the two trees'
 mean insertions match within 50 ps. Run G has its macro clock pins 1.11 to
 1.18 ns ahead and 133 ps of core skew, both at the slow corner.
+
+The evening judges the skew within each tree, so it is free to shrink the
+buffers that every register of a tree passes through, which moves the
+whole tree against the held macro branch at no cost in skew. Two similar
+layouts of the long-record derivative came out 0.14 ns apart that way, and
+one had its SRAM clocks out of their window. The route stage therefore
+holds each tree's common trunk, the single-load buffers from the clock
+port down to the first branch, while it evens the trees.
 
 The ``axi_clk`` tree serves the AXI channel logic at the west end of the
 band. Its insertion delay is matched to that of the core tree within 150 ps,
@@ -2069,7 +2162,7 @@ macros 1.0 ns ahead of the registers (SRAM clock offset below), the word
 arrives about 9.76 + 0.6 (select) + 1.0 (wire) - 1.0 = 10.36 ns after the
 registers' edge and is needed by 17.05 - 0.26 - 0.1 = 16.69 ns, about +6.3
 ns. The wire term is large because each word bit selects among all three
-macros, whose pins span about 3.2 mm, and each ``A_DOUT`` drives at most
+macros, whose pins span about 2.4 mm, and each ``A_DOUT`` drives at most
 64 fF, so the select needs repeaters. A single cycle would leave about -2.2
 ns. At the fast corner the data
 leaves at least 0.95 x 3.29 = 3.13 ns after the macros' clock, which is

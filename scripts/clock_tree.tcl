@@ -101,7 +101,9 @@ if {$signoff_out ne ""} {
         if {[$net getWire] ne "NULL"} { incr routed }
     }
     if {$routed > 0} {
-        # Extract with the kit's rules and via resistances, as sign-off does
+        # Extract with the kit's rules and via resistances
+        # Sign-off scales the capacitance by corner. This fallback, for a
+        # layout without a sign-off folder, keeps the nominal values.
         set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
         if {![file readable $rules]} { give_up "no extraction rules $rules" }
         foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
