@@ -382,6 +382,57 @@ cause and fix of each.
      - 0
      - 0
      - 3,146,656
+   * - V
+     - release 1.5's seven routed DEFs timed on the kit's current views
+       (record 25): H, H1 to H3, CD8, FA8, T6
+     - +0.524, +0.514, +0.416, +0.416, +0.333, +0.387, +0.563
+     - 0
+     - +0.032, +0.032, +0.032, +0.032, +0.042, +0.039, +0.054
+     - as before
+     - not run
+     - as before
+   * - T7, T8
+     - T2 and T3 routed again with the trees' trunks held (record 26)
+     - +0.79, +0.83 (flow)
+     - 0
+     - +0.11, +0.10 (flow)
+     - as T2, T3
+     - not run
+     - as T2, T3
+   * - KA
+     - every level on the kit's views, routed (record 27): base, revisions
+       1 to 3, derivative, fast grade, long record
+     - +0.849, +0.788, +0.353, +0.349, +0.784, +0.378, +0.785
+     - 0
+     - +0.094, +0.094, +0.086, +0.086, +0.058, +0.080, +0.095
+     - 0
+     - 0 (sign-off on the base and long record)
+     - not recorded
+   * - KB
+     - trunks held, revision 2's taps (record 27): base, revisions, fast
+       grade
+     - +0.849, +0.719, +0.719, +0.719, +0.378
+     - 0
+     - +0.081, +0.082, +0.069, +0.069, +0.079
+     - 0
+     - not run
+     - not recorded
+   * - K, K1 to K3, FK, TK
+     - TopMetal1 tracks from the kit's LEF (run KC, record 27)
+     - +0.873, +0.701, +0.701, +0.701, +0.466, +0.785
+     - 0
+     - +0.078, +0.078, +0.077, +0.076, +0.096, +0.095
+     - 0
+     - see R7
+     - 2,134,881, 2,137,481, 2,138,214, 2,138,214, 2,136,037, 3,151,436
+   * - CK
+     - the derivative with six sinks a leaf (record 27)
+     - +0.691
+     - 0
+     - +0.074
+     - 0
+     - see R7
+     - 2,129,634
    * - R1 (release 1.0)
      - sign-off of F, F1 and F2 from a fresh clone
      - +0.677, +0.490, +0.490
@@ -461,3 +512,6 @@ Records
    22_fast_grade_skew
    23_long_record
    24_release_1_5
+   25_kit_views_impact
+   26_tree_evening
+   27_kit_views_closure
