@@ -15,6 +15,9 @@ SDC_FUNC := constraints/itt_func.sdc
 SDC_SHIFT := constraints/itt_shift.sdc
 # A level with an outline of its own adds its settings, read after the base's
 LEVEL_SETTINGS ?=
+# The power sources that the layout writes for sign-off, set ahead of the
+# targets that name it
+POWER_TOML ?= signoff/itt_power.toml
 
 # The kit's current views, which every stage reads
 # Their content is summed with each stage's inputs, so that a new release of
@@ -179,7 +182,6 @@ $(BUILD)/12_final.gds: $(SUMS)/gds.sum
 	@grep -a -h "orphan\|ERROR" $(LOGS)/gds.log
 
 # Power sources at the crossings of the chip's straps
-POWER_TOML ?= signoff/itt_power.toml
 $(SUMS)/power.sum: $(BUILD)/4_pdn.odb flow/power_sources.tcl flow/settings/pdn.tcl $(FLOW_COMMON)
 $(POWER_TOML): $(SUMS)/power.sum
 	@$(call run,POWER_TOML=$@ $(PNR) flow/power_sources.tcl,power)
