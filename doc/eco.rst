@@ -73,7 +73,12 @@ cells that it drives, so that a buffer stands at the lane that it serves,
 and the netlist script places some buffers itself. New cells keep a free
 site on each side when they are legalized. The rounding change finds bit 0
 of each lane's adder by following the base register's output through any
-repair buffers or pair of inverters to the adder.
+repair buffers or pair of inverters to the adder. Where synthesis folded
+bit 0's carry into a wider cell of bit 1, the script proves by the cell's
+function that it takes ``base[0]`` and ``step[0]`` only through their and,
+and gives it the new carry on both pins. The turn slip change hangs the new
+loads of an existing register on a ``buf_4`` beside that register, so that
+the register's own timed path keeps its load.
 
 Rounding (revision 1)
 ---------------------
@@ -369,6 +374,14 @@ netlist and extraction (``make eco3-spare-paths``) the worst paths
 through the spares have +3.749 ns of setup slack at the slow corner
 (into ``u_regs.ack_rdata[1]``) and +0.527 ns of hold slack at the fast corner
 (into ``u_datapath.write_r1``).
+
+In run K3, on the kit's current views, it found the slip decision as the
+complement of an or and took ``spare_c41_06_nor2_1``,
+``spare_c41_01_inv_2`` and ``spare_c41_12_o21ai_1`` of cluster c41, and
+routed 10 nets again. On the release 1.6 run's sign-off netlist and
+extraction the worst paths through the spares have +2.301 ns of
+setup slack at the slow corner and +0.666 ns of hold slack at the fast
+corner, both into ``u_datapath.write_r1``.
 
 Verification
 ~~~~~~~~~~~~

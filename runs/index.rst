@@ -423,7 +423,7 @@ cause and fix of each.
      - 0
      - +0.078, +0.078, +0.077, +0.076, +0.096, +0.095
      - 0
-     - see R7
+     - 0 (R7)
      - 2,134,881, 2,137,481, 2,138,214, 2,138,214, 2,136,037, 3,151,436
    * - CK
      - the derivative with six sinks a leaf (record 27)
@@ -431,7 +431,7 @@ cause and fix of each.
      - 0
      - +0.074
      - 0
-     - see R7
+     - 0 (R7)
      - 2,129,634
    * - R1 (release 1.0)
      - sign-off of F, F1 and F2 from a fresh clone
@@ -481,6 +481,15 @@ cause and fix of each.
      - 0
      - 0
      - as H to H3, CD8, FA8 and T6
+   * - R7 (release 1.6)
+     - sign-off of K, K1, K2, K3, CK, FK and TK from a fresh clone, on the
+       kit's current views
+     - +0.873, +0.701, +0.701, +0.701, +0.691, +0.466, +0.785
+     - 0
+     - +0.078, +0.078, +0.077, +0.076, +0.074, +0.096, +0.095
+     - 0
+     - 0
+     - as K to K3, CK, FK and TK
 
 Records
 -------
@@ -515,3 +524,4 @@ Records
    25_kit_views_impact
    26_tree_evening
    27_kit_views_closure
+   28_release_1_6
