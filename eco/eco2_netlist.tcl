@@ -507,21 +507,7 @@ proc copy_cone {synth_net} {
 set copied [dict create]
 
 # Read the scan chains of the start
-set handle [open $chains_in]
-set chain_lines [split [string trimright [read $handle] "\n"] "\n"]
-close $handle
-set chain_of [dict create]
-set chain_length [dict create]
-set chain -1
-foreach line $chain_lines {
-  if {[regexp {^chain\s+(\d+)\s} $line match number]} {
-    set chain $number
-    dict set chain_length $chain 0
-  } elseif {[string trim $line] ne "" && $chain >= 0} {
-    dict set chain_of [string map {\\ ""} [string trim $line]] $chain
-    dict incr chain_length $chain
-  }
-}
+read_chains $chains_in
 puts "Chain lengths: [dict values $chain_length]"
 
 # Place each new register beside a register of its reset

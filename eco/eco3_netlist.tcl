@@ -14,37 +14,6 @@ puts "Editing the netlist of $start with spare cells only"
 
 source [file join [file dirname [info script]] eco_netlist.tcl]
 
-# Register of the layout by the start of its name
-proc register {name} {
-  foreach inst [$::block getInsts] {
-    if {[string first "$name\$" [string map {\\ ""} [$inst getName]]] == 0} {
-      return $inst
-    }
-  }
-  error "no register $name in the layout"
-}
-
-# Driver and loads of a net
-proc driver_iterm {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  error "[$net getName] has no driver"
-}
-
-# Input pins that a net feeds
-proc input_iterms {net} {
-  set iterms {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend iterms $iterm
-    }
-  }
-  return $iterms
-}
-
 # Registers whose D input a net reaches through logic
 proc reached_registers {net depth} {
   set found {}
@@ -103,16 +72,6 @@ puts "Freeze of the base: [$freeze getName], driven by [[[driver_iterm $freeze] 
 # Synthesis may build FREEZE or not recording as its complement. With
 # sw_freeze high the freeze holds whatever the gate's other inputs are, so
 # the gate's function gives the net's sense there.
-proc gate_output {inst values} {
-  set master [[$inst getMaster] getName]
-  set output [[output_iterm $inst] getMTerm]
-  set function [get_property [lindex [get_lib_pins */$master/[$output getName]] 0] function]
-  set expression [string map {+ " || " * " && " & " && " | " || " ! "!"} $function]
-  dict for {pin value} $values {
-    set expression [regsub -all "\\m$pin\\M" $expression $value]
-  }
-  return [expr $expression]
-}
 set freeze_gate [[driver_iterm $freeze] getInst]
 set freeze_pins {}
 foreach iterm [$freeze_gate getITerms] {
@@ -167,22 +126,6 @@ set no_slip_a [iterm_net $next_gate A1]
 set no_slip_b [iterm_net $next_gate A2]
 puts "Slip decision: the complement of [$no_slip_a getName] | [$no_slip_b getName]"
 
-# Free spares of a cluster
-set taken {}
-# A spare is free while no input of any cell hangs on its output.
-proc free_spares {cluster kind} {
-  set found {}
-  foreach inst [$::block getInsts] {
-    if {[string match "spare_${cluster}_*_$kind" [$inst getName]] && $inst ni $::taken} {
-      set net [[output_iterm $inst] getNet]
-      if {$net eq "NULL" || [llength [input_iterms $net]] == 0} {
-        lappend found $inst
-      }
-    }
-  }
-  return $found
-}
-
 # Take the cluster nearest to the cells that the change joins
 set points [list [[driver_iterm $freeze] getInst] $next_gate {*}[lmap iterm [concat $write_loads $status_loads] { $iterm getInst }]]
 set middle_x 0.0
@@ -215,21 +158,6 @@ if {$nearest eq ""} {
 set dbu [$block getDbUnitsPerMicron]
 puts [format "Cluster %s, %.0f um from the middle of the changed cells" $nearest [expr {$best / double($dbu)}]]
 
-# Take a spare off its ties
-# Spares may not be touched by repairs, so the mark is lifted for the edit
-# and set again once the spare is wired.
-proc take_spare {cluster kind} {
-  set inst [lindex [free_spares $cluster $kind] 0]
-  $inst setDoNotTouch 0
-  lappend ::taken $inst
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      $iterm disconnect
-    }
-  }
-  puts "Using [$inst getName]"
-  return $inst
-}
 set nor [take_spare $nearest nor2_1]
 set inverter [take_spare $nearest inv_2]
 set or_invert [take_spare $nearest o21ai_1]

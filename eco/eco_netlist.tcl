@@ -161,3 +161,97 @@ proc choose_leaf {like_net x y} {
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   return $best
 }
+
+# Registers and pins of the start
+proc register {name} {
+  foreach inst [$::block getInsts] {
+    if {[string first "$name\$" [string map {\\ ""} [$inst getName]]] == 0} {
+      return $inst
+    }
+  }
+  error "no register $name in the layout"
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$net getName] has no driver"
+}
+
+proc input_iterms {net} {
+  set iterms {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+# Evaluate a cell's output from its Liberty function
+proc gate_output {inst values} {
+  set master [[$inst getMaster] getName]
+  set output [[output_iterm $inst] getMTerm]
+  set function [get_property [lindex [get_lib_pins */$master/[$output getName]] 0] function]
+  set expression [string map {+ " || " * " && " & " && " | " || " ! "!"} $function]
+  dict for {pin value} $values {
+    set expression [regsub -all "\\m$pin\\M" $expression $value]
+  }
+  return [expr $expression]
+}
+
+# Free spares of a cluster
+# A spare is free while no input of any cell hangs on its output.
+set ::taken {}
+proc free_spares {cluster kind} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[string match "spare_${cluster}_*_$kind" [$inst getName]] && $inst ni $::taken} {
+      set net [[output_iterm $inst] getNet]
+      if {$net eq "NULL" || [llength [input_iterms $net]] == 0} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+# Take a spare off its ties
+# Spares may not be touched by repairs, so the mark is lifted for the edit
+# and set again once the spare is wired. The tie cells stay where they are.
+proc take_spare {cluster kind} {
+  set inst [lindex [free_spares $cluster $kind] 0]
+  $inst setDoNotTouch 0
+  lappend ::taken $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+  puts "Using [$inst getName]"
+  return $inst
+}
+
+# Read a scan chain file
+# Sets the file's lines, the chain of each register and each chain's length.
+proc read_chains {path} {
+  global chain_lines chain_of chain_length
+  set handle [open $path]
+  set chain_lines [split [string trimright [read $handle] "\n"] "\n"]
+  close $handle
+  set chain_of [dict create]
+  set chain_length [dict create]
+  set chain -1
+  foreach line $chain_lines {
+    if {[regexp {^chain\s+(\d+)\s} $line match number]} {
+      set chain $number
+      dict set chain_length $chain 0
+    } elseif {[string trim $line] ne "" && $chain >= 0} {
+      dict set chain_of [string map {\\ ""} [string trim $line]] $chain
+      dict incr chain_length $chain
+    }
+  }
+}
