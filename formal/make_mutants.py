@@ -39,6 +39,16 @@ MUTANTS = {
              "  // Ready pulses."),
         ],
     },
+    # Revision 4's draw holds the divider's quotient shift enable stuck at 1
+    "mutant96": {
+        "source": "itt_divider.sv",
+        "module": "itt_divider",
+        "named_only": True,
+        "edits": [
+            ("    if (active && !negate) begin\n      quotient <= ",
+             "    if (1'b1 && !negate) begin\n      quotient <= "),
+        ],
+    },
     # The long-record derivative's store alone has its busy output on a flop
     # of its own, so only its RTL takes this copy, and only when named
     "mutant106": {

@@ -1,8 +1,9 @@
 // Register side against mutant 8
 
 // Read with TURN_SLIP defined for a register file with the turn slip flag,
-// as the register side is, and with LONG_RECORD as well for the long-record
-// derivative's wider address.
+// as the register side is, with STREAM_GAP as well for revision 4's stream
+// gap flag, and with LONG_RECORD for the long-record derivative's wider
+// address.
 
 module itt_formal_mutant8 #(
   parameter bit SAME_CLOCKS = 1'b0,
@@ -36,6 +37,9 @@ module itt_formal_mutant8 #(
   input logic        overrun,
 `ifdef TURN_SLIP
   input logic        turn_slip,
+`endif
+`ifdef STREAM_GAP
+  input logic        stream_gap,
 `endif
   input logic [31:0] turn,
   input logic [31:0] trigger_turn,
@@ -149,6 +153,9 @@ module itt_formal_mutant8 #(
       assume (original.u_regs.overrun_flag == mutant.u_regs.overrun_flag);
 `ifdef TURN_SLIP
       assume (original.u_regs.slip_flag == mutant.u_regs.slip_flag);
+`endif
+`ifdef STREAM_GAP
+      assume (original.u_regs.gap_flag == mutant.u_regs.gap_flag);
 `endif
       assume (original.u_regs.sw_freeze == mutant.u_regs.sw_freeze);
       assume (original.u_regs.k == mutant.u_regs.k);

@@ -1,8 +1,9 @@
 // Register bus slave and register file, wired as in the top
 
 // The register file has the turn slip input and flag from revision 2 on, and
-// the runner defines TURN_SLIP for those levels. The long-record derivative
-// also defines LONG_RECORD for its 18-bit bus address and 13-bit entry index.
+// the runner defines TURN_SLIP for those levels, and STREAM_GAP as well for
+// the stream gap input of revision 4. The long-record derivative also
+// defines LONG_RECORD for its 18-bit bus address and 13-bit entry index.
 
 module itt_formal_register_side #(
   parameter bit MUTANT = 1'b0
@@ -41,6 +42,9 @@ module itt_formal_register_side #(
   input  logic         overrun,
 `ifdef TURN_SLIP
   input  logic         turn_slip,
+`endif
+`ifdef STREAM_GAP
+  input  logic         stream_gap,
 `endif
   input  logic [31:0]  turn,
   input  logic [31:0]  trigger_turn,

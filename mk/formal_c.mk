@@ -25,3 +25,22 @@ endef
 
 $(eval $(call level_proofs,c,$(C_DIR)/src/rtl))
 $(eval $(call level_proofs,f,$(F_DIR)/src/rtl))
+
+# Proofs of the surviving mutants on revision 4
+# Its register file also has the stream gap input, and its draw leaves the
+# divider's quotient shift as a third survivor.
+ECO4_FORMAL := build/formal-eco4
+ECO4_FORMAL_PROOFS := mutant5 mutant8 mutant96
+
+.PHONY: eco4-formal-mutants eco4-mutant-proofs eco4-mutant-proofs-bad
+
+eco4-formal-mutants: eco4-src
+	@python3 formal/make_mutants.py --rtl $(ECO4)/src/rtl --out $(ECO4_FORMAL)/mutants $(ECO4_FORMAL_PROOFS)
+
+eco4-mutant-proofs: eco4-formal-mutants
+	@$(PIN) python3 formal/run_proofs.py --build $(ECO4_FORMAL) --rtl $(ECO4)/src/rtl --define TURN_SLIP \
+	  --define STREAM_GAP $(ECO4_FORMAL_PROOFS)
+
+eco4-mutant-proofs-bad: eco4-formal-mutants
+	@$(PIN) python3 formal/run_proofs.py --build $(ECO4_FORMAL) --rtl $(ECO4)/src/rtl --define TURN_SLIP \
+	  --define STREAM_GAP --relaxed $(ECO4_FORMAL_PROOFS)
