@@ -3,6 +3,7 @@
 ECO1 := build/eco1
 ECO2 := build/eco2
 ECO3 := build/eco3
+ECO4 := build/eco4
 
 # Patch a copy of the RTL, testbench and model into FOLDER/src, and
 # regenerate the cases there: $(call patch_sources,FOLDER,PATCHES)
@@ -111,6 +112,10 @@ $(eval $(call revision_rules,eco2,eco/eco1.patch eco/eco2.patch,$(ECO1)/itt_eco1
 $(eval $(call revision_rules,eco3,eco/eco1.patch eco/eco2.patch eco/eco3.patch,$(ECO2)/itt_eco2.odb,$(ECO2)/scan_chains.txt,\
   eco/eco3_netlist.tcl,,^Freeze\|^The freeze\|^Slip\|^Cluster\|^Using\|^Wrote,ECO_METAL_ONLY=1))
 
+# Stream gap flag on revision 3, in metal only, with a spare flop of the base
+$(eval $(call revision_rules,eco4,eco/eco1.patch eco/eco2.patch eco/eco3.patch eco/eco4.patch,$(ECO3)/itt_eco3.odb,$(ECO3)/scan_chains.txt,\
+  eco/eco4_netlist.tcl,,^Gap\|^Status\|^Clear\|^Cluster\|^Using\|^Clock leaf\|^Reset\|^Chain\|^Wrote,ECO_METAL_ONLY=1))
+
 # Timing through the spare gates of revision 3
 # A report for the record, on its sign-off's final netlist and extraction:
 # the worst setup path at the slow corner and hold path at the fast one.
@@ -122,3 +127,19 @@ eco3-spare-paths:
 	    || { tail -5 build/eco3/spare_paths_$$corner.log; exit 1; }; \
 	  grep -h "^Worst" build/eco3/spare_paths_$$corner.log; \
 	done
+
+# Clock leaf and paths of revision 4's spare flop
+# A report for the record, on the sign-off netlists and extractions of
+# revisions 3 and 4: each sink's clock arrival on the flop's leaf before and
+# after, and the flop's worst paths, at the slow and fast corners in both
+# modes.
+.PHONY: eco4-spare-flop
+eco4-spare-flop:
+	@read flop leaf < build/eco4/itt_eco4_edit.flop; \
+	for revision in eco3 eco4; do for corner in slow fast; do for mode in func shift; do \
+	  log=build/eco4/spare_flop_$${revision}_$${corner}_$$mode.log; \
+	  SIGNOFF_OUT=build/signoff-$$revision-full LAYOUT_SDC=constraints/itt_$$mode.sdc MODE=$$mode CORNER=$$corner \
+	    LEAF_NET=$$leaf $(VIEW) -threads $(THREADS) scripts/spare_flop.tcl > $$log 2>&1 \
+	    || { tail -5 $$log; exit 1; }; \
+	  echo "$$revision, $$corner corner, $$mode mode"; grep -h "^Leaf\|^Sink\|^setup\|^hold\|^recovery\|^removal\|^The leaf" $$log; \
+	done; done; done

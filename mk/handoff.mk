@@ -12,6 +12,7 @@ HANDOFF_BASE ?= $(BUILD)
 HANDOFF_ECO1 ?= $(ECO1)
 HANDOFF_ECO2 ?= $(ECO2)
 HANDOFF_ECO3 ?= $(ECO3)
+HANDOFF_ECO4 ?= $(ECO4)
 HANDOFF_C ?= $(C_DIR)
 HANDOFF_F ?= $(F_DIR)
 HANDOFF_T ?= $(T_DIR)
@@ -68,6 +69,7 @@ $(eval $(call handoff_rules,handoff,itt,$(HANDOFF_BASE),12_final))
 $(eval $(call handoff_rules,eco1-handoff,eco1,$(HANDOFF_ECO1),itt_eco1))
 $(eval $(call handoff_rules,eco2-handoff,eco2,$(HANDOFF_ECO2),itt_eco2))
 $(eval $(call handoff_rules,eco3-handoff,eco3,$(HANDOFF_ECO3),itt_eco3))
+$(eval $(call handoff_rules,eco4-handoff,eco4,$(HANDOFF_ECO4),itt_eco4))
 ifneq ($(BUILD),$(C_DIR))
 $(eval $(call handoff_rules,c-handoff,c,$(HANDOFF_C),12_final,$(C_SETTINGS)))
 endif
@@ -82,7 +84,7 @@ endif
 
 .PHONY: check-handoff check-handoff-bad
 
-check-handoff: check-handoff-itt check-handoff-eco1 check-handoff-eco2 check-handoff-eco3 check-handoff-c check-handoff-f \
+check-handoff: check-handoff-itt check-handoff-eco1 check-handoff-eco2 check-handoff-eco3 check-handoff-eco4 check-handoff-c check-handoff-f \
   check-handoff-t
 
 # Show the read-back failing on a damaged copy of the base's views

@@ -1,9 +1,10 @@
 # Sign-off of the whole design
 
 SIGNOFF_FULL := build/signoff-full
-REVISIONS := itt_t itt itt_eco1 itt_eco2 itt_eco3 itt_c itt_f
+REVISIONS := itt_t itt itt_eco1 itt_eco2 itt_eco3 itt_eco4 itt_c itt_f
 JUDGED = $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(ECO1)/itt_eco1.def $(ECO1)/itt_eco1.gds $(ECO1)/itt_eco1.v \
   $(ECO2)/itt_eco2.def $(ECO2)/itt_eco2.gds $(ECO2)/itt_eco2.v $(ECO3)/itt_eco3.def $(ECO3)/itt_eco3.gds $(ECO3)/itt_eco3.v \
+  $(ECO4)/itt_eco4.def $(ECO4)/itt_eco4.gds $(ECO4)/itt_eco4.v \
   $(C_DIR)/1_synth.v $(C_DIR)/12_final.def $(C_DIR)/12_final.gds $(C_DIR)/12_final.v \
   $(F_DIR)/1_synth.v $(F_DIR)/12_final.def $(F_DIR)/12_final.gds $(F_DIR)/12_final.v \
   $(T_DIR)/1_synth.v $(T_DIR)/12_final.def $(T_DIR)/12_final.gds $(T_DIR)/12_final.v
@@ -14,16 +15,16 @@ JUDGED = $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(ECO1)/itt_eco1.def $(ECO1)
 # Each takes up to about 11 GB while its decks run, so three fit in memory.
 SIGNOFF_JOBS ?= 3
 
-# Rebuild the base, the three late changes, the compact derivative, its
+# Rebuild the base, the four late changes, the compact derivative, its
 # fast grade and the long-record derivative, sign them off side by side,
 # the largest first, then run every own check
 # The own checks run even after a failure, so that one run shows every miss.
 # They read the layouts that sign-off exported, and the sums show that the
 # flow's layouts, GDS and netlists stayed those that sign-off judged.
-signoff: all eco1 eco2 eco3 eco3-synth itt-c itt-f itt-t
+signoff: all eco1 eco2 eco3 eco3-synth eco4 eco4-synth itt-c itt-f itt-t
 	@mkdir -p $(CHECKS_BUILD)
 	@sha256sum $(JUDGED) > $(CHECKS_BUILD)/judged.sum
-	@echo "Running sign-off of the seven levels, $(SIGNOFF_JOBS) at a time"; \
+	@echo "Running sign-off of the eight levels, $(SIGNOFF_JOBS) at a time"; \
 	  printf '%s\n' $(REVISIONS) | xargs -P $(SIGNOFF_JOBS) -I REVISION sh -c \
 	    'case REVISION in itt) out=$(SIGNOFF_FULL);; *) out=build/signoff-$$(echo REVISION | sed s/itt_//)-full;; esac; \
 	     status=0; signoff run signoff/REVISION.toml --out $$out > $(CHECKS_BUILD)/signoff_REVISION.log 2>&1 || status=$$?; \
@@ -36,8 +37,9 @@ signoff: all eco1 eco2 eco3 eco3-synth itt-c itt-f itt-t
 	  done; \
 	  if sha256sum --check --quiet $(CHECKS_BUILD)/judged.sum; then echo "PASS  judged_layout: the own checks read the layouts that sign-off judged"; \
 	  else echo "FAIL  judged_layout: a layout changed while sign-off ran"; status=1; fi; \
-	  $(MAKE) --no-print-directory -k own-checks SIGNOFF_OUT=$(SIGNOFF_FULL) FINAL_DEF=$(SIGNOFF_FULL)/layout/final.def || status=1; \
-	  for revision in eco1 eco2 eco3; do \
+	  $(MAKE) --no-print-directory -k own-checks check-equivalence-final SIGNOFF_OUT=$(SIGNOFF_FULL) \
+	    FINAL_DEF=$(SIGNOFF_FULL)/layout/final.def || status=1; \
+	  for revision in eco1 eco2 eco3 eco4; do \
 	    echo "Own checks of $$revision"; \
 	    $(MAKE) --no-print-directory -k $$revision-equiv $$revision-scan-shift || status=1; \
 	    $(MAKE) --no-print-directory -k check-clock-tree SIGNOFF_OUT=build/signoff-$$revision-full \
@@ -54,7 +56,8 @@ signoff: all eco1 eco2 eco3 eco3-synth itt-c itt-f itt-t
 	    FINAL_DEF=$(T_SIGNOFF_OUT)/layout/final.def CHECKS_BUILD=$(CHECKS_BUILD)/t || status=1; \
 	  $(MAKE) --no-print-directory -k t-read-proof t-read-proof-bad || status=1; \
 	  echo "Proving the surviving mutants equal to the design"; \
-	  $(MAKE) --no-print-directory -k -j 3 mutant-proofs c-mutant-proofs f-mutant-proofs t-mutant-proofs || status=1; \
+	  $(MAKE) --no-print-directory -k -j 3 mutant-proofs eco4-mutant-proofs c-mutant-proofs f-mutant-proofs \
+	    t-mutant-proofs || status=1; \
 	  echo "Comparing the power changes with release 1.1"; \
 	  $(MAKE) --no-print-directory -k power-diff power-diff-bad power-equiv power-equiv-bad || status=1; \
 	  echo "Comparing the fast grade with the derivative"; \
