@@ -43,7 +43,16 @@ SRAMs' -55 C view, the SRAM outputs against their corrected 64 fF limit,
 the revisions' budgets and revision 3's frozen layers on a rebuilt base,
 the power at the typical corner against each level's limit and the fast
 grade's margin at 7.143 ns, and showed thirteen more (92 to 104). The
-release 1.6 layouts are named K (base), K1 to K3, CK, FK and TK.
+release 1.6 layouts are named K (base), K1 to K3, CK, FK and TK. A tenth
+reading, of revision 4's plan (the stream gap flag in metal only: the set
+decision beside R0 and R1, the flag on a spare flop of the base, its clear
+and its read, the clock leaf, the reset and the scan chain that the flop
+joins), worked through it a set meeting a read and a clear, gaps at the
+first running word, during a freeze, clearing, loading, a reload and a
+return from scan shift, the leaf's other sinks, the chain and the reset at
+the fast corner, the spare reach and the slack that it costs, the fanout of
+every net that gains a load, and the derivatives that do not carry the
+flag, and showed seven more (105 to 111). Revision 4's layout is named K4.
 
 The bench runs are named by the test that selects them (``test=NAME``).
 Layout runs are named by the report that shows the result.
@@ -941,6 +950,97 @@ Layout runs are named by the report that shows the result.
      - low
      - Corrected in the plan and in the script's comment.
      - None needed
+   * - 105
+     - The frozen check of a first layout of revision 4 failed on its
+       clock tree item, which reports the new sink
+       ``spare_c33_15_sdfrbpq_1`` (once on a tie cell, now on
+       ``clkbuf_leaf_120_core_clk``), before the configuration listed it.
+     - medium
+     - The configuration lists the flop under the frozen check's
+       exceptions with the reason. Revision 4 was made again from the
+       script as it stands (with the rules of item 110), and its figures
+       come from the sign-off of that layout, run K4.
+     - Sign-off's ``frozen`` check and the goals of 0 cells added and moved
+       on ``itt-eco4``
+   * - 106
+     - The compact derivative, the fast grade and the long-record
+       derivative keep revision 3's function, so their ``STATUS`` bit 10
+       always reads 0, and every level answers the same ``ID``. Software
+       cannot tell from the block whether a 0 means an unbroken stream or
+       no flag, and no document said that the derivatives lack the flag.
+     - medium
+     - The Interface document's register map and the Integration notes
+       state that bit 10 reads 0 in revisions 0 to 3 and in the three
+       derivatives, where it tells nothing about the stream, and that
+       software learns the level from the chip. A distinct ``ID`` would
+       need an RTL and metal change of its own and is left to the
+       customer.
+     - None needed
+   * - 107
+     - The Integration notes spoke of three late changes and four view
+       sets, gave revisions 1 to 3 for the SRAM views and said that spare
+       clock pins are tied and that no timing path runs through a spare.
+       The Interface document defined revision 3 as the base with the
+       changes of the Late changes document, which now holds four. The
+       specification planned no fourth change, and the change document
+       gave neither the flag's cell nor the layout change.
+     - low
+     - Each sentence corrected, revision 4 added to the view and SRAM
+       tables and the hand-off list, and the layout change with the cell's
+       name and the run's figures written into the change document.
+     - None needed
+   * - 108
+     - The rule did not say that a running store that is frozen (by
+       ``FREEZE``, a trigger or ``SLIP``) still judges words, as the RTL
+       does, nor that ``CONTROL.RELOAD`` leaves the flag. ``test=gap`` set
+       the flag with ``SLIP`` freezing the store but never during a
+       trigger's freeze or with ``FREEZE`` set, and cleared the flag after
+       a reload without reading that it survived.
+     - low
+     - The rule's table gives both cases. ``test=gap`` drops a word during
+       a trigger's freeze and with ``FREEZE`` set, each expecting ``GAP``
+       set, and reads ``GAP`` still set after the reload before it clears
+       it.
+     - ``test=gap``
+   * - 109
+     - After scan shift the flag, the store state and the valid and store
+       registers of R0 and R1 hold shifted data, so the first functional
+       cycle can set ``GAP`` and the store can run without a loading pass.
+       The Interface document did not say that a core reset must follow
+       scan.
+     - low
+     - The Interface document's section Test mode says that both resets
+       must be applied after ``test_mode`` and ``scan_en`` return low, and
+       that until then every register, the sticky flags of ``STATUS``
+       included, holds shifted data.
+     - The own reset check, which starts the RTL and the netlist from an
+       unknown state
+   * - 110
+     - The script took the leaf with the fewest sinks where the
+       specification said the nearest, put ``SCE`` on the scan-enable
+       net with room nearest the flop (a net whose nearest pin lay 530 um
+       away) where the specification said the neighbour's scan enable, and
+       checked no fanout on the nets that it joins directly.
+     - low
+     - The specification gives the leaf rule and its reason (a pin within
+       100 um, the lightest leaf first). The scan enable and the reset are
+       now those of the nearest register whose net on that pin comes from
+       the same source and has room, the chain neighbour's own scan enable
+       in run K4. The script stops when any net that a taken spare joins
+       would pass 8 loads.
+     - ``make eco4``, and sign-off's ``electrical`` fanout check
+   * - 111
+     - The cluster choice counted the wire of the nets that each side
+       joins but not the net between the two clusters, which runs about
+       610 um from the ``or2_1`` of cluster 41 to the ``nand2_1`` of
+       cluster 33, beyond the 360 um reach, so the set path takes four
+       gates and about 900 um of wire.
+     - low
+     - The change document states the link and the set path's slack. It is
+       a new path into a new register and keeps more than 4 ns of setup
+       slack at the slow corner, so the choice stands.
+     - Sign-off's ``slack`` and ``electrical`` checks, ``make
+       eco4-spare-flop``
 
 The same readings found these parts of the plan sound: the pin map and order
 (338 pins at about 2.66 um), the area and core size, the row widths, rank
@@ -970,4 +1070,16 @@ sound the SRAM outputs against 64 fF (32 to 42 fF on the layouts, with read
 registers at the pins), the kit's extraction rules, which equal the
 platform's, the new via rules between Metal5 and TopMetal1 against the
 deck, the dropped Metal2 wire extension, the cell views other than the
-Liberty, and the power arithmetic of the record.
+Liberty, and the power arithmetic of the record. The tenth reading found
+sound the set rule in the RTL and in the netlist edit (the first running
+word after the loading pass, a gap of several words, a reload while
+running, a word as the core reset ends, a previous word that was not
+running, and the store-state net read as not running for all four values
+of ``mode``), a set meeting a read at every edge from three before to three
+after the read's sampling edge and a clear one edge before, at and after
+its edge, the leaf's other sinks, the chain and the reset at the fast
+corner, the reach of both clusters (313 and 349 um), the slack that the
+joined ranks keep, the two-cluster choice, hold through the status read
+multiplexer, the clear from ``axi_clk``, the scan file and the DEFs
+without a scan chain section, and the proof of the edited netlist against
+revision 4's RTL.

@@ -1,7 +1,7 @@
 Late changes
 ============
 
-Two functional changes were made after the netlist of the base revision was
+Four functional changes were made after the netlist of the base revision was
 frozen. Each is released as a patch of the RTL, the testbench and the
 reference model, and as a change script on the routed layout of the
 revision before it. The revisions are cumulative:
@@ -25,12 +25,16 @@ revision before it. The revisions are cumulative:
    * - 3
      - base, rounding, turn slip and slip freeze, in metal only
      - ``eco/eco1.patch``, ``eco/eco2.patch``, then ``eco/eco3.patch``
+   * - 4
+     - base, rounding, turn slip, slip freeze and stream gap, in metal only
+     - ``eco/eco1.patch``, ``eco/eco2.patch``, ``eco/eco3.patch``, then
+       ``eco/eco4.patch``
 
 The base sources stay as they are, so that make can always rebuild the base
 layout that the change scripts start from. Revisions 1 and 2 add cells
-(below). Revision 3 is made after the base layers are fixed: it only
-rewires spare cells that the base holds (the specification, section Spare
-cells). Make applies the patches with
+(below). Revisions 3 and 4 are made after the base layers are fixed: they
+only rewire spare cells that the base holds (the specification, section
+Spare cells), and revision 4 takes a spare flop into use. Make applies the patches with
 ``patch -p1`` to a copy under the revision's build folder (``build/eco1/src``
 and ``build/eco2/src``), and the testbench of each copy reads its data path
 cases from that copy. The clock tree, the macros and the pins of the base
@@ -396,3 +400,225 @@ edge, each against the model. On revision 2's RTL it fails, first at the
 read of ``STATUS`` after the slip. The data
 path run checks ``STATUS.FROZEN`` and ``STATUS.SLIP`` against the model
 after its cases.
+
+Stream gap (revision 4)
+-----------------------
+
+The front end sends one word in every ``core_clk`` cycle and never stalls,
+so a word without ``fe_valid`` in a running stream means that the link
+broke. From revision 4 a sticky flag, ``STATUS.GAP`` (bit 10), records such
+a break for software. It changes nothing else: the store, the freeze, the
+residuals and their latency, and the tracker behave as in revision 3, and
+no register write is added.
+
+Rule
+~~~~
+
+A word sets the flag when all of these hold:
+
+- the store is running when the word is judged;
+- the word comes with ``fe_valid`` low;
+- the word sampled one cycle before it came with ``fe_valid`` high, and
+  the store was running for that word too.
+
+A gap of several words in a row therefore sets the flag once, at its first
+word. The first running word after the loading pass follows a loading word,
+so it never sets the flag, and neither does any word while the store is
+clearing or loading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Word without ``fe_valid``
+     - Flag
+   * - while clearing, after the core reset or a reload
+     - unchanged
+   * - in the loading pass, the marker's word and the last word included
+     - unchanged
+   * - the first running word after the loading pass
+     - unchanged
+   * - running, after a running word with ``fe_valid``
+     - set
+   * - running, after a word without ``fe_valid``
+     - unchanged
+   * - running and frozen (``FREEZE``, a trigger's freeze or ``SLIP``),
+       after a running word with ``fe_valid``
+     - set, since a frozen store still judges its words
+   * - the word of a ``CONTROL.RELOAD`` write and those after it
+     - as for the store's state; the reload itself leaves the flag
+
+Register
+~~~~~~~~
+
+Bit 10 of ``STATUS``, which reads 0 in revisions 0 to 3, becomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 60
+
+   * - Bit
+     - Name
+     - Reset
+     - Access
+   * - 10
+     - ``GAP``
+     - 0
+     - Read. Sticky, cleared by writing 1 with ``s_axi_wstrb[1]`` high.
+       Writing 0, or any write without byte 1, leaves it.
+
+A write of 1 to bit 10 never sets the flag. ``OVERRUN``, ``SLIP`` and
+``GAP`` are cleared independently, each by its own bit of the same write.
+
+Timing and meeting a clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A word sampled without ``fe_valid`` at edge n of ``core_clk`` sets the flag
+at edge n + 1, as a slipped marker sets ``SLIP``. A write of ``STATUS``
+clears it at the ``core_clk`` edge two cycles before ``s_axi_bvalid``
+rises. When a set and a clear act at the same edge, the flag is set, so a
+gap is never lost. A gap that sets the flag before the clear's edge is
+cleared with it, and one that sets it at that edge or later stays.
+
+A read of ``STATUS`` returns the flag as it stood after the ``core_clk``
+edge three cycles before ``s_axi_rvalid`` rises. It shows ``GAP`` high
+when the flag was set at that edge or before, and low when it was set
+later. A word missing at that edge itself is therefore not yet shown.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Reset
+     - Effect on the flag
+   * - ``core_rst_n``
+     - Clears the flag. The store clears after the reset, so no word sets
+       it again until the store runs.
+   * - ``axi_rst_n`` alone
+     - None. The flag is kept.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The register is ``u_regs.gap_flag``; the set decision is
+``running_r0 & !valid_r0 & valid_r1 & !init_r1``, made in the data path at
+R0 from registers that it already holds: ``valid_r1`` is ``valid_r0`` of
+the previous word, and ``init_r1`` is ``!running_r0`` (``init_active``) of
+the previous word. The data path passes the decision to the register block
+as ``stream_gap``. The flag is an ungated flop on ``core_clk`` with the
+synchronized core reset, set by ``stream_gap`` over a clear in the same
+cycle and cleared by ``clear_gap``, which decodes a write of ``STATUS``
+with ``req_wstrb[1]`` and ``req_wdata[10]`` high as ``clear_slip`` does
+with bit 9. Its read joins the status read multiplexer into
+``u_regs.ack_rdata[10]``. No other register is added.
+
+The layout change is made in metal only on revision 3's routed database
+(run K3), with no cell added, moved or removed, the fill kept and no
+antenna diode added, by ``eco/eco4_netlist.tcl`` and the layout script of
+revision 3. The flag is ``spare_c33_15_sdfrbpq_1``, one of the base's
+spare scan flops, and eight spare gates make its logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Spare
+     - Function
+   * - ``spare_c41_07_nor2_1``
+     - ``!(valid_r0 | init_r1)``
+   * - ``spare_c41_04_nand2_1``
+     - the NOR's output with ``valid_r1``
+   * - ``spare_c41_10_or2_1``
+     - ``!stream_gap``, the NAND or ``!running_r0``
+   * - ``spare_c33_01_inv_2``
+     - ``!req_wdata[10]``
+   * - ``spare_c33_12_o21ai_1``
+     - ``!(flag & !clear_gap)``, from the flag, ``!req_wdata[10]`` and the
+       complement of a write of ``STATUS`` with byte 1
+   * - ``spare_c33_04_nand2_1``
+     - the flag's next state, ``stream_gap | (flag & !clear_gap)``
+   * - ``spare_c33_09_and2_1``
+     - the status read terms of bit 9
+   * - ``spare_c33_14_mux2_1``
+     - bit 10 of the answer: the flag where the status read terms hold,
+       the old next value elsewhere
+
+The script finds every net by structure. ``valid_r0`` is the net that
+feeds ``valid_r1``, checked to come from ``valid_r0`` through buffers, and
+``!running_r0`` the net that feeds ``init_r1``, checked by its gate's
+function to be low only for the running state. The status read terms are
+the other inputs of the and gate that revision 2 put between
+``u_regs.slip_flag`` and the or before ``ack_rdata[9]``, where bit 10 of
+the answer was 0, and the complement of a write of ``STATUS`` with byte 1
+is the input beside ``!req_wdata[9]`` of the gate that keeps the slip
+flag. The set decision's inputs lie at the data path's R0 and R1 and the
+register block's nets about 500 um west of them, so no cluster reaches
+both within the specification's reach of 360 um. The set decision takes the
+cluster that adds the least wire to its nets within the reach (cluster 41,
+742 um, farthest net 313 um), and the flag, its clear and its read take
+another (cluster 33, 1,099 um, farthest net 349 um). The net between the two
+clusters runs about 610 um. The joined nets kept +1.3 to +7.6 ns of setup
+slack at the slow corner on revision 3, against the 0.85 ns that the reach
+allows for a detour and a gate.
+
+The flag's clock pin joins ``clknet_leaf_120_core_clk``, a leaf of the slip
+flag's ungated ``core_clk`` root with four registers, chosen as the
+lightest of the leaves with a pin within 100 um of the flag and every
+register inside the tree's spread (67 um away, against 61 um for a leaf
+of seven and 86 um for one of five). Its reset is that of the nearest
+register on the core reset with room, and it stands in chain 4, a shortest
+chain, after ``u_datapath.u_slice0.g_quantity[1].u_lane.base_r5[10]``,
+20 um away, on that register's scan enable, and before
+``u_datapath.u_bg.g_macro[0].part_r4[27]``. Chain 4 now holds 580 flops
+and the scan file follows. The project's DEFs carry the chains only as
+their nets, with no scan chain section. The tie cells that the rewired
+pins leave stay, and the script stops if a taken spare's input stays open
+or a net that it joins would pass the fanout limit of 8.
+
+Verification
+~~~~~~~~~~~~
+
+The testbench's ``+test=gap`` run covers the rule, the register, a set at
+the clear's edge and one edge on each side of it, reads of ``STATUS`` with
+the flag set from three edges before to three edges after the read's
+sampling edge, gaps with ``FREEZE`` set and during a trigger's freeze, a
+reload that keeps the flag, and both resets, as listed in the testbench's
+own notes.
+The testbench's model of the core domain and the reference model keep the
+same flag. The reference model gives each data path case's flag after its
+last word in the case table, and the data path run checks the bench's
+model against it, and bit 10 against the bench's model in each case's
+loading pass, late in each case and after the cases. On revision 3's RTL
+the gap run fails, first at the read after the second running word goes
+missing, where ``GAP`` reads 0, and the data path run fails at its read of
+``GAP`` late in the first case.
+
+Sign-off's function checks on revision 4's RTL pass with 100% of the lines
+(674) and branches (301) covered. Its mutant draw catches 28 of 30 mutants
+over all modules (two others proved equivalent, one set aside) and 19 of 20
+in control logic (one other proved equivalent, one set aside). Survivors 10
+and 17 are the mutations of the base's mutants 8 and 5 (``req_wdata[14]``
+inverted, and ``ram_read`` without its reset), and ``make
+eco4-mutant-proofs`` proves them on revision 4's RTL with the base's
+proofs. Survivor 96 holds the divider's quotient shift enable at 1 in
+``active && !negate``, so the quotient also shifts at the edge that starts
+a division. Every division then shifts the quotient 32 more times before
+``complete``, which pushes that bit out, so the entry written is the same.
+Before ``complete`` the two quotients differ, and they reach the trajectory
+macros' data pins when the store loads its data register for a read, but
+the kit's macro reads those pins only in a write (lines 86 to 91 of
+``RM_IHPSG13_1P_core_behavioral_bm_bist.v``, and the timing checks on
+``A_DIN`` of ``RM_IHPSG13_1P_512x64_c2_bm_bist.v`` apply only to a write).
+No stimulus at the ports can show it. The proof ``mutant96`` compares the
+divider and the trajectory store with a copy that carries the mutation: the
+divider's outputs, the store's outputs, the entry written at ``complete``
+and every macro pin are equal at every step, the data pins while the macro
+writes. A lemma that the quotient bits shifted in since the start of a
+division agree lets the engine close the proof. The relaxed task drops the
+core reset at power-up and fails at once, from a state at the end of a
+division whose quotients differ (``make eco4-mutant-proofs-bad``). With
+``CPUS=2-3`` the proofs of mutants 5, 8 and 96 took 17 s, 670 s and 271 s,
+and their cover runs 20 s, 21 s and 91 s.

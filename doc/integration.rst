@@ -187,12 +187,23 @@ Views
 -----
 
 Each revision is handed over as one set of views, all written from that
-revision's routed database. The base layout and the three late changes have
-a set each, under the same file names (``make handoff``, ``eco1-handoff``,
-``eco2-handoff`` and ``eco3-handoff``). The late changes move no pin, so the
-LEF and the south pin list are the same for all four. Revision 3 changes
-only the metal layers of revision 2, so the base layers of its GDS are
-revision 2's.
+revision's routed database. The base layout and the four late changes have
+a set each, under the same file names (``make handoff``, ``eco1-handoff``
+to ``eco4-handoff``). The late changes move no pin, so the LEF and the
+south pin list are the same for all five. Revisions 3 and 4 change only
+the metal layers of the revision before them, so the base layers of their
+GDS are revision 2's.
+
+Revision 4 adds ``STATUS.GAP`` (bit 10), a sticky flag that a word
+without ``fe_valid`` sets when the store is running and the word before it
+was a valid running word. It is set at the ``core_clk`` edge after the
+edge that samples the word, cleared by a write of ``STATUS`` with bit 10
+at 1 at the ``core_clk`` edge two cycles before ``s_axi_bvalid`` rises,
+with a set winning over a clear at one edge, and cleared by the core reset
+(the Late changes document, section Stream gap). It reads 0 in revisions 0
+to 3 and in the derivatives, which carry revision 3. Revision 4's timing
+views hold one more register path on ``core_clk``, and its ports and
+their timing are revision 3's.
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +251,7 @@ platform's copies, standard-cell Liberty release 0.1.3.
 
    * - Level
      - SRAM views, from the kit's SRAM library
-   * - Base and revisions 1 to 3, derivative, fast grade
+   * - Base and revisions 1 to 4, derivative, fast grade
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (seven, background store),
        ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (three, trajectory store)
    * - Long-record derivative
@@ -289,10 +300,14 @@ The block holds 42 clusters of spare gates and flops for changes after
 tape-out, placed over its logic as the specification gives in section Spare
 cells. Their cells are named ``spare_c<cluster>_<n>_<cell>``, their inputs
 and clock pins are tied low (``RESET_B`` high) and their outputs are open.
-They draw only leakage, and the timing views hold no path through them.
-A change that uses them rewires them in the metal layers, keeps every
-cell where it is and is handed over as a new set of views, as revision 3
-is. Keep them out of any chip-level repair that removes cells with open
+Those left unused draw only leakage, and the timing views hold no path
+through them. A change that uses them rewires them in the metal layers,
+keeps every cell where it is and is handed over as a new set of views, as
+revisions 3 and 4 are. Revision 3 uses three gates of cluster 41. Revision
+4 uses three gates of cluster 41 and five gates and the flop
+``spare_c33_15_sdfrbpq_1`` of cluster 33, whose clock pin is on a
+``core_clk`` leaf and which stands in scan chain 4, so revision 4's
+netlist and timing views carry paths through them. Keep them out of any chip-level repair that removes cells with open
 outputs.
 
 Compact derivative
@@ -303,7 +318,10 @@ function (rounding, turn slip and slip freeze) in a smaller outline, for a
 chip floorplan that takes area back from the block. Its ports, their order
 and groups, clocks, resets, constraints, register map, power supplies and
 layers are those of the base and revision 3, and everything above applies
-to it, except what this section gives. The specification, section
+to it, except what this section gives. It does not carry revision 4's gap
+flag, and its ``ID`` reads 0x49545401 as every revision's does, so software
+that must know whether bit 10 of ``STATUS`` is a flag learns it from the
+chip's own identification, not from the block. The specification, section
 Derivative outline, describes its floorplan.
 
 .. list-table::
@@ -335,8 +353,8 @@ Derivative outline, describes its floorplan.
      - on the ``core_clk`` tree
    * - Function
      - base truncates; revisions 1 to 3 add rounding, turn slip and slip
-       freeze
-     - revision 3's
+       freeze, and revision 4 the gap flag
+     - revision 3's, so ``STATUS.GAP`` reads 0
 
 The south pin list of the derivative is ``doc/south_pin_order_c.csv``,
 generated from its layout as the base's is. Feed the derivative as the

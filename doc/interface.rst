@@ -351,7 +351,10 @@ A read of a reserved bit returns 0.
        stopping or stopped). Bit 3 ``INIT`` (clearing or loading). Bit 8
        ``OVERRUN``, sticky, cleared by writing 1. Bit 9 is reserved for a
        turn-slip flag and reads 0; from revision 2 it is ``SLIP``, as the
-       Late changes document gives.
+       Late changes document gives. Bit 10 is reserved and reads 0; from
+       revision 4 it is ``GAP``, as the Late changes document gives. The
+       derivatives carry revision 3, so there bit 10 reads 0 and tells
+       nothing about the stream, and ``ID`` is the same on every level.
    * - 0x000C
      - ``POST_TURNS``
      - Bits 15:0, turns recorded after the trigger's turn. Reset 0.
@@ -474,7 +477,11 @@ Test mode
 In functional operation ``test_mode`` and ``scan_en`` are low. With
 ``test_mode`` high the reset synchronizers pass the reset ports straight
 through and every SRAM is disabled. With ``scan_en`` high every register
-shifts along its scan chain, at 40 ns on both clock ports.
+shifts along its scan chain, at 40 ns on both clock ports. After a scan
+test every register holds shifted data, the sticky flags of ``STATUS``
+and the store's state included, so assert both resets for their minimum
+lengths (section Resets) once ``test_mode`` and ``scan_en`` are low again,
+before functional use.
 
 Long-record derivative
 ----------------------
@@ -483,7 +490,7 @@ The long-record derivative (level ``itt-t``) keeps revision 3's function at
 every port and register, cycle for cycle, except for the trajectory buffer
 and the address ports. Its buffer holds 8,192 entries, 1,024 turns of eight
 selections, and the register bus address grows to 18 bits. Revision 3 is
-the base with the changes of the Late changes document.
+the base with the first three changes of the Late changes document.
 
 .. list-table::
    :header-rows: 1

@@ -964,7 +964,12 @@ that the patched RTL clocks freely never lands behind a gate.
 
 A third change, after the masks of the base layers, may only rewire spare
 cells that the base already holds (see Spare cells). It adds, removes and
-moves no cell.
+moves no cell. A fourth, the stream gap flag at ``STATUS`` bit 10, is made
+the same way on the third and is the first to take a spare flop into use:
+a sticky flag, set by a word without ``fe_valid`` that follows a valid word
+in a running stream, and cleared by writing 1 with the timing of ``SLIP``.
+Its register is one spare flop and its logic eight spare gates of two
+clusters (the Late changes document, section Stream gap).
 
 Spare cells
 -----------
@@ -1102,7 +1107,11 @@ placement to legalize them with everything else.
   Their ``SCE`` and ``SCD`` are tied low. A change that takes a spare flop
   into use also stitches it into the shortest chain in metal: its ``SCE``
   on a neighbour's scan enable, its ``SCD`` on that neighbour's ``Q``, and
-  the ``SCD`` of the neighbour's successor on the spare's ``Q``.
+  the ``SCD`` of the neighbour's successor on the spare's ``Q``. The
+  neighbour is the register of a shortest chain nearest the spare whose
+  ``Q`` has room for one more load, and the scan enable and the reset are
+  those of the nearest register whose net on that pin comes from the same
+  source and has room.
 - The flops' clock pins do not join the tree; they are tied low. With
   the clock pins on ``core_clk``, the tree builder gave the flops of
   clusters far from other registers leaves of their own, which came up to
@@ -1111,10 +1120,12 @@ placement to legalize them with everything else.
   0.2 ns later, which put the SRAM clock pins up to 1.256 ns ahead and the
   ``axi_clk`` tree 283 ps early, outside their windows (see Clocks). A
   change that takes a spare flop into use connects its clock pin in metal
-  to the nearest leaf of its clock that has room under the fanout limit and
-  an arrival inside the tree's spread, as revisions 1 and 2 choose leaves
-  for their new registers. The leaf then drives one more pin of 2.9 fF and
-  a short wire.
+  to a leaf of its clock that has room under the fanout limit and an
+  arrival inside the tree's spread, 10 ps from either end, as revisions 1
+  and 2 choose leaves for their new registers. Of such leaves with a pin
+  within 100 um of the spare, the one with the fewest sinks is taken, and
+  of equal ones the nearest, so that the pin of 2.9 fF and its short wire
+  go to the leaf that the tree left lightest.
 
 Cells are named ``spare_c<cluster>_<n>_<cell>`` (such as
 ``spare_c41_06_nor2_1``) and tie cells ``spare_c<cluster>_tie_<n>``, so that
