@@ -79,6 +79,22 @@ itt-eco3,setup_slack_ns,0.701148
 itt-eco3,synth_cells,28677
 itt-eco3,timed_endpoints,21584
 itt-eco3,wire_length_um,3.07728e+06
+itt-eco4,bench_buckets_per_cycle,3
+itt-eco4,bench_cycles,5101
+itt-eco4,bench_residual_latency_cycles,7
+itt-eco4,cell_area_um2,633356
+itt-eco4,core_area_um2,4.40556e+06
+itt-eco4,die_area_um2,4.60856e+06
+itt-eco4,excepted_endpoints,18
+itt-eco4,exceptions,6
+itt-eco4,hold_slack_ns,0.078684
+itt-eco4,max_delays_ns,4.2625
+itt-eco4,period_ns,8.525
+itt-eco4,power_mw,102.387
+itt-eco4,setup_slack_ns,0.70115
+itt-eco4,synth_cells,28718
+itt-eco4,timed_endpoints,21590
+itt-eco4,wire_length_um,3.07978e+06
 itt-f,bench_buckets_per_cycle,3
 itt-f,bench_cycles,5101
 itt-f,bench_residual_latency_cycles,7
