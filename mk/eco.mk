@@ -143,3 +143,9 @@ eco4-spare-flop:
 	    || { tail -5 $$log; exit 1; }; \
 	  echo "$$revision, $$corner corner, $$mode mode"; grep -h "^Leaf\|^Sink\|^setup\|^hold\|^recovery\|^removal\|^The leaf" $$log; \
 	done; done; done
+
+# Picture of revision 4's change: the spares that it took, and their nets
+.PHONY: eco4-picture
+eco4-picture: $(ECO4)/itt_eco4.def $(ECO3)/itt_eco3.def
+	$(PIN) $(PYTHON_EXE) flow/change_picture.py $(ECO4)/itt_eco4.def $(ECO3)/itt_eco3.def doc/images/itt_eco4_change.png \
+	  $(DOC_MACRO_LEFS)
