@@ -433,6 +433,15 @@ cause and fix of each.
      - 0
      - 0 (R7)
      - 2,129,634
+   * - K4
+     - revision 4 in metal only on K3, a spare flop on a clock leaf and in
+       scan chain 4 (record 29)
+     - +0.701
+     - 0
+     - +0.079
+     - 0
+     - 0 (R8)
+     - 2,138,214
    * - R1 (release 1.0)
      - sign-off of F, F1 and F2 from a fresh clone
      - +0.677, +0.490, +0.490
@@ -490,6 +499,15 @@ cause and fix of each.
      - 0
      - 0
      - as K to K3, CK, FK and TK
+   * - R8 (release 1.7)
+     - sign-off of K, K1, K2, K3, K4, CK, FK and TK from a fresh clone, on
+       the kit's current views
+     - +0.873, +0.701, +0.701, +0.701, +0.701, +0.691, +0.466, +0.785
+     - 0
+     - +0.078, +0.078, +0.077, +0.076, +0.079, +0.074, +0.096, +0.095
+     - 0
+     - 0
+     - as K to K4, CK, FK and TK
 
 Records
 -------
@@ -525,3 +543,4 @@ Records
    26_tree_evening
    27_kit_views_closure
    28_release_1_6
+   29_release_1_7
