@@ -2344,3 +2344,320 @@ Rules that change
      - 5
      - 6, as the fast grade
      - 0.8 mW of the power goal
+
+Tall outline
+------------
+
+The tall derivative (level ``itt-v``) serves a chip that places the tracker
+in a column beside the front end, in a slot whose long edges run north and
+south, with the front end below its short south edge. It is laid out from
+synthesis in its own outline, so that the front-end span faces south and
+the register bus, timing inputs, clocks and scan face west. Its function is
+revision 4's, built from the base RTL with the four change patches
+(rounding, turn slip, slip freeze and stream gap) at the base's
+``GAIN_WIDTH``, and one more patch (``eco/tall.patch``) gives it its own
+``ID``, 0x49545456, so that software can tell it from revision 4 (0x49545401)
+and from the long-record derivative (0x49545454). The ports, the clocks and
+their constraints, the SRAMs, scan, the spare mix and reach, the grid's
+pitches, the setup margin of +0.43 ns, the power goal of 104.0 mW and every
+other limit are the base's. The die may not exceed 4,650,000 um2.
+
+Core and die
+~~~~~~~~~~~~
+
+The base's cells with scan flops and spares (518,597 um2), the four late
+changes (about 2,000 um2) and the ten SRAMs (1,504,858 um2) fill 46% of a
+core 1.6 times as tall as it is wide. That gives 702 rows of 3,456 sites, a
+core of 1,658.88 x 2,653.56 um (46.0% at the floorplan, with 520,620 um2 of
+cells and their scan flops). The wider margin goes on the long edges, as in
+the base, so that die and core keep their shape: 30.24 um (eight rows) on
+the south and north edges and 19.20 um (40 sites) on the west and east. The
+die is 1,697.28 x 2,714.04 um, 1.599 times as tall as wide, or 4,606,485
+um2.
+
+Arrangement
+~~~~~~~~~~~
+
+The data flow is the base's. The buckets enter at the south span, pass the
+twelve multipliers, the sums and the nine update lanes, and the residuals
+leave at the span seven cycles later. Each lane reads its background state
+from its macro and writes it back. The tracker takes taps from the slices
+and writes trajectory entries, which the register bus reads.
+
+The core is 1,659 um wide, so a row holds only two background macros
+(685.49 um each) with 288 um to spare, and the base's single band with seven
+macros around it cannot be built. The seven background macros instead
+stand in two columns, one against each long edge, with one channel between
+them for every bus that runs north and south. Their rows face two bands:
+band 1, above the span, and band 2, above the second row. The background
+macros come first from the span, since each moves 64 bits in every cycle,
+and the trajectory macros, written once a turn and read only by the bus,
+stand furthest north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Row (lower edge in the core)
+     - West and east
+     - Pins face
+   * - South (0)
+     - background macro 0 (MX) in the west corner, the slices east of it
+       over the span
+     - north, onto band 1
+   * - First (597.24 um)
+     - background macros 1 and 2
+     - south, onto band 1
+   * - Second (899.64 um)
+     - background macros 3 and 4 (MX), back to back with the first row
+     - north, onto band 2
+   * - Third (1,538.46 um)
+     - background macros 6 and 5
+     - south, onto band 2
+   * - Fourth (1,837.08 um)
+     - trajectory macro 0 (MX) in the east, back to back with macro 5; the
+       register block, the slot counter and the turn control west of it
+     - north, onto the tracker's band
+   * - North (2,460.78 um)
+     - trajectory macros 1 and 2, their halos meeting between them
+     - south, onto the tracker's band
+
+The columns stand 19.68 um inside the core's west edge and 20.11 um inside
+its east edge, so that the die margin beside each column keeps about 39 um
+for wires, and the channel between the columns is 248.11 um wide.
+
+From south to north the heights add up as follows. Rows start on whole
+rows of 3.78 um, so 1.44 um is left above the north row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Region
+     - Height (um)
+   * - Background macro 0, beside the span
+     - 219.77
+   * - Band 1: slices above the span, lanes 0 to 3 and their read and write
+       registers
+     - 377.47
+   * - First and second rows, back to back
+     - 522.17
+   * - Band 2: lanes 4 to 8 and their read and write registers
+     - 419.05
+   * - Third and fourth rows, back to back
+     - 489.96
+   * - Tracker's band
+     - 432.36
+   * - North row
+     - 191.34
+
+Background macro 0 is nearest the span: its pins lie 220 um above the south
+edge and 30 um west of the span's west end. Macros 1 and 2 follow at 597
+um, 3 and 4 at 1,119 um and the farthest, 5 and 6, at 1,538 um. The far end
+of macro 6's pin row lies 1,540 um north and about 720 um west of the span's
+west end, so its read data and its write data run up to about 2.3 mm from
+the slices of bucket 2.
+
+Lanes and macros
+~~~~~~~~~~~~~~~~
+
+Each lane stands beside the pins of its macro, and a split lane's two parts
+lie across a band or along a row, as in the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Lane
+     - Macros
+     - Place
+   * - 0
+     - 0
+     - band 1, west
+   * - 1
+     - 0 and 1
+     - band 1, west, across the band
+   * - 2
+     - 1 and 2
+     - band 1, at the channel's south mouth, along the first row
+   * - 3
+     - 2
+     - band 1, east, over the slices
+   * - 4
+     - 3
+     - band 2, west
+   * - 5
+     - 3 and 4
+     - band 2, at the channel's north mouth, along the second row
+   * - 6
+     - 4 and 5
+     - band 2, east, across the band
+   * - 7
+     - 5
+     - band 2, east
+   * - 8 and the loaded flag
+     - 6
+     - band 2, west
+
+The control, the slot counter, the tracker and the register block serve
+every lane, and global placement left to itself drew lanes 0, 1 and 3 out
+of band 1 into band 2, beside lanes 4 to 8. Their write data then ran about
+1 mm back to macros 0 to 2. Each lane is therefore held in a box in front
+of its macro's pins during global placement, and the boxes are dropped
+before legalization, so that the clock tree's and the repairs' buffers
+find room anywhere. The boxes, in um from the core's lower-left corner,
+are given in the level's settings. The read registers are placed with the
+rest of the logic, as in the base, and keep its 2 ns of capture margin.
+
+Channel and buses
+~~~~~~~~~~~~~~~~~
+
+The SRAMs block Metal1 to Metal4, and Metal5 runs east and west, so every
+bus between the bands comes up the channel between the columns on Metal2
+and Metal4, or along the die margins. Soft blockages keep logic out of the
+channel from 40 um below the first row to 40 um above the second. Vertical
+tracks are 0.48 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - Passage
+     - Demand (nets)
+     - Tracks offered
+   * - Channel, 248 um
+     - S, X and Y of buckets 1 and 2 to lanes 4 to 8 (about 90), their
+       residuals back to the span (about 90), the read address, write
+       address and selects (about 40), taps to the tracker (about 220),
+       gains and settings from the register block (about 200), clocks,
+       resets and scan (about 20): about 660
+     - 517 on each of Metal2 and Metal4. Global routing keeps 50% of Metal2
+       and 15% of Metal4 in hand, which leaves about 700
+   * - Die margins, 39 um each
+     - the address buses to the outer ends of the rows, scan and the clock
+       to the columns
+     - 81 on each vertical layer, about 110 a side after the same share
+   * - Band 1 and band 2
+     - read and write buses of each macro to its lanes (64 a macro), the
+       slices' outputs to the span
+     - 898 and 997 on each horizontal layer
+
+The Metal2 share in hand is 0.50 here against the base's 0.65, since the
+tall core's buses run north and south and the channel binds, where the
+base's run east and west along its band.
+
+Pins
+~~~~
+
+All 338 button and residual pins lie on the south edge in the base's order,
+at a mean pitch of 2.663 um over 900 um. The span is centered over the
+slices, east of background macro 0, with its center 1,192.2 um from the
+core's west edge (1,211.4 um on the die): it runs from 762.7 to 1,660.1 um
+on the 1,697.28 um south edge. The west pins keep their groups and order at
+1.68 um (four Metal3 tracks), each group at a height of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Group
+     - From (um, die)
+     - Next to
+   * - Timing inputs, then scan
+     - 330.24
+     - the slot counter in band 1, whose count drives every word's control
+       and the read address
+   * - Clocks and resets
+     - 1,210.24
+     - band 2, near the middle of the clock tree's loads
+   * - Register bus
+     - 1,790.24
+     - the register block, west of trajectory macro 0
+
+Timing at these distances
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ranks are the base's. The read capture stays at the macro's pins, so
+its margin is the base's 2 ns. From the read registers the state has two
+full cycles, through R3 at n+3, to reach its lane at n+4, and the farthest
+lane is beside its macro. The long paths of the tall core are those from
+the slices to lanes 4 to 8 and back: S, X and Y at R4 run up to about 1.5
+mm to the difference register of a band 2 lane (R4 to R5, with the 25-bit
+subtract), and a band 2 lane's residual runs up to about 1.6 mm back to its
+output register at the span (R6 to R7). At about 0.6 ns a mm for a buffered
+wire at the slow corner, R4 to R5 needs about 2.0 + 0.9 = 2.9 ns and R6 to
+R7 about 1.0 ns more than in the base, both within the 7.0 ns that a rank
+leaves. The base's pipeline therefore meets the period without an added
+rank, and no retiming is planned. The write to port B starts beside the
+pins, as in the base.
+
+The clock enters on the west edge at 1,210 um, level with band 2. The
+farthest register lies about 1.6 mm east and 1.2 mm south of it, in the
+slices, and the farthest SRAM clock pin about 1.3 mm north, on the north
+row. The SRAM clock offset and windows are the base's (section SRAM clock
+offset of the base, 0.75 to 1.25 ns at the slow corner).
+
+Power grid and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid has the base's pitches: Metal1 rails, VDD and VSS TopMetal1 straps
+of 2.2 um at a 100 um pitch over the whole height and Metal5 macro straps of
+2.0 um at 20 um across every SRAM. The chip's TopMetal2 crosses the
+TopMetal1 straps at 100 um, as for the base, so the tall grid is fed along
+its whole height and the drop follows the local current, not the height.
+
+The spare tiles and the late-change groups follow the base's rules, at a
+reach of 360 um and a share of 1% to 2% of the cells. The spare flops'
+clock pins stay tied low, as in the base. Revision 4 took a tied spare flop
+onto a leaf within 100 um in metal, at 26 ps on its leaf at the slow corner
+and 10 ps at the fast, so a tied flop serves a late change, while a flop on
+the tree costs clock power on every edge, which the power goal of the
+longer buses cannot spare.
+
+Rules that change
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 22 32
+
+   * - Rule
+     - Base
+     - Tall derivative
+     - Reason
+   * - Outline
+     - 1.6:1, long edge south
+     - 1.6 times as tall as wide, long edges west and east
+     - the chip's column slot
+   * - Core margins, south and north / west and east
+     - 18.90 / 30.24 um
+     - 30.24 / 19.20 um
+     - the wider margin on the long edges keeps the die's shape
+   * - Background macros
+     - a band with seven macros around it
+     - two columns facing two bands
+     - two macros fill a row of the narrow core
+   * - South span
+     - centered
+     - centered over the slices, 1,211.4 um from the die's west edge
+     - background macro 0 beside the span
+   * - West pins
+     - 138 at 2.52 um, one run from 230 um
+     - 138 at 1.68 um, three groups at their own heights
+     - each group beside the logic that it serves
+   * - Update lanes
+     - placed by global placement
+     - held in a box in front of their macros during global placement
+     - keeps each lane at its macro across the two bands
+   * - Metal2 kept in hand by global routing
+     - 65%
+     - 50%
+     - the channel's north-south buses
+   * - Sinks a clock leaf
+     - 5
+     - 6, as the other derivatives
+     - clock power
+   * - ``ID``
+     - 0x49545401
+     - 0x49545456
+     - software tells the level apart
