@@ -119,52 +119,73 @@ set trajectory_width [expr {[[[lindex $trajectory 0] getMaster] getWidth] / doub
 set trajectory_height [expr {[[[lindex $trajectory 0] getMaster] getHeight] / double($dbu)}]
 set east [expr {$core_width - $background_width}]
 
-# Place the corner macros, pins north onto the band
-place_in_core [lindex $background 0] 0 0 MX
-place_in_core [lindex $background 4] $east 0 MX
-
-# Place the first row, pins south onto the band
-set middle [expr {($corridor_width + $background_width + $east) / 2 - $background_width / 2}]
-set west_gap_halo 0
-set east_gap_halo 0
-if {$cut_gap_rows} {
-  # Let the halos meet across each gap, so that the buses there find no
-  # rows, rails or supply vias
-  set snap {value {expr {floor($value / $::site_width) * $::site_width}}}
-  set west_gap_halo [expr {([apply $snap $middle] - [apply $snap $corridor_width] - $background_width) / 2}]
-  set east_gap_halo [expr {([apply $snap $east] - [apply $snap $middle] - $background_width) / 2}]
-}
-place_in_core [lindex $background 1] $corridor_width $first_row_y R0 0 $west_gap_halo
-place_in_core [lindex $background 3] $east $first_row_y R0 $east_gap_halo 0
-place_in_core [lindex $background 2] $middle $first_row_y R0 $west_gap_halo $east_gap_halo
-
-# Place the second row, pins south into its channel
-set second_row_y [expr {$first_row_y + $background_height + $second_row_channel}]
-place_in_core [lindex $background 6] $corridor_width $second_row_y R0
-place_in_core [lindex $background 5] $east $second_row_y R0
-set north_row_y [expr {$core_height - $trajectory_height}]
-if {$north_row_layout eq "west"} {
-  set middle [expr {($corridor_width + $background_width + $east) / 2 - $trajectory_width / 2}]
-  place_in_core [lindex $trajectory 0] $middle $second_row_y R0
-
-  # Place the north row, pins south into the channel to the west corridor
-  place_in_core [lindex $trajectory 1] $corridor_width $north_row_y R0
-  place_in_core [lindex $trajectory 2] [expr {$corridor_width + $trajectory_width + $north_row_gap}] $north_row_y R0
-} elseif {$north_row_layout eq "packed"} {
-  # Place the three trajectory macros side by side in the middle of the north
-  # row, so that most of their pins face the tracker below
-  set middle [expr {($core_width - $trajectory_width) / 2}]
-  set step [expr {$trajectory_width + $north_row_gap}]
-  place_in_core [lindex $trajectory 0] $middle $north_row_y R0
-  place_in_core [lindex $trajectory 1] [expr {$middle - $step}] $north_row_y R0
-  place_in_core [lindex $trajectory 2] [expr {$middle + $step}] $north_row_y R0
+if {[info exists macro_plan]} {
+  # Place each macro where the level's plan puts it
+  # Each entry gives the store, the macro's index, its lower-left corner in
+  # the core (x may be east, flush with the east edge, and y top, flush with
+  # the north edge), its orientation and any wider halo to the west and
+  # east.
+  foreach entry $macro_plan {
+    lassign $entry store index x y orientation west_halo east_halo
+    set inst [lindex [set $store] $index]
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    if {$x eq "east"} {
+      set x [expr {$core_width - $width}]
+    }
+    if {$y eq "top"} {
+      set y [expr {$core_height - $height}]
+    }
+    place_in_core $inst $x $y $orientation [expr {$west_halo eq "" ? 0 : $west_halo}] [expr {$east_halo eq "" ? 0 : $east_halo}]
+  }
 } else {
-  # Place all three trajectory macros in the north row, pins south onto the
-  # tracker, which then fills the middle of the second row
-  place_in_core [lindex $trajectory 1] 0 $north_row_y R0
-  place_in_core [lindex $trajectory 2] [expr {$core_width - $trajectory_width}] $north_row_y R0
-  set middle [expr {($core_width - $trajectory_width) / 2}]
-  place_in_core [lindex $trajectory 0] $middle $north_row_y R0
+  # Place the corner macros, pins north onto the band
+  place_in_core [lindex $background 0] 0 0 MX
+  place_in_core [lindex $background 4] $east 0 MX
+
+  # Place the first row, pins south onto the band
+  set middle [expr {($corridor_width + $background_width + $east) / 2 - $background_width / 2}]
+  set west_gap_halo 0
+  set east_gap_halo 0
+  if {$cut_gap_rows} {
+    # Let the halos meet across each gap, so that the buses there find no
+    # rows, rails or supply vias
+    set snap {value {expr {floor($value / $::site_width) * $::site_width}}}
+    set west_gap_halo [expr {([apply $snap $middle] - [apply $snap $corridor_width] - $background_width) / 2}]
+    set east_gap_halo [expr {([apply $snap $east] - [apply $snap $middle] - $background_width) / 2}]
+  }
+  place_in_core [lindex $background 1] $corridor_width $first_row_y R0 0 $west_gap_halo
+  place_in_core [lindex $background 3] $east $first_row_y R0 $east_gap_halo 0
+  place_in_core [lindex $background 2] $middle $first_row_y R0 $west_gap_halo $east_gap_halo
+
+  # Place the second row, pins south into its channel
+  set second_row_y [expr {$first_row_y + $background_height + $second_row_channel}]
+  place_in_core [lindex $background 6] $corridor_width $second_row_y R0
+  place_in_core [lindex $background 5] $east $second_row_y R0
+  set north_row_y [expr {$core_height - $trajectory_height}]
+  if {$north_row_layout eq "west"} {
+    set middle [expr {($corridor_width + $background_width + $east) / 2 - $trajectory_width / 2}]
+    place_in_core [lindex $trajectory 0] $middle $second_row_y R0
+
+    # Place the north row, pins south into the channel to the west corridor
+    place_in_core [lindex $trajectory 1] $corridor_width $north_row_y R0
+    place_in_core [lindex $trajectory 2] [expr {$corridor_width + $trajectory_width + $north_row_gap}] $north_row_y R0
+  } elseif {$north_row_layout eq "packed"} {
+    # Place the three trajectory macros side by side in the middle of the north
+    # row, so that most of their pins face the tracker below
+    set middle [expr {($core_width - $trajectory_width) / 2}]
+    set step [expr {$trajectory_width + $north_row_gap}]
+    place_in_core [lindex $trajectory 0] $middle $north_row_y R0
+    place_in_core [lindex $trajectory 1] [expr {$middle - $step}] $north_row_y R0
+    place_in_core [lindex $trajectory 2] [expr {$middle + $step}] $north_row_y R0
+  } else {
+    # Place all three trajectory macros in the north row, pins south onto the
+    # tracker, which then fills the middle of the second row
+    place_in_core [lindex $trajectory 1] 0 $north_row_y R0
+    place_in_core [lindex $trajectory 2] [expr {$core_width - $trajectory_width}] $north_row_y R0
+    set middle [expr {($core_width - $trajectory_width) / 2}]
+    place_in_core [lindex $trajectory 0] $middle $north_row_y R0
+  }
 }
 
 # Cut the rows around the macros and their halos
@@ -202,9 +223,23 @@ proc soft_blockage {x1 y1 x2 y2} {
   $blockage setSoft
   puts [format "Soft blockage %.1f %.1f %.1f %.1f" $x1 $y1 $x2 $y2]
 }
-set mouths [list [lindex $background 1] [lindex $background 2] [lindex $background 2] [lindex $background 3]]
-if {$north_row_layout eq "west"} {
-  lappend mouths [lindex $background 6] [lindex $trajectory 0] [lindex $trajectory 0] [lindex $background 5]
+if {[info exists macro_plan]} {
+  # A level with a plan of its own names its channels by the macros on
+  # either side, each from the south macro's foot to the north macro's top,
+  # and deeper by the mouth depth at both ends
+  foreach {west east south north} $channel_mouths {
+    lassign [halo_box [lindex [set [lindex $west 0]] [lindex $west 1]]] - - x1
+    lassign [halo_box [lindex [set [lindex $east 0]] [lindex $east 1]]] x2
+    lassign [halo_box [lindex [set [lindex $south 0]] [lindex $south 1]]] - y1
+    lassign [halo_box [lindex [set [lindex $north 0]] [lindex $north 1]]] - - - y2
+    soft_blockage $x1 [expr {$y1 + $macro_halo - $mouth_depth}] $x2 [expr {$y2 - $macro_halo + $mouth_depth}]
+  }
+  set mouths {}
+} else {
+  set mouths [list [lindex $background 1] [lindex $background 2] [lindex $background 2] [lindex $background 3]]
+  if {$north_row_layout eq "west"} {
+    lappend mouths [lindex $background 6] [lindex $trajectory 0] [lindex $trajectory 0] [lindex $background 5]
+  }
 }
 foreach {west_macro east_macro} $mouths {
   lassign [halo_box $west_macro] - y1 x1 y2
@@ -253,7 +288,13 @@ for {set bucket 0} {$bucket < 3} {incr bucket} {
 }
 lappend south_pins fe_residual_valid
 set south_pitch [expr {$south_span / double([llength $south_pins])}]
-set south_start [expr {$die_width / 2 - $south_pitch * ([llength $south_pins] - 1) / 2}]
+# The span is centered on the south edge, unless a level puts its center
+# elsewhere (south_span_center, in um from the core's west edge)
+set south_center [expr {$die_width / 2}]
+if {[info exists south_span_center]} {
+  set south_center [expr {$core_margin_x + $south_span_center}]
+}
+set south_start [expr {$south_center - $south_pitch * ([llength $south_pins] - 1) / 2}]
 place_pin_row $south_pins south $south_start $south_pitch $south_pin_layer
 puts [format "Placed %d south pins at %.3f um from %.2f um" [llength $south_pins] $south_pitch $south_start]
 
@@ -269,8 +310,17 @@ set west_groups [list \
      [bus_bits s_axi_araddr 0 [expr {$address_bits - 1}]] s_axi_arvalid s_axi_arready \
      [bus_bits s_axi_rdata 0 31] [bus_bits s_axi_rresp 0 1] s_axi_rvalid s_axi_rready] \
   [concat test_mode scan_en [bus_bits scan_in 0 7] [bus_bits scan_out 0 7]]]
+# A level may start each group at a height of its own (west_groups_from_y,
+# in um from the core's south edge; an empty entry follows the last group)
 set position [expr {$core_margin_y + $west_pins_from_y}]
-foreach group $west_groups {
+set group_heights [lrepeat [llength $west_groups] {}]
+if {[info exists west_groups_from_y]} {
+  set group_heights $west_groups_from_y
+}
+foreach group $west_groups height $group_heights {
+  if {$height ne ""} {
+    set position [expr {$core_margin_y + $height}]
+  }
   set position [expr {[place_pin_row $group west $position $west_pin_pitch $west_pin_layer] + $west_group_gap}]
 }
 

@@ -56,6 +56,16 @@ foreach register $read_registers {
   $register setPlacementStatus PLACED
 }
 
+# Drop the regions of the first placement once their groups are placed
+# They guide global placement alone. Legalization would keep the tree's and
+# the repairs' new buffers, which belong to no group, out of them.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Buffer the ports that meet logic
 # Every port that switches sees one buffer between it and the logic, so that
 # its timing and load do not depend on the cells behind it.

@@ -4,11 +4,41 @@ source [file dirname [info script]]/setup.tcl
 open_stage 4_pdn
 read_mode func
 
-# Place roughly to learn where the flops are
-global_placement -density $place_density
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Keep groups of logic in boxes of their own
+# A level may put the cells whose names match a pattern into a region, so
+# that placement keeps each such group where the data flow wants it. Each
+# entry gives the region's name, its box in um from the core's lower-left
+# corner and the pattern, whose brackets stand for themselves, matched
+# against the names without their escapes. The regions are made here, after
+# the scan flops have replaced the plain ones, which leave no group.
+if {[info exists placement_regions]} {
+  foreach entry $placement_regions {
+    lassign $entry name x1 y1 x2 y2 pattern
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region \
+      [expr {round(($core_margin_x + $x1) * $dbu)}] [expr {round(($core_margin_y + $y1) * $dbu)}] \
+      [expr {round(($core_margin_x + $x2) * $dbu)}] [expr {round(($core_margin_y + $y2) * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    set pattern [string map {[ \\[ ] \\]} $pattern]
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+        $group addInst $inst
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "Region $name takes no cell"
+    }
+    puts [format "Region %s %.0f %.0f %.0f %.0f takes %d cells" $name $x1 $y1 $x2 $y2 $count]
+  }
+}
+
+# Place roughly to learn where the flops are
+global_placement -density $place_density
 
 # Collect the scan flops with their centres
 set scan_masters [dict values $scan_twins]
