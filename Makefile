@@ -218,6 +218,7 @@ include mk/eco.mk
 include mk/derivative.mk
 include mk/fast.mk
 include mk/long.mk
+include mk/tall.mk
 -include mk/long_checks.mk
 include mk/floorplan_c.mk
 include mk/handoff.mk
