@@ -219,6 +219,7 @@ include mk/derivative.mk
 include mk/fast.mk
 include mk/long.mk
 include mk/tall.mk
+include mk/tall_checks.mk
 -include mk/long_checks.mk
 include mk/floorplan_c.mk
 include mk/handoff.mk
@@ -232,4 +233,5 @@ include mk/fast_diff.mk
 include mk/fast_equiv.mk
 include mk/long_diff.mk
 include mk/formal_t.mk
+include mk/formal_v.mk
 include mk/views.mk

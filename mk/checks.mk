@@ -12,7 +12,7 @@ BAD_INPUTS := check-floorplan-bad check-floorplan-c-bad check-placed-bad check-s
   check-clock-tree-bad check-topmetal2-bad check-handoff-bad mutant-proofs-bad c-mutant-proofs-bad macro-power-bad power-diff-bad \
   power-equiv-bad check-floorplan-f-bad f-mutant-proofs-bad fast-diff-bad fast-equiv-bad check-floorplan-t-bad \
   check-clock-tree-t-bad t-read-proof-bad long-diff-bad t-mutant-proofs-bad diff-reset-race-bad compare-views-bad \
-  eco4-mutant-proofs-bad
+  eco4-mutant-proofs-bad v-mutant-proofs-bad check-floorplan-v-bad
 
 # The final netlist once it is built, else the placed one
 latest_netlist = $$(test -f $(FINAL_NETLIST) && echo $(FINAL_NETLIST) || echo $(PLACED_NETLIST))

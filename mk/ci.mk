@@ -10,11 +10,11 @@ LEVEL_LIMITS ?=
 LEVEL_OPTION := $(if $(LEVEL_SETTINGS),--level $(LEVEL_SETTINGS)) $(if $(LEVEL_LIMITS),--limits $(LEVEL_LIMITS))
 CI_BUILD := build/ci
 
-.PHONY: ci ci-function ci-function-c ci-function-f ci-early-c ci-early-f ci-early-t ci-flow ci-placed ci-equivalence ci-early ci-floorplan check-placed-bad check-floorplan-bad
+.PHONY: ci ci-function ci-function-c ci-function-f ci-early-c ci-early-f ci-early-t ci-early-v ci-flow ci-placed ci-equivalence ci-early ci-floorplan check-placed-bad check-floorplan-bad
 
-ci: ci-function ci-function-c ci-function-f ci-function-t ci-early-c ci-early-f ci-early-t ci-placed ci-equivalence \
+ci: ci-function ci-function-c ci-function-f ci-function-t ci-function-v ci-early-c ci-early-f ci-early-t ci-early-v ci-placed ci-equivalence \
   ci-early ci-floorplan check-placed-bad check-floorplan-bad check-floorplan-c-bad check-floorplan-f-bad check-floorplan-t-bad \
-  diff-reset-race diff-reset-race-bad
+  check-floorplan-v-bad diff-reset-race diff-reset-race-bad
 	@echo "CI checks passed"
 
 # Check the lock, the design's description, the testbench, its coverage and its mutants on the RTL
@@ -78,6 +78,11 @@ ci-early-f: f-spares
 ci-early-t: t-spares
 	signoff run signoff/itt_t.toml --early $(T_DIR)/6_spares.def --out build/signoff-early-t
 	$(MAKE) --no-print-directory check-floorplan-t
+
+# The same for the tall derivative, with its own outline and span
+ci-early-v: v-spares
+	signoff run signoff/itt_v.toml --early $(V_DIR)/6_spares.def --out build/signoff-early-v
+	$(MAKE) --no-print-directory check-floorplan-v
 
 # Hold the placed design and the flow's settings to the floorplan and scan targets
 ci-floorplan: ci-flow

@@ -16,6 +16,7 @@ HANDOFF_ECO4 ?= $(ECO4)
 HANDOFF_C ?= $(C_DIR)
 HANDOFF_F ?= $(F_DIR)
 HANDOFF_T ?= $(T_DIR)
+HANDOFF_V ?= $(V_DIR)
 HANDOFF_BAD ?= $(CHECKS_BUILD)/handoff_bad
 
 # Run one hand-off step with its log in the revision's folder
@@ -81,11 +82,14 @@ $(eval $(call handoff_rules,t-handoff,t,$(HANDOFF_T),12_final,$(T_SETTINGS),$(T_
 # The level's views are read back on its own SRAMs
 check-handoff-t: export SRAM_MACROS = $(T_MACROS)
 endif
+ifneq ($(BUILD),$(V_DIR))
+$(eval $(call handoff_rules,v-handoff,v,$(HANDOFF_V),12_final,$(V_SETTINGS),constraints/itt_func.sdc))
+endif
 
 .PHONY: check-handoff check-handoff-bad
 
 check-handoff: check-handoff-itt check-handoff-eco1 check-handoff-eco2 check-handoff-eco3 check-handoff-eco4 check-handoff-c check-handoff-f \
-  check-handoff-t
+  check-handoff-t check-handoff-v
 
 # Show the read-back failing on a damaged copy of the base's views
 # A port is taken out of the netlist, the typical timing view is cut short

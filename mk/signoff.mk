@@ -1,13 +1,14 @@
 # Sign-off of the whole design
 
 SIGNOFF_FULL := build/signoff-full
-REVISIONS := itt_t itt itt_eco1 itt_eco2 itt_eco3 itt_eco4 itt_c itt_f
+REVISIONS := itt_t itt_v itt itt_eco1 itt_eco2 itt_eco3 itt_eco4 itt_c itt_f
 JUDGED = $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(ECO1)/itt_eco1.def $(ECO1)/itt_eco1.gds $(ECO1)/itt_eco1.v \
   $(ECO2)/itt_eco2.def $(ECO2)/itt_eco2.gds $(ECO2)/itt_eco2.v $(ECO3)/itt_eco3.def $(ECO3)/itt_eco3.gds $(ECO3)/itt_eco3.v \
   $(ECO4)/itt_eco4.def $(ECO4)/itt_eco4.gds $(ECO4)/itt_eco4.v \
   $(C_DIR)/1_synth.v $(C_DIR)/12_final.def $(C_DIR)/12_final.gds $(C_DIR)/12_final.v \
   $(F_DIR)/1_synth.v $(F_DIR)/12_final.def $(F_DIR)/12_final.gds $(F_DIR)/12_final.v \
-  $(T_DIR)/1_synth.v $(T_DIR)/12_final.def $(T_DIR)/12_final.gds $(T_DIR)/12_final.v
+  $(T_DIR)/1_synth.v $(T_DIR)/12_final.def $(T_DIR)/12_final.gds $(T_DIR)/12_final.v \
+  $(V_DIR)/1_synth.v $(V_DIR)/12_final.def $(V_DIR)/12_final.gds $(V_DIR)/12_final.v
 
 .PHONY: signoff
 
@@ -16,15 +17,15 @@ JUDGED = $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(ECO1)/itt_eco1.def $(ECO1)
 SIGNOFF_JOBS ?= 3
 
 # Rebuild the base, the four late changes, the compact derivative, its
-# fast grade and the long-record derivative, sign them off side by side,
-# the largest first, then run every own check
+# fast grade, the long-record derivative and the tall derivative, sign them
+# off side by side, the largest first, then run every own check
 # The own checks run even after a failure, so that one run shows every miss.
 # They read the layouts that sign-off exported, and the sums show that the
 # flow's layouts, GDS and netlists stayed those that sign-off judged.
-signoff: all eco1 eco2 eco3 eco3-synth eco4 eco4-synth itt-c itt-f itt-t
+signoff: all eco1 eco2 eco3 eco3-synth eco4 eco4-synth itt-c itt-f itt-t itt-v
 	@mkdir -p $(CHECKS_BUILD)
 	@sha256sum $(JUDGED) > $(CHECKS_BUILD)/judged.sum
-	@echo "Running sign-off of the eight levels, $(SIGNOFF_JOBS) at a time"; \
+	@echo "Running sign-off of the nine levels, $(SIGNOFF_JOBS) at a time"; \
 	  printf '%s\n' $(REVISIONS) | xargs -P $(SIGNOFF_JOBS) -I REVISION sh -c \
 	    'case REVISION in itt) out=$(SIGNOFF_FULL);; *) out=build/signoff-$$(echo REVISION | sed s/itt_//)-full;; esac; \
 	     status=0; signoff run signoff/REVISION.toml --out $$out > $(CHECKS_BUILD)/signoff_REVISION.log 2>&1 || status=$$?; \
@@ -56,9 +57,12 @@ signoff: all eco1 eco2 eco3 eco3-synth eco4 eco4-synth itt-c itt-f itt-t
 	  $(T_MAKE) -k own-checks check-equivalence-final SRAM_MACROS="$(T_SRAM_MACROS)" SIGNOFF_OUT=$(T_SIGNOFF_OUT) \
 	    FINAL_DEF=$(T_SIGNOFF_OUT)/layout/final.def CHECKS_BUILD=$(CHECKS_BUILD)/t || status=1; \
 	  $(MAKE) --no-print-directory -k t-read-proof t-read-proof-bad || status=1; \
-	  echo "Proving the surviving mutants equal to the design"; \
+	  echo "Own checks of itt-v"; \
+	  $(V_MAKE) -k own-checks check-equivalence-final SIGNOFF_OUT=$(V_SIGNOFF) FINAL_DEF=$(V_SIGNOFF)/layout/final.def \
+	    CHECKS_BUILD=$(V_CHECKS) || status=1; \
+		  echo "Proving the surviving mutants equal to the design"; \
 	  $(MAKE) --no-print-directory -k -j 3 mutant-proofs eco4-mutant-proofs c-mutant-proofs f-mutant-proofs \
-	    t-mutant-proofs || status=1; \
+	    t-mutant-proofs v-mutant-proofs || status=1; \
 	  echo "Comparing the power changes with release 1.1"; \
 	  $(MAKE) --no-print-directory -k power-diff power-diff-bad power-equiv power-equiv-bad || status=1; \
 	  echo "Comparing the fast grade with the derivative"; \

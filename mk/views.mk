@@ -2,7 +2,7 @@
 
 VIEWS_BUILD := build/views
 VIEWS_REPORT := $(VIEWS_BUILD)/compare.txt
-DEFS ?= build/itt/12_final.def build/c/12_final.def build/f/12_final.def build/t/12_final.def
+DEFS ?= build/itt/12_final.def build/c/12_final.def build/f/12_final.def build/t/12_final.def build/v/12_final.def
 VIEWS_JOBS ?= 4
 PYTHON_EXE ?= python3
 

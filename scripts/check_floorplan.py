@@ -274,9 +274,20 @@ def check_level_outline(width, height, level):
         wanted = (columns * SITE_UM[0] + 2 * margin_x, rows * SITE_UM[1] + 2 * margin_y)
         matched = abs(width - wanted[0]) < 0.01 and abs(height - wanted[1]) < 0.01
         wanted_text = f"{wanted[0]:.2f} x {wanted[1]:.2f} um from {rows:.0f} rows of {columns:.0f} sites"
-    report("outline", width > height and abs(aspect - ASPECT) <= 0.02 and limit is not None and area <= limit
-           and matched,
-           f"die {width:.2f} x {height:.2f} um, {aspect:.3f}:1, long edge {'south' if width > height else 'west'}, "
+    # A level may turn the outline, width over height below 1, with the
+    # long edges west and east
+    wanted_aspect = level["aspect"]
+    ratio_text = f"{aspect:.3f}:1"
+    if wanted_aspect is None:
+        shaped = False
+        ratio_text += " (the level's floorplan_aspect is not a positive number)"
+    elif wanted_aspect >= 1.0:
+        shaped = width > height and abs(aspect - wanted_aspect) <= 0.02
+    else:
+        shaped = height > width and abs(height / width - 1.0 / wanted_aspect) <= 0.02
+        ratio_text += f", height {height / width:.3f} times the width (wanted {1.0 / wanted_aspect:.3f})"
+    report("outline", shaped and limit is not None and area <= limit and matched,
+           f"die {width:.2f} x {height:.2f} um, {ratio_text}, long edge {'south' if width > height else 'west'}, "
            f"{area:.0f} um2 ({limit_text}), wanted {wanted_text}")
 
 
@@ -406,7 +417,7 @@ def expected_south(descending):
     return names
 
 
-def check_pins(design):
+def check_pins(design, level=None):
     x0, y0, x1, y1 = design["die"]
     signals = {name: pin for name, pin in design["pins"].items() if not pin["supply"]}
     sides = {}
@@ -443,12 +454,28 @@ def check_pins(design):
                 f"{actual[first] if first < len(actual) else 'none'} where {target[first] if first < len(target) else 'none'} belongs")
     report("south_order", matched, text)
 
-    if south:
+    # A level may put the span's center elsewhere, as the floorplan does, at
+    # south_span_center from the core's west edge
+    if south and level is not None and level["south_span_center_set"]:
+        span = south[-1][0] - south[0][0]
+        middle = (south[-1][0] + south[0][0]) / 2
+        center = level["south_span_center"]
+        margin = level["core_margin_x"]
+        if center is None or margin is None:
+            report("south_span", False, f"{span:.1f} um wide (at most {SPAN_UM:.0f}), but the level's "
+                   "south_span_center or core_margin_x is not a number, so the center's place is unknown")
+        else:
+            wanted = x0 + margin + center
+            offset = middle - wanted
+            report("south_span", span <= SPAN_UM and abs(offset) <= 2.66,
+                   f"{span:.1f} um wide (at most {SPAN_UM:.0f}), center {offset:+.2f} um from the level's "
+                   f"{wanted:.2f} um ({center:g} um from the core's west edge)")
+    elif south:
         span = south[-1][0] - south[0][0]
         middle = (south[-1][0] + south[0][0]) / 2
         offset = middle - (x0 + x1) / 2
         report("south_span", span <= SPAN_UM and abs(offset) <= 2.66,
-               f"{span:.1f} um wide (at most {SPAN_UM:.0f}), centre {offset:+.2f} um from the edge's middle")
+               f"{span:.1f} um wide (at most {SPAN_UM:.0f}), center {offset:+.2f} um from the edge's middle")
     else:
         report("south_span", False, "no pins on the south edge")
 
@@ -528,6 +555,10 @@ def check_layers(design, settings, level=None):
             lambda value: halo is not None and float(value) >= halo,
             f"at least {halo:.0f}" if halo is not None else "at least the level's, which is not a number"),
     }
+    if level["aspect_own"]:
+        own["floorplan_aspect"] = (
+            lambda value: abs(float(value) - ASPECT) < 1e-6 or abs(float(value) - 1.0 / ASPECT) < 1e-6,
+            f"{ASPECT} or, turned, {1.0 / ASPECT:g}")
     effective = {name: (value, path) for name, value, path in level["settings"]}
     for name, test, wanted in targets:
         test, wanted = own.get(name, (test, wanted))
@@ -625,7 +656,7 @@ def check_chains(design):
 def check_spares(design, masters, flop_clock=None, reach_limit=SPARE_REACH_UM):
     components = design["components"]
 
-    def centre(component):
+    def center(component):
         width, height = masters.get(component["master"], {"size": (0.0, 0.0)})["size"]
         return (component["place"][0] + width / 2, component["place"][1] + height / 2)
 
@@ -634,7 +665,7 @@ def check_spares(design, masters, flop_clock=None, reach_limit=SPARE_REACH_UM):
         match = re.match(r"spare_(c\d+)_", name)
         if match and component["place"]:
             clusters.setdefault(match.group(1), []).append(name)
-    logic = [centre(component) for name, component in components.items()
+    logic = [center(component) for name, component in components.items()
              if component["place"] and not name.startswith("spare_") and component["master"] in masters
              and masters[component["master"]]["class"].startswith("CORE") and not NOT_LOGIC.match(component["master"])]
     if not clusters or not logic:
@@ -683,8 +714,8 @@ def check_spares(design, masters, flop_clock=None, reach_limit=SPARE_REACH_UM):
     # Reach of every logic cell and flop
     points = {}
     for cluster, names in clusters.items():
-        centres = [centre(components[name]) for name in names]
-        points[cluster] = (sum(x for x, _ in centres) / len(centres), sum(y for _, y in centres) / len(centres))
+        centers = [center(components[name]) for name in names]
+        points[cluster] = (sum(x for x, _ in centers) / len(centers), sum(y for _, y in centers) / len(centers))
     reach = max(min(abs(x - px) + abs(y - py) for px, py in points.values()) for x, y in logic)
     report("spare_reach", reach <= reach_limit,
            f"every one of {len(logic)} logic cells and flops lies within {reach:.0f} um of a cluster "
@@ -694,7 +725,7 @@ def check_spares(design, masters, flop_clock=None, reach_limit=SPARE_REACH_UM):
     far = []
     for group in SPARE_GROUPS:
         prefixes = group if isinstance(group, tuple) else (group,)
-        members = [centre(component) for name, component in components.items()
+        members = [center(component) for name, component in components.items()
                    if name.startswith(prefixes) and component["place"] and component["master"] in masters
                    and not NOT_LOGIC.match(component["master"])]
         if not members:
@@ -796,10 +827,17 @@ def level_targets(level_paths, settings):
     utilization = number(own.get("floorplan_utilization"))
     if utilization is not None and not 0.0 < utilization < 1.0:
         utilization = None
+    aspect = number(own["floorplan_aspect"]) if "floorplan_aspect" in own else ASPECT
+    if aspect is not None and aspect <= 0.0:
+        aspect = None
     return {
         "files": files,
         "settings": found,
         "utilization": utilization,
+        "aspect": aspect,
+        "aspect_own": "floorplan_aspect" in own,
+        "south_span_center": number(effective.get("south_span_center")),
+        "south_span_center_set": "south_span_center" in effective,
         "halo": number(own["macro_halo"]) if "macro_halo" in own else HALO_UM,
         "channel": number(own.get("macro_channel_min")),
         "reach": number(own["spare_reach"]) if "spare_reach" in own else SPARE_REACH_UM,
@@ -862,7 +900,7 @@ def main():
             check_macros(design, masters)
         else:
             check_macros(design, masters, level["halo"], level["channel"], wanted)
-        check_pins(design)
+        check_pins(design, level)
     check_layers(design, settings, level)
     check_chains(design)
     flop_clock = None
