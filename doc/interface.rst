@@ -336,7 +336,9 @@ A read of a reserved bit returns 0.
      - Contents
    * - 0x0000
      - ``ID``
-     - Read only, 0x49545401.
+     - Read only, 0x49545401. The long-record and the tall derivatives
+       read values of their own (sections Long-record derivative and Tall
+       derivative).
    * - 0x0004
      - ``CONTROL``
      - Bit 0 ``FREEZE`` (read and write, reset 0). Bit 1 ``REARM`` and bit 2
@@ -353,8 +355,11 @@ A read of a reserved bit returns 0.
        turn-slip flag and reads 0; from revision 2 it is ``SLIP``, as the
        Late changes document gives. Bit 10 is reserved and reads 0; from
        revision 4 it is ``GAP``, as the Late changes document gives. The
-       derivatives carry revision 3, so there bit 10 reads 0 and tells
-       nothing about the stream, and ``ID`` is the same on every level.
+       compact and long-record derivatives and the fast grade carry
+       revision 3, so there bit 10 reads 0 and tells nothing about the
+       stream, and the compact derivative and the fast grade read revision
+       4's ``ID``. The tall derivative carries ``GAP`` and reads an ``ID`` of
+       its own.
    * - 0x000C
      - ``POST_TURNS``
      - Bits 15:0, turns recorded after the trigger's turn. Reset 0.
@@ -554,3 +559,25 @@ holds, once recording has stopped, the last 1,024 turns, T + ``POST_TURNS``
 - 1,023 to T + ``POST_TURNS``, and the earlier ones are overwritten.
 ``TRIGGER_TURN`` still reads T, and the entry of turn t of selection i
 lies at index ``8 * (t mod 1024) + i``.
+
+Tall derivative
+---------------
+
+The tall derivative (level ``itt-v``) keeps revision 4's function at every
+port and register, cycle for cycle, ``GAP`` included, and differs only in
+its ``ID``. Revision 4 is the base with the four changes of the Late changes
+document. Its ports, their order and the register map are revision 4's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Revision 4
+     - Tall derivative
+   * - ``ID``
+     - 0x49545401
+     - 0x49545456
+
+Software that reads 0x49545456 can rely on ``STATUS.GAP`` (bit 10) and on
+every other field of revision 4.
