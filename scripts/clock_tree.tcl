@@ -240,6 +240,9 @@ proc judge_sram_offset {name label values window} {
     set early [expr {[dict get $figures core_clk] - [lindex $values end 0]}]
     set latest_early [expr {[dict get $figures core_clk] - [lindex $values 0 0]}]
     puts [format "  %s clocks: %d pins, insertion %.3f to %.3f ns" $label [llength $values] [lindex $values 0 0] [lindex $values end 0]]
+    foreach value $values {
+        puts [format "    %.3f ns %s" [lindex $value 0] [lindex $value 1]]
+    }
     if {$corner eq "slow"} {
         set passed [expr {$early >= [lindex $window 0] && $latest_early <= [lindex $window 1]}]
         set wanted [format "%.2f to %.2f ns" {*}$window]
