@@ -442,6 +442,24 @@ cause and fix of each.
      - 0
      - 0 (R8)
      - 2,138,214
+   * - V1
+     - the tall derivative's first plan, with the base's core margins
+       (record 30)
+     - +0.586
+     - 0
+     - +0.072
+     - 0
+     - not run
+     - not read
+   * - V16
+     - the tall derivative: macro columns 20 um inside the core, a box for
+       each lane, the register bus west of trajectory macro 0 (record 30)
+     - +0.838
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 2,141,353
    * - R1 (release 1.0)
      - sign-off of F, F1 and F2 from a fresh clone
      - +0.677, +0.490, +0.490
@@ -544,3 +562,4 @@ Records
    27_kit_views_closure
    28_release_1_6
    29_release_1_7
+   30_tall_outline

@@ -128,3 +128,19 @@ itt-t,setup_slack_ns,0.785451
 itt-t,synth_cells,28713
 itt-t,timed_endpoints,20964
 itt-t,wire_length_um,3.03363e+06
+itt-v,bench_buckets_per_cycle,3
+itt-v,bench_cycles,5101
+itt-v,bench_residual_latency_cycles,7
+itt-v,cell_area_um2,636495
+itt-v,core_area_um2,4.01316e+06
+itt-v,die_area_um2,4.60649e+06
+itt-v,excepted_endpoints,18
+itt-v,exceptions,6
+itt-v,hold_slack_ns,0.085385
+itt-v,max_delays_ns,4.2625
+itt-v,period_ns,8.525
+itt-v,power_mw,104.126
+itt-v,setup_slack_ns,0.837643
+itt-v,synth_cells,28679
+itt-v,timed_endpoints,21590
+itt-v,wire_length_um,3.60141e+06
