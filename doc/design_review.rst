@@ -53,6 +53,15 @@ return from scan shift, the leaf's other sinks, the chain and the reset at
 the fast corner, the spare reach and the slack that it costs, the fanout of
 every net that gains a load, and the derivatives that do not carry the
 flag, and showed seven more (105 to 111). Revision 4's layout is named K4.
+An eleventh reading, of the tall derivative's plan (section Tall outline)
+and of its first layouts' records, worked through it the farthest
+background macro's read capture and write at the slow corner, the round
+trip from the span to the span, the span's pin density on the short edge,
+the register bus's reach to the trajectory macros across the height, the
+tree's insertion to the nearest and the farthest SRAM, the drop along the
+tall grid, the scan chains over the height with their shift hold at the
+fast corner, and the ``ID`` and the integration notes, and showed ten more
+(112 to 121). The tall derivative's layouts are named V1 to V24.
 
 The bench runs are named by the test that selects them (``test=NAME``).
 Layout runs are named by the report that shows the result.
@@ -1041,6 +1050,105 @@ Layout runs are named by the report that shows the result.
        slack at the slow corner, so the choice stands.
      - Sign-off's ``slack`` and ``electrical`` checks, ``make
        eco4-spare-flop``
+   * - 112
+     - The tall derivative draws 104.13 mW on the workload in its best
+       layout (V16), over the 104.0 mW goal. Against revision 4 on the
+       base's outline (102.39 mW) buffers and inverters take 2.43 mW more
+       on the longer wires.
+     - high
+     - Twenty-four layouts tried the causes (record 30): the data registers
+       at the SRAM pins, the tracker and the control held in band 2, boxes
+       for the lanes, the register bus in each band, the span's registers
+       at their pins, the multipliers and the gain registers at the span,
+       and power recovery. The goal stays open on the pending list with
+       V16's figure and its limit.
+     - Sign-off's ``goals`` check, the pending list
+   * - 113
+     - Global placement keeps slices 0 and 2, their input and output
+       registers included, in band 2 beside their lanes: their inputs run
+       up to 2.5 mm (median 1.4 mm) from the pins and their outputs up to
+       1.6 mm, while the plan put the slices above the span. The front
+       end's ports keep +2.34 ns in and +2.46 ns out, against +3.72 and
+       +3.32 ns on the base's outline.
+     - high
+     - Held at the span, the multipliers leave the sums and taps in band 2
+       and the channel overflows (V18, V23, V24), so the slices stay where
+       placement puts them. The specification and the README state it.
+       No check looks at where a port register stands; the port budgets
+       are timed.
+     - Sign-off's ``slack`` check (port budgets), ``make rank-paths``
+   * - 114
+     - The plan said that the SRAM data registers stand at their pins and
+       that the read capture keeps 2 ns, but the chosen layout places them
+       with the rest of the logic, up to 805 um from the pins, and holds
+       the lanes in boxes instead. The capture keeps +1.035 ns (the base's
+       outline +0.998 ns), and the scan flop's setup is 0.486 ns, not the
+       0.3 ns of the base's budget.
+     - medium
+     - The plan now describes the boxes and gives the measured capture
+       margins.
+     - Sign-off's ``slack`` check, ``make rank-paths``
+   * - 115
+     - The slot counter and the turn control sit west of trajectory macro
+       0, not in band 1 or band 2 as the plan's tables said, 1.5 mm from
+       the timing inputs, which keep +2.23 ns of their budget.
+     - medium
+     - The tables give where placement put them and the timing inputs'
+       slack. The pins stay in band 1.
+     - Sign-off's ``slack`` check (``tim_*`` budgets)
+   * - 116
+     - The gap between background macros 6 and 5 in the third row carries
+       611 nets to the tracker and the register block, holds 939 cells and
+       the busiest gcells of global route (105%), but the plan budgeted
+       only the channel between the first and second rows.
+     - medium
+     - The plan's table gives the gap and its tracks. Detailed routing ends
+       with no violation.
+     - Sign-off's ``routing`` and ``drc`` checks
+   * - 117
+     - The scan ports stand in band 1 while five of the eight chains lie in
+       the north half, 1.9 to 2.6 mm from their ports, and 53 chain links
+       are longer than 300 um.
+     - low
+     - Shift keeps +0.086 ns of hold at the fast corner and +22.3 ns of
+       setup; the chains shift in simulation. The ports stay.
+     - Sign-off's ``slack`` check in mode ``shift``, ``make
+       check-scan-shift``
+   * - 118
+     - The level's sections of the integration notes and the README quoted
+       the drop and the verdict before the level's whole sign-off run had
+       ended, and the spare share without its source (1.62% on the routed
+       layout, 1.74% on the placed one).
+     - medium
+     - The figures are taken from the level's whole run, and the share
+       names the routed layout's floorplan check.
+     - Reading against the run's report
+   * - 119
+     - The plan, its rules table and the settings said that the wider core
+       margin goes on the long edges; it goes on the short edges, as in
+       the base.
+     - low
+     - Corrected.
+     - The floorplan check's ``outline`` item
+   * - 120
+     - The level's SRAM access correction named a scratch build folder as
+       its source, a scratch configuration lay beside the level's, and the
+       level's reset defines and south pin list were not in the
+       repository. The locked limits' comment gives a die of about 1,721 x
+       2,693 um with the base's margins, which is 1.565 times as tall as
+       wide, not 1.6.
+     - low
+     - The correction is written again from the level's own folder, the
+       scratch file is gone and the two files are committed. The level
+       keeps the limit's area and takes the outline's shape with the
+       margins swapped (4,606,485 um2).
+     - ``make v-macro-power``, the floorplan check's ``outline`` item
+   * - 121
+     - 18 of the lanes' 2,887 cells, buffers of the shared shift setting,
+       stand outside their lane's band.
+     - low
+     - The plan says so.
+     - Sign-off's ``slack`` check
 
 The same readings found these parts of the plan sound: the pin map and order
 (338 pins at about 2.66 um), the area and core size, the row widths, rank
@@ -1082,4 +1190,10 @@ corner, the reach of both clusters (313 and 349 um), the slack that the
 joined ranks keep, the two-cluster choice, hold through the status read
 multiplexer, the clear from ``axi_clk``, the scan file and the DEFs
 without a scan chain section, and the proof of the edited netlist against
-revision 4's RTL.
+revision 4's RTL. The eleventh reading found sound the span's pin density
+(338 pins on 18% of the span's Metal2 tracks, no congestion within 1.5 mm
+of the south edge), the register bus's reach to the trajectory macros
+(+1.171 ns on the read capture, +4.87 ns and +0.128 ns at the macros'
+inputs), the SRAM clock offsets at both corners (the nearest and the
+farthest SRAM 58 ps apart), the writes of macros 5 and 6 (+7.0 ns) and the
+``ID`` in the patch, the bench, the model and the Interface document.

@@ -511,3 +511,74 @@ views carries it.
 The level's views have the base's file names and are built with ``make
 t-handoff`` in its own folder, from its own functional constraints. They are
 read back as the others are (``make check-handoff-t``).
+
+Tall derivative
+---------------
+
+The tall derivative, level ``itt-v``, is revision 4, ``STATUS.GAP``
+included, in an outline 1.6 times as tall as it is wide, for a chip that
+places the block in a column beside the front end. Its ports, their order
+and groups, clocks, resets, port budgets, register map, supplies and layers
+are the base's and revision 4's, and everything above applies to it except
+what this section gives. Its ``ID`` reads 0x49545456, so software tells it
+from revision 4 (0x49545401), which it matches in every other field. The
+specification, section Tall outline, describes its floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Base and revisions
+     - Tall derivative
+   * - Die
+     - 2,715.36 x 1,697.22 um, long edge south
+     - 1,697.28 x 2,714.04 um (4,606,485 um2), long edges west and east
+   * - Core margins
+     - 30.24 um west and east, 18.90 um south and north
+     - 19.20 um west and east, 30.24 um south and north
+   * - South span, ``fe_valid`` to ``fe_residual_valid``
+     - 900 um centered on the south edge
+     - x = 762.72 to 1,659.84 um (897.1 um), centered at 1,211.4 um over
+       the slices, Metal2, the same order and pitches
+   * - West pins, timing inputs and scan
+     - one run of groups from about y = 249 um, 2.52 um apart
+     - ``tim_turn`` to ``scan_out[7]`` from y = 330.12 to 378.84 um
+   * - West pins, clocks and resets
+     -
+     - ``core_clk`` to ``axi_rst_n`` from y = 1,210.44 um
+   * - West pins, register bus
+     -
+     - ``s_axi_awaddr[0]`` to ``s_axi_rready`` from y = 1,790.04 to 1,979.88
+       um; all west pins on Metal3, 1.68 um apart within a group
+   * - Supply pins
+     - TopMetal1 straps at 100 um
+     - TopMetal1 straps at 100 um over the whole height, 16 of VDD and 17
+       of VSS, crossed by the chip's TopMetal2 at 432 and 442 points
+   * - Spare flops' clock pins
+     - tied low
+     - tied low, 41 clusters within 318 um of every logic cell and flop
+   * - Core tree insertion, registers' mean, slow and fast
+     - about 2.4 and 1.1 ns
+     - 2.316 and 0.961 ns, skew 115 and 103 ps
+   * - SRAM clock pins ahead of the registers' mean, slow (window 0.75 to
+       1.25 ns)
+     - 0.929 to 1.053 ns
+     - 0.947 to 1.059 ns; background macro 3, nearest the clock pin, at
+       1.303 ns of insertion and trajectory macro 2, farthest, at 1.340 ns
+   * - Power on the workload, typical corner (limit 104.0 mW)
+     - 102.12 mW
+     - 104.13 mW, 0.13 mW over the limit (open)
+   * - Static drop from the TopMetal1 straps
+     - 0.126% (VDD), 0.120% (VSS)
+     - 0.21% (VDD), 0.26% (VSS)
+   * - South pin list
+     - ``doc/south_pin_order.csv``
+     - ``doc/south_pin_order_v.csv``
+
+Feed the tall derivative as the base: TopMetal2 straps of VDD and VSS
+across the whole block at a pitch of 100 um or finer, joined by TopVia2 to
+every TopMetal1 strap that they cross. The figures above are run V16's
+(the run record Tall derivative layouts). Its views have the base's file
+names and are built with ``make v-handoff`` in its own folder. They are
+read back as the others are (``make check-handoff-v``).

@@ -2369,9 +2369,10 @@ The base's cells with scan flops and spares (518,597 um2), the four late
 changes (about 2,000 um2) and the ten SRAMs (1,504,858 um2) fill 46% of a
 core 1.6 times as tall as it is wide. That gives 702 rows of 3,456 sites, a
 core of 1,658.88 x 2,653.56 um (46.0% at the floorplan, with 520,620 um2 of
-cells and their scan flops). The wider margin goes on the long edges, as in
-the base, so that die and core keep their shape: 30.24 um (eight rows) on
-the south and north edges and 19.20 um (40 sites) on the west and east. The
+cells and their scan flops). The wider margin goes on the short edges, as
+in the base, so that die and core keep their shape: 30.24 um (eight rows)
+on the south and north edges and 19.20 um (40 sites) on the west and
+east. The
 die is 1,697.28 x 2,714.04 um, 1.599 times as tall as wide, or 4,606,485
 um2.
 
@@ -2506,8 +2507,20 @@ of band 1 into band 2, beside lanes 4 to 8. Their write data then ran about
 of its macro's pins during global placement, and the boxes are dropped
 before legalization, so that the clock tree's and the repairs' buffers
 find room anywhere. The boxes, in um from the core's lower-left corner,
-are given in the level's settings. The read registers are placed with the
-rest of the logic, as in the base, and keep its 2 ns of capture margin.
+are given in the level's settings. Only 18 of the lanes' 2,887 cells, all
+buffers of the shared shift setting, end outside their band. The read and
+write registers are placed with the rest of the logic, as in the base,
+up to about 800 um from their pins; the read capture keeps about the
+base's margin (+1.035 ns on macro 5 in run V16, against +0.998 ns on the
+base's outline).
+
+The slices are not held. Global placement keeps slice 1 above the span,
+and slices 0 and 2, their input and output registers included, in band 2
+beside their lanes, about 1.3 mm from their pins. Held at the span, their
+multipliers leave the sums and the taps in band 2, and the channel
+overflows (runs V18, V23 and V24). The longer wires cost about 1.7 mW
+against revision 4 on the base's outline, so the tall derivative misses
+the power goal by 0.13 mW.
 
 Channel and buses
 ~~~~~~~~~~~~~~~~~
@@ -2533,6 +2546,13 @@ tracks are 0.48 um apart.
        resets and scan (about 20): about 660
      - 517 on each of Metal2 and Metal4. Global routing keeps 50% of Metal2
        and 15% of Metal4 in hand, which leaves about 700
+   * - Third row's gap, 248 um, between macros 6 and 5
+     - taps to the tracker, the register block's and the tracker's buses
+       to band 2 and the slices (611 nets in run V16); unlike the channel it
+       has no soft blockage and holds cells (939 in run V16)
+     - 517 on each of Metal2 and Metal4; run V16's busiest gcell (105% of
+       what detailed routing can fill) lies there, and the routes end with
+       no violation
    * - Die margins, 39 um each
      - the address buses to the outer ends of the rows, scan and the clock
        to the columns
@@ -2565,8 +2585,9 @@ on the 1,697.28 um south edge. The west pins keep their groups and order at
      - Next to
    * - Timing inputs, then scan
      - 330.24
-     - the slot counter in band 1, whose count drives every word's control
-       and the read address
+     - band 1, where the plan put the slot counter; global placement drew
+       it with the turn control west of trajectory macro 0, about 1.5 mm
+       away, where the timing inputs keep +2.23 ns of their budget
    * - Clocks and resets
      - 1,210.24
      - band 2, near the middle of the clock tree's loads
@@ -2577,8 +2598,8 @@ on the 1,697.28 um south edge. The west pins keep their groups and order at
 Timing at these distances
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ranks are the base's. The read capture stays at the macro's pins, so
-its margin is the base's 2 ns. From the read registers the state has two
+The ranks are the base's. The read registers stand near their macro, so
+the read capture keeps about the base's margin. From the read registers the state has two
 full cycles, through R3 at n+3, to reach its lane at n+4, and the farthest
 lane is beside its macro. The long paths of the tall core are those from
 the slices to lanes 4 to 8 and back: S, X and Y at R4 run up to about 1.5
@@ -2632,7 +2653,7 @@ Rules that change
    * - Core margins, south and north / west and east
      - 18.90 / 30.24 um
      - 30.24 / 19.20 um
-     - the wider margin on the long edges keeps the die's shape
+     - the wider margin on the short edges keeps the die's shape
    * - Background macros
      - a band with seven macros around it
      - two columns facing two bands

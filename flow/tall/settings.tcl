@@ -5,7 +5,7 @@
 # The base's cells with scan flops and spares (518,597 um2), the four late
 # changes (about 2,000 um2) and the ten SRAMs (1,504,858 um2) fill 46% of a
 # core 1.6 times as tall as it is wide. That gives 702 rows of 3,456 sites,
-# 1658.88 x 2653.56 um. The wider margin goes on the long edges, now south
+# 1658.88 x 2653.56 um. The wider margin goes on the short edges, now south
 # and north, so that die and core keep their shape: 30.24 um (eight rows)
 # south and north and 19.20 um (40 sites) west and east give a die of
 # 1697.28 x 2714.04 um (4,606,485 um2).
