@@ -196,79 +196,138 @@ the power goal stays open at V16's 104.13 mW, 0.13 mW over, and V16's
 settings are the level's. The settings as committed give V16's layout: the
 routed DEF equals V16's but for the order of one halo in the export.
 
+Clock tree of V16
+-----------------
+
+The clocks enter on the west edge at y = 1,210 um. The own clock tree check
+on the whole sign-off run's netlist and extraction (``make
+check-clock-tree-v``) reads, for the registers and the SRAM clock pins
+nearest to and farthest from the clock pin (background macro 3, about 460
+um away, and trajectory macro 2, about 2.6 mm away):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Registers, mean and skew
+     - Background macro 3 (A, B)
+     - Trajectory macro 2
+     - All SRAM clocks ahead of the mean
+     - Window
+   * - slow
+     - 2.316 ns, 115 ps
+     - 1.303, 1.306 ns
+     - 1.340 ns
+     - 0.947 to 1.059 ns
+     - 0.75 to 1.25 ns
+   * - fast
+     - 0.961 ns, 103 ps
+     - 0.546, 0.547 ns
+     - 0.565 ns
+     - 0.390 to 0.453 ns
+     - early
+
+The earliest SRAM pin is background macro 2's (1.257 ns slow), the latest
+macro 1's port B (1.369 ns), so the spread over the tall core is 112 ps at
+the slow corner and 63 ps at the fast one.
+
 Rank by rank
 ------------
 
 The worst path of each rank (``make rank-paths``) on V16's sign-off
-netlist and extraction, beside run K4's, at the slow corner; slack in ns.
+netlist and extraction, beside run K's (the base, release 1.7's run) and
+run K4's (revision 4 on the base's outline), at the slow corner; slack in
+ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Rank
+     - K
      - K4
      - V16
    * - R1 to R2, products
+     - +0.873
      - +0.875
      - +0.838
    * - R2 to R3, pair sums
+     - +3.044
      - +3.052
      - +1.552
    * - R3 to R4, sum and differences
      - +2.318
+     - +2.318
      - +1.740
    * - R4 to R5, difference
+     - +1.219
      - +1.031
      - +1.135
    * - R5 to R6, state
+     - +1.048
      - +0.701
      - +1.098
    * - R5 to R6, residual
+     - +1.615
      - +1.528
      - +1.487
    * - R6 to R7
+     - +5.970
      - +5.962
      - +4.766
    * - background read capture
+     - +1.010
      - +0.998
      - +1.035
    * - trajectory read capture
+     - +1.067
      - +1.069
      - +1.171
    * - port A inputs
+     - +1.195
      - +1.109
      - +2.004
    * - port B inputs
+     - +2.388
      - +2.387
      - +3.163
    * - trajectory macro inputs
+     - +3.979
      - +3.977
      - +4.873
    * - register read data
+     - +1.412
      - +1.324
      - +1.221
    * - fe_button in
+     - +3.718
      - +3.719
      - +2.339
    * - fe_valid in
+     - +3.889
      - +3.890
      - +4.132
    * - tim_turn in
+     - +2.369
      - +2.377
      - +2.229
    * - tim_trigger in
+     - +2.676
      - +2.677
      - +2.533
    * - fe_residual out
      - +3.320
+     - +3.320
      - +2.460
    * - s_axi in
+     - +5.765
      - +5.762
      - +6.159
    * - s_axi out
+     - +7.634
      - +7.633
      - +7.667
    * - whole design
+     - +0.873
      - +0.701
      - +0.838
 
