@@ -30,11 +30,13 @@ signoff: all eco1 eco2 eco3 eco3-synth eco4 eco4-synth itt-c itt-f itt-t itt-v
 	    'case REVISION in itt) out=$(SIGNOFF_FULL);; *) out=build/signoff-$$(echo REVISION | sed s/itt_//)-full;; esac; \
 	     status=0; signoff run signoff/REVISION.toml --out $$out > $(CHECKS_BUILD)/signoff_REVISION.log 2>&1 || status=$$?; \
 	     echo $$status > $(CHECKS_BUILD)/signoff_REVISION.status'
-	@status=0; \
+	@status=0; opened=0; \
 	  for revision in $(REVISIONS); do \
 	    echo "Sign-off of $$revision"; cat $(CHECKS_BUILD)/signoff_$$revision.log; \
-	    if test "$$(cat $(CHECKS_BUILD)/signoff_$$revision.status)" = 0; then echo "PASS  sign-off command: $$revision"; \
-	    else echo "FAIL  sign-off command: $$revision"; status=1; fi; \
+	    if test "$$(cat $(CHECKS_BUILD)/signoff_$$revision.status)" != 0; then echo "FAIL  sign-off command: $$revision"; status=1; \
+	    elif grep -q '^SIGNOFF OPEN' $(CHECKS_BUILD)/signoff_$$revision.log; then \
+	      echo "OPEN  sign-off command: $$revision, with the open items of the pending list"; opened=1; \
+	    else echo "PASS  sign-off command: $$revision"; fi; \
 	  done; \
 	  if sha256sum --check --quiet $(CHECKS_BUILD)/judged.sum; then echo "PASS  judged_layout: the own checks read the layouts that sign-off judged"; \
 	  else echo "FAIL  judged_layout: a layout changed while sign-off ran"; status=1; fi; \
@@ -71,5 +73,7 @@ signoff: all eco1 eco2 eco3 eco3-synth eco4 eco4-synth itt-c itt-f itt-t itt-v
 	  $(MAKE) --no-print-directory -k long-diff long-diff-bad || status=1; \
 	  echo "Reading back the hand-off views of every revision"; \
 	  $(MAKE) --no-print-directory -k check-handoff || status=1; \
-	  if [ $$status -eq 0 ]; then echo "Sign-off and own checks passed"; else echo "Sign-off or an own check failed"; fi; \
+	  if [ $$status -ne 0 ]; then echo "Sign-off or an own check failed"; \
+	  elif [ $$opened -ne 0 ]; then echo "Sign-off and own checks passed, with open items on the pending list"; \
+	  else echo "Sign-off and own checks passed"; fi; \
 	  exit $$status
