@@ -526,6 +526,17 @@ cause and fix of each.
      - 0
      - 0
      - as K to K4, CK, FK and TK
+   * - R9 (release 1.8)
+     - sign-off of K, K1, K2, K3, K4, CK, FK, TK and V16 from a fresh clone,
+       on the kit's current views (V16 open on its power goal)
+     - +0.873, +0.701, +0.701, +0.701, +0.701, +0.691, +0.466, +0.785,
+       +0.838
+     - 0
+     - +0.078, +0.078, +0.077, +0.076, +0.079, +0.074, +0.096, +0.095,
+       +0.085
+     - 0
+     - 0
+     - as K to K4, CK, FK, TK and V16
 
 Records
 -------
@@ -563,3 +574,4 @@ Records
    28_release_1_6
    29_release_1_7
    30_tall_outline
+   31_release_1_8
