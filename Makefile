@@ -35,14 +35,15 @@ FLOW_COMMON := flow/setup.tcl flow/settings/design.tcl $(LEVEL_SETTINGS) $(KIT_V
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME THREADS SDC_FUNC SDC_SHIFT LEVEL_SETTINGS
 export BUILD_DIR := $(BUILD)
-export NETLIST := $(BUILD)/1_synth.v
+export NETLIST := $(BUILD)/1_start.v
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan scan pdn stitch place spares detail report cts shift grt route final gds picture power clean FORCE
+.PHONY: all synth start floorplan scan pdn stitch place spares detail report cts shift grt route final repair gds picture power clean FORCE
 
-all: report gds picture power macro-power
+all: synth report gds picture power macro-power
 
 synth: $(BUILD)/1_synth.v
+start: $(BUILD)/1_start.v
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
 pdn: $(BUILD)/4_pdn.odb
@@ -56,7 +57,8 @@ shift: $(BUILD)/9_shift.odb
 grt: $(BUILD)/10_grt.odb
 route: $(BUILD)/11_route.odb
 final: $(BUILD)/12_final.odb
-gds: $(BUILD)/12_final.gds
+repair: $(BUILD)/13_repair.odb
+gds: $(BUILD)/12_final.gds $(BUILD)/13_repair.gds
 picture: $(BUILD)/7_detail.png $(BUILD)/12_final.png
 power: $(POWER_TOML)
 
@@ -71,14 +73,35 @@ $(SUMS)/%.sum: FORCE
 # Run one stage with its log
 run = echo "Running $(2)"; $(1) > $(LOGS)/$(2).log 2>&1 || { tail -30 $(LOGS)/$(2).log; exit 1; }
 
-# Synthesis
+# Synthesis of the level's RTL
 $(SUMS)/synth.sum: $(RTL) $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk $(KIT_VIEWS)
 $(BUILD)/1_synth.v: $(SUMS)/synth.sum
-	@$(call run,$(SYNTH) $@ $(REPORTS) $(SDC_FUNC) $(RTL),synth)
+	@mkdir -p $(REPORTS)/synth
+	@$(call run,$(SYNTH) $@ $(REPORTS)/synth $(SDC_FUNC) $(RTL),synth)
 	@grep -a -h "$(SYNTH_SUMMARY)" $(LOGS)/synth.log
 
+# RTL that the layout starts from
+# Every level was laid out before the register bus repair, which is an ECO
+# on its routed database, so the layout synthesizes a copy of the level's
+# RTL with the repair taken back out.
+START_DIR := $(BUILD)/start
+START_RTL := $(addprefix $(START_DIR)/,$(notdir $(RTL)))
+$(SUMS)/start.sum: $(RTL) eco/bus.patch
+$(START_DIR)/patched: $(SUMS)/start.sum
+	@rm -rf $(START_DIR); mkdir -p $(START_DIR)
+	@cp $(RTL) $(START_DIR)/
+	@patch -s -R -p2 -d $(START_DIR) < eco/bus.patch
+	@touch $@
+$(START_RTL): $(START_DIR)/patched ;
+
+# Synthesis of the layout's start
+$(SUMS)/synth_start.sum: $(START_RTL) $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk $(KIT_VIEWS)
+$(BUILD)/1_start.v: $(SUMS)/synth_start.sum
+	@$(call run,$(SYNTH) $@ $(REPORTS) $(SDC_FUNC) $(START_RTL),synth_start)
+	@grep -a -h "$(SYNTH_SUMMARY)" $(LOGS)/synth_start.log
+
 # Floorplan, macros, pins and blockages
-$(SUMS)/floorplan.sum: $(BUILD)/1_synth.v flow/floorplan.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl $(FLOW_COMMON)
+$(SUMS)/floorplan.sum: $(BUILD)/1_start.v flow/floorplan.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl $(FLOW_COMMON)
 $(BUILD)/2_floorplan.odb: $(SUMS)/floorplan.sum
 	@$(call run,$(PNR) flow/floorplan.tcl,floorplan)
 
@@ -169,17 +192,41 @@ GDS_LEFS := $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef
   $(KIT_SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(KIT_SRAM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 GDS_CELLS := $(KIT_CELLS)/gds/sg13g2_stdcell.gds \
   $(KIT_SRAM)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds $(KIT_SRAM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+# Merge a DEF with the cells' and macros' GDS: $(call merge_gds,DEF,GDS,LOG)
+define merge_gds
+@echo "Running $(notdir $(2))"
+@$(PIN) python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+  --output $(dir $(1))klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(dir $(1)) \
+  --map-files $(PLATFORM_DIR)/sg13g2.map > $(3) 2>&1
+@GDS_ALLOW_EMPTY='RM_IHPSG13_.P_BITKIT_.*' $(PIN) klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(1) \
+  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(2) -rd tech_file=$(dir $(1))klayout.lyt \
+  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py >> $(3) 2>&1 \
+  || { tail -20 $(3); rm -f $(2); exit 1; }
+@grep -h "orphan\|ERROR" $(3)
+endef
+
 $(SUMS)/gds.sum: $(BUILD)/12_final.def $(GDS_LEFS) $(GDS_CELLS)
 $(BUILD)/12_final.gds: $(SUMS)/gds.sum
-	@echo "Running gds"
-	@$(PIN) python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-	  --output $(BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD) \
-	  --map-files $(PLATFORM_DIR)/sg13g2.map > $(LOGS)/gds.log 2>&1
-	@GDS_ALLOW_EMPTY='RM_IHPSG13_.P_BITKIT_.*' $(PIN) klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/12_final.def \
-	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
-	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py >> $(LOGS)/gds.log 2>&1 \
-	  || { tail -20 $(LOGS)/gds.log; rm -f $@; exit 1; }
-	@grep -a -h "orphan\|ERROR" $(LOGS)/gds.log
+	$(call merge_gds,$(BUILD)/12_final.def,$@,$(LOGS)/gds.log)
+
+# Register bus repair on the routed layout
+# A metal-only change from spare cells, described in the Late changes
+# document. The scan chains stay as they are.
+$(SUMS)/repair_netlist.sum: $(BUILD)/12_final.odb eco/bus_netlist.tcl eco/eco_netlist.tcl $(FLOW_COMMON)
+$(BUILD)/13_repair_edit.v: $(SUMS)/repair_netlist.sum
+	@$(call run,ECO_START=$(BUILD)/12_final.odb ECO_NETLIST=$@ $(PNR) eco/bus_netlist.tcl,repair_netlist)
+	@grep -a -h "^Readies\|^Write readies\|^The wready\|now cleared\|^Cluster\|^Using\|^Wrote" $(LOGS)/repair_netlist.log
+
+$(SUMS)/repair.sum: $(BUILD)/12_final.odb $(BUILD)/13_repair_edit.v flow/eco.tcl flow/settings/route.tcl $(SDC_FUNC) $(FLOW_COMMON)
+$(BUILD)/13_repair.odb: $(SUMS)/repair.sum
+	@$(call run,ECO_START=$(BUILD)/12_final.odb ECO_NETLIST=$(BUILD)/13_repair_edit.v ECO_OUT=$(BUILD) ECO_NAME=13_repair \
+	  ECO_METAL_ONLY=1 $(PNR) flow/eco.tcl,repair)
+	@grep -a -h "^Cells added\|^Nets to route\|Number of violations\|^worst\|^tns" $(LOGS)/repair.log | tail -8
+$(BUILD)/13_repair.def $(BUILD)/13_repair.v $(BUILD)/13_repair.spef: $(BUILD)/13_repair.odb ;
+
+$(SUMS)/gds_repair.sum: $(BUILD)/13_repair.def $(GDS_LEFS) $(GDS_CELLS)
+$(BUILD)/13_repair.gds: $(SUMS)/gds_repair.sum
+	$(call merge_gds,$(BUILD)/13_repair.def,$@,$(LOGS)/gds_repair.log)
 
 # Power sources at the crossings of the chip's straps
 $(SUMS)/power.sum: $(BUILD)/4_pdn.odb flow/power_sources.tcl flow/settings/pdn.tcl $(FLOW_COMMON)

@@ -20,84 +20,6 @@ source [file join [file dirname [info script]] eco_netlist.tcl]
 # Time the start's clock leaves before any edit
 read_clock_arrivals
 
-# Follow a net up through buffers and inverters
-# Returns the net at the start of the chain and the number of inversions.
-proc chain_source {net} {
-  set inversions 0
-  while 1 {
-    if {[llength [$net getBTerms]] > 0} {
-      return [list $net $inversions]
-    }
-    set inst [[driver_iterm $net] getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_buf_} $master]} {
-      set net [iterm_net $inst A]
-    } elseif {[regexp {^sg13g2_inv_} $master]} {
-      set net [iterm_net $inst A]
-      incr inversions
-    } else {
-      return [list $net $inversions]
-    }
-  }
-}
-
-# Nets of a register's buffer tree
-# The register's own net and every net after a chain of buffers only, each
-# with its number of loads.
-proc buffer_tree {net} {
-  set found [list $net]
-  set waiting [list $net]
-  while {[llength $waiting] > 0} {
-    set next {}
-    foreach current $waiting {
-      foreach iterm [input_iterms $current] {
-        set inst [$iterm getInst]
-        if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-          set out [[output_iterm $inst] getNet]
-          if {$out ne "NULL" && $out ni $found} {
-            lappend found $out
-            lappend next $out
-          }
-        }
-      }
-    }
-    set waiting $next
-  }
-  return $found
-}
-
-# Distance from a point to the nearest pin of a net, in um
-proc net_distance {net x y} {
-  set best 1e30
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best [expr {min($best, abs($pin_x - $x) + abs($pin_y - $y))}]
-  }
-  return [expr {$best / double($::dbu)}]
-}
-
-# The net of a tree with room for one more load, nearest a point
-proc nearest_with_room {nets x y} {
-  set best NULL
-  set best_distance 1e30
-  foreach net $nets {
-    if {[llength [input_iterms $net]] + 1 > $::fanout_limit} {
-      continue
-    }
-    set distance [net_distance $net $x $y]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq "NULL"} {
-    error "no net of the tree of [[lindex $nets 0] getName] has room for another load"
-  }
-  return $best
-}
-
 # The net on a pin of the register nearest a point, of the same source
 # Registers are taken by distance from the point, and the first whose net
 # on the pin comes from the same net through buffers and inverters, with
@@ -252,48 +174,7 @@ foreach {what net} [list "valid_r0" $valid_r0_feed "valid_r1" $valid_r1 "init_r1
 # Take a cluster for each side of the change
 # The set decision is made beside the data path's R0 and R1 registers, and
 # the flag, its clear and its read beside the register block, since the two
-# groups of nets lie about 500 um apart and no cluster reaches both. Each
-# net that a side joins gets a new pin at the cluster, so its wire grows by
-# about the distance from the cluster to its nearest pin. Where a
-# register's buffer tree has a net with room nearer, that net is counted.
-# Of the clusters that have the side's spares free and reach all its nets,
-# the one that adds the least wire is taken.
-proc choose_cluster {side needs nets trees} {
-  set clusters {}
-  foreach inst [$::block getInsts] {
-    if {[regexp {^spare_(c\d+)_\d+_} [$inst getName] match cluster] && $cluster ni $clusters
-        && ![string match *_tie_* [$inst getName]]} {
-      lappend clusters $cluster
-    }
-  }
-  set best ""
-  foreach cluster [lsort $clusters] {
-    set enough 1
-    foreach {kind count} $needs {
-      if {[llength [free_spares $cluster $kind]] < $count} {
-        set enough 0
-      }
-    }
-    if {!$enough} {
-      continue
-    }
-    lassign [[lindex [free_spares $cluster [lindex $needs 0]] 0] getLocation] x y
-    set distances [lmap net $nets { net_distance $net $x $y }]
-    foreach tree $trees {
-      lappend distances [net_distance [nearest_with_room $tree $x $y] $x $y]
-    }
-    set total [tcl::mathop::+ {*}$distances]
-    set farthest [tcl::mathfunc::max {*}$distances]
-    if {$farthest <= $::spare_reach && ($best eq "" || $total < [lindex $best 1])} {
-      set best [list $cluster $total $farthest]
-    }
-  }
-  if {$best eq ""} {
-    error "no cluster has the spares of the $side free and reaches all its nets within $::spare_reach um"
-  }
-  puts [format "Cluster for the %s: %s, %.0f um of added wire, farthest net %.0f um" $side {*}$best]
-  return [lindex $best 0]
-}
+# groups of nets lie about 500 um apart and no cluster reaches both.
 set set_cluster [choose_cluster "set decision" {nor2_1 1 nand2_1 1 or2_1 1} \
   [list $valid_r0_feed $valid_r1 $init_r1 $not_running] {}]
 set flag_cluster [choose_cluster "flag" {sdfrbpq_1 1 nand2_1 1 inv_2 1 o21ai_1 1 and2_1 1 mux2_1 1} \
@@ -464,23 +345,8 @@ foreach inst [list $neighbour $next_inst] {
   }
 }
 
-# Check every input of a taken spare and the loads of every net it joins
-foreach inst $taken {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [llength [input_iterms $net]] > $fanout_limit} {
-      error "[$net getName] drives [llength [input_iterms $net]] loads, over the fanout limit"
-    }
-  }
-}
-foreach inst $taken {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
-      error "[$inst getName]/[[$iterm getMTerm] getName] is left open"
-    }
-  }
-  $inst setDoNotTouch 1
-}
+# Check the taken spares and mark them
+finish_spares
 
 # Write the netlist and the scan chains
 if {$added_cells != 0} {

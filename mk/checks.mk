@@ -1,9 +1,9 @@
 # Own checks
 
 CHECKS_BUILD := build/checks
-FINAL_DEF ?= $(BUILD)/12_final.def
-FINAL_GDS ?= $(BUILD)/12_final.gds
-FINAL_NETLIST ?= $(BUILD)/12_final.v
+FINAL_DEF ?= $(BUILD)/13_repair.def
+FINAL_GDS ?= $(BUILD)/13_repair.gds
+FINAL_NETLIST ?= $(BUILD)/13_repair.v
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 SIGNOFF_OUT ?= build/signoff-full
 PYTHON_EXE ?= python3

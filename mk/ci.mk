@@ -56,6 +56,7 @@ check-placed-bad: ci-flow
 	@echo "The bad constraints failed as expected"
 
 # Prove the placed netlist equal to the RTL
+ci-equivalence: RTL := $(START_RTL)
 ci-equivalence: ci-flow
 	$(call equiv,$(PLACED_NETLIST),$(CI_BUILD)/equivalence)
 

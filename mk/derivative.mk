@@ -22,7 +22,7 @@ C_MAKE = $(MAKE) --no-print-directory BUILD=$(C_DIR) RTL="$(C_RTL)" LEVEL_SETTIN
 
 # Layout, GDS, pictures, power sources and SRAM access correction
 itt-c: c-src
-	+@$(C_MAKE) report gds picture power macro-power
+	+@$(C_MAKE) synth report gds picture power macro-power
 
 # Any stage of the base's flow on the derivative: make c-place, c-cts, ...
 c-%: c-src

@@ -26,7 +26,7 @@ $(1)_RTL := $$(addprefix build/$(1)/src/,$$(RTL))
 
 .PHONY: $(1) $(1)-src $(1)-synth $(1)-netlist $(1)-equiv $(1)-scan-shift $(1)-signoff
 
-$(1): build/$(1)/itt_$(1).gds
+$(1): build/$(1)/itt_$(1)_repair.gds
 
 # Sum the inputs of a stage
 build/$(1)/sums/%.sum: FORCE
@@ -50,6 +50,21 @@ build/$(1)/1_synth.v: build/$(1)/sums/synth.sum
 	@$$(call run_revision,$(1),$$(SYNTH) $$@ build/$(1)/reports $$(SDC_FUNC) $$($(1)_RTL),synth)
 	@grep -h "$$(SYNTH_SUMMARY)" build/$(1)/logs/synth.log
 
+# Synthesis of the revision's RTL without the register bus repair, whose
+# cells the change copies, since every revision was made before the repair
+$(1)_START_RTL := $$(addprefix build/$(1)/start/,$$(notdir $$(RTL)))
+build/$(1)/sums/start.sum: build/$(1)/src/patched $$($(1)_RTL) eco/bus.patch
+build/$(1)/start/patched: build/$(1)/sums/start.sum
+	@rm -rf build/$(1)/start; mkdir -p build/$(1)/start
+	@cp $$($(1)_RTL) build/$(1)/start/
+	@patch -s -R -p2 -d build/$(1)/start < eco/bus.patch
+	@touch $$@
+$$($(1)_START_RTL): build/$(1)/start/patched ;
+build/$(1)/sums/synth_start.sum: $$($(1)_START_RTL) $$(SYNTH_SCRIPT) $$(SDC_FUNC) tools/tools.mk $$(KIT_VIEWS)
+build/$(1)/1_start.v: build/$(1)/sums/synth_start.sum
+	@mkdir -p build/$(1)/reports/start
+	@$$(call run_revision,$(1),$$(SYNTH) $$@ build/$(1)/reports/start $$(SDC_FUNC) $$($(1)_START_RTL),synth_start)
+
 # Netlist of the change on the start's netlist
 $(1)-netlist: build/$(1)/itt_$(1)_edit.v
 build/$(1)/sums/netlist.sum: $(3) $(4) $(5) eco/eco_netlist.tcl
@@ -70,24 +85,33 @@ build/$(1)/itt_$(1).def build/$(1)/itt_$(1).v build/$(1)/itt_$(1).spef: build/$(
 # GDS merge, as for the base
 build/$(1)/sums/gds.sum: build/$(1)/itt_$(1).def
 build/$(1)/itt_$(1).gds: build/$(1)/sums/gds.sum
-	@echo "Running $(1) gds"
-	@$$(PIN) python3 $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(PLATFORM_DIR)/sg13g2.lyt \
-	  --output build/$(1)/klayout.lyt --lef-files $$(GDS_LEFS) --reference-dir build/$(1) \
-	  --map-files $$(PLATFORM_DIR)/sg13g2.map > build/$(1)/logs/gds.log 2>&1
-	@GDS_ALLOW_EMPTY='RM_IHPSG13_.P_BITKIT_.*' $$(PIN) klayout -zz -rd design_name=$$(DESIGN) -rd in_def=build/$(1)/itt_$(1).def \
-	  -rd in_files="$$(GDS_CELLS)" -rd seal_file="" -rd out_file=$$@ -rd tech_file=build/$(1)/klayout.lyt \
-	  -rd layer_map=$$(PLATFORM_DIR)/sg13g2.map -r $$(FLOW_HOME)/util/def2stream.py >> build/$(1)/logs/gds.log 2>&1 \
-	  || { tail -20 build/$(1)/logs/gds.log; rm -f $$@; exit 1; }
-	@grep -h "orphan\|ERROR" build/$(1)/logs/gds.log
+	$$(call merge_gds,build/$(1)/itt_$(1).def,$$@,build/$(1)/logs/gds.log)
+
+# Register bus repair on the revision's routed layout, as for the base
+build/$(1)/sums/repair_netlist.sum: build/$(1)/itt_$(1).odb eco/bus_netlist.tcl eco/eco_netlist.tcl
+build/$(1)/itt_$(1)_repair_edit.v: build/$(1)/sums/repair_netlist.sum
+	@$$(call run_revision,$(1),ECO_START=build/$(1)/itt_$(1).odb ECO_NETLIST=$$@ $$(PNR) eco/bus_netlist.tcl,repair_netlist)
+	@grep -h "^Readies\|^Write readies\|^The wready\|now cleared\|^Cluster\|^Using\|^Wrote" build/$(1)/logs/repair_netlist.log
+build/$(1)/sums/repair.sum: build/$(1)/itt_$(1).odb build/$(1)/itt_$(1)_repair_edit.v flow/eco.tcl flow/settings/route.tcl \
+  $$(SDC_FUNC) $$(FLOW_COMMON)
+build/$(1)/itt_$(1)_repair.odb: build/$(1)/sums/repair.sum
+	@$$(call run_revision,$(1),BUILD_DIR=build/$(1) ECO_START=build/$(1)/itt_$(1).odb \
+	  ECO_NETLIST=build/$(1)/itt_$(1)_repair_edit.v ECO_OUT=build/$(1) ECO_NAME=itt_$(1)_repair ECO_METAL_ONLY=1 \
+	  $$(PNR) flow/eco.tcl,repair)
+	@grep -h "^Cells added\|^Nets to route\|Number of violations\|^worst\|^tns" build/$(1)/logs/repair.log | tail -8
+build/$(1)/itt_$(1)_repair.def build/$(1)/itt_$(1)_repair.v build/$(1)/itt_$(1)_repair.spef: build/$(1)/itt_$(1)_repair.odb ;
+build/$(1)/sums/gds_repair.sum: build/$(1)/itt_$(1)_repair.def
+build/$(1)/itt_$(1)_repair.gds: build/$(1)/sums/gds_repair.sum
+	$$(call merge_gds,build/$(1)/itt_$(1)_repair.def,$$@,build/$(1)/logs/gds_repair.log)
 
 # Prove the ECO netlist equal to the patched RTL
 $(1)-equiv: RTL := $$($(1)_RTL)
-$(1)-equiv: build/$(1)/itt_$(1).v build/$(1)/src/patched
-	$$(call equiv,build/$(1)/itt_$(1).v,build/$(1)/equiv)
+$(1)-equiv: build/$(1)/itt_$(1)_repair.v build/$(1)/src/patched
+	$$(call equiv,build/$(1)/itt_$(1)_repair.v,build/$(1)/equiv)
 
 # Shift through the chains of the ECO netlist
-$(1)-scan-shift: build/$(1)/itt_$(1).v build/$(1)/scan_chains.txt
-	$$(PIN) python3 scripts/scan_shift.py --netlist build/$(1)/itt_$(1).v --chains build/$(1)/scan_chains.txt \
+$(1)-scan-shift: build/$(1)/itt_$(1)_repair.v build/$(1)/scan_chains.txt
+	$$(PIN) python3 scripts/scan_shift.py --netlist build/$(1)/itt_$(1)_repair.v --chains build/$(1)/scan_chains.txt \
 	  --out build/$(1)/scan_shift --simulator "$$(SCAN_SIM)"
 
 # Sign-off of the revision
@@ -100,12 +124,12 @@ run_revision = echo "Running $(1) $(3)"; $(2) > build/$(1)/logs/$(3).log 2>&1 ||
 
 # Rounding on the routed base
 $(eval $(call revision_rules,eco1,eco/eco1.patch,$(BUILD)/12_final.odb,$(BUILD)/scan_chains.txt,\
-  $(ECO1)/1_synth.v eco/eco1_netlist.tcl,ECO_SYNTH=$(ECO1)/1_synth.v,\
+  $(ECO1)/1_start.v eco/eco1_netlist.tcl,ECO_SYNTH=$(ECO1)/1_start.v,\
   ^New registers\|^Chain lengths\|^Linked\|^Update lanes\|^Wrote,))
 
 # Turn slip on revision 1
 $(eval $(call revision_rules,eco2,eco/eco1.patch eco/eco2.patch,$(ECO1)/itt_eco1.odb,$(ECO1)/scan_chains.txt,\
-  $(ECO2)/1_synth.v eco/eco2_netlist.tcl,ECO_SYNTH=$(ECO2)/1_synth.v,\
+  $(ECO2)/1_start.v eco/eco2_netlist.tcl,ECO_SYNTH=$(ECO2)/1_start.v,\
   ^New registers\|^Chain lengths\|^Added\|^Read\|^Wrote,))
 
 # Slip freeze on revision 2, in metal only, from its spare cells

@@ -33,7 +33,7 @@ F_MAKE = $(MAKE) --no-print-directory BUILD=$(F_DIR) RTL="$(F_RTL)" LEVEL_SETTIN
 
 # Layout, GDS, pictures, power sources and SRAM access correction
 itt-f: f-src
-	+@$(F_MAKE) report gds picture power macro-power
+	+@$(F_MAKE) synth report gds picture power macro-power
 
 # Any stage of the base's flow on the fast grade: make f-place, f-cts, ...
 f-%: f-src

@@ -66,24 +66,24 @@ check-handoff-$(2): $(1)
 	@$$(call check_handoff,$(3)/handoff,$(3)/logs/check_handoff.log)
 endef
 
-$(eval $(call handoff_rules,handoff,itt,$(HANDOFF_BASE),12_final))
-$(eval $(call handoff_rules,eco1-handoff,eco1,$(HANDOFF_ECO1),itt_eco1))
-$(eval $(call handoff_rules,eco2-handoff,eco2,$(HANDOFF_ECO2),itt_eco2))
-$(eval $(call handoff_rules,eco3-handoff,eco3,$(HANDOFF_ECO3),itt_eco3))
-$(eval $(call handoff_rules,eco4-handoff,eco4,$(HANDOFF_ECO4),itt_eco4))
+$(eval $(call handoff_rules,handoff,itt,$(HANDOFF_BASE),13_repair))
+$(eval $(call handoff_rules,eco1-handoff,eco1,$(HANDOFF_ECO1),itt_eco1_repair))
+$(eval $(call handoff_rules,eco2-handoff,eco2,$(HANDOFF_ECO2),itt_eco2_repair))
+$(eval $(call handoff_rules,eco3-handoff,eco3,$(HANDOFF_ECO3),itt_eco3_repair))
+$(eval $(call handoff_rules,eco4-handoff,eco4,$(HANDOFF_ECO4),itt_eco4_repair))
 ifneq ($(BUILD),$(C_DIR))
-$(eval $(call handoff_rules,c-handoff,c,$(HANDOFF_C),12_final,$(C_SETTINGS)))
+$(eval $(call handoff_rules,c-handoff,c,$(HANDOFF_C),13_repair,$(C_SETTINGS)))
 endif
 ifneq ($(BUILD),$(F_DIR))
-$(eval $(call handoff_rules,f-handoff,f,$(HANDOFF_F),12_final,$(F_SETTINGS),$(F_SDC)))
+$(eval $(call handoff_rules,f-handoff,f,$(HANDOFF_F),13_repair,$(F_SETTINGS),$(F_SDC)))
 endif
 ifneq ($(BUILD),$(T_DIR))
-$(eval $(call handoff_rules,t-handoff,t,$(HANDOFF_T),12_final,$(T_SETTINGS),$(T_SDC)))
+$(eval $(call handoff_rules,t-handoff,t,$(HANDOFF_T),13_repair,$(T_SETTINGS),$(T_SDC)))
 # The level's views are read back on its own SRAMs
 check-handoff-t: export SRAM_MACROS = $(T_MACROS)
 endif
 ifneq ($(BUILD),$(V_DIR))
-$(eval $(call handoff_rules,v-handoff,v,$(HANDOFF_V),12_final,$(V_SETTINGS),constraints/itt_func.sdc))
+$(eval $(call handoff_rules,v-handoff,v,$(HANDOFF_V),13_repair,$(V_SETTINGS),constraints/itt_func.sdc))
 endif
 
 .PHONY: check-handoff check-handoff-bad

@@ -42,7 +42,7 @@ T_BENCH ?=
 
 # Layout, GDS, pictures, power sources and SRAM access correction
 itt-t: t-src
-	+@$(T_MAKE) report gds picture power macro-power
+	+@$(T_MAKE) synth report gds picture power macro-power
 
 # Any stage of the base's flow on the level: make t-synth, t-place, ...
 t-%: t-src

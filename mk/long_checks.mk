@@ -2,7 +2,7 @@
 
 T_FLOORPLAN_DEF ?= build/t/3_scan.def
 T_PLACED_DEF ?= build/t/6_spares.def
-T_FINAL_DEF ?= build/t/12_final.def
+T_FINAL_DEF ?= build/t/13_repair.def
 T_LEVEL_SETTINGS ?= flow/long/settings.tcl
 T_BASE_SETTINGS ?= $(wildcard flow/settings/*.tcl) flow/setup.tcl
 T_LIMITS ?= signoff/itt_t.limits.toml

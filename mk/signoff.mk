@@ -2,13 +2,13 @@
 
 SIGNOFF_FULL := build/signoff-full
 REVISIONS := itt_t itt_v itt itt_eco1 itt_eco2 itt_eco3 itt_eco4 itt_c itt_f
-JUDGED = $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(ECO1)/itt_eco1.def $(ECO1)/itt_eco1.gds $(ECO1)/itt_eco1.v \
-  $(ECO2)/itt_eco2.def $(ECO2)/itt_eco2.gds $(ECO2)/itt_eco2.v $(ECO3)/itt_eco3.def $(ECO3)/itt_eco3.gds $(ECO3)/itt_eco3.v \
-  $(ECO4)/itt_eco4.def $(ECO4)/itt_eco4.gds $(ECO4)/itt_eco4.v \
-  $(C_DIR)/1_synth.v $(C_DIR)/12_final.def $(C_DIR)/12_final.gds $(C_DIR)/12_final.v \
-  $(F_DIR)/1_synth.v $(F_DIR)/12_final.def $(F_DIR)/12_final.gds $(F_DIR)/12_final.v \
-  $(T_DIR)/1_synth.v $(T_DIR)/12_final.def $(T_DIR)/12_final.gds $(T_DIR)/12_final.v \
-  $(V_DIR)/1_synth.v $(V_DIR)/12_final.def $(V_DIR)/12_final.gds $(V_DIR)/12_final.v
+JUDGED = $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(ECO1)/itt_eco1_repair.def $(ECO1)/itt_eco1_repair.gds $(ECO1)/itt_eco1_repair.v \
+  $(ECO2)/itt_eco2_repair.def $(ECO2)/itt_eco2_repair.gds $(ECO2)/itt_eco2_repair.v $(ECO3)/itt_eco3_repair.def $(ECO3)/itt_eco3_repair.gds $(ECO3)/itt_eco3_repair.v \
+  $(ECO4)/itt_eco4_repair.def $(ECO4)/itt_eco4_repair.gds $(ECO4)/itt_eco4_repair.v \
+  $(C_DIR)/1_synth.v $(C_DIR)/13_repair.def $(C_DIR)/13_repair.gds $(C_DIR)/13_repair.v \
+  $(F_DIR)/1_synth.v $(F_DIR)/13_repair.def $(F_DIR)/13_repair.gds $(F_DIR)/13_repair.v \
+  $(T_DIR)/1_synth.v $(T_DIR)/13_repair.def $(T_DIR)/13_repair.gds $(T_DIR)/13_repair.v \
+  $(V_DIR)/1_synth.v $(V_DIR)/13_repair.def $(V_DIR)/13_repair.gds $(V_DIR)/13_repair.v
 
 .PHONY: signoff
 
@@ -45,7 +45,7 @@ signoff: all eco1 eco2 eco3 eco3-synth eco4 eco4-synth itt-c itt-f itt-t itt-v
 	  for revision in eco1 eco2 eco3 eco4; do \
 	    echo "Own checks of $$revision"; \
 	    $(MAKE) --no-print-directory -k $$revision-equiv $$revision-scan-shift || status=1; \
-	    $(MAKE) --no-print-directory -k check-topmetal2 FINAL_GDS=build/$$revision/itt_$$revision.gds || status=1; \
+	    $(MAKE) --no-print-directory -k check-topmetal2 FINAL_GDS=build/$$revision/itt_$${revision}_repair.gds || status=1; \
 	    $(MAKE) --no-print-directory -k check-clock-tree SIGNOFF_OUT=build/signoff-$$revision-full \
 	      FINAL_DEF=build/signoff-$$revision-full/layout/final.def CHECKS_BUILD=$(CHECKS_BUILD)/$$revision || status=1; \
 	  done; \

@@ -23,7 +23,7 @@ V_MAKE = $(MAKE) --no-print-directory BUILD=$(V_DIR) RTL="$(V_RTL)" LEVEL_SETTIN
 
 # Layout, GDS, pictures, power sources and SRAM access correction
 itt-v: v-src
-	+@$(V_MAKE) report gds picture power macro-power
+	+@$(V_MAKE) synth report gds picture power macro-power
 
 # Any stage of the base's flow on the level: make v-synth, v-place, ...
 v-%: v-src

@@ -2,7 +2,7 @@
 
 V_FLOORPLAN_DEF ?= $(V_DIR)/3_scan.def
 V_PLACED_DEF ?= $(V_DIR)/6_spares.def
-V_FINAL_DEF ?= $(V_DIR)/12_final.def
+V_FINAL_DEF ?= $(V_DIR)/13_repair.def
 V_BASE_SETTINGS ?= $(wildcard flow/settings/*.tcl) flow/setup.tcl
 V_LIMITS ?= signoff/itt_v.limits.toml
 V_SRAM_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist

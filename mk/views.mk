@@ -2,7 +2,7 @@
 
 VIEWS_BUILD := build/views
 VIEWS_REPORT := $(VIEWS_BUILD)/compare.txt
-DEFS ?= build/itt/12_final.def build/c/12_final.def build/f/12_final.def build/t/12_final.def build/v/12_final.def
+DEFS ?= build/itt/13_repair.def build/c/13_repair.def build/f/13_repair.def build/t/13_repair.def build/v/13_repair.def
 VIEWS_JOBS ?= 4
 PYTHON_EXE ?= python3
 

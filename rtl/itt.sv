@@ -66,7 +66,8 @@ module itt #(
   );
 
   // Core reset in the bus domain, asserted at once and released on axi_clk.
-  // It holds the readies low while the core is in reset.
+  // It holds back the slave's offers while the core is in reset, and marks
+  // a transfer that it meets as lost.
   logic core_rst_axi_n;
 
   itt_reset_sync u_core_rst_axi (

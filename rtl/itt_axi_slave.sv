@@ -51,7 +51,6 @@ module itt_axi_slave (
   logic        dropped;
   logic        answered;
   logic        handed_over;
-  logic        ready_rst_n;
   logic        core_reset_seen;
   logic        error;
 
@@ -102,26 +101,33 @@ module itt_axi_slave (
     end
   end
 
-  // Ready pulses. The core reset clears them at once, so that nothing is
-  // handed over from the moment it is asserted, and the offer is dropped.
-  assign ready_rst_n = rst_n && core_rst_sync_n;
-
-  always_ff @(posedge clk or negedge ready_rst_n) begin
-    if (!ready_rst_n) begin
+  // Ready pulses. They change only at clock edges. The bus-domain copy of
+  // the core reset, which falls as soon as core_rst_n falls, holds back the
+  // offer at every edge from then until the core has left reset; a ready
+  // raised at the edge before it fell stands until the next edge, and the
+  // transfer taken there answers SLVERR. The readies are the only registers
+  // that take that copy as data, and the channel logic follows them, so an
+  // offer held back at an edge is dropped on both sides.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       s_axi_awready <= 1'b0;
-      s_axi_wready  <= 1'b0;
       s_axi_arready <= 1'b0;
     end else begin
-      s_axi_awready <= take_write;
-      s_axi_wready  <= take_write;
-      s_axi_arready <= take_read;
+      s_axi_awready <= take_write && core_rst_sync_n;
+      s_axi_arready <= take_read && core_rst_sync_n;
     end
   end
 
-  // Note a core reset after the handover. It is set at once, so that an
-  // answer not yet valid when the reset is asserted becomes SLVERR.
-  always_ff @(posedge clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
+  // One register gives both write readies, so that a fall of the core reset
+  // close to an edge cannot part them
+  assign s_axi_wready = s_axi_awready;
+
+  // Note a core reset that meets the transfer. The copy is taken at a clock
+  // edge, so that the response registers load one settled value.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_reset_seen <= 1'b1;
+    end else if (!core_rst_sync_n) begin
       core_reset_seen <= 1'b1;
     end else if (handshake) begin
       core_reset_seen <= 1'b0;

@@ -112,6 +112,7 @@ module itt_regs (
   logic       bg_pending;
   logic       trj_pending;
   logic       issue_bg;
+  logic       bg_answer;
   logic       issue_trj;
   logic       finish_reg;
   logic       finish_bg;
@@ -127,7 +128,7 @@ module itt_regs (
   // The store reads every slot from the cycle that issues a background read,
   // since the slot that the read asks for may be at its read port then
   assign bg_rd_issue = issue_bg;
-  assign finish_bg  = (state == WAIT_BG) && bg_rd_ack;
+  assign finish_bg  = (state == WAIT_BG) && bg_answer;
   assign finish_trj = (state == WAIT_TRJ) && trj_rd_ack;
 
   always_ff @(posedge clk) begin
@@ -178,17 +179,23 @@ module itt_regs (
 
   assign ack_resp = ack_error ? SLVERR : OKAY;
 
-  // Memory reads. A read dropped by a bus reset stays pending until its
-  // answer comes, so that the next read cannot take that answer.
+  // Memory reads. A bus reset drops the open background read, and the next
+  // one is issued at once: the store takes a new request in place of the
+  // one that it holds. An answer in the cycle that the new request reaches
+  // the store belongs to the dropped read, and completes nothing.
+  assign bg_answer = bg_rd_ack && !bg_rd_req;
+
   always_ff @(posedge clk) begin
     if (in_reset) begin
       bg_pending <= 1'b0;
       bg_rd_req  <= 1'b0;
     end else begin
       bg_rd_req  <= issue_bg;
-      if (issue_bg) begin
+      if (axi_in_reset) begin
+        bg_pending <= 1'b0;
+      end else if (issue_bg) begin
         bg_pending <= 1'b1;
-      end else if (bg_rd_ack) begin
+      end else if (bg_answer) begin
         bg_pending <= 1'b0;
       end
     end

@@ -8,8 +8,8 @@ related_clocks = [["core_clk", "axi_clk"], ["scan_core_clk", "scan_axi_clk"]]
 
 [files]
 synth = "build/eco1/1_synth.v"
-def = "build/eco1/itt_eco1.def"
-gds = "build/eco1/itt_eco1.gds"
+def = "build/eco1/itt_eco1_repair.def"
+gds = "build/eco1/itt_eco1_repair.gds"
 
 # The kit's current release of the cells' views, which the flow reads too
 [platform]
@@ -22,7 +22,7 @@ netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl"
 start = "build/itt/12_final.def"
 keep = ["pins", "outline", "clock_tree", "placement"]
 except = ["*difference_r5[3]*"]
-reason = "the rounding change adds a difference register in each lane, on an existing clock leaf of its lane and in an existing scan chain"
+reason = "the rounding change adds a difference register in each lane, on an existing clock leaf of its lane and in an existing scan chain, and the register bus repair then rewires spare cells in the metal layers only"
 
 # Limits of a late change
 # A move is counted against 1% of the 38,328 placed cells of the base (run

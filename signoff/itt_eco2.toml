@@ -8,8 +8,8 @@ related_clocks = [["core_clk", "axi_clk"], ["scan_core_clk", "scan_axi_clk"]]
 
 [files]
 synth = "build/eco2/1_synth.v"
-def = "build/eco2/itt_eco2.def"
-gds = "build/eco2/itt_eco2.gds"
+def = "build/eco2/itt_eco2_repair.def"
+gds = "build/eco2/itt_eco2_repair.gds"
 
 # The kit's current release of the cells' views, which the flow reads too
 [platform]
@@ -22,7 +22,7 @@ netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl"
 start = "build/eco1/itt_eco1.def"
 keep = ["pins", "outline", "clock_tree", "placement"]
 except = ["u_turn.marker_seen*", "u_turn.wrapped*", "u_regs.slip_flag*"]
-reason = "the turn-slip change adds three flops on existing clock leaves and in existing scan chains"
+reason = "the turn-slip change adds three flops on existing clock leaves and in existing scan chains, and the register bus repair then rewires spare cells in the metal layers only"
 
 # Limits of a late change
 # A move is counted against 1% of the 38,458 placed cells of revision 1

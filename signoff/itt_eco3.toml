@@ -8,8 +8,8 @@ related_clocks = [["core_clk", "axi_clk"], ["scan_core_clk", "scan_axi_clk"]]
 
 [files]
 synth = "build/eco3/1_synth.v"
-def = "build/eco3/itt_eco3.def"
-gds = "build/eco3/itt_eco3.gds"
+def = "build/eco3/itt_eco3_repair.def"
+gds = "build/eco3/itt_eco3_repair.gds"
 
 # The kit's current release of the cells' views, which the flow reads too
 [platform]
@@ -22,7 +22,7 @@ netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl"
 [frozen]
 start = "build/eco2/itt_eco2.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "outline"]
-reason = "the slip freeze rewires spare cells of the base in the metal layers only"
+reason = "the slip freeze rewires spare cells of the base in the metal layers only, and the register bus repair then rewires spare cells in the metal layers only"
 
 # Limits of a metal-only change
 [[goal]]

@@ -8,8 +8,8 @@ related_clocks = [["core_clk", "axi_clk"], ["scan_core_clk", "scan_axi_clk"]]
 
 [files]
 synth = "build/eco4/1_synth.v"
-def = "build/eco4/itt_eco4.def"
-gds = "build/eco4/itt_eco4.gds"
+def = "build/eco4/itt_eco4_repair.def"
+gds = "build/eco4/itt_eco4_repair.gds"
 
 # The kit's current release of the cells' views, which the flow reads too
 [platform]
@@ -25,7 +25,7 @@ keep = ["base_layers", "placement", "clock_tree", "pins", "outline"]
 # The gap flag's spare flop joins a core_clk leaf in metal, so the tree's
 # sinks gain it; its buffers, places and every other sink stay.
 except = ["spare_c33_15_sdfrbpq_1"]
-reason = "the stream gap flag rewires a spare flop and spare gates of the base in the metal layers only, and the flop that it takes is a new sink of an existing core_clk leaf"
+reason = "the stream gap flag rewires a spare flop and spare gates of the base in the metal layers only, and the flop that it takes is a new sink of an existing core_clk leaf, and the register bus repair then rewires spare cells in the metal layers only"
 
 # Limits of a metal-only change
 [[goal]]

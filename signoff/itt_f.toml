@@ -8,14 +8,30 @@ related_clocks = [["core_clk", "axi_clk"], ["scan_core_clk", "scan_axi_clk"]]
 
 [files]
 synth = "build/f/1_synth.v"
-def = "build/f/12_final.def"
-gds = "build/f/12_final.gds"
+def = "build/f/13_repair.def"
+gds = "build/f/13_repair.gds"
 
 # The kit's current release of the cells' views, which the flow reads too
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"]
 netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl"]
+
+# Routed layout that the register bus repair starts from
+# A metal-only change: every cell, the fill included, stays where it is.
+[frozen]
+start = "build/f/12_final.def"
+keep = ["base_layers", "placement", "clock_tree", "pins", "outline"]
+reason = "the register bus repair rewires spare cells in the metal layers only"
+
+# Limits of a metal-only change
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # Setup margin that the specification keeps, 5% of the 7.143 ns period
 [[goal]]

@@ -661,11 +661,28 @@ module itt_tb;
     join
   endtask
 
-  // no transfer is taken while either side is in reset
+  // Count core resets as they are asserted. At each AXI edge, note the
+  // resets that had ended before it: one still low there meets a transfer
+  // taken at that edge.
+  longint core_resets_asserted = 0;
+  longint core_resets_before_edge = 0;
+  bit core_low_at_edge = 1'b0;
+  always @(negedge core_rst_n)
+    core_resets_asserted++;
+  always @(posedge axi_clk) begin
+    core_low_at_edge = !core_rst_n;
+    core_resets_before_edge = core_rst_n ? core_resets_asserted : core_resets_asserted - 1;
+  end
+
+
+  // No transfer is taken while either side is in reset. A ready that the
+  // slave raised at an AXI edge before core_rst_n fell stands until the next
+  // edge, and the AXI reset clears the readies at once.
   bit ready_checks = 1'b0;
   always @(negedge core_clk) begin
-    if (ready_checks && axi_clk == 1'b0 && (!core_rst_n || !axi_rst_n)) begin
-      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+    if (ready_checks && (!core_rst_n || !axi_rst_n)) begin
+      if ((!axi_rst_n || core_low_at_edge)
+          && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
         fail($sformatf("a ready is high during a reset (core %b, AXI %b): awready %b wready %b arready %b",
                        core_rst_n, axi_rst_n, s_axi_awready, s_axi_wready, s_axi_arready));
       if (!axi_rst_n && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
@@ -781,7 +798,7 @@ module itt_tb;
     result.accept_cycle = -1;
     result.response_cycle = -1;
     result.valid_cycle = -1;
-    result.resets_at_accept = sb_core_resets;
+    result.resets_at_accept = core_resets_asserted;
     if (!immediate && axi_clk !== 1'b1)
       axi_after_edge();
     s_axi_bready = 1'b1;
@@ -828,7 +845,7 @@ module itt_tb;
       end
       if ((hit_address || hit_data) && address_done && data_done) begin
         result.accept_cycle = cycle;
-        result.resets_at_accept = sb_core_resets;
+        result.resets_at_accept = core_resets_before_edge;
       end
       if (hit_response) begin
         result.outcome = DONE;
@@ -1593,10 +1610,87 @@ module itt_tb;
                     what, address, result.data, result.response, expected));
   endtask
 
+  // wait for the falling edge of core_clk before the AXI edge that takes the offer
+  task automatic wait_offer_taken(input bit write);
+    longint limit;
+    limit = cycle + 100;
+    do
+      axi_before_edge();
+    while ((write ? s_axi_awready : s_axi_arready) !== 1'b1 && cycle < limit);
+    check((write ? s_axi_awready : s_axi_arready) === 1'b1, "bench: the slave raised its ready for the offer");
+  endtask
+
+  // Assert the core reset a quarter period before the AXI edge that takes the
+  // offer, after the master has sampled the ready. A master whose flops see
+  // the ports late takes the ready there.
+  task automatic core_reset_before_take(input bit write);
+    wait_offer_taken(write);
+    #(period_ns / 4.0);
+    core_rst_n = 1'b0;
+    core_reset_assert_time = cycle;
+    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    #(period_ns / 4.0);
+    core_rst_n = 1'b1;
+  endtask
+
+  // a write of POST_TURNS or a read of ID taken as the core reset falls
+  task automatic take_across_core_reset(input bit write);
+    transfer_t result;
+    string name;
+    name = write ? "write of POST_TURNS" : "read of ID";
+    fork
+      axi_transfer(write, write ? 16'h000C : 16'h0000, 32'h0000_1234, 4'hF, 200, result);
+      core_reset_before_take(write);
+    join
+    check(result.accept_cycle == core_reset_assert_time + 1,
+          $sformatf("bench: the %s is taken at the AXI edge after the core reset fell (cycle %0d, fall in %0d)", name,
+                    result.accept_cycle, core_reset_assert_time));
+    check(result.outcome == DONE && result.response === SLVERR && result.data === 32'h0,
+          $sformatf("a %s taken as the core reset falls answers SLVERR with data 0 (outcome %s, resp %b, data %h)",
+                    name, result.outcome.name(), result.response, result.data));
+    first_cycle_read(16'h0000, ID_VALUE, $sformatf("ID after a core reset that met a %s", name));
+    expect_read(16'h000C, 32'(sb_post), $sformatf("POST_TURNS after a core reset that met a %s", name));
+  endtask
+
+  // Background read of a slot some words ahead, dropped by the AXI reset
+  // about ten cycles after its handover
+  task automatic drop_background(input int ahead, output int slot);
+    transfer_t result;
+    axi_after_edge();
+    slot = (word_slot + ahead) % SLOTS;
+    fork
+      axi_transfer(1'b0, 16'(16'h8000 + 64 * slot), 32'h0, 4'h0, 3000, result, 1'b1);
+      begin
+        wait_offer_taken(1'b0);
+        wait_cycles(10);
+        axi_reset_pulse(AXI_RESET_CYCLES);
+      end
+    join
+    check(result.outcome == DROPPED, $sformatf("the background read of slot %0d is dropped by the AXI reset", slot));
+  endtask
+
+  // Read a slot 40 to 80 words ahead in the same turn after a dropped read.
+  // It is answered from the first pass of that slot.
+  localparam int BACKGROUND_MARGIN = 24;
+
+  task automatic background_after_drop(input int slot, input int lane, input int dropped_slot);
+    longint start;
+    int distance;
+    start = cycle;
+    distance = slot - word_slot;
+    check(distance >= 40 && distance <= 80, $sformatf("bench: slot %0d lies %0d words ahead", slot, distance));
+    check_background(slot, lane, $sformatf("read after a dropped read of slot %0d", dropped_slot));
+    $display("  read of slot %0d, %0d words ahead, answered after %0d cycles", slot, distance, cycle - start);
+    check(cycle - start <= distance + BACKGROUND_MARGIN,
+          $sformatf("the read of slot %0d, %0d words ahead, answers within %0d cycles after a dropped read (took %0d)",
+                    slot, distance, distance + BACKGROUND_MARGIN, cycle - start));
+  endtask
+
   task automatic run_reset_traffic();
     transfer_t result;
     longint valid_before;
     longint mismatches_before;
+    int old_slot;
 
     $display("CHECK setup: gains, k = 5 and POST_TURNS set, stream running");
     axi_write(16'h010C, 32'h0000_9000);
@@ -1708,6 +1802,37 @@ module itt_tb;
     start_markers(cycle + 20, SLOTS);
     wait_running();
     wait_cycles(SLOTS + 20);
+
+    $display("CHECK core reset between the master's sample of a ready and the AXI edge: the transfer answers SLVERR");
+    stop_markers();
+    take_across_core_reset(1'b1);
+    take_across_core_reset(1'b0);
+    start_markers(cycle + 20, SLOTS);
+    wait_running();
+    wait_cycles(SLOTS + 20);
+
+    $display("CHECK a background read after an AXI reset that dropped one waits only for its own slot, markers in step");
+    wait_slot(60);
+    drop_background(250, old_slot);
+    background_after_drop(word_slot + 60, 2, old_slot);
+
+    // The next read reaches the store about 30 cycles after the dropped
+    // read's handover, so the dropped read's answer comes out from ten
+    // cycles before it to ten after, and once in the same cycle.
+    $display("CHECK the dropped read's answer completes nothing, its slot passing at each cycle around the next read's arrival");
+    for (int offset = -10; offset <= 10; offset++) begin
+      drop_background(30 + offset, old_slot);
+      check_background((old_slot + 30) % SLOTS, 4, $sformatf("read after a dropped read of slot %0d", old_slot));
+    end
+
+    $display("CHECK markers every 300 cycles: after a dropped read of a slot above 299, a read of slot 194 waits only for that slot");
+    start_markers(next_marker, 300);
+    wait_cycles(2 * 300);
+    wait_slot(100);
+    drop_background(250, old_slot);
+    background_after_drop(194, 0, old_slot);
+    start_markers(next_marker, SLOTS);
+    wait_cycles(SLOTS + 20);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1784,11 +1909,11 @@ module itt_tb;
                       result.response, result.data, expected));
       if (kind == 0 && which == 1)
         sb_post = int'(value[15:0]);
-    end else if (which == 0 && result.outcome == DONE && result.valid_cycle >= 0 && result.valid_cycle <= assert_cycle) begin
+    end else if (which == 0 && result.outcome == DONE && result.valid_cycle >= 0 && result.valid_cycle <= assert_cycle + 1) begin
       kept_responses++;
       check(result.response === OKAY && (kind % 2 == 0 || result.data === expected),
-            $sformatf("%s: a response valid since cycle %0d, before the reset, stays OKAY with its data (resp %b, data %h)",
-                      name, result.valid_cycle, result.response, result.data));
+            $sformatf("%s: a response valid since cycle %0d, by the core edge after the reset fell in %0d, stays OKAY with its data (resp %b, data %h)",
+                      name, result.valid_cycle, assert_cycle, result.response, result.data));
     end else if (which != 0) begin
       check(result.outcome == DROPPED, $sformatf("%s: the open transfer is dropped (outcome %s, resp %b)", name,
                                                  result.outcome.name(), result.response));
@@ -1800,7 +1925,7 @@ module itt_tb;
               $sformatf("%s: POST_TURNS holds the old or the new value (%0d)", name, data));
         sb_post = int'(data);
       end
-    end else if (result.resets_at_accept != sb_core_resets) begin
+    end else if (result.resets_at_accept != core_resets_asserted) begin
       check(result.outcome == DONE && result.response === SLVERR && result.data === 32'h0,
             $sformatf("%s: the open transfer answers SLVERR with data 0 (outcome %s, resp %b, data %h)", name,
                       result.outcome.name(), result.response, result.data));
@@ -1835,8 +1960,8 @@ module itt_tb;
         sweep_one(2, which, offset);
     $display("  first-cycle accesses after a reset: %0d", first_cycle_accesses);
     check(first_cycle_accesses > 20, "accesses were offered in the first cycle after resets");
-    $display("  responses already valid when the core reset fell: %0d", kept_responses);
-    check(kept_responses > 0, "some core resets fell while a response was valid");
+    $display("  responses valid by the first core edge after the core reset fell: %0d", kept_responses);
+    check(kept_responses > 0, "some responses were valid by the first core edge after a core reset fell");
     start_markers(cycle + 20, SLOTS);
     wait_running();
     wait_cycles(SLOTS + 20);
