@@ -77,8 +77,10 @@ set_output_delay {*}$core_outside -min 0.0 $test_outputs
 
 # Resets
 set raw_resets [get_ports {core_rst_n axi_rst_n}]
-# Bound the raw resets, which reach only the first two stages of their synchronizers, to half a core cycle, so
-# that the minimum reset length of the interface holds at the registers.
+# Bound the raw resets, which reach the first two stages of their synchronizers, to half a core cycle, so that
+# the minimum reset length of the interface holds at the registers. Through the bus-domain synchronizer's clear,
+# core_rst_n also reaches the readies' data inputs, where the same bound fixes the axi_clk edge that takes its
+# fall. The timer follows that path only with clear arcs enabled, so an own check times it.
 set_max_delay -ignore_clock_latency [expr {$core_period / 2}] -from $raw_resets
 # Leave the raw resets without a hold check, since they are asynchronous to both clocks and released through
 # the synchronizers.

@@ -7,8 +7,8 @@ FINAL_NETLIST ?= $(BUILD)/13_repair.v
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 SIGNOFF_OUT ?= build/signoff-full
 PYTHON_EXE ?= python3
-OWN_CHECKS := check-floorplan-final check-scan-shift check-reset-unknown check-clock-tree check-topmetal2
-BAD_INPUTS := check-floorplan-bad check-floorplan-c-bad check-placed-bad check-scan-shift-bad check-reset-unknown-bad \
+OWN_CHECKS := check-floorplan-final check-scan-shift check-reset-unknown check-clock-tree check-reset-arcs check-topmetal2
+BAD_INPUTS := check-reset-arcs-bad check-floorplan-bad check-floorplan-c-bad check-placed-bad check-scan-shift-bad check-reset-unknown-bad \
   check-clock-tree-bad check-topmetal2-bad check-handoff-bad mutant-proofs-bad c-mutant-proofs-bad macro-power-bad power-diff-bad \
   power-equiv-bad check-floorplan-f-bad f-mutant-proofs-bad fast-diff-bad fast-equiv-bad check-floorplan-t-bad \
   check-clock-tree-t-bad t-read-proof-bad long-diff-bad t-mutant-proofs-bad diff-reset-race-bad compare-views-bad \
@@ -107,6 +107,32 @@ check-clock-tree-bad:
 	  grep -q "^FAIL  $$check" $(CHECKS_BUILD)/clock_tree_bad.log || { echo "the bad tree passed $$check"; exit 1; }; \
 	done
 	@echo "The bad clock tree failed as expected"
+
+# Time core_rst_n to the registers that take its fall at both corners
+# On sign-off's netlist and parasitics where they are of this layout, else
+# on an extraction of it, as for the clock trees.
+check-reset-arcs:
+	@mkdir -p $(CHECKS_BUILD)
+	@source=""; if test -f $(SIGNOFF_OUT)/layout/final.v && cmp -s $(SIGNOFF_OUT)/layout/final.def $(FINAL_DEF); then \
+	  source=$(SIGNOFF_OUT); fi; \
+	status=0; for corner in slow fast; do \
+	  SIGNOFF_OUT=$$source LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=$(SDC_FUNC) CORNER=$$corner \
+	    EXTRACTED_SPEF=$(CHECKS_BUILD)/reset_arcs_extracted.spef \
+	    $(VIEW) -threads $(THREADS) scripts/reset_arcs.tcl > $(CHECKS_BUILD)/reset_arcs_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $(CHECKS_BUILD)/reset_arcs_$$corner.log \
+	    || { tail -5 $(CHECKS_BUILD)/reset_arcs_$$corner.log; echo "FAIL  reset_arcs ($$corner): the session stopped"; status=1; }; \
+	done; exit $$status
+
+# Show the core reset's paths failing against a bound of 1 ns
+check-reset-arcs-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	@echo "Timing the core reset's paths against 1 ns, which must fail"
+	@status=0; RESET_BOUND=1.0 LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=$(SDC_FUNC) CORNER=slow \
+	  EXTRACTED_SPEF=$(CHECKS_BUILD)/reset_arcs_bad.spef \
+	  $(VIEW) -threads $(THREADS) scripts/reset_arcs.tcl > $(CHECKS_BUILD)/reset_arcs_bad.log 2>&1 || status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(CHECKS_BUILD)/reset_arcs_bad.log; test $$status -eq 1
+	@test $$(grep -c '^FAIL  reset_path' $(CHECKS_BUILD)/reset_arcs_bad.log) -eq 5 || { echo "the 1 ns bound passed a path"; exit 1; }
+	@echo "The core reset's paths failed the 1 ns bound as expected"
 
 # No TopMetal2 in the block's GDS
 check-topmetal2:

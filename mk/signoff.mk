@@ -46,7 +46,7 @@ signoff: all eco1 eco2 eco3 eco3-synth eco4 eco4-synth itt-c itt-f itt-t itt-v
 	    echo "Own checks of $$revision"; \
 	    $(MAKE) --no-print-directory -k $$revision-equiv $$revision-scan-shift || status=1; \
 	    $(MAKE) --no-print-directory -k check-topmetal2 FINAL_GDS=build/$$revision/itt_$${revision}_repair.gds || status=1; \
-	    $(MAKE) --no-print-directory -k check-clock-tree SIGNOFF_OUT=build/signoff-$$revision-full \
+	    $(MAKE) --no-print-directory -k check-clock-tree check-reset-arcs SIGNOFF_OUT=build/signoff-$$revision-full \
 	      FINAL_DEF=build/signoff-$$revision-full/layout/final.def CHECKS_BUILD=$(CHECKS_BUILD)/$$revision || status=1; \
 	  done; \
 	  echo "Own checks of itt-c"; \
