@@ -39,15 +39,6 @@ $(LONG_DIFF_TB): tests/diff/diff_tb.sv tests/diff/long_diff_map.svh mk/long_diff
 	@$(call long_diff_replace,^      4: address = TRAJECTORY_ADDRESS | 16'(8 \* pick(0$(comma) 2047));,      4: address = TRAJECTORY_ADDRESS | {2'b00$(comma) settled_entry(1'b0)$(comma) 3'b000};)
 	@$(call long_diff_replace,^    aim(unknown_residuals == 0$(comma) \"residuals unknown after reset\");,&\n    aim(written_trajectory_reads >= 20$(comma) \"fewer than 20 trajectory reads of written entries\");)
 	@$(call long_diff_replace,^    \$$display.\"  resets: core,    \$$display(\"  trajectory reads of written entries %0d\"$(comma) written_trajectory_reads);\n&)
-# Let the mid-run core reset fall just after a rising edge of axi_clk. The
-# master takes a ready that it sees at a falling edge of core_clk as the
-# handshake at the next rising edge of axi_clk, and a reset that falls in
-# between clears the ready before that edge, so the master would wait for
-# an answer to a transfer that was never taken (seen on seed 6). One more
-# falling edge before the release keeps the reset's length in rising edges.
-	@sed -i '/^  task automatic pulse_core_reset(/,/^    core_rst_n = 1.b0;$$/ s|^    core_step();$$|    @(posedge axi_clk);\n    #(period_ns / 4);|' $@.new
-	@test "$$(grep -c '^    #(period_ns / 4);$$' $@.new)" -eq 1 || { echo "FAIL  long-diff bench: the core reset was not moved after an edge of axi_clk"; exit 1; }
-	@$(call long_diff_replace,^    repeat (length) core_step();,    repeat (length + 1) core_step();)
 	@mv $@.new $@
 
 # Rename the modules of the derivative and the long record, with the

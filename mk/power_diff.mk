@@ -7,7 +7,11 @@ POWER_DIFF ?= $(BUILD)/power_diff
 POWER_DIFF_SEEDS ?= 1 2 3 4
 POWER_DIFF_CYCLES ?= 400000
 POWER_DIFF_PLUSARGS ?=
-POWER_DIFF_BENCH = $(call diff_bench,r11_itt,itt,release 1.1,the current RTL)
+# Release 1.1's core reset clears the readies at once, and its bus reset
+# leaves a dropped background read pending. The bench checks a core reset on
+# a ready against the bus rule instead of that release, and waits for the
+# dropped read's answer (+reference_old_bus).
+POWER_DIFF_BENCH = $(call diff_bench,r11_itt,itt,release 1.1,the current RTL) +reference_old_bus
 POWER_DIFF_BAD_LIMIT := 9'd400
 
 .PHONY: power-diff power-diff-bad
@@ -30,20 +34,28 @@ diff_seeds = mkdir -p $(2); failed=""; for seed in $(3); do \
     echo "Running seed $$seed for $(4) cycles"; start=$$(date +%s); \
     $(call diff_sim,$(1),diff_tb,$(2)/seed_$$seed.log,$$seed,+cycles=$(4) $(5)); \
     seconds=$$(( $$(date +%s) - start )); \
-    grep -a -h "^ERROR\|^DIFF at" $(2)/seed_$$seed.log | head -4; \
+    grep -a -h "^ERROR\|^DIFF at\|^RULE at" $(2)/seed_$$seed.log | head -4; \
     sed -n '/^\(Last events\|Run of seed\)/,/^DIFF [PF]A/p' $(2)/seed_$$seed.log | grep -v "^DIFF [PF]A"; \
     if grep -q "^DIFF PASS" $(2)/seed_$$seed.log; then echo "Seed $$seed passed in $$seconds s"; \
     else echo "Seed $$seed failed in $$seconds s, see $(2)/seed_$$seed.log"; failed="$$failed $$seed"; fi; \
   done
 
+# Show how a run compares the register bus with release 1.1, and the cycles
+# that it compared that way: $(call diff_bus_rule,LOG) and $(call diff_bus_events,LOG)
+diff_bus_rule = grep -h -A5 "^Register bus of " $(1) | head -6
+diff_bus_events = grep -h "^Core reset directed\|^Core reset on a ready:\|^Bus reset on a background read:" $(1)
+
 # Count the seeds whose log shows a difference: $(call diff_caught,FOLDER,SEEDS)
 diff_caught = caught=0; for seed in $(2); do grep -q "^DIFF at" $(1)/seed_$$seed.log && caught=$$((caught + 1)); done
 
-# Compare the current RTL with release 1.1 at every port and cycle
+# Compare the current RTL with release 1.1 at every port and cycle, the
+# register bus as the bench states
 power-diff: $(POWER_DIFF)/release/files.txt
 	@$(call diff_seeds,$$(cat $(POWER_DIFF)/release/files.txt) $(RTL) $(POWER_DIFF_BENCH),$(POWER_DIFF)/current,$(POWER_DIFF_SEEDS),$(POWER_DIFF_CYCLES),$(POWER_DIFF_PLUSARGS)); \
+	$(call diff_bus_rule,$(POWER_DIFF)/current/seed_$(firstword $(POWER_DIFF_SEEDS)).log); \
+	for seed in $(POWER_DIFF_SEEDS); do $(call diff_bus_events,$(POWER_DIFF)/current/seed_$$seed.log) | sed "s/^/Seed $$seed: /"; done; \
 	if test -n "$$failed"; then echo "FAIL  power-diff: seeds$$failed differ from release 1.1"; exit 1; fi; \
-	echo "PASS  power-diff: seeds $(POWER_DIFF_SEEDS) equal to release 1.1 at every port"
+	echo "PASS  power-diff: seeds $(POWER_DIFF_SEEDS) equal to release 1.1 at every port, the register bus as stated above"
 
 # Show the bench catching a clearing pass cut short at 400 words
 # Gains are written here only while no word enters the multipliers, so that
@@ -62,50 +74,52 @@ power-diff-bad: $(POWER_DIFF)/release/files.txt
 
 # Directed case of the core reset meeting a ready: the reset falls at the
 # falling edge after a bus step that shows the write's or the read's ready,
-# so the ready is withdrawn before the rising edge of axi_clk that would take
-# the transfer
+# between that step, where the master sees the ready, and the rising edge of
+# axi_clk that takes the transfer
 DIFF_RACE := $(POWER_DIFF)/reset_race
 DIFF_RACE_SEED ?= 1
 DIFF_RACE_CYCLES ?= 200000
 DIFF_RACE_CHANNELS := write read
-DIFF_RACE_BAD_TB := $(DIFF_RACE)/bad/diff_tb.sv
+DIFF_RACE_BAD := $(DIFF_RACE)/bad
+DIFF_RACE_SLAVE := rtl/itt_axi_slave.sv
 
 .PHONY: diff-reset-race diff-reset-race-bad
 
 # Run the case on each channel, the current RTL against release 1.1
-# The bench fails a run in which no ready was withdrawn.
+# The bench fails a run in which the transfer met by the core reset was not
+# answered on that channel.
 diff-reset-race: $(POWER_DIFF)/release/files.txt
 	@channels_failed=""; for channel in $(DIFF_RACE_CHANNELS); do \
 	  echo "Core reset on a $$channel ready"; \
 	  $(call diff_seeds,$$(cat $(POWER_DIFF)/release/files.txt) $(RTL) $(POWER_DIFF_BENCH),$(DIFF_RACE)/$$channel,$(DIFF_RACE_SEED),$(DIFF_RACE_CYCLES),+reset_on_ready=$$channel); \
-	  grep -h "^Core reset directed\|withdrawn by the core reset" $(DIFF_RACE)/$$channel/seed_$(DIFF_RACE_SEED).log; \
+	  $(call diff_bus_rule,$(DIFF_RACE)/$$channel/seed_$(DIFF_RACE_SEED).log); \
+	  $(call diff_bus_events,$(DIFF_RACE)/$$channel/seed_$(DIFF_RACE_SEED).log); \
 	  test -z "$$failed" || channels_failed="$$channels_failed $$channel"; \
 	done; \
 	if test -n "$$channels_failed"; then echo "FAIL  diff-reset-race: a core reset on a ready failed for$$channels_failed"; exit 1; fi; \
-	echo "PASS  diff-reset-race: a core reset on a write or a read ready, equal to release 1.1 at every port"
+	echo "PASS  diff-reset-race: a core reset on a write and on a read ready, each transfer answered SLVERR with read data 0, the other cycles compared with release 1.1 as stated above"
 
-# The bench with a master that takes a ready seen at a bus step as the
-# handshake at the next rising edge of axi_clk
-$(DIFF_RACE_BAD_TB): tests/diff/diff_tb.sv mk/power_diff.mk
-	@mkdir -p $(@D)
-	@{ echo "// Generated by mk/power_diff.mk from tests/diff/diff_tb.sv: do not edit."; cat tests/diff/diff_tb.sv; } > $@.new
-	@for taken in write_taken read_taken; do \
-	  count=$$(grep -c "^    end while (!$$taken);$$" $@.new); \
-	  test $$count -eq 1 || { echo "FAIL  diff-reset-race-bad: 'end while (!$$taken);' occurs on $$count lines of the bench, expected 1"; exit 1; }; \
-	  sed -i "s/^    end while (!$$taken);$$/    end while (!offered);/" $@.new; \
-	done
-	@mv $@.new $@
+# A copy of the RTL whose core reset clears the readies at once, as release
+# 1.1's does
+$(DIFF_RACE_BAD)/files.txt: $(RTL) mk/power_diff.mk
+	@rm -rf $(@D) && mkdir -p $(@D) && cp -r rtl $(@D)/
+	@sed -i -e '/^  always_ff @(posedge clk or negedge rst_n) begin$$/ { N; N; s/^\(  always_ff @(posedge clk or negedge \)rst_n\() begin\n    if (!\)rst_n\() begin\n      s_axi_awready <= \)/  logic ready_rst_n;\n\n  assign ready_rst_n = rst_n \&\& core_rst_sync_n;\n\n\1ready_rst_n\2ready_rst_n\3/ }' \
+	  $(@D)/$(DIFF_RACE_SLAVE)
+	@test "$$(grep -c '^  always_ff @(posedge clk or negedge ready_rst_n) begin$$' $(@D)/$(DIFF_RACE_SLAVE))" -eq 1 \
+	  || { echo "FAIL  diff-reset-race-bad: the readies' block was not found in $(DIFF_RACE_SLAVE)"; exit 1; }
+	@echo $(addprefix $(@D)/,$(RTL)) > $@
 
-# Show the case failing on that master: on each channel it must wait for an
-# answer to a transfer that was never taken
-diff-reset-race-bad: $(POWER_DIFF)/release/files.txt $(DIFF_RACE_BAD_TB)
+# Show the case failing on that copy: on each channel the bench must find
+# the ready dropped before the edge that takes the transfer
+diff-reset-race-bad: $(POWER_DIFF)/release/files.txt $(DIFF_RACE_BAD)/files.txt
 	@caught=0; for channel in $(DIFF_RACE_CHANNELS); do \
-	  echo "Core reset on a $$channel ready, with the ready seen at the step taken as the handshake"; \
-	  $(call diff_seeds,$$(cat $(POWER_DIFF)/release/files.txt) $(RTL) $(subst tests/diff/diff_tb.sv,$(DIFF_RACE_BAD_TB),$(POWER_DIFF_BENCH)),$(DIFF_RACE)/bad/$$channel,$(DIFF_RACE_SEED),$(DIFF_RACE_CYCLES),+reset_on_ready=$$channel); \
-	  log=$(DIFF_RACE)/bad/$$channel/seed_$(DIFF_RACE_SEED).log; \
-	  grep -h "^Core reset directed\|withdrawn by the core reset" $$log; \
-	  grep -q "bus $$channel of [0-9a-f]* got no answer$$" $$log && caught=$$((caught + 1)); \
+	  echo "Core reset on a $$channel ready, with the readies cleared at once"; \
+	  $(call diff_seeds,$$(cat $(POWER_DIFF)/release/files.txt) $$(cat $(DIFF_RACE_BAD)/files.txt) $(POWER_DIFF_BENCH),$(DIFF_RACE_BAD)/$$channel,$(DIFF_RACE_SEED),$(DIFF_RACE_CYCLES),+reset_on_ready=$$channel); \
+	  log=$(DIFF_RACE_BAD)/$$channel/seed_$(DIFF_RACE_SEED).log; \
+	  $(call diff_bus_events,$$log); \
+	  grep -q "^RULE at .* dropped the $$channel ready before the rising edge of axi_clk after the core reset" $$log \
+	    && grep -q "^DIFF FAIL" $$log && caught=$$((caught + 1)); \
 	done; \
 	if test $$caught -eq $(words $(DIFF_RACE_CHANNELS)); then \
-	  echo "PASS  diff-reset-race-bad: the master that took the withdrawn ready waited for an answer on every channel"; \
-	else echo "FAIL  diff-reset-race-bad: the withdrawn ready was caught on $$caught of $(words $(DIFF_RACE_CHANNELS)) channels"; exit 1; fi
+	  echo "PASS  diff-reset-race-bad: the ready cleared by the core reset before the edge was caught on every channel"; \
+	else echo "FAIL  diff-reset-race-bad: the ready cleared by the core reset was caught on $$caught of $(words $(DIFF_RACE_CHANNELS)) channels"; exit 1; fi

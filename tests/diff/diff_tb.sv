@@ -17,6 +17,7 @@ module diff_tb;
   bit quiet_gains = 1'b0;
   bit clear_slips = 1'b0;
   string reset_on_ready = "";
+  bit reference_old_bus = 1'b0;
   real period_ns = 8.525;
   string reference_name = "the reference";
   string design_name = "the design";
@@ -188,7 +189,9 @@ module diff_tb;
   bit [15:0] update_shifts = '0;
   int slip_clears = 0;
   int bus_aborts = 0;
-  int readies_withdrawn = 0;
+  int races_write = 0;
+  int races_read = 0;
+  int dropped_reads_waited = 0;
   int core_resets = 0;
   int bus_resets = 0;
   bit failed = 1'b0;
@@ -217,7 +220,7 @@ module diff_tb;
 
   // Compare every output before each core edge
   task automatic check(input string port, input logic [143:0] reference_value, input logic [143:0] design_value);
-    if (reference_value !== design_value) begin
+    if (reference_value !== design_value && compared(port)) begin
       $display("DIFF at %0.3f ns, before core edge %0d: %s is %0h in %s and %0h in %s",
                $realtime, cycle, port, reference_value, reference_name, design_value, design_name);
       $error("%s differs from %s", design_name, reference_name);
@@ -227,6 +230,128 @@ module diff_tb;
       $finish;
     end
   endtask
+
+  // Core reset on a ready
+  // A ready that the design raised at a rising edge of axi_clk must stand
+  // until the next one, the transfer taken there must answer SLVERR with
+  // read data 0, and no ready may rise before that answer is handed over.
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  bit raised_write = 1'b0;
+  bit raised_read = 1'b0;
+  bit race_open = 1'b0;
+  bit race_write = 1'b0;
+  bit race_taken = 1'b0;
+  bit race_answered = 1'b0;
+  realtime race_fall = 0;
+
+  // A reference with release 1.1's register bus (+reference_old_bus) clears
+  // the readies as soon as the core reset falls, and drops that transfer.
+  // Its bus ports are then not compared until the design has handed over
+  // the answer, nor its response codes and read data until both answer again.
+  bit bus_uncompared = 1'b0;
+  bit response_uncompared = 1'b0;
+
+  // Leave those ports out while they differ
+  function automatic bit compared(input string port);
+    case (port)
+      "s_axi_awready", "s_axi_wready", "s_axi_bvalid", "s_axi_arready", "s_axi_rvalid": return !bus_uncompared;
+      "s_axi_bresp", "s_axi_rresp", "s_axi_rdata": return !response_uncompared;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // End the run on a broken rule, as on a difference
+  task automatic rule_broken(input string text);
+    $display("RULE at %0.3f ns, before core edge %0d: %s %s", $realtime, cycle, design_name, text);
+    $error("%s breaks the rule of a core reset on a ready", design_name);
+    show_history("Last events before the broken rule:");
+    report();
+    $display("DIFF FAIL");
+    $finish;
+  endtask
+
+  function automatic void close_race(input string how);
+    race_open = 1'b0;
+    bus_uncompared = 1'b0;
+    note($sformatf("transfer met by the core reset %s", how));
+    $display("Core reset on a ready: transfer %s at %0.3f ns%s", how, $realtime,
+             reference_old_bus ? ", bus ports compared again" : "");
+  endfunction
+
+  // Open the transfer whose ready the core reset meets
+  always @(negedge core_rst_n) begin
+    if ((raised_write || raised_read) && axi_rst_n === 1'b1) begin
+      race_open = 1'b1;
+      race_write = raised_write;
+      race_taken = 1'b0;
+      race_answered = 1'b0;
+      race_fall = $realtime;
+      bus_uncompared = reference_old_bus;
+      response_uncompared = reference_old_bus;
+      note($sformatf("core reset on the %s ready", race_write ? "write" : "read"));
+      $display("Core reset on a ready: fell at %0.3f ns on the %s ready of %s%s", $realtime,
+               race_write ? "write" : "read", design_name,
+               reference_old_bus ? $sformatf(", bus ports of %s not compared", reference_name) : "");
+    end
+  end
+
+  // Check the transfer against the rule at a rising edge of axi_clk
+  task automatic follow_race();
+    string channel = race_write ? "write" : "read";
+
+    if (axi_rst_n !== 1'b1) begin
+      close_race("dropped by the bus reset");
+      return;
+    end
+
+    // The first edge after the fall takes the transfer
+    if (!race_taken) begin
+      if (race_write ? !(design_awready === 1'b1 && design_wready === 1'b1) : design_arready !== 1'b1)
+        rule_broken($sformatf("dropped the %s ready before the rising edge of axi_clk after the core reset fell at %0.3f ns",
+                              channel, race_fall));
+      race_taken = 1'b1;
+      note($sformatf("%s taken at the edge after the core reset", channel));
+      $display("Core reset on a ready: %s taken at %0.3f ns", channel, $realtime);
+      return;
+    end
+
+    // No ready until the answer is handed over
+    if (design_awready !== 1'b0 || design_wready !== 1'b0 || design_arready !== 1'b0)
+      rule_broken($sformatf("raised a ready before it had handed over the answer to the %s met by the core reset", channel));
+
+    // The answer is SLVERR, with read data 0
+    if (!race_answered) begin
+      if (design_bvalid === 1'b1 || design_rvalid === 1'b1) begin
+        if (race_write ? !(design_bvalid === 1'b1 && design_rvalid === 1'b0 && design_bresp === SLVERR)
+                       : !(design_rvalid === 1'b1 && design_bvalid === 1'b0 && design_rresp === SLVERR && design_rdata === '0))
+          rule_broken($sformatf("answered the %s met by the core reset with bvalid %b, bresp %b, rvalid %b, rresp %b, rdata %h",
+                                channel, design_bvalid, design_bresp, design_rvalid, design_rresp, design_rdata));
+        race_answered = 1'b1;
+        if (race_write)
+          races_write++;
+        else
+          races_read++;
+        note($sformatf("%s met by the core reset answered SLVERR", channel));
+        $display("Core reset on a ready: %s answered SLVERR%s at %0.3f ns", channel, race_write ? "" : " with read data 0",
+                 $realtime);
+      end
+    end else if (design_bvalid !== 1'b1 && design_rvalid !== 1'b1) begin
+      close_race("handed over");
+    end
+  endtask
+
+  // Follow the transfer from the values held before each rising edge of
+  // axi_clk, then note the readies raised at that edge. The note is taken a
+  // quarter period later, before the falling edge of core_clk at which a
+  // reset can fall.
+  always @(posedge axi_clk) begin
+    if (race_open)
+      follow_race();
+    #(period_ns / 4);
+    raised_write = design_awready === 1'b1 && design_wready === 1'b1;
+    raised_read = design_arready === 1'b1;
+  end
 
   // Watch the internals for the counts
   logic [191:0] gain_before;
@@ -293,6 +418,10 @@ module diff_tb;
 
   // Compare the values held before each core edge, then count
   always @(posedge core_clk) begin
+    if (response_uncompared && !bus_uncompared && (reference_bvalid === 1'b1 || reference_rvalid === 1'b1)) begin
+      response_uncompared = 1'b0;
+      $display("Core reset on a ready: both answer again at %0.3f ns, response codes and read data compared again", $realtime);
+    end
     check("fe_residual", reference_fe_residual, design_fe_residual);
     check("fe_residual_valid", reference_fe_residual_valid, design_fe_residual_valid);
     check("s_axi_awready", reference_awready, design_awready);
@@ -355,8 +484,8 @@ module diff_tb;
   // Wait for a bus step that shows the ready of one channel, write or read
   task automatic wait_for_ready();
     do bus_step();
-    while (reset_on_ready == "write" ? !(s_axi_awvalid && s_axi_wvalid && reference_awready && reference_wready)
-                                     : !(s_axi_arvalid && reference_arready));
+    while (reset_on_ready == "write" ? !(s_axi_awvalid && s_axi_wvalid && design_awready && design_wready)
+                                     : !(s_axi_arvalid && design_arready));
     note($sformatf("%s ready seen, core reset at the next falling edge", reset_on_ready));
     $display("Core reset directed at a %s ready: seen before core edge %0d, the reset falls before edge %0d",
              reset_on_ready, cycle, cycle + 1);
@@ -500,7 +629,8 @@ module diff_tb;
 
   // Register bus master
   // A bus reset drops the open transaction without an answer, so every
-  // wait gives up when the count of bus resets moves.
+  // wait gives up when the count of bus resets moves. The master follows the
+  // design's ports, which equal the reference's wherever they are compared.
   task automatic bus_idle();
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
@@ -521,24 +651,6 @@ module diff_tb;
     repeat (2) bus_step();
   endtask
 
-  // Take the handshakes at the rising edges of axi_clk, where the designs take them
-  bit write_taken = 1'b0;
-  bit read_taken = 1'b0;
-
-  always @(posedge axi_clk) begin
-    write_taken = s_axi_awvalid && s_axi_wvalid && reference_awready && reference_wready;
-    read_taken = s_axi_arvalid && reference_arready;
-  end
-
-  // A ready seen at a step is withdrawn when the core reset falls before the
-  // next rising edge of axi_clk. The offer then stays up until the slave
-  // takes it again after the reset.
-  function automatic void ready_withdrawn(input string transfer);
-    readies_withdrawn++;
-    note($sformatf("ready of the %s withdrawn by the core reset", transfer));
-    $display("Ready of the %s withdrawn by the core reset before core edge %0d", transfer, cycle - 1);
-  endfunction
-
   // Fail the run on a transfer that did not finish
   task automatic bus_error(input string text);
     $error("%s", text);
@@ -546,11 +658,13 @@ module diff_tb;
     failed = 1'b1;
   endtask
 
+  // A ready seen at a step counts as the handshake at the next rising edge
+  // of axi_clk. A master whose flops see the ports through the chip's
+  // wiring decides just as early.
   task automatic bus_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobes,
                            output logic [1:0] response, output bit dropped);
     int resets = bus_resets;
     int patience = 0;
-    bit offered;
 
     // Offer the address, sometimes ahead of its data
     s_axi_awaddr = address;
@@ -568,9 +682,8 @@ module diff_tb;
     s_axi_wvalid = 1'b1;
     s_axi_bready = chance(50);
 
-    // Hold until the handshake, then wait for the answer
+    // Hold until the readies, then wait for the answer
     do begin
-      offered = reference_awready && reference_wready;
       bus_step();
       dropped = bus_lost(resets);
       if (dropped || ++patience > BUS_PATIENCE) begin
@@ -579,9 +692,8 @@ module diff_tb;
         bus_give_up();
         return;
       end
-      if (offered && !write_taken)
-        ready_withdrawn($sformatf("write of %h", address));
-    end while (!write_taken);
+    end while (!(design_awready && design_wready));
+    bus_step();
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     s_axi_awaddr = 16'($urandom);
@@ -598,8 +710,8 @@ module diff_tb;
         return;
       end
       s_axi_bready = s_axi_bready || chance(50);
-      if (reference_bvalid && s_axi_bready) begin
-        response = reference_bresp;
+      if (design_bvalid && s_axi_bready) begin
+        response = design_bresp;
         bus_step();
         s_axi_bready = 1'b0;
         return;
@@ -612,13 +724,11 @@ module diff_tb;
                           output bit dropped);
     int resets = bus_resets;
     int patience = 0;
-    bit offered;
 
     s_axi_araddr = address;
     s_axi_arvalid = 1'b1;
     s_axi_rready = chance(50);
     do begin
-      offered = reference_arready;
       bus_step();
       dropped = bus_lost(resets);
       if (dropped || ++patience > BUS_PATIENCE) begin
@@ -627,9 +737,8 @@ module diff_tb;
         bus_give_up();
         return;
       end
-      if (offered && !read_taken)
-        ready_withdrawn($sformatf("read of %h", address));
-    end while (!read_taken);
+    end while (!design_arready);
+    bus_step();
     s_axi_arvalid = 1'b0;
     s_axi_araddr = 16'($urandom);
 
@@ -642,9 +751,9 @@ module diff_tb;
         return;
       end
       s_axi_rready = s_axi_rready || chance(50);
-      if (reference_rvalid && s_axi_rready) begin
-        data = reference_rdata;
-        response = reference_rresp;
+      if (design_rvalid && s_axi_rready) begin
+        data = design_rdata;
+        response = design_rresp;
         bus_step();
         s_axi_rready = 1'b0;
         return;
@@ -661,8 +770,6 @@ module diff_tb;
     bit dropped;
     bit written = 1'b0;
     bit read = 1'b0;
-    bit write_offered;
-    bit read_offered;
 
     s_axi_awaddr = write_address;
     s_axi_wdata = data;
@@ -674,8 +781,6 @@ module diff_tb;
     s_axi_bready = 1'b1;
     s_axi_rready = 1'b1;
     while (!(written && read)) begin
-      write_offered = s_axi_awvalid && reference_awready && reference_wready;
-      read_offered = s_axi_arvalid && reference_arready;
       bus_step();
       dropped = bus_lost(resets);
       if (dropped || ++patience > BUS_PATIENCE) begin
@@ -684,19 +789,17 @@ module diff_tb;
         bus_give_up();
         return;
       end
-      if (write_offered && !write_taken)
-        ready_withdrawn($sformatf("write of %h", write_address));
-      if (read_offered && !read_taken)
-        ready_withdrawn($sformatf("read of %h", read_address));
-      if (write_taken) begin
+      if (design_awready && design_wready) begin
+        bus_step();
         s_axi_awvalid = 1'b0;
         s_axi_wvalid = 1'b0;
-      end else if (read_taken) begin
+      end else if (design_arready) begin
+        bus_step();
         s_axi_arvalid = 1'b0;
-      end else if (reference_bvalid) begin
+      end else if (design_bvalid) begin
         bus_step();
         written = 1'b1;
-      end else if (reference_rvalid) begin
+      end else if (design_rvalid) begin
         bus_step();
         read = 1'b1;
       end
@@ -864,10 +967,29 @@ module diff_tb;
       write_register(address, $urandom, 4'hf, $sformatf("address %h", address));
   endtask
 
+  // Wait for a reference with release 1.1's register bus to answer a
+  // background read that a bus reset dropped. Its next background read
+  // waits behind that one, where the design's goes ahead, so no transaction
+  // starts until then.
+  task automatic wait_for_dropped_read();
+    if (!reference_old_bus || u_reference.u_regs.bg_pending !== 1'b1)
+      return;
+    dropped_reads_waited++;
+    note("waiting for the answer to a background read dropped by the bus reset");
+    $display("Bus reset on a background read: %s still holds it at %0.3f ns, the master waits", reference_name,
+             $realtime);
+    wait (u_reference.u_regs.bg_pending !== 1'b1);
+    bus_step();
+    $display("Bus reset on a background read: %s has its answer at %0.3f ns, the master goes on", reference_name,
+             $realtime);
+  endtask
+
   task automatic drive_bus();
     wait (resets_done);
     repeat (pick(0, 3)) bus_step();
     forever begin
+      wait_for_dropped_read();
+
       // Read the background more often while the store clears or loads
       if (u_reference.init_active === 1'b1 && chance(40)) begin
         read_background();
@@ -973,7 +1095,8 @@ module diff_tb;
     aim(k_changes_on_updates >= 5, "fewer than five updates with k copied at the edge before");
     aim(unknown_residuals == 0, "residuals unknown after reset");
     if (reset_on_ready != "")
-      aim(readies_withdrawn >= 1, {"no ", reset_on_ready, " ready withdrawn by the core reset"});
+      aim((reset_on_ready == "write" ? races_write : races_read) >= 1,
+          {"no ", reset_on_ready, " met by the core reset on its ready and answered"});
   endtask
 
   // Sum up the run
@@ -997,8 +1120,10 @@ module diff_tb;
     $display("  background updates %0d, with k %b (bit per value); k copied %0d times, %0d met by an update at once%s",
              updates, update_shifts, k_changes, k_changes_on_updates,
              clear_slips ? $sformatf("; slip flag cleared %0d times", slip_clears) : "");
-    $display("  resets: core %0d, bus %0d, transactions dropped by a bus reset %0d, readies withdrawn by a core reset %0d",
-             core_resets, bus_resets, bus_aborts, readies_withdrawn);
+    $display("  resets: core %0d, bus %0d, transactions dropped by a bus reset %0d, met by a core reset on a ready and answered: writes %0d, reads %0d",
+             core_resets, bus_resets, bus_aborts, races_write, races_read);
+    if (reference_old_bus)
+      $display("  waits for %s to answer a background read dropped by a bus reset %0d", reference_name, dropped_reads_waited);
     $display("  unknown values in %s: residual cycles %0d, read data %0d", reference_name, unknown_residuals, unknown_read_data);
   endfunction
 
@@ -1014,12 +1139,26 @@ module diff_tb;
       $display("DIFF FAIL");
       $finish;
     end
+    reference_old_bus = $test$plusargs("reference_old_bus");
     void'($value$plusargs("reference=%s", reference_name));
     void'($value$plusargs("design=%s", design_name));
     process::self().srandom(seed);
     $display("Differential run of %s against %s, seed %0d for %0d core cycles at %0.3f ns%s%s", design_name,
              reference_name, seed, run_cycles, period_ns, quiet_gains ? ", gains written between words" : "",
              reset_on_ready != "" ? {", core reset on a ", reset_on_ready, " ready"} : "");
+    if (reference_old_bus) begin
+      $display("Register bus of %s against %s:", reference_name, design_name);
+      $display("  At a core reset that meets a ready, %s clears the ready at once and %s holds it until the next rising edge of axi_clk.",
+               reference_name, design_name);
+      $display("  From that fall until %s has handed over its answer, the bus ports are not compared, nor the response codes and read data until both answer again.",
+               design_name);
+      $display("  Instead, %s is checked: the ready stands until that edge, the transfer taken there answers SLVERR with read data 0, and no ready rises before the handover.",
+               design_name);
+      $display("  Every other port and cycle is compared, and the readies again after the handover, which %s holds low until the core has left reset.",
+               reference_name);
+      $display("  After a bus reset that drops a background read, %s holds its next background read until the dropped one is answered. The master then starts no transaction until that answer.",
+               reference_name);
+    end
 
     fork
       forever begin
