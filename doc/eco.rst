@@ -445,7 +445,8 @@ clearing or loading.
    * - running and frozen (``FREEZE``, a trigger's freeze or ``SLIP``),
        after a running word with ``fe_valid``
      - set, since a frozen store still judges its words
-   * - the word of a ``CONTROL.RELOAD`` write and those after it
+   * - the word sampled at the edge after a ``CONTROL.RELOAD`` write takes
+       effect, and those after it
      - as for the store's state; the reload itself leaves the flag
 
 Register

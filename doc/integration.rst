@@ -115,12 +115,13 @@ section Timing.
 Resets
 ------
 
-Both resets are active low and may be asserted at any time. Keep both
-clocks running while a reset is asserted, and hold it for at least the
-minimum length given in the Interface document, section Resets. At the
-functional clocks both minimums come to the same 68.2 ns. Each reset is
-released inside the block through its own synchronizer, so you can release
-it at any time.
+Both resets are active low and may be asserted at any time. Hold a reset
+for at least the minimum length given in the Interface document, section
+Resets. A reset may already be low when the clocks start, and its minimum
+length counts only cycles with both clocks running. At the functional
+clocks both minimums come to the same 68.2 ns. Each reset is released
+inside the block through its own synchronizer, so you can release it at
+any time.
 
 The two resets may be asserted and released in any order, alone or
 together. The register bus answers once both domains are out of reset.

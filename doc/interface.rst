@@ -117,8 +117,9 @@ Slots and turns
 Every word has a slot number from 0 to 431. A word sampled with
 ``tim_turn`` high has slot 0. Any other word has the slot of the previous
 word plus one, and slot 431 is followed by slot 0. The first word after the
-core reset ends has slot 0. Slot s carries buckets ``3*s``, ``3*s + 1`` and
-``3*s + 2``.
+core reset is the one sampled at the third rising edge of ``core_clk`` at
+which ``core_rst_n`` is high, and it has slot 0. Slot s carries buckets
+``3*s``, ``3*s + 1`` and ``3*s + 2``.
 
 A turn counter of 32 bits counts the markers since the core reset. The turn
 of a word is the count including a marker in that word, so words before the
@@ -140,9 +141,10 @@ that is, rounded half up and saturated to 16 bits. Then, per bucket,
 - ``X = (A + D) - (B + C)`` (18 bits, signed),
 - ``Y = (A + B) - (C + D)`` (18 bits, signed).
 
-A gain write takes effect between two words. Each word is corrected with
-either the old or the new value of each gain, never a mixture within one
-product.
+A gain write takes effect between two words. It applies from the word
+sampled at the edge where the write takes effect. Each word is corrected
+with either the old or the new value of each gain, never a mixture within
+one product.
 
 Background and residuals
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -159,7 +161,9 @@ has a loaded flag. With x the quantity of the lane:
 
 The setting k (``CONTROL.K``) ranges from 4 to 10. A written value below 4
 is stored as 4 and one above 10 as 10, and ``CONTROL.K`` reads back the
-stored value. A change of k takes effect between two words.
+stored value. A change of k takes effect between two words. A k write
+applies from the word sampled four edges before the edge where it takes
+effect, since k acts in the update stage.
 
 A word whose slot was already in flight is a repeat. This happens when a
 marker arrives six cycles or less after the word of the same slot, for
@@ -259,7 +263,9 @@ Recording has four states:
        is the state after the core reset.
    * - counting
      - A trigger was accepted in turn T. The background is frozen, and the
-       tracker records turns T to T + ``POST_TURNS``.
+       tracker records turns T to T + ``POST_TURNS``, with ``POST_TURNS`` as
+       it stands after the edge at which the trigger's word is sampled. A
+       later write applies to the next trigger.
    * - stopping
      - The marker of turn T + ``POST_TURNS`` + 1 has arrived. No word of
        that or a later turn is captured. The entries of earlier turns are
@@ -271,8 +277,9 @@ Recording has four states:
 A word sampled with ``tim_trigger`` high is accepted as a trigger only in
 the recording state, and its turn is held in ``TRIGGER_TURN``. A trigger in
 any other state is ignored. ``CONTROL.REARM`` returns the counting,
-stopping and stopped states to recording, and releases the trigger's
-freeze from the next word on. A rearm in the recording state does nothing.
+stopping and stopped states to recording and releases the trigger's freeze,
+one edge later than other writes take effect (section Register bus). A
+rearm in the recording state does nothing.
 ``STATUS.RECORDING`` reads 1 until the stopped state is reached, so once
 software sees it low, every entry of the recorded turns is readable.
 
@@ -282,12 +289,13 @@ Tracker
 Eight selection registers each hold a bucket number (0 to 1295) and an
 enable. A selection matches the word whose slot is ``bucket / 3``; it takes
 the quantities of bucket ``bucket mod 3`` of that word. A bucket number
-above 1295 never matches. A write of ``SELECT[i]`` takes effect within ten
-cycles, and a selection never matches with a mixture of its old and new
-values. When an enabled selection matches a word of a
-recorded turn, that word's S, X, Y, sum residual and residual-valid bit
-are captured, together with the word's turn. The entry is written to index
-``8 * (turn mod 256) + selection`` of the trajectory buffer:
+above 1295 never matches. A write of ``SELECT[i]`` that takes effect at
+edge c applies from one word sampled between edges c - 2 and c + 5. Earlier
+words use the old value and later words the new one. When an enabled
+selection matches a word of a recorded turn, that word's S, X, Y, sum
+residual and residual-valid bit are captured, together with the word's
+turn. The entry is written to index ``8 * (turn mod 256) + selection`` of
+the trajectory buffer:
 
 .. list-table::
    :header-rows: 1
@@ -315,16 +323,21 @@ three fields.
 An entry is written within 300 cycles of its word. A selection that
 captures again before its previous entry is written replaces that entry,
 which is then lost, and sets ``STATUS.OVERRUN``. This needs markers less
-than about 300 cycles apart. A disabled selection writes nothing, and its
-entries keep what was written there last. The trajectory buffer is not
-cleared by reset, so an entry that was never written since power-up reads
-as undefined data.
+than about 300 cycles apart, or a ``SELECT`` write that moves the selection
+to a slot less than about 300 words after the slot of its last capture, in
+the same turn or the next. A recapture by the word sampled at edge n sets
+``OVERRUN`` at edge n + 6, and a clear that takes effect at that edge leaves
+it set. A disabled selection captures nothing, a capture that it made
+before the disable is still written, and its entries keep what was written
+there last. The trajectory buffer is not cleared by reset, so an entry that
+was never written since power-up reads as undefined data.
 
 Register map
 ------------
 
 Addresses are byte addresses. Bits 1:0 of the address are ignored. Any
-address that is not listed below answers SLVERR at once and has no effect.
+address that is not listed below answers SLVERR at once with read data 0,
+and has no effect.
 A read of a reserved bit returns 0.
 
 .. list-table::
@@ -406,11 +419,22 @@ after the response has been handed over.
 
 Every register lives in the core domain. The register bus side holds only
 the channel logic and the open transaction. Register reads and writes
-complete in a few cycles. A write takes effect at the ``core_clk`` edge two
-cycles before ``s_axi_bvalid`` rises. A register read returns the values
-that the registers hold after the ``core_clk`` edge three cycles before
-``s_axi_rvalid`` rises, so a flag that hardware sets at the edge two cycles
-before ``s_axi_rvalid`` rises is seen by the next read.
+complete in a few cycles.
+
+A write takes effect at the ``core_clk`` edge two cycles before
+``s_axi_bvalid`` rises. The ``REARM`` and ``RELOAD`` commands act one edge
+later. The word sampled at the edge where such a write takes effect is
+judged in the old state, and the word sampled at the next edge is the first
+that is released or clearing (or, with a marker, the first of the loading
+pass).
+
+A register read returns the values that the registers hold after the
+``core_clk`` edge three cycles before ``s_axi_rvalid`` rises, so a flag that
+hardware sets at the edge two cycles before ``s_axi_rvalid`` rises is seen
+by the next read. A read of the state after edge n shows in ``TURN`` a
+marker sampled at edge n, and in ``TRIGGER_TURN``, ``TRIGGERED`` and
+``FROZEN`` a trigger sampled at edge n - 1 or earlier. ``INIT`` reads 0 from
+the edge at which the first running word is sampled.
 
 Where accesses meet on one resource, the outcome is as follows.
 
@@ -427,10 +451,12 @@ Where accesses meet on one resource, the outcome is as follows.
      - The tracker's write goes first, and the read returns the new entry.
        A read waits for a cycle in which the tracker does not write.
    * - A background read of a slot that is being updated
-     - The read captures the lane as port A reads the slot in its next pass,
-       before that pass's update. It waits for at most one turn plus eight
-       cycles while the markers are in step. If the slot has not passed
-       after 1024 cycles, the read answers SLVERR with data 0.
+     - The read captures the lane as port A reads the slot in the first
+       pass whose word is sampled after the edge at which the read is
+       handed over (``s_axi_arready`` high), before that pass's update. It
+       waits for at most one turn plus eight cycles while the markers are
+       in step. If the slot has not passed after 1024 cycles, the read
+       answers SLVERR with data 0.
    * - A gain or k written while words flow
      - Takes effect between two words, see Data path.
    * - A trigger while frozen or triggered
@@ -444,9 +470,11 @@ Resets
 
 Both resets are asserted asynchronously and released through a two-stage
 synchronizer in their own domain. Hold ``core_rst_n`` low for at least 8
-``core_clk`` cycles and ``axi_rst_n`` for at least 4 ``axi_clk`` cycles,
-with both clocks running. This clears the synchronizers, the crossing
-registers of both sides and the open transaction.
+``core_clk`` cycles and ``axi_rst_n`` for at least 4 ``axi_clk`` cycles. A
+reset may already be low when the clocks start, and its minimum length
+counts only cycles with both clocks running. This clears the
+synchronizers, the crossing registers of both sides and the open
+transaction.
 
 .. list-table::
    :header-rows: 1
