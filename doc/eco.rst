@@ -2,7 +2,8 @@ Late changes
 ============
 
 Four functional changes were made after the netlist of the base revision was
-frozen. Each is released as a patch of the RTL, the testbench and the
+frozen, and a repair of the register bus after every level was laid out.
+Each change is released as a patch of the RTL, the testbench and the
 reference model, and as a change script on the routed layout of the
 revision before it. The revisions are cumulative:
 
@@ -30,14 +31,18 @@ revision before it. The revisions are cumulative:
      - ``eco/eco1.patch``, ``eco/eco2.patch``, ``eco/eco3.patch``, then
        ``eco/eco4.patch``
 
-The base sources stay as they are, so that make can always rebuild the base
-layout that the change scripts start from. Revisions 1 and 2 add cells
-(below). Revisions 3 and 4 are made after the base layers are fixed: they
-only rewire spare cells that the base holds (the specification, section
-Spare cells), and revision 4 takes a spare flop into use. Make applies the patches with
-``patch -p1`` to a copy under the revision's build folder (``build/eco1/src``
-and ``build/eco2/src``), and the testbench of each copy reads its data path
-cases from that copy. The clock tree, the macros and the pins of the base
+The register bus repair (section Register bus repair) is in the sources
+themselves and so in every level, and it is made in metal only on each
+level's routed layout. Make rebuilds each layout that a change script
+starts from out of a copy of the level's sources with ``eco/bus.patch``
+taken back out, which gives the netlists that the layouts were made from.
+
+Revisions 1 and 2 add cells (below). Revisions 3 and 4 are made after the
+base layers are fixed: they only rewire spare cells that the base holds
+(the specification, section Spare cells), and revision 4 takes a spare flop
+into use. Make applies the patches with ``patch -p1`` to a copy under the
+revision's build folder (``build/eco1/src`` and ``build/eco2/src``), and
+the testbench of each copy reads its data path cases from that copy. The clock tree, the macros and the pins of the base
 stay in place. Each change adds at most 200 cells and moves at most 1% of
 the placed cells. Its new flops join existing clock leaves and scan
 chains, and they are shared among the chains so that the eight chains
@@ -623,3 +628,118 @@ core reset at power-up and fails at once, from a state at the end of a
 division whose quotients differ (``make eco4-mutant-proofs-bad``). With
 ``CPUS=2-3`` the proofs of mutants 5, 8 and 96 took 17 s, 670 s and 271 s,
 and their cover runs 20 s, 21 s and 91 s.
+
+Register bus repair
+-------------------
+
+The repair changes two behaviours of the register bus in every level: the
+base, revisions 1 to 4 and the compact, fast, long-record and tall
+derivatives. Nothing else at the ports or in the registers changes.
+
+Rule
+~~~~
+
+The ready signals change only at rising edges of ``axi_clk``. From the
+edge at which the slave takes a fall of ``core_rst_n`` until the core has
+left reset, no ready rises. A ready raised at the edge before stands until
+that edge, and the transfer taken there answers SLVERR with read data 0
+(the Interface document, section Resets). Before the repair the core reset
+cleared the readies at once, so a master that had already seen a ready
+high counted a transfer that the slave had dropped, and the bus hung until
+a bus reset.
+
+A bus reset clears the pending background read, so the next background
+read is issued at once and waits only for its own slot (the Interface
+document, section Register bus). The store takes a new request in place of
+the one that it holds. An answer that comes out in the cycle in which the
+new request reaches the store belongs to the dropped read, and it
+completes nothing. Before the repair the dropped read kept the store until
+its slot passed or its 1,024 cycles ran out, and the next read waited for
+that as well as for its own slot.
+
+Registers and timing
+~~~~~~~~~~~~~~~~~~~~
+
+The bus-domain copy of the core reset falls at once when ``core_rst_n``
+falls. Three bus-domain registers take it as data at each ``axi_clk``
+edge, and no other register reads it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register
+     - Next state
+   * - ``u_axi.s_axi_awready``
+     - a write offer while the copy is high. It drives both
+       ``s_axi_awready`` and ``s_axi_wready``, so that a fall close to an
+       edge cannot part the two.
+   * - ``u_axi.s_axi_arready``
+     - a read offer while the copy is high
+   * - ``u_axi.core_reset_seen``
+     - set while the copy is low, cleared by a handshake, and set by the
+       bus reset
+
+The response registers load ``core_reset_seen`` or the core's registered
+copy of its reset, both settled at the edge, so that every bit of a
+response sees one value. The channel logic follows the readies' outputs:
+an offer whose ready stays low is dropped on both sides, and one whose
+ready rises is taken on both. A fall that comes half a ``core_clk`` cycle
+or more before an ``axi_clk`` edge is taken at that edge, because the
+constraints bound the paths from ``core_rst_n`` through the
+synchronizer's clear to these three registers to that length. A fall
+closer to an edge is taken there or at the next. The core's registered
+copy takes the core domain's synchronizer output within one ``core_clk``
+cycle. The timer follows a clear arc only when asked, so
+``make check-reset-arcs`` times these paths on each level's final layout.
+Other paths through the clears of registers in reset are not bounded.
+
+The answer of the store passes an inverter and a NOR gate on its way to
+the register block, and the next state of the pending flag another pair.
+The bus reset copy is an ``axi_clk`` register that now reaches the
+pending flag, a ``core_clk`` register, through one core cycle, as it
+already reached the register block's request state.
+
+Implementation
+~~~~~~~~~~~~~~
+
+``eco/bus_netlist.tcl`` edits each level's routed netlist with spare cells
+only, and ``flow/eco.tcl`` routes the changed nets again in its metal-only
+mode, with no cell added, moved or removed, the fill kept and no antenna
+diode added. The script finds every net by structure and stops where it
+meets another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Cell
+     - Function after the repair
+   * - the AND gate that made the readies' old clear
+     - ``take_write`` and the core reset's bus-domain copy, to the data
+       input of ``s_axi_awready``. The buffers on its net, where there are
+       any, stay.
+   * - a spare ``and2_1``
+     - ``take_read`` and the same copy, to the data input of
+       ``s_axi_arready``
+   * - a spare ``and2_1``
+     - the old next state of ``core_reset_seen``'s register, which holds
+       its complement, with the copy
+   * - a spare ``inv_2`` and ``nor2_1``
+     - ``bg_rd_ack & !bg_rd_req``, to every load of the store's answer flop
+       but its scan link
+   * - a spare ``inv_2`` and ``nor2_1``
+     - the pending flag's old next state with ``!axi_in_reset``, to the
+       flag's data input
+   * - the ready registers and ``core_reset_seen``'s register
+     - cleared by the synchronized bus reset alone, on a net of its buffer
+       tree with room under the fanout limit of 8
+   * - the buffers of the ``s_axi_wready`` port
+     - ``s_axi_awready``'s register output. The old ``s_axi_wready``
+       register stays in place and in its scan chain, whose link now takes
+       its output directly, and no port reads it.
+
+Each gate takes the cluster that adds the least wire within the
+specification's reach of 360 um. The bus reset copy lies at the register
+bus, some 700 um from the pending flag on the base, so the flag's pair
+stands in the cluster nearest the flag.

@@ -486,17 +486,25 @@ transaction.
      - Every register returns to its reset value, the store goes to
        clearing, recording to the recording state, and pending tracker
        entries are dropped. The SRAM contents stay. From the moment
-       ``core_rst_n`` falls until the core has left reset, the slave holds
-       ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low, and
-       ``fe_valid``, ``tim_turn`` and ``tim_trigger`` are ignored. A
-       transaction that was taken before ``core_rst_n`` fell, and whose
-       response is not yet valid at that moment, answers SLVERR with read
-       data 0. A response that is already valid stays as it is.
+       ``core_rst_n`` falls until the core has left reset, ``fe_valid``,
+       ``tim_turn`` and ``tim_trigger`` are ignored. The slave takes the
+       fall at the first rising edge of ``axi_clk`` after it or, when it
+       comes less than half a ``core_clk`` cycle (4.26 ns at 117.3 MHz)
+       before that edge, possibly at the next one. From the edge that
+       takes it until the core has left reset, the slave holds
+       ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low. A
+       ready raised at the edge before stands until that edge, as every
+       ready does, and the transfer taken there answers SLVERR with read
+       data 0. A response that becomes valid after the edge that takes the
+       fall answers SLVERR with read data 0, and one that is valid when
+       ``core_rst_n`` falls stays as it is. One that becomes valid in
+       between can answer either way.
    * - ``axi_rst_n`` alone
      - The channel logic returns to idle and the open transaction is
        dropped without a response. A write that was already taken may or
-       may not take effect. Registers, settings and the data path do not
-       change.
+       may not take effect. A background read that is dropped stops
+       waiting, so the next background read waits only for its own slot.
+       Registers, settings and the data path do not change.
    * - both
      - Both of the above.
 

@@ -296,6 +296,19 @@ asynchronous reset edge from reaching a flop of the other clock as data,
 where it could start a request that was never made or return a false
 answer.
 
+The bus domain has a third synchronizer, of ``core_rst_n`` on
+``axi_clk``. Its output falls as soon as ``core_rst_n`` falls and rises at
+an ``axi_clk`` edge. Three bus-domain registers take it as data at each
+``axi_clk`` edge: the two ready registers, whose offers it holds back (one
+register drives both write readies), and the register that marks a
+transfer met by the core reset, whose answer becomes SLVERR. Nothing of
+the core domain reads it. The paths from ``core_rst_n`` through its clear
+to these registers are held to the raw resets' bound of half a core cycle,
+which gives the ``axi_clk`` edge at which the slave takes the fall (the
+Interface document, section Resets). The timer follows a clear arc only
+when asked, so an own check times these paths on each level's final
+layout, and the path to the core's registered copy against one core cycle.
+
 The minimum lengths are given in the Interface document, section Resets.
 The crossing logic needs these cycles after the reset port falls.
 
@@ -1332,7 +1345,9 @@ The ranks of the multipliers, the two changes of port A and port B access
 and the trajectory selects change registers or macro pins, so they are shown
 by the testbench, its coverage and its mutants, and by a differential run
 that compares every port with release 1.1's RTL in every cycle on four
-seeds of 400,000 cycles (``make power-diff``). The clock gates keep every
+seeds of 400,000 cycles (``make power-diff``), except the register bus
+around the cycles that the register bus repair changes (the Late changes
+document, section Register bus repair), which the run states. The clock gates keep every
 register's next value and are proved equal to release 1.1's RTL with the
 other changes taken out of a copy (``make power-equiv``). The gate that
 holds the trajectory entries' data inputs at zero between captures keeps
