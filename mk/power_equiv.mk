@@ -55,9 +55,12 @@ $(POWER_EQUIV)/release/extracted: mk/power_equiv.mk
 	@touch $@
 
 # Copy the RTL and take out its SRAM changes, and spoil the bad copy
-$(POWER_COPIES): $(POWER_EQUIV)/%/copied: $(RTL) mk/power_equiv.mk $(POWER_EQUIV)/release/extracted
+# The register bus repair came after release 1.1, so the copy takes it back
+# out (the Late changes document, section Register bus repair).
+$(POWER_COPIES): $(POWER_EQUIV)/%/copied: $(RTL) eco/bus.patch mk/power_equiv.mk $(POWER_EQUIV)/release/extracted
 	@echo "Copying the RTL for the $* proof"
 	@rm -rf $(@D) && mkdir -p $(@D) && cp -r rtl $(@D)/
+	@patch -s -R -p1 -d $(@D) < eco/bus.patch
 	@$(call neutralize,$(@D))
 	@$(if $(filter bad,$*),$(call spoil,$(@D)))
 	@touch $@
