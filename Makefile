@@ -254,6 +254,12 @@ docs: $(BUILD)/12_final.gds $(BUILD)/12_final.def
 	$(PIN) $(PYTHON_EXE) flow/spare_picture.py $(BUILD)/12_final.def doc/images/$(DOC_NAME)_spares.png $(DOC_MACRO_LEFS)
 	python3 flow/pin_order.py $(BUILD)/12_final.def $(PIN_ORDER_CSV)
 
+# Picture of the register bus repair: the spares that it took, and their nets
+.PHONY: repair-picture
+repair-picture: $(BUILD)/13_repair.def $(BUILD)/12_final.def
+	$(PIN) $(PYTHON_EXE) flow/change_picture.py $(BUILD)/13_repair.def $(BUILD)/12_final.def \
+	  doc/images/$(DOC_NAME)_repair_change.png $(DOC_MACRO_LEFS)
+
 clean:
 	rm -rf $(BUILD)
 

@@ -13,7 +13,7 @@ index 4014f46..aa7a13f 100644
  
    itt_reset_sync u_core_rst_axi (
 diff --git a/rtl/itt_axi_slave.sv b/rtl/itt_axi_slave.sv
-index 98e39ba..682e2e4 100644
+index 98e39ba..aaf9249 100644
 --- a/rtl/itt_axi_slave.sv
 +++ b/rtl/itt_axi_slave.sv
 @@ -51,7 +51,6 @@ module itt_axi_slave (
@@ -24,7 +24,7 @@ index 98e39ba..682e2e4 100644
    logic        core_reset_seen;
    logic        error;
  
-@@ -102,26 +101,33 @@ module itt_axi_slave (
+@@ -102,26 +101,32 @@ module itt_axi_slave (
      end
    end
  
@@ -38,9 +38,8 @@ index 98e39ba..682e2e4 100644
 +  // the core reset, which falls as soon as core_rst_n falls, holds back the
 +  // offer at every edge from then until the core has left reset; a ready
 +  // raised at the edge before it fell stands until the next edge, and the
-+  // transfer taken there answers SLVERR. The readies are the only registers
-+  // that take that copy as data, and the channel logic follows them, so an
-+  // offer held back at an edge is dropped on both sides.
++  // transfer taken there answers SLVERR. The channel logic follows the
++  // readies, so an offer held back at an edge is dropped on both sides.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
        s_axi_awready <= 1'b0;

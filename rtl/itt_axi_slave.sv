@@ -105,9 +105,8 @@ module itt_axi_slave (
   // the core reset, which falls as soon as core_rst_n falls, holds back the
   // offer at every edge from then until the core has left reset; a ready
   // raised at the edge before it fell stands until the next edge, and the
-  // transfer taken there answers SLVERR. The readies are the only registers
-  // that take that copy as data, and the channel logic follows them, so an
-  // offer held back at an edge is dropped on both sides.
+  // transfer taken there answers SLVERR. The channel logic follows the
+  // readies, so an offer held back at an edge is dropped on both sides.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axi_awready <= 1'b0;
