@@ -61,7 +61,20 @@ the register bus's reach to the trajectory macros across the height, the
 tree's insertion to the nearest and the farthest SRAM, the drop along the
 tall grid, the scan chains over the height with their shift hold at the
 fast corner, and the ``ID`` and the integration notes, and showed ten more
-(112 to 121). The tall derivative's layouts are named V1 to V24.
+(112 to 121). The tall derivative's layouts are named V1 to V24. Two
+faults of the register bus, present in every level, were shown by a bus
+master that takes the readies before the edge, as a master behind the port
+budget does, and by a background read after a bus reset (122 and 123). A
+twelfth reading, of their repair (the Late changes document, section
+Register bus repair), worked through it the core reset falling at each
+point of an ``axi_clk`` cycle while an offer, a handshake, a waiting
+transfer or a valid response stood, both resets together, the bus reset at
+each stage of a background read followed by a background, register or
+trajectory read, test mode and scan shift, the settling of the asynchronous
+fall on the registers that take it, the new paths' timing, and the
+spares' fanout and reach on the nine levels, and showed four more (124 to
+127). The repaired layouts are named KR, K1R to K4R, CKR, FKR, TKR and
+V16R.
 
 The bench runs are named by the test that selects them (``test=NAME``).
 Layout runs are named by the report that shows the result.
@@ -1149,6 +1162,76 @@ Layout runs are named by the report that shows the result.
      - low
      - The plan says so.
      - Sign-off's ``slack`` check
+   * - 122
+     - The core reset cleared the readies asynchronously. With a ready
+       raised at edge A-1 and the core reset falling a quarter core period
+       before edge A, the slave dropped the offer at A, while a master that
+       had seen the ready at the falling edge of ``core_clk`` before A, as
+       one whose flops see the ports through the chip's wiring does,
+       counted the write as taken at A and waited for ``s_axi_bvalid``,
+       which never rose. The bus hung until a bus reset.
+     - high
+     - The readies change only at ``axi_clk`` edges: their data inputs take
+       the offer and the bus-domain copy of the core reset, and only the bus
+       reset clears them. A ready raised at A-1 stands until A, and the
+       transfer taken there answers SLVERR with read data 0.
+     - ``test=reset_traffic`` (a core reset between the master's sample of
+       a ready and the edge, write and read), ``make diff-reset-race``
+   * - 123
+     - A bus reset dropped a background read but left ``bg_pending`` set,
+       so the next background read waited for the dropped read's slot as
+       well as its own. A read 60 words ahead took about 500 cycles with the
+       markers in step, and a read of slot 194 took about 1,270 cycles with
+       markers every 300 cycles, which keep the dropped slot from passing.
+     - medium
+     - The bus reset clears ``bg_pending``, the next read is issued at once
+       and replaces the store's request, and an answer in the cycle in which
+       the new request reaches the store completes nothing.
+     - ``test=reset_traffic`` (both marker periods, and 21 dropped reads
+       whose answer meets the next read's request)
+   * - 124
+     - The response registers (``error`` and the 32 read data bits) loaded
+       ``core_reset_seen``, which the bus-domain copy set asynchronously.
+       With ``core_rst_n`` falling 1.03 to 1.08 ns before the edge at which
+       the answer is taken, ``rdata[10]`` already took 0 while ``error``
+       still took 0, and a read of ``ID`` answered OKAY with 0x49545001.
+     - medium
+     - ``core_reset_seen`` takes the copy at an ``axi_clk`` edge, so every
+       response register loads one settled value. A response that becomes
+       valid after the edge that takes the fall answers SLVERR, one valid
+       when the reset falls stays, and one in between can answer either way.
+       The readies keep the copy as data, since no ready may rise at the
+       first edge after a fall that comes in time for it.
+     - ``test=reset_sweep``, ``make check-reset-arcs``
+   * - 125
+     - ``s_axi_awready`` and ``s_axi_wready`` were two registers on one
+       data input that a fall can reach inside their capture window. Had
+       they resolved apart, the slave would have answered a write whose
+       data it never took, or dropped an offer whose data the master had
+       handed over.
+     - low
+     - One register drives both write readies. On the layouts the old
+       ``s_axi_wready`` register stays in its scan chain, and no port
+       reads it.
+     - The testbench's check that the two rise together, equivalence of
+       each level's netlist with its RTL
+   * - 126
+     - The plan said that the constraints bound every path from the raw
+       resets. With clear arcs enabled the paths through other registers'
+       clears are not bounded (-8.9 ns at the worst on the base).
+     - low
+     - The plan names the paths that are bounded: from ``core_rst_n`` to
+       the three bus-domain registers within half a core cycle, and to the
+       core's registered copy within one core cycle.
+     - ``make check-reset-arcs`` on every level
+   * - 127
+     - The specification's section Resets gives as the reason for the core
+       reset's length of 8 cycles that the slot numbers travelling through
+       the ranks are not reset, but ``slot_r1`` to ``slot_r6`` are reset.
+     - low
+     - None in this change, which changes no rule of the data path. The
+       reason stands as written.
+     - None
 
 The same readings found these parts of the plan sound: the pin map and order
 (338 pins at about 2.66 um), the area and core size, the row widths, rank
@@ -1196,4 +1279,13 @@ of the south edge), the register bus's reach to the trajectory macros
 (+1.171 ns on the read capture, +4.87 ns and +0.128 ns at the macros'
 inputs), the SRAM clock offsets at both corners (the nearest and the
 farthest SRAM 58 ps apart), the writes of macros 5 and 6 (+7.0 ns) and the
-``ID`` in the patch, the bench, the model and the Interface document.
+``ID`` in the patch, the bench, the model and the Interface document. The
+twelfth reading found sound the readies at core reset falls from 16.9 ns
+before an edge to 0.05 ns after it (each answered SLVERR with read data 0
+and no hang), the bus reset dropped 0 to 14 cycles after a handover with
+the next read of each kind, the handover slot rule (the word at the
+handover edge waits one turn plus eight cycles), a bus reset in the cycle
+that issues a read, test mode and scan shift, the paths from
+``core_rst_n`` to the readies (1.27 to 1.44 ns at the slow corner on the
+nine levels), and the spares' slew, fanout and slack (the longest wire,
+224 um on the tall derivative, keeps 4.0 ns).
