@@ -22,7 +22,7 @@ SIGNOFF_JOBS ?= 3
 # The own checks run even after a failure, so that one run shows every miss.
 # They read the layouts that sign-off exported, and the sums show that the
 # flow's layouts, GDS and netlists stayed those that sign-off judged.
-signoff: all eco1 eco2 eco3 eco3-synth eco4 eco4-synth itt-c itt-f itt-t itt-v
+signoff: all eco1 eco1-synth eco2 eco2-synth eco3 eco3-synth eco4 eco4-synth itt-c itt-f itt-t itt-v
 	@mkdir -p $(CHECKS_BUILD)
 	@sha256sum $(JUDGED) > $(CHECKS_BUILD)/judged.sum
 	@echo "Running sign-off of the nine levels, $(SIGNOFF_JOBS) at a time"; \
