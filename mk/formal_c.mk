@@ -1,8 +1,9 @@
 # Proofs of the surviving mutants on the compact derivative and the fast grade
 
 # Both register files have the turn slip input and flag of revision 2, so
-# the harness is read with TURN_SLIP defined
-LEVEL_FORMAL_PROOFS := mutant5 mutant8
+# the harness is read with TURN_SLIP defined. Their draws leave the
+# divider's quotient shift as a third survivor, as revision 4's does.
+LEVEL_FORMAL_PROOFS := mutant5 mutant8 mutant96
 
 # Rules of one level: $(call level_proofs,LEVEL,RTL FOLDER)
 # The level's sources are patched by its target LEVEL-src.
@@ -11,7 +12,7 @@ define level_proofs
 
 # Make the mutated copies from the patched RTL
 $(1)-formal-mutants: $(1)-src
-	@python3 formal/make_mutants.py --rtl $(2) --out build/formal-$(1)/mutants
+	@python3 formal/make_mutants.py --rtl $(2) --out build/formal-$(1)/mutants $$(LEVEL_FORMAL_PROOFS)
 
 # Prove that neither mutant changes an output under the interface's rules
 $(1)-mutant-proofs: $(1)-formal-mutants
