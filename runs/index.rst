@@ -537,6 +537,28 @@ cause and fix of each.
      - 0
      - 0
      - as K to K4, CK, FK, TK and V16
+   * - KR, K1R to K4R, CKR, FKR, TKR, V16R
+     - the register bus repair in metal only on each level's routed layout
+       (record 32): six spares and one gate rewired, 23 to 26 nets routed
+       again
+     - +0.89, +0.78, +0.78, +0.78, +0.78, +0.73, +0.48, +0.83, +0.86 (the
+       flow's own)
+     - 0
+     - +0.10 or +0.08 (the flow's own)
+     - 0
+     - 0 (router), 0 antenna
+     - as K to K4, CK, FK, TK and V16 (no cell added or moved)
+   * - R10
+     - sign-off of KR, K1R to K4R, CKR, FKR, TKR and V16R from a fresh clone
+       (V16R open on its power goal; K1R and K2R in a second run)
+     - +0.873, +0.701, +0.701, +0.701, +0.701, +0.690, +0.466, +0.785,
+       +0.838
+     - 0
+     - +0.078, +0.077, +0.076, +0.076, +0.078, +0.074, +0.096, +0.095,
+       +0.085
+     - 0
+     - 0
+     - as KR to V16R
 
 Records
 -------
@@ -575,3 +597,4 @@ Records
    29_release_1_7
    30_tall_outline
    31_release_1_8
+   32_register_bus_repair
