@@ -743,3 +743,20 @@ Each gate takes the cluster that adds the least wire within the
 specification's reach of 360 um. The bus reset copy lies at the register
 bus, some 700 um from the pending flag on the base, so the flag's pair
 stands in the cluster nearest the flag.
+
+Verification
+~~~~~~~~~~~~
+
+The testbench's ``reset_traffic`` run takes a write of ``POST_TURNS`` and a
+read of ``ID`` with the core reset falling between the master's sample of
+the ready and the edge, reads background slots after a bus reset that
+dropped a read, with the markers in step and every 300 cycles, and hands
+21 reads over around the dropped read's answer. Its ``reset_sweep`` run
+holds each response to the rule of the Interface document's section
+Resets. On the RTL before the repair the first two cases fail; the third
+fails on a copy without the guard on ``bg_rd_req``. The differential
+bench's reset race holds the same rule against release 1.1
+(``tb/README.rst``). Each level's repaired netlist is proved equal to its
+RTL, ``make check-reset-arcs`` times the paths that take the fall, and each
+level's sign-off holds the repaired layout to the one before it with its
+frozen table (record 32).
