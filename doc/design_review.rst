@@ -1229,9 +1229,9 @@ Layout runs are named by the report that shows the result.
        reset's length of 8 cycles that the slot numbers travelling through
        the ranks are not reset, but ``slot_r1`` to ``slot_r6`` are reset.
      - low
-     - None in this change, which changes no rule of the data path. The
-       reason stands as written.
-     - None
+     - The section gives the true reason: the crossing logic's 5 cycles
+       and 3 of margin. The length stays.
+     - None (documents only)
 
 The same readings found these parts of the plan sound: the pin map and order
 (338 pins at about 2.66 um), the area and core size, the row widths, rank

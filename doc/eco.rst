@@ -639,23 +639,16 @@ derivatives. Nothing else at the ports or in the registers changes.
 Rule
 ~~~~
 
-The ready signals change only at rising edges of ``axi_clk``. From the
-edge at which the slave takes a fall of ``core_rst_n`` until the core has
-left reset, no ready rises. A ready raised at the edge before stands until
-that edge, and the transfer taken there answers SLVERR with read data 0
-(the Interface document, section Resets). Before the repair the core reset
-cleared the readies at once, so a master that had already seen a ready
-high counted a transfer that the slave had dropped, and the bus hung until
-a bus reset.
+The Interface document gives the rule: section Resets, the rows of
+``core_rst_n`` (the readies and the responses around a core reset) and of
+``axi_rst_n`` (a background read dropped by a bus reset), and section
+Register bus, the row of the background read, which bounds its wait.
 
 A bus reset clears the pending background read, so the next background
-read is issued at once and waits only for its own slot (the Interface
-document, section Register bus). The store takes a new request in place of
-the one that it holds. An answer that comes out in the cycle in which the
-new request reaches the store belongs to the dropped read, and it
-completes nothing. Before the repair the dropped read kept the store until
-its slot passed or its 1,024 cycles ran out, and the next read waited for
-that as well as for its own slot.
+read is issued at once. The store takes a new request in place of the one
+that it holds. An answer that comes out in the cycle in which the new
+request reaches the store belongs to the dropped read, and it completes
+nothing.
 
 Registers and timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -684,11 +677,10 @@ The response registers load ``core_reset_seen`` or the core's registered
 copy of its reset, both settled at the edge, so that every bit of a
 response sees one value. The channel logic follows the readies' outputs:
 an offer whose ready stays low is dropped on both sides, and one whose
-ready rises is taken on both. A fall that comes half a ``core_clk`` cycle
-or more before an ``axi_clk`` edge is taken at that edge, because the
-constraints bound the paths from ``core_rst_n`` through the
-synchronizer's clear to these three registers to that length. A fall
-closer to an edge is taken there or at the next. The core's registered
+ready rises is taken on both. The constraints bound the paths from
+``core_rst_n`` through the synchronizer's clear to these three registers
+to half a ``core_clk`` cycle, which fixes the edge that takes a fall
+(the Interface document, section Resets). The core's registered
 copy takes the core domain's synchronizer output within one ``core_clk``
 cycle. The timer follows a clear arc only when asked, so
 ``make check-reset-arcs`` times these paths on each level's final layout.

@@ -299,15 +299,15 @@ answer.
 The bus domain has a third synchronizer, of ``core_rst_n`` on
 ``axi_clk``. Its output falls as soon as ``core_rst_n`` falls and rises at
 an ``axi_clk`` edge. Three bus-domain registers take it as data at each
-``axi_clk`` edge: the two ready registers, whose offers it holds back (one
-register drives both write readies), and the register that marks a
-transfer met by the core reset, whose answer becomes SLVERR. Nothing of
-the core domain reads it. The paths from ``core_rst_n`` through its clear
-to these registers are held to the raw resets' bound of half a core cycle,
-which gives the ``axi_clk`` edge at which the slave takes the fall (the
-Interface document, section Resets). The timer follows a clear arc only
-when asked, so an own check times these paths on each level's final
-layout, and the path to the core's registered copy against one core cycle.
+``axi_clk`` edge: the two ready registers (one register drives both
+write readies) and the register that marks a transfer met by the core
+reset. Nothing of the core domain reads it. The paths from ``core_rst_n``
+through its clear to these registers are held to the raw resets' bound of
+half a core cycle, which fixes the ``axi_clk`` edge that takes the fall.
+The Interface document, section Resets, gives the slave's behaviour around
+a reset. The timer follows a clear arc only when asked, so an own check
+times these paths on each level's final layout, and the path to the core's
+registered copy against one core cycle.
 
 The minimum lengths are given in the Interface document, section Resets.
 The crossing logic needs these cycles after the reset port falls.
@@ -332,19 +332,18 @@ The crossing logic needs these cycles after the reset port falls.
      - 5
      - 3.5
 
-The core reset is held for 8 cycles, longer than its crossing logic needs,
-because the slot numbers that travel through the ranks are not reset.
-With the clock running and the slot counter held at zero, seven cycles fill
-them with known values, and one more covers a metastable first stage of the
-synchronizer. The data fields of the ranks may stay unknown, since every
+The core reset is held for 8 cycles: the 5 that its crossing logic needs
+and 3 of margin. The tracker's four-stage turn delay, which is not reset,
+is clocked in every cycle of the core reset and holds known values after
+four of them. The data fields of the ranks may stay unknown, since every
 valid bit is reset and R7 loads zero for an invalid word. The AXI reset is
 held for 4 cycles, the 3.5 above rounded up. A reset of one domain alone
 leaves the other domain running, as described in the Interface document,
 section Resets.
 
 The resets are asynchronous inputs. Each path from a reset port to its
-synchronizer is bounded by a maximum delay of one ``core_clk`` period, and
-the reset's release is timed within the domain.
+synchronizers is held to the raw resets' bound above, and the reset's
+release is timed within the domain.
 
 Views and corners
 -----------------
